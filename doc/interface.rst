@@ -1,0 +1,686 @@
+Centaury-SF interface
+=====================
+
+Centaury-SF is the region snoop filter of one core cluster. It tracks memory in
+512-byte regions of eight 64-byte lines. For each region it records whether
+other clusters may hold lines of it and how many of its lines this cluster's L2
+holds or is fetching. Snoops from the ring get a region response, and the L2's
+miss lookups get a decision to broadcast or to go direct to memory. This
+document states what is seen at the ports and registers of ``sf_top``, fully
+enough to verify the design from it.
+
+Handshake
+---------
+
+Every port but the clocks, resets and test pins is a valid/ready pair. A
+transfer happens on a rising edge of the port's clock at which both are high.
+A sender holds valid and its fields steady until the transfer. The filter's
+readies and valids come straight from flops.
+
+The register port is the exception. It is a four-phase request/acknowledge
+handshake on ``reg_clk``, described under `Registers`_.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``reg_clk``
+     - 1
+     - in
+     - 
+     - register clock, 250 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - async
+     - register port reset, active low
+   * - ``snoop_valid``, ``snoop_ready``
+     - 1, 1
+     - in, out
+     - ``clk``
+     - snoop handshake
+   * - ``snoop_addr``
+     - 46
+     - in
+     - ``clk``
+     - snooped line address
+   * - ``snoop_type``
+     - 4
+     - in
+     - ``clk``
+     - 0 read, 1 write (read for ownership), 2 invalidate, others unknown
+   * - ``snoop_tag``
+     - 10
+     - in
+     - ``clk``
+     - ring transaction tag, not used by the filter
+   * - ``response_valid``, ``response_ready``
+     - 1, 1
+     - out, in
+     - ``clk``
+     - region response handshake, one response per snoop, in snoop order
+   * - ``response_region``
+     - 2
+     - out
+     - ``clk``
+     - 0 no lines, 1 lines present and clean, 2 lines present and possibly dirty
+   * - ``local_valid``, ``local_ready``
+     - 1, 1
+     - in, out
+     - ``clk``
+     - local operation handshake
+   * - ``local_addr``
+     - 46
+     - in
+     - ``clk``
+     - line address
+   * - ``local_op``
+     - 2
+     - in
+     - ``clk``
+     - 0 read miss lookup, 1 write miss lookup, 2 fill, 3 evict
+   * - ``local_region``
+     - 2
+     - in
+     - ``clk``
+     - on a fill, the combined region response of the other clusters; on a
+       write lookup, bit 0 marks an upgrade
+   * - ``local_tag``
+     - 8
+     - in
+     - ``clk``
+     - lookup tag, returned with the decision
+   * - ``decision_valid``, ``decision_ready``
+     - 1, 1
+     - out, in
+     - ``clk``
+     - decision handshake, one decision per lookup
+   * - ``decision_broadcast``
+     - 1
+     - out
+     - ``clk``
+     - 1 broadcast on the ring, 0 go direct to memory
+   * - ``decision_tag``
+     - 8
+     - out
+     - ``clk``
+     - the lookup's ``local_tag``
+   * - ``backinv_valid``, ``backinv_ready``
+     - 1, 1
+     - out, in
+     - ``clk``
+     - back-invalidate handshake
+   * - ``backinv_addr``
+     - 40
+     - out
+     - ``clk``
+     - line to remove from the L2, address bits 45 to 6
+   * - ``reg_req``, ``reg_ack``
+     - 1, 1
+     - in, out
+     - ``reg_clk``
+     - four-phase register handshake
+   * - ``reg_write``
+     - 1
+     - in
+     - ``reg_clk``
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - 6
+     - in
+     - ``reg_clk``
+     - word address, byte address bits 7 to 2
+   * - ``reg_wdata``, ``reg_rdata``
+     - 32, 32
+     - in, out
+     - ``reg_clk``
+     - write and read data
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - 
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - 20, 20
+     - in, out
+     - 
+     - scan chains, two for each bank (bits 2b and 2b+1 for bank b) and four
+       for the top (bits 16 to 19)
+
+Address split
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - 5 to 0
+     - byte in line, ignored
+   * - 8 to 6
+     - line in region
+   * - 11 to 9
+     - bank
+   * - 19 to 12
+     - set
+   * - 45 to 20
+     - region tag
+
+Each bank holds four ways of 256 sets. A region lives in the bank and set that
+its address names, in at most one way.
+
+Region state
+------------
+
+A region entry holds a tag, a state and a count. The count is the number of the
+region's lines that the L2 holds or is fetching, 0 to 8. The state records this
+cluster's part (clean or dirty) and the other clusters' part (invalid, clean or
+dirty). Two pending states mark a region that a lookup has just allocated and
+whose other holders are not known yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Here
+     - Other clusters
+   * - 0
+     - I
+     - region not tracked
+     - 
+   * - 1
+     - PC
+     - clean
+     - not known yet
+   * - 2
+     - CC
+     - clean
+     - may hold clean lines
+   * - 3
+     - CD
+     - clean
+     - may hold dirty lines
+   * - 4
+     - PD
+     - dirty
+     - not known yet
+   * - 5
+     - DI
+     - dirty
+     - hold none
+   * - 6
+     - DC
+     - dirty
+     - may hold clean lines
+   * - 7
+     - DD
+     - dirty
+     - may hold dirty lines
+
+"Dirty here" means that the L2 may modify lines of the region without a
+broadcast. The clean-here, others-invalid state of the coarse-grain coherence
+tracking protocol is not used. This cluster's part only becomes clean at an
+allocation by a read lookup, and a fill with no other holder makes it dirty at
+once, so the clean part is only ever seen with other holders. Its code serves
+the second pending state.
+
+In what follows, "present" means that the region matches a valid way of its set
+whose parity is good.
+
+Snoops
+------
+
+A snoop names a line. Its response and its effect depend on its region.
+
+.. list-table:: Snoop response
+   :header-rows: 1
+
+   * - Case
+     - ``response_region``
+   * - unknown ``snoop_type`` (3 to 15)
+     - 2
+   * - a way of the set has bad parity
+     - 2
+   * - region is a live victim (see `Back-invalidates`_)
+     - 1 if the victim's state is CC or CD, else 2
+   * - region absent
+     - 0
+   * - region present, count 0
+     - 0
+   * - region present, count above 0, state CC or CD
+     - 1
+   * - region present, count above 0, any other state
+     - 2
+
+A known snoop to a present region then updates the other clusters' part.
+A read raises it to at least clean, and a write or invalidate sets it to dirty.
+A snoop to a pending region sets it to dirty whatever its type, since the fill
+that will follow carries a combined response that is older than this snoop.
+The count never changes on a snoop, and a snoop never allocates a region.
+
+.. list-table:: State after a known snoop to a present region
+   :header-rows: 1
+
+   * - Before
+     - Read
+     - Write or invalidate
+   * - PC
+     - CD
+     - CD
+   * - PD
+     - DD
+     - DD
+   * - CC
+     - CC
+     - CD
+   * - CD
+     - CD
+     - CD
+   * - DI
+     - DC
+     - DD
+   * - DC
+     - DC
+     - DD
+   * - DD
+     - DD
+     - DD
+
+An unknown snoop type changes nothing and is counted. A snoop to a live victim
+changes nothing.
+
+When a write or invalidate snoop takes lines from the L2, the L2 sends an evict
+for each, as for any line that leaves it other than by a back-invalidate.
+
+Local operations
+----------------
+
+Lookups
+~~~~~~~
+
+A read or write miss lookup gets exactly one decision. If the region is absent
+it is allocated (see `Victim selection`_) with count 1, in state PC for a read
+and PD for a write. If it is present its count goes up by one, saturating at 8.
+An upgrade is a write lookup with ``local_region[0]`` set, sent when the L2
+holds the line shared and wants to modify it. It makes the region dirty here
+like a write lookup but leaves the count alone, and no fill follows it. An
+upgrade to an absent region allocates nothing and gets a broadcast.
+
+.. list-table:: Decision for a lookup (1 broadcast, 0 direct)
+   :header-rows: 1
+
+   * - State before
+     - Read lookup
+     - Write lookup or upgrade
+   * - absent
+     - 1
+     - 1
+   * - PC, PD
+     - 1
+     - 1
+   * - CC
+     - 0
+     - 1
+   * - CD
+     - 1
+     - 1
+   * - DI
+     - 0
+     - 0
+   * - DC
+     - 0
+     - 1
+   * - DD
+     - 1
+     - 1
+
+The decision is 1 whatever the state when a way of the set has bad parity,
+when no way of the set can be allocated, or when the force-broadcast bit of the
+control register is set.
+
+.. list-table:: State after a lookup to a present region
+   :header-rows: 1
+
+   * - Before
+     - Read lookup
+     - Write lookup or upgrade
+   * - PC
+     - PC
+     - PD
+   * - PD
+     - PD
+     - PD
+   * - CC
+     - CC
+     - DC
+   * - CD
+     - CD
+     - DD
+   * - DI, DC, DD
+     - unchanged
+     - unchanged
+
+Fills
+~~~~~
+
+A fill reports that the line of an earlier lookup has arrived in the L2. It
+leaves the count alone and gets no answer. Its ``local_region`` is the combined
+region response of the other clusters (0 none, 1 clean, 2 or 3 dirty). A fill
+to an absent region is ignored. A fill to a pending region sets the other
+clusters' part from ``local_region``. In any other state the other clusters'
+part is never lowered, because a snoop recorded since the broadcast is newer
+than the fill's response. When ``local_region`` is 0 no other cluster shares
+the region, the L2 may take the line exclusive and modify it silently, so this
+cluster's part becomes dirty.
+
+.. list-table:: State after a fill to a present region
+   :header-rows: 1
+
+   * - Before
+     - ``local_region`` 0
+     - 1
+     - 2 or 3
+   * - PC
+     - DI
+     - CC
+     - CD
+   * - PD
+     - DI
+     - DC
+     - DD
+   * - CC
+     - DC
+     - CC
+     - CD
+   * - CD
+     - DD
+     - CD
+     - CD
+   * - DI
+     - DI
+     - DC
+     - DD
+   * - DC
+     - DC
+     - DC
+     - DD
+   * - DD
+     - DD
+     - DD
+     - DD
+
+Evicts
+~~~~~~
+
+An evict reports that a line has left the L2 (replaced, or taken by a snoop).
+The region's count goes down by one, saturating at 0, and its state is
+unchanged. An evict to an absent region is ignored. An evict gets no answer.
+
+Victim selection
+----------------
+
+A lookup that finds its region absent takes a way of the set:
+
+#. the lowest-numbered way whose state is I and whose parity is good;
+#. otherwise the way that the set's pseudo-LRU bits name, if its parity is
+   good;
+#. otherwise the lowest-numbered way with good parity.
+
+If all four ways have bad parity nothing is allocated and the decision is 1.
+
+The pseudo-LRU state of a set is three bits, all 0 after reset. Bit 0 chooses
+the pair (0 ways 0 and 1, 1 ways 2 and 3), bit 1 the way in the first pair
+(0 way 0, 1 way 1) and bit 2 the way in the second pair (0 way 2, 1 way 3).
+Each lookup, hit or allocation, touches its way ``w``. Bit 0 is set to 1 if
+``w`` is 0 or 1 and to 0 otherwise. If ``w`` is 0 or 1, bit 1 is set to 1 for
+way 0 and to 0 for way 1. If ``w`` is 2 or 3, bit 2 is set to 1 for way 2 and
+to 0 for way 3. Fills, evicts and snoops do not touch it.
+
+A replaced region whose count is 0 is simply forgotten. A replaced region with
+a count above 0 becomes a live victim.
+
+Back-invalidates
+----------------
+
+A live victim gets one back-invalidate for each of its eight lines, line 0
+first, whatever its count, because the filter knows how many lines are present
+but not which. ``backinv_addr`` is the line's address bits 45 to 6, that is
+the region tag, set, bank and line.
+
+A victim's back-invalidates are sent only after every decision that its bank
+gave before the victim was chosen has been accepted at ``decision_ready``. A
+back-invalidate thus always reaches the L2 after the decision of any miss that
+the victim's count includes, and the L2 cancels such a miss (see
+`The L2's side`_).
+
+A victim stays live until all eight of its back-invalidates have been accepted.
+While it is live:
+
+* a snoop to its region is answered from it and changes nothing;
+* a local operation to its region waits until it is no longer live, and is then
+  processed as if the region were absent or as it has been allocated since;
+* other requests are not held up by it.
+
+Each bank holds up to four live victims. A lookup starts only with a free
+victim slot, so a full victim buffer holds back lookups in that bank and
+nothing else. Snoops never wait on back-invalidates.
+
+Back-invalidates from different banks and of different victims are merged in
+an order that the filter chooses. Those of one victim are in line order.
+
+Errors
+------
+
+Every SRAM word carries even parity over its other 33 bits. A way with bad
+parity is never matched and never chosen as a victim, every snoop to its set
+answers 2 and every lookup to its set gets a broadcast. The first error is
+logged in the error register with its bank, set and way, and every error is
+counted. Processing of the other ways is otherwise unchanged.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - two snoops
+     - processed and answered in the order accepted
+   * - two local operations on one region
+     - processed in the order accepted
+   * - local operations on different regions
+     - decisions of one bank in the order accepted; across banks the order is
+       free
+   * - a snoop and a local operation on one region
+     - the order is free, except that a snoop accepted at or after the edge at
+       which a lookup's decision is accepted sees that lookup, and a local
+       operation accepted at or after the edge at which a snoop's response is
+       accepted sees that snoop
+   * - two lookups on one set that both allocate
+     - processed in order, the second sees the first's allocation and
+       pseudo-LRU update
+   * - a fill or evict followed by another operation on one set, next cycle
+     - the second sees the first (the update is forwarded)
+   * - a request and a region being replaced in the same cycle
+     - the request sees the live victim
+   * - a lookup on a live victim's region
+     - waits for the victim to end
+   * - a full victim buffer
+     - lookups of that bank wait; snoops and other banks go on
+   * - ``response_ready`` low
+     - snoops stop being accepted once the 64 outstanding responses are taken
+   * - ``decision_ready`` low
+     - lookups of a bank stop once its eight decision slots are taken; fills and
+       evicts go on until queues fill
+   * - ``backinv_ready`` low
+     - walks stop; lookups stop once their bank's victim slots are full;
+       snoops go on
+
+Latency and throughput
+----------------------
+
+Latency counts rising edges of ``clk`` from the edge that accepts a request to
+the edge at which its response or decision is accepted, with the receiver
+always ready and no other traffic. It is 7 for a snoop and for a lookup, at
+every bank.
+
+With addresses spread over the banks and every receiver ready, the filter
+accepts a snoop and a local operation on every cycle. Each bank queues up to
+16 snoops and 16 local operations.
+
+Registers
+---------
+
+A register access is a four-phase handshake on ``reg_clk``. The master raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` steady. The
+filter raises ``reg_ack``, with ``reg_rdata`` valid for a read. The master
+lowers ``reg_req``, and the filter then lowers ``reg_ack``. The master holds
+its fields until ``reg_ack`` rises. The access is made in the core domain, so it
+takes a few cycles of each clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x5346_0001
+   * - 0x04
+     - CONTROL
+     - RW
+     - bit 0 force broadcast; bit 1 clear counters (reads 0, write 1 to clear
+       every counter)
+   * - 0x08
+     - STATUS
+     - RO
+     - bit 0 ready (every bank has ended its sweep); bit 1 an error is logged
+   * - 0x0C
+     - ERROR
+     - RW1C
+     - bit 31 valid, bits 12 to 10 bank, bits 9 to 2 set, bits 1 to 0 way;
+       writing 1 to bit 31 clears the log
+   * - 0x10
+     - SNOOPS
+     - RO
+     - snoops accepted
+   * - 0x14
+     - SNOOPS_NONE
+     - RO
+     - responses with no lines
+   * - 0x18
+     - LOOKUPS
+     - RO
+     - lookups accepted
+   * - 0x1C
+     - DIRECT
+     - RO
+     - decisions to go direct
+   * - 0x20
+     - FILLS
+     - RO
+     - fills accepted
+   * - 0x24
+     - EVICTS
+     - RO
+     - evicts accepted
+   * - 0x28
+     - BACKINVS
+     - RO
+     - back-invalidates accepted
+   * - 0x2C
+     - UNKNOWN
+     - RO
+     - snoops of unknown type
+   * - 0x30
+     - PARITY
+     - RO
+     - parity errors seen
+
+Counters are 32 bits and wrap. Other addresses read 0 and ignore writes.
+
+Resets
+------
+
+Each reset is asserted and released at an edge of its own clock, through a
+two-stage synchronizer. Either reset pin must stay low for at least three
+cycles of its clock while that clock runs.
+
+The core reset (``rst_n``) clears every region, queue, victim, counter and
+register but the register port's own state. ``snoop_ready`` and
+``local_ready`` fall no later than the third ``clk`` edge after ``rst_n``
+falls, and every output valid falls with them. After release each bank writes
+every set invalid, which takes 256 cycles, and then grants its credits.
+``snoop_ready`` and ``local_ready`` rise once every bank has done so, and a
+request accepted in the first cycle after that is processed normally. This is
+the end of the core reset. Requests that were accepted before it are dropped
+without an answer. A register access that meets a core reset completes after
+the reset ends.
+
+The register reset (``reg_rst_n``) clears the register port. An access in
+flight ends without an acknowledge, and the core side drops its half. The core
+domain, its counters and control register are unchanged. ``reg_ack`` is low
+during the reset and the port takes a new request in the first cycle after it.
+
+L2's side
+---------
+
+.. _The L2's side:
+
+The filter relies on the L2 for the following:
+
+* every miss lookup is followed by exactly one fill of that line, or by an
+  evict of it if the L2 abandons the miss, unless a back-invalidate cancels it;
+* a back-invalidate that names a line with a decided miss cancels the miss.
+  The L2 discards its data, sends neither fill nor evict for it, and repeats
+  the lookup later;
+* an upgrade that gets a decision after the line was back-invalidated is
+  dropped and repeated as a write miss lookup;
+* local operations on one region are sent in program order;
+* ``backinv_ready`` and ``decision_ready`` never wait on ``local_*``,
+  ``decision_*``, ``backinv_*`` or the ring, and a back-invalidate is accepted
+  only once the line has left the L2, its dirty data written back;
+* the L2 sends no evict for a line that a back-invalidate removed, and sends an
+  evict for every other line that leaves it;
+* a core reset of the filter is applied only together with a reset or flush of
+  the L2, because the filter forgets every region and drops every accepted
+  request.
+
+Known limitation
+----------------
+
+An evict that the L2 sends before it has accepted the back-invalidate of the
+same line is stale. If its region is allocated again by a lookup of another
+line before the evict is processed, the evict lowers the new count by one, and
+the region can later answer 0 with a line present. The rule that would settle
+this is that an evict or fill of a line that has not been looked up since its
+region's back-invalidates ended is ignored. The filter does not implement it
+yet.
+
+Test mode
+---------
+
+``test_mode`` high bypasses both reset synchronizers and holds every clock gate
+open. With ``scan_en`` high the flops shift from ``scan_in`` to ``scan_out``.
