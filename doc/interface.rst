@@ -271,7 +271,10 @@ A snoop names a line. Its response and its effect depend on its region.
      - 2
 
 A known snoop to a present region then updates the other clusters' part.
-A read raises it to at least clean, and a write or invalidate sets it to dirty.
+A read that is answered with lines present raises it to at least clean. A read
+answered 0, a write and an invalidate set it to dirty, because a reader that
+hears 0 from every cluster records the region as its own alone and may later
+write a line of it without a broadcast.
 A snoop to a pending region sets it to dirty whatever its type, since the fill
 that will follow carries a combined response that is older than this snoop.
 The count never changes on a snoop, and a snoop never allocates a region.
@@ -280,27 +283,35 @@ The count never changes on a snoop, and a snoop never allocates a region.
    :header-rows: 1
 
    * - Before
-     - Read
+     - Read, count 0
+     - Read, count above 0
      - Write or invalidate
    * - PC
+     - CD
      - CD
      - CD
    * - PD
      - DD
      - DD
+     - DD
    * - CC
+     - CD
      - CC
      - CD
    * - CD
      - CD
      - CD
+     - CD
    * - DI
+     - DD
      - DC
      - DD
    * - DC
+     - DD
      - DC
      - DD
    * - DD
+     - DD
      - DD
      - DD
 
@@ -383,13 +394,16 @@ Fills
 
 A fill reports that the line of an earlier lookup has arrived in the L2. It
 leaves the count alone and gets no answer. Its ``local_region`` is the combined
-region response of the other clusters (0 none, 1 clean, 2 or 3 dirty). A fill
-to an absent region is ignored. A fill to a pending region sets the other
+region response of the other clusters after a broadcast (0 none, 1 clean,
+2 dirty), or 3 after a direct decision, when there was no broadcast. A fill to
+an absent region is ignored. A fill to a pending region sets the other
 clusters' part from ``local_region``. In any other state the other clusters'
 part is never lowered, because a snoop recorded since the broadcast is newer
-than the fill's response. When ``local_region`` is 0 no other cluster shares
-the region, the L2 may take the line exclusive and modify it silently, so this
-cluster's part becomes dirty.
+than the fill's response. A fill never changes this cluster's part, since the
+L2 takes a line from a read miss shared (see `L2's side`_). The clean-here,
+others-invalid state does not exist, so a pending-clean region that learns of
+no other holder is recorded as others-clean, which only costs broadcasts of
+later write lookups.
 
 .. list-table:: State after a fill to a present region
    :header-rows: 1
@@ -397,35 +411,46 @@ cluster's part becomes dirty.
    * - Before
      - ``local_region`` 0
      - 1
-     - 2 or 3
+     - 2
+     - 3
    * - PC
-     - DI
      - CC
+     - CC
+     - CD
      - CD
    * - PD
      - DI
      - DC
      - DD
+     - DD
    * - CC
-     - DC
+     - CC
      - CC
      - CD
+     - CC
    * - CD
-     - DD
+     - CD
+     - CD
      - CD
      - CD
    * - DI
      - DI
      - DC
      - DD
+     - DI
    * - DC
      - DC
      - DC
      - DD
+     - DC
    * - DD
      - DD
      - DD
      - DD
+     - DD
+
+A pending region gets no direct decision, so code 3 on a pending region comes
+from no legal sequence. It is taken as dirty.
 
 Evicts
 ~~~~~~
@@ -476,8 +501,10 @@ While it is live:
 
 * a snoop to its region is answered from it and changes nothing;
 * a local operation to its region waits until it is no longer live, and is then
-  processed as if the region were absent or as it has been allocated since;
-* other requests are not held up by it.
+  processed as if the region were absent or as it has been allocated since.
+  Because a bank processes its local operations in order, the later local
+  operations of that bank wait behind it;
+* snoops and the other banks are not held up by it.
 
 Each bank holds up to four live victims. A lookup starts only with a free
 victim slot, so a full victim buffer holds back lookups in that bank and
@@ -523,14 +550,18 @@ Ordering
    * - a request and a region being replaced in the same cycle
      - the request sees the live victim
    * - a lookup on a live victim's region
-     - waits for the victim to end
+     - waits for the victim to end, and the bank's later local operations wait
+       behind it
    * - a full victim buffer
      - lookups of that bank wait; snoops and other banks go on
    * - ``response_ready`` low
-     - snoops stop being accepted once the 64 outstanding responses are taken
+     - snoops stop being accepted once 66 are owed a response, 64 in the
+       reorder buffer (the output register included) and two in the input
+       stage
    * - ``decision_ready`` low
-     - lookups of a bank stop once its eight decision slots are taken; fills and
-       evicts go on until queues fill
+     - lookups of a bank stop once its eight decision slots are taken, and the
+       local port stops at the first lookup that can't issue, since local
+       operations stay in order
    * - ``backinv_ready`` low
      - walks stop; lookups stop once their bank's victim slots are full;
        snoops go on
@@ -636,8 +667,9 @@ every set invalid, which takes 256 cycles, and then grants its credits.
 ``snoop_ready`` and ``local_ready`` rise once every bank has done so, and a
 request accepted in the first cycle after that is processed normally. This is
 the end of the core reset. Requests that were accepted before it are dropped
-without an answer. A register access that meets a core reset completes after
-the reset ends.
+without an answer. A register access that meets a core reset completes once
+the reset synchronizer releases, which can be before the sweep ends. STATUS
+bit 0 reads 0 until the readies rise.
 
 The register reset (``reg_rst_n``) clears the register port. An access in
 flight ends without an acknowledge, and the core side drops its half. The core
@@ -653,6 +685,16 @@ The filter relies on the L2 for the following:
 
 * every miss lookup is followed by exactly one fill of that line, or by an
   evict of it if the L2 abandons the miss, unless a back-invalidate cancels it;
+* the L2 takes a line from a read miss shared, and modifies a line only after
+  the decision of a write miss lookup or of an upgrade;
+* a snoop that meets the L2's own miss or upgrade of that line before its
+  decision has arrived marks it, if either of the two is a write. A marked miss
+  that then gets a direct decision is abandoned with an evict and looked up
+  again, and a marked upgrade that gets a direct decision is dropped and sent
+  again. The filter ordered the two the other way, so the L2 must not act on
+  the older decision;
+* when the L2 accepts the back-invalidate of a line, it drops any fill or evict
+  of that line that it has not sent yet;
 * a back-invalidate that names a line with a decided miss cancels the miss.
   The L2 discards its data, sends neither fill nor evict for it, and repeats
   the lookup later;
@@ -668,16 +710,17 @@ The filter relies on the L2 for the following:
   the L2, because the filter forgets every region and drops every accepted
   request.
 
-Known limitation
-----------------
+Stale fills and evicts
+----------------------
 
-An evict that the L2 sends before it has accepted the back-invalidate of the
-same line is stale. If its region is allocated again by a lookup of another
-line before the evict is processed, the evict lowers the new count by one, and
-the region can later answer 0 with a line present. The rule that would settle
-this is that an evict or fill of a line that has not been looked up since its
-region's back-invalidates ended is ignored. The filter does not implement it
-yet.
+A fill or evict that the L2 sent before it accepted the last back-invalidate
+of its region names a line that the walk has since removed. If it were
+processed after the walk, it could lower the count of the region allocated
+again by a later lookup. The filter therefore ignores every fill or evict of a
+region that was accepted at the local port before the last back-invalidate of
+that region was accepted at ``backinv_ready``, and is processed after it. A
+lookup accepted in that window is processed normally, because its decision
+comes after the walk.
 
 Test mode
 ---------

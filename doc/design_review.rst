@@ -1,0 +1,165 @@
+Centaury-SF design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults that they
+could show. Rows R1 to R10 come from that review. The later changes to the
+protocol and resets were reviewed in the same way, which gave rows S1 to S6.
+A case is rated serious when it gives a wrong response or decision, loses a
+transfer, deadlocks the ports or keeps the layout from closing.
+
+Bench runs are the testbench's ``+test=NAME`` runs. The message model and the
+pipeline model are the two protocol models that ``make model`` runs. The
+``workload``, ``latency``, ``backpressure`` and ``random`` runs cover every row
+again under load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A write miss to a region without local lines decides direct. A read
+       snoop from another cluster to the same line one cycle later answers
+       "no lines", and both clusters fetch the line from memory.
+     - serious
+     - A lookup allocates its region and adds one to the count, so the count
+       includes lines being fetched. The fill merges the other clusters'
+       response into the state.
+     - message model, ``inflight_miss``
+   * - R2
+     - A fill replaces a region that holds a dirty line. Until its
+       back-invalidates are accepted, a snoop to that region misses every way
+       and answers "no lines".
+     - serious
+     - Live victims are compared at issue. A snoop that hits one answers from
+       it, and a local operation on its region waits for the walk to end.
+     - message model, ``live_victim``
+   * - R3
+     - Two fills to one set read two cycles apart, with another set's lookup
+       between them. The second reads the old count while the first's word is
+       still unwritten, so the count ends one low.
+     - serious
+     - A write takes the first free cycle after the update register loads, and
+       issue holds back a read that would make a second write wait. The update
+       register is then the only forward source.
+     - pipeline model, ``same_set``
+   * - R4
+     - A write miss broadcasts, the combined response is clean and the fill
+       leaves the region clean here. The L2 modifies the line, and another
+       cluster's read goes direct and gets stale data.
+     - serious
+     - This cluster's part turns dirty at a write lookup and at any fill that
+       no other cluster shares.
+     - message model, ``write_then_read``
+   * - R5
+     - With ``backinv_ready`` low the victim buffer fills, and the next
+       allocation finds out at the end of the loop. Freezing the loop stops the
+       snoops, and an L2 that needs the ring to write back never raises
+       ``backinv_ready``.
+     - serious
+     - A lookup reserves a victim slot before it issues, and snoops never wait
+       on back-invalidates. ``backinv_ready`` must not wait on other traffic.
+     - message model deadlock check, ``backinv_stall``
+   * - R6
+     - ``rst_n`` falls while ``snoop_ready`` is high, and the L2 counts a
+       transfer that the filter drops. Later responses pair with the wrong
+       snoops, and the sweep forgets regions that the L2 still holds.
+     - serious
+     - The readies fall as the reset asserts. A core reset is applied only
+       with an L2 reset or flush, and the effect of each reset alone is
+       specified.
+     - ``core_reset``, ``reg_reset``
+   * - R7
+     - A flipped tag bit makes a snoop miss its region and answer "no lines".
+       An unknown snoop type that gets no response stalls the reorder buffer.
+     - serious
+     - A way with bad parity is never matched or chosen, its set answers
+       conservatively and the error is logged. An unknown type gets the
+       conservative answer and is counted. The late zero-count detect is gated
+       by good parity.
+     - ``errors``
+   * - R8
+     - Two stacked SRAMs take 84 um of an 88 um bank. The walled-in logic
+       column keeps about 4 um for some 120 nets and 880 hold buffers.
+     - serious
+     - The SRAMs stand in one row along the south edge as two mirrored pairs,
+       each facing its own logic column. The bank is about 100 x 84 um.
+     - first bank floorplan and placement, with its congestion map
+   * - R9
+     - Feeding the bank's IR run along whole M5 straps hides the drop along
+       them, about 0.9% over an SRAM pair, and single-cut stacks add 2.7%.
+     - serious
+     - The top's M8 straps run at 10 um pitch or less with multi-cut stacks,
+       and the bank's IR run is fed only at the stack points.
+     - bank and top IR runs
+   * - R10
+     - After reset the input stages' ready rises while the banks still sweep.
+       A snoop accepted in the first cycle waits about 260 cycles, and the port
+       accepts while the logic behind it is in reset.
+     - serious
+     - The readies stay low until every bank has ended its sweep and granted
+       its credits.
+     - ``core_reset``
+   * - S1
+     - A lookup decides direct for a region, and another lookup to the set
+       replaces the region before the fill. The back-invalidate can reach the
+       L2 before the decision, and the line then arrives in a region that the
+       filter has forgotten.
+     - serious
+     - Back-invalidates start only after every decision that the bank gave
+       earlier has been accepted, and each one cancels a decided miss of its
+       line.
+     - ``inflight_miss``
+   * - S2
+     - A request issues in the cycle in which its region is chosen as a victim.
+       The issue check does not see the victim yet and the forwarded word holds
+       the new region, so a snoop answers "no lines".
+     - serious
+     - The read stage compares each request with the victim made in the same
+       cycle.
+     - ``live_victim``
+   * - S3
+     - The L2 holds a line shared and wants to modify it. A write lookup would
+       raise the count with no fill to follow, and without one the region stays
+       clean here while the L2 writes.
+     - serious
+     - A write lookup with ``local_region[0]`` set is an upgrade. It makes the
+       region dirty here and leaves the count alone.
+     - ``write_then_read``
+   * - S4
+     - A broadcast's combined response shows no other holder, and another
+       cluster's write snoop arrives before the fill. The fill then clears the
+       other clusters' part, and a later read goes direct while that cluster
+       holds the line dirty.
+     - serious
+     - Lookups allocate in a pending state, and a snoop to a pending region
+       marks other clusters dirty. A fill lowers the other clusters' part only
+       in a pending state.
+     - ``inflight_miss``
+   * - S5
+     - The L2 sends an evict just before it accepts the same line's
+       back-invalidate, and a lookup of another line allocates the region
+       again first. The stale evict lowers the new count, and the region can
+       later answer "no lines" with a line held.
+     - serious
+     - Open. Ignoring an evict or fill of a line not looked up since the walk
+       ended would settle it, but that needs a bit for each line and the 34-bit
+       word has none spare. It is listed as a known limitation.
+     - stale evict bench run, expected to fail and kept on the pending list
+   * - S6
+     - With asynchronous reset assertion, ``rst_n`` falling between edges
+       changes the port readies and valids at a time that no path is timed
+       for, so the L2 can sample them while they change.
+     - serious
+     - Both resets are asserted as well as released at a clock edge through
+       the synchronizer.
+     - ``core_reset``
+
+None of the runs in the last column has been made yet. The testbench, the
+models and the layout scripts are being written, and the IR runs follow the
+first routed bank and top.

@@ -1,0 +1,396 @@
+Centaury-SF specification
+=========================
+
+Centaury-SF is the region snoop filter of one core cluster. The cluster's eight
+cores share a 2 MB L2, and the filter tracks the memory behind it in 512-byte
+regions of eight 64-byte lines. For each region it records whether other
+clusters may hold lines of it and how many of its lines this L2 holds or is
+fetching. Ring snoops to a region without local lines can then skip the L2
+tags, and a miss to a region that no other cluster shares can go straight to
+memory. The region states, the snoop response and the ordering point follow
+Cantin, Lipasti and Smith, "Improving Multiprocessor Performance with
+Coarse-Grain Coherence Tracking", ISCA 2005 (slides "Coarse-Grain Coherence
+Tracking", "Ordering" and "Comparison to RegionScout").
+
+Everything that is seen at the ports and registers, including every state
+transition, response and ordering rule, is stated in the interface
+specification and is not repeated here.
+
+Levels and names
+----------------
+
+The design has two levels. The bank partition is hardened once and placed
+eight times, and the top level holds the shared logic and the bank instances.
+
+============================  ==============================================
+Item                          Name
+============================  ==============================================
+top level                     ``sf_top``, sign-off configuration ``sf_top``
+bank partition                ``sf_bank``, instances ``u_bank0`` to ``u_bank7``
+SRAM                          ``fakeram7_256x34``, four a bank, behind ``sf_sram``
+core clock and reset          ``clk`` (900 MHz), ``rst_n`` (active low)
+register clock and reset      ``reg_clk`` (250 MHz), ``reg_rst_n`` (active low)
+modes                         ``func`` and ``shift``
+queue depth                   ``QUEUE_DEPTH`` in ``sf_pkg``, 16
+============================  ==============================================
+
+The queue depth moves the bank's size more than anything else. It is 16 for
+now and may be set between 8 and 24 after trial synthesis without changing the
+throughput, because the queues only absorb bursts to one bank.
+
+Targets
+-------
+
+========================================  ==========================================
+Target                                    Value
+========================================  ==========================================
+core clock                                900 MHz (1.111 ns) at SS, 0.63 V, 100 C
+setup and hold                            SS with 5% OCV, hold also at FF
+clock uncertainty                         35 ps setup, 8 ps hold
+register clock                            250 MHz, asynchronous to ``clk``
+scan shift                                100 MHz on both clocks
+port budgets                              given in the integration notes
+Vt mix                                    SLVT at most 32% of cells
+static IR drop                            3% a rail, 1% in the bank, 2% at the top
+bank                                      one outline, 54% utilization, ports north,
+                                          M1 to M5
+top                                       about 2:1, M1 to M7, power on M8 and M9,
+                                          channels at most 12 um
+latency                                   7 cycles for a snoop and a lookup, any bank
+throughput                                one snoop and one local operation a cycle
+========================================  ==========================================
+
+Clocks and modes
+----------------
+
+``clk`` runs the whole filter except the register port, which runs on
+``reg_clk``. The two are asynchronous. A register access crosses once in each
+direction as a request/acknowledge pair through ``sf_sync``, and the address,
+write data and read data are held steady by the handshake while they are
+sampled on the other side, so they need no synchronizer. The constraints bound
+those held buses with a maximum delay of one ``clk`` period rather than a false
+path, so a long route still settles before it is sampled.
+
+In ``func`` mode both clocks run at speed. In ``shift`` mode ``scan_en`` is high
+and both clocks run at 100 MHz, so shift timing is met easily and only hold
+needs care. There is no divided clock.
+
+Resets
+------
+
+Each reset is active low and passes through ``sf_reset_sync`` of its own
+domain, which takes both the assertion and the release at a clock edge. We
+synchronize the assertion as well because the readies and valids at the ports
+are flops, and an asynchronous clear would change them between edges where the
+L2 could sample them. Every flop uses the synchronized reset synchronously,
+since the kit's scan flops have no asynchronous reset. The banks get the core
+reset from the top as a registered input. With ``test_mode`` high the reset pin
+drives the reset directly, so a tester controls it.
+
+What each reset does alone, and when the ports may accept again, is stated in
+the interface specification, section Resets. In short, the readies stay low
+through the core reset and the banks' 256-cycle init sweep, and a register
+reset affects only the register port.
+
+Address and SRAM word
+---------------------
+
+A line address is 46 bits. Bits 8 to 6 name the line in its region, bits 11 to
+9 the bank, bits 19 to 12 the set and bits 45 to 20 the 26-bit region tag. The
+bank bits sit just above the region offset, so consecutive regions fall in
+consecutive banks and a stream spreads over all eight.
+
+Each bank keeps four ways of 256 sets, one way in each SRAM. A word is 34 bits.
+
+=======  ==========  =========================================
+Bits     Field       Contents
+=======  ==========  =========================================
+33:8     tag         region tag, address bits 45 to 20
+7:5      state       region state, coded as in the interface
+4:1      count       lines held or being fetched, 0 to 8
+0        parity      even parity over bits 33 to 1
+=======  ==========  =========================================
+
+Units
+-----
+
+The top level has the following units.
+
+=========================  ===================================================
+Unit                       Job
+=========================  ===================================================
+input stages               registered skid buffers on snoop and local, with
+                           ready from a flop
+address router             bank select from address bits 11 to 9, credit
+                           counters for each bank's two queues, snoop sequence
+                           numbers
+response collector         64-entry reorder buffer of responses, released in
+                           snoop order, and a snoop is sent only with a free
+                           entry
+decision merge             round robin over the banks, eight return slots a
+                           bank reserved at issue
+back-invalidate merge      round robin over the banks, two credits a bank
+counters and registers     event counters, control and status in the core
+                           domain, port logic in the ``reg_clk`` domain
+reset synchronizers        one for each domain
+=========================  ===================================================
+
+Each bank has the following units.
+
+=========================  ===================================================
+Unit                       Job
+=========================  ===================================================
+request queues             snoop and local queues of ``QUEUE_DEPTH`` entries,
+                           bypassed when empty
+issue and hazard control   picks one request a cycle for the SRAM read,
+                           schedules writes, finds same-set and live-victim
+                           hazards
+tag compare and update     four-way compare, parity check, response, decision,
+                           new state and count, forwarding
+victim selection           pseudo-LRU, three bits a set in a 256-entry flop
+                           array
+victim buffer              four live victims (tag, set, state, count), each
+                           walked over its eight lines
+init sweep                 writes every set invalid after reset, then grants
+                           the credits
+=========================  ===================================================
+
+Every crossing between a bank and the top is register to register, with a
+valid and credits and no combinational ready. Accepted decisions and
+back-invalidates are reported back to their bank (``decision_done``,
+``backinv_done``), which frees the bank's slots and credits.
+
+Bank pipeline
+-------------
+
+A request leaves the bank input register, reads its set in all four ways at
+once and is compared at the next edge. Its new word is written back to one way
+from the update register. A write goes to its SRAM in the first cycle after the
+update register loads in which no read is issued. Issue holds back a read
+whenever that read would make a second write wait. The update register is
+therefore the only word not yet in the SRAM, and it is the only forwarding
+source. An access to the same set one cycle later reads the stale word and
+takes the new one from the update register.
+
+This gives the loop that sets the bank's timing. It starts at the SRAM read
+data and runs through the forward multiplexer, the tag compare, victim
+selection, the count and state update and the parity tree, back into the update
+register, all in one cycle. The pseudo-LRU bits of the set are written at the
+same edge, so the next access to the set reads them fresh.
+
+=====================================================  ===========
+Loop budget at SS                                      ps
+=====================================================  ===========
+period                                                 1111
+setup uncertainty                                      35
+SRAM clock to read data (218 typical, derated 10%)     240
+flop setup and clock skew                              60
+left for the loop, after 5% OCV (776 / 1.05)           about 740
+kept as slack for the late zero-count detect           60
+=====================================================  ===========
+
+The SRAM figure rests on the typical-only abstract view of the macro, so the
+budget is an estimate until extracted timing at SS replaces it. The two logic
+columns of the loop stand about 30 um apart, which costs about 25 ps of wire.
+The loop must close at freeze with at least 60 ps of slack, so the zero-count
+detect can be added beside the compare without moving anything.
+
+Requests are compared with the live victims at issue, off the loop. Only the
+victim made in the same cycle is compared at the read stage, because it is not
+in the victim buffer yet when the next request issues. A lookup reserves a
+victim slot before it issues, so a full victim buffer stops issue and never the
+loop.
+
+Latency and throughput
+----------------------
+
+Latency counts rising edges from the edge that accepts a request to the edge at
+which its answer is accepted, with the receiver always ready. The table gives
+the register that each edge loads.
+
+====  ============================  ============================
+Edge  Snoop                         Lookup
+====  ============================  ============================
+0     top input register            top input register
+1     router register               router register
+2     bank input register           bank input register
+3     SRAM read                     SRAM read
+4     update register, bank output  update register, bank output
+5     reorder buffer write          decision merge register
+6     response output register      decision output register
+7     response accepted             decision accepted
+====  ============================  ============================
+
+No stage is spare. The wires from edge 1 to 2 and from 4 to 5 run up to about
+550 um, from the snoop logic at the west end of the strip to the lower-row bank
+at the east end. If either misses the clock at placement, the router's bank
+select moves into the input stage and the freed stage becomes a repeater
+register in the channel.
+
+A snoop and a local operation every cycle, spread over eight banks, give each
+bank 0.25 requests a cycle. Each request is a read and mostly a write, so a bank
+needs about 0.5 SRAM accesses a cycle of the one that its single-port SRAMs
+allow.
+
+Bank port budgets
+-----------------
+
+Every bank port has a flop beside its pin. Inside the bank a port path may take
+at most 150 ps, from the pin to the flop with its setup or from the clock to the
+pin. That leaves the top 926 ps of the 1076 ps after uncertainty for the channel
+wire, its repeaters and the top's own flop. The budgets assume that the top's
+tree makes up the bank's insertion delay, so that bank and strip flops see the
+clock together, and flat timing checks both the budgets and that skew.
+
+Floorplan
+---------
+
+The sizes below come from the cell estimates and the SRAM's abstract view. They
+are estimates until the first synthesis and placement measure them.
+
+====================================================  ===================  ===============
+Item                                                  Estimate             Measured
+====================================================  ===================  ===============
+bank standard cells, 24,000 at about 0.12 um2         2,900 um2            to be measured
+four SRAMs, 8.93 x 42 um each                         1,500 um2            fixed by macro
+bank outline at 54% utilization                       about 100 x 84 um    to be measured
+top cells, 15,000                                     1,800 um2            to be measured
+top die                                               about 448 x 216 um   to be measured
+====================================================  ===================  ===============
+
+The bank's 4,400 um2 at 54% need about 8,150 um2, counting the SRAMs as placed
+area. We take a height of 84 um, which is the SRAM row (42 um) and about 40 um
+for the logic above it, and round the width of 97 um up to 100 um. The width
+also carries the bank's 174 signal pins on its north edge at about 0.57 um
+spacing. The outline is resized from the first synthesis so that the measured
+utilization is 54%.
+
+In the bank the four SRAMs stand in one row against the south edge, as two
+mirrored pairs. In each pair the pin edges (M4, on the macro's left side) face a
+logic column between the two SRAMs. Those columns hold the compare and update
+loop and the hold buffers on the SRAM inputs. Queues, the victim buffer and the
+port registers fill the 40 um above the row, next to the ports, whose order
+follows the top's interfaces. A 2x2 group of SRAMs was rejected because two
+stacked SRAMs (84 um) take nearly the bank's whole height. That walls the logic
+column in and leaves no room for its roughly 120 nets and 880 hold buffers to
+get out.
+
+The top places the banks in two rows of four, all with ports north, inside a
+6 um margin and with 12 um channels between them. A 24 um strip along the north
+edge holds the top's logic under its pins. Snoop and response logic sit at the
+west, the local router and decision merge in the middle, and the
+back-invalidate merge and registers at the east.
+
+=============  ===================================  =======
+Direction      Sum                                  um
+=============  ===================================  =======
+width          6 + 4 x 100 + 3 x 12 + 6             448
+height         6 + 84 + 12 + 84 + 6 + 24            216
+=============  ===================================  =======
+
+The north edge carries 252 signal pins, the south edge 46. Top wires run over
+the banks on M6 and M7. Buffers and repeater registers sit in the strip and the
+channels.
+
+Power
+-----
+
+Static IR drop must stay within 3% of each rail, counting 3 mW for every SRAM.
+The drops of the two levels add, so the bank gets 1% and the top 2%. The
+SRAMs alone take 12 mW a bank and 96 mW in all. The logic's share is to be
+measured from the workload run's activity.
+
+The top grid is a mesh of M8 and M9. Over the banks the M8 straps run at 10 um
+pitch or less and reach the banks' M5 straps through multi-cut via stacks. The
+bank routes M1 to M5, and its supply pins are its M5 straps, which cross the
+SRAMs' M4 supply straps. The bank's own IR run is fed only at the points below
+the top's stacks, not along whole straps, so the drop along its M5 straps counts
+in its 1%. Over an SRAM pair that drop would be near 0.9% at a 20 um feed
+spacing, which is why the top's pitch is 10 um.
+
+Clock structure
+---------------
+
+``clk`` enters at the centre of the south edge and runs north in the middle
+channel. A tree there balances the eight bank clock pins with the strip's flops.
+The upper row's clock pins lie at the strip and the lower row's in the channel
+between the rows. Each bank has its own tree, whose insertion delay comes with
+its timing view, and flat timing across both levels decides the balance.
+``reg_clk`` feeds only the register port at the east end of the strip.
+
+Clock gates (``sf_clock_gate``, with a test enable) sit on the queue entries,
+the pseudo-LRU array and the counters. ``test_mode`` holds every gate open.
+
+Scan
+----
+
+Plain flops are replaced by scan flops after the floorplan, and the chains are
+stitched by location after global placement. Each bank has two chains on its
+own scan ports, and the top has four, which gives 20 chains on ``scan_in`` and
+``scan_out``. Chain lengths are to be measured after stitching. A scan shift
+simulation runs through every chain.
+
+Flow
+----
+
+Each level runs through the same stages, the bank first.
+
+#. Synthesis of the RTL with the slow corner's libraries.
+#. Floorplan with the outline, macro placement, pins and keep-outs, found by
+   query from the netlist.
+#. Power grid.
+#. Scan flop replacement, then global placement and chain stitching.
+#. Detailed placement, clock tree and timing repair.
+#. Global and detailed routing, then fill.
+#. Extraction, timing at both corners and the hand-off views.
+
+The bank's LEF and a timing view for each corner, each written in a session of
+its own, feed the top. A project script then times both levels flat with
+extracted parasitics. The sign-off command runs each level, bank first.
+
+Continuous integration runs the sign-off command's lock, design and bench
+checks and the bank's flow through global placement, with an equivalence check
+of that netlist against the RTL and an early check of the placed design.
+
+Late change
+-----------
+
+After freeze, victim selection will prefer a way whose count is zero before it
+falls back to the pseudo-LRU. This adds a zero-count detect on the read data
+beside the tag compare, gated by good parity so that a corrupted count never
+drops a region without its back-invalidates. The change is an ECO on the frozen
+bank database, taken by all eight instances, with the outline and every pin in
+place. The frozen RTL and scripts stay as they are. The RTL change is a patch
+applied to a copy, and the ECO netlist must be equivalent to the patched RTL.
+
+Decisions
+---------
+
+The following points go beyond the first plan and were settled in its review
+and in the interface specification.
+
+* Two pending states (PC, PD) mark a region that a lookup has allocated before
+  its fill has brought the other clusters' response. They use the code of the
+  clean-here, others-invalid state of the coarse-grain tracking protocol,
+  which the filter never needs.
+* A fill lowers the other clusters' part only in a pending state. In any other
+  state a snoop recorded since the broadcast is newer than the fill's combined
+  response, and a snoop to a pending region makes it dirty for that reason.
+* An upgrade is a write lookup with ``local_region[0]`` set. It makes the
+  region dirty here, leaves the count alone and has no fill after it.
+* A victim's back-invalidates start only after every decision that its bank gave
+  before the victim was chosen has been accepted. The L2 treats each one as
+  cancelling a decided miss of that line.
+* A request that issues in the cycle in which its region becomes a victim is
+  caught by the read-stage compare with that victim.
+* Both resets are asserted as well as released at a clock edge.
+* An evict that crosses a back-invalidate of its line can lower the count of a
+  region allocated again since. This is a known limitation, listed in the
+  interface specification.
+
+Status
+------
+
+The RTL, the testbench, the protocol models and the flow scripts are being
+written. No synthesis, placement, model or bench run exists yet, so every size
+and timing figure in this document is an estimate.
