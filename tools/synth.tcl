@@ -1,0 +1,60 @@
+# Synthesis of one level: gatesyn tools/synth.tcl LEVEL SDC OUT THREADS [FILES..]
+lassign $argv level sdc out threads
+set sources [lrange $argv 4 end]
+set reports $out/synth
+file mkdir $reports
+
+# libraries: LVT first, SLVT allowed, slow corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $lib_dir/fakeram7_256x34.lib
+
+# cells
+# DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by the
+# scan hooks and the RTL's wrappers only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_port_buffer BUFx2_ASAP7_75t_L
+set_thread_count $threads
+
+# Registers keep their names, polarity and count so that the netlist pairs with
+# the RTL register by register in the equivalence and sign-off checks.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# design
+# The top takes each bank as a black box, hardened apart.
+if {$level eq "sf_top"} {
+  read_rtl -top sf_top -blackbox sf_bank {*}$sources
+  set_reset_inputs {rst_n reg_rst_n}
+} else {
+  read_rtl -top $level {*}$sources
+  set_reset_inputs rst_n
+}
+read_sdc -read_dir /opt/signoff $sdc
+
+# Synthesis aims at a late derate 5% above the constraints' to leave room for
+# what placement and the clock tree lose.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
+# The bank's loop from the SRAM read data back into the update register keeps
+# 60 ps spare, which the planned zero-count detect beside the compare needs.
+if {$level eq "sf_bank"} {
+  set_path_margin -from [get_pins u_way*.u_macro/clk] 60
+}
+
+synthesize -stages $reports/stages
+
+# results
+write_netlist $out/synth.v
+report_results > $reports/results.txt
+report_cell_usage > $reports/cells.txt
+report_estimate -path_count 4 > $reports/estimate.txt
+report_checks -path_count 20 > $reports/paths.txt
+write_register_record $reports/registers.tsv
