@@ -1,0 +1,81 @@
+# sf_top, functional mode (times in ps, capacitance in fF)
+
+# clocks
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Test mode stays off in functional mode, so the reset synchronizers and clock
+# gates work as in the field. scan_en is left free so that the flow also
+# repairs hold on the shift paths.
+set_case_analysis 0 [get_ports test_mode]
+
+# Budgets count from the mean clock arrival at the top's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# snoop in and region response out, through the ring stop
+set snoop_inputs [get_ports {snoop_valid snoop_addr* snoop_type* snoop_tag* response_ready}]
+set snoop_outputs [get_ports {snoop_ready response_valid response_region*}]
+set_input_delay {*}$core -max 555 $snoop_inputs
+set_input_delay {*}$core -min 0 $snoop_inputs
+set_output_delay {*}$core -max 555 $snoop_outputs
+set_output_delay {*}$core -min 0 $snoop_outputs
+
+# local operations in and decisions out
+set local_inputs [get_ports {local_valid local_addr* local_op* local_region* local_tag* decision_ready}]
+set local_outputs [get_ports {local_ready decision_valid decision_broadcast decision_tag*}]
+set_input_delay {*}$core -max 445 $local_inputs
+set_input_delay {*}$core -min 0 $local_inputs
+set_output_delay {*}$core -max 445 $local_outputs
+set_output_delay {*}$core -min 0 $local_outputs
+
+# back-invalidates out
+set_input_delay {*}$core -max 445 [get_ports backinv_ready]
+set_input_delay {*}$core -min 0 [get_ports backinv_ready]
+set_output_delay {*}$core -max 445 [get_ports {backinv_valid backinv_addr*}]
+set_output_delay {*}$core -min 0 [get_ports {backinv_valid backinv_addr*}]
+
+# register port on reg_clk
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register -max 1800 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 1800 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# test pins, at the local interface's budget
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max 445 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 445 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# The resets are asynchronous and only enter two-stage synchronizers. Each is
+# bounded to one period of its own clock so that both stages see it in the same
+# cycle, and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 4000
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# The register port crosses between reg_clk and clk as request and done levels
+# through two-stage synchronizers. Its fields and read data are held from before
+# the level changes until after the other side has seen it, so one core period
+# keeps them ahead of the synchronized level. Hold is not checked across.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1111
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

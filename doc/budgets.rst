@@ -1,0 +1,94 @@
+Port budgets
+============
+
+The top's port budgets are the specification's: 555 ps for the snoop and
+response interfaces, 445 ps for the local, decision and back-invalidate
+interfaces and 1.8 ns for the register port on ``reg_clk``, each counted from
+the mean clock arrival at the registers. This document derives the budgets of
+the bank partition, whose ports face the top's own registers.
+
+Bank ports
+----------
+
+Every bank input comes from a top register (the router's request registers, the
+decision and back-invalidate merges' done signals, the registered core reset),
+and every bank output goes to a top register (the reorder buffer, the decision
+and back-invalidate merges, the credit counters, the error log). The farthest
+bank sits about 550 um from the top's logic strip, so each such path is a top
+flop, up to 550 um of repeated wire on M6 and M7, and the bank's own logic at
+its port. The period, less the 35 ps setup uncertainty, leaves 1076 ps for the
+two sides together.
+
+We estimate the top's side at the slow corner from the kit's Liberty tables and
+the platform's wire values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+     - How it was got
+   * - clock to output of the launching flop
+     - 85
+     - DFFHQNx2 LVT at SS, 40 ps clock slew, 6 fF load
+   * - 550 um of repeated wire
+     - 270
+     - BUFx4 LVT at SS every 150 um of M7: 58 ps for the buffer into
+       23 fF (22 fF of wire at 0.147 fF/um and one input pin) and 16 ps for the
+       segment's own RC at 12.5 ohm/um, 3.7 segments
+   * - late derate
+     - 18
+     - 5% of the two lines above
+   * - clock skew between the top's flop and the bank's register
+     - 30
+     - the most that sign-off allows a register on a port path from the mean
+       arrival on ASAP7
+   * - top's side, inputs
+     - 403
+     - sum
+   * - top's side, outputs
+     - 330
+     - wire 284 with derate, 15 ps setup of the capturing flop, 30 ps skew
+
+The bank keeps part of the logic at its ports. The worst bank input path in
+the first synthesis runs from ``backinv_done`` through the victim walk's
+control into its registers, about 460 ps with ideal clocks and wires estimated
+by fan-out, so a registered boundary alone does not describe the bank.
+
+We therefore split the period at the bank's pins in the middle. Each input and
+output of the bank gets half the period as its budget, which leaves the top
+about 150 ps (inputs) and 225 ps (outputs) over its estimate, and the bank
+521 ps for its own logic on each port path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, ps
+     - Output delay, ps
+   * - ``rst_n``, ``snoop_in_*``, ``local_in_*``, ``decision_done``,
+       ``backinv_done``
+     - 0 to 555
+     -
+   * - ``snoop_credit``, ``local_credit``, ``response_out_*``,
+       ``decision_out_*``, ``backinv_out_*``, ``error_*``
+     -
+     - 0 to 555
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (functional mode)
+     - 0 to 555
+     - 0 to 555
+   * - every port in scan shift mode (10 ns period)
+     - 0 to 2000
+     - 0 to 2000
+
+The minimum delays are 0, so hold at the bank's pins is checked as if the top's
+flop and wire added nothing. These figures are estimates. Flat timing across
+both levels with extracted parasitics decides whether the split holds, and
+these budgets are revised from its first run.
+
+Drivers and loads
+-----------------
+
+Every port of both levels is driven by a BUFx4 LVT cell and loaded with 4 fF in
+the constraints, which stands for a buffer input and a short wire on the other
+side of the pin. The clock ports take the same driver.

@@ -1,0 +1,68 @@
+# Bank outline from the synthesized area
+
+# frozen outline
+if { [env_var_exists_and_non_empty DIE_AREA] } {
+  puts "Bank outline kept: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+  return
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if { $site != "NULL" } {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# cell and macro area
+# Flops count at their scan twin's area, since the swap follows at once.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $name -> edge drive suffix] } {
+    set twin [$db findMaster "SDF${edge}x${drive}_$suffix"]
+    if { $twin != "NULL" } {
+      set master $twin
+    }
+  }
+  set area [expr { [ord::dbu_to_microns [$master getWidth]] *
+                   [ord::dbu_to_microns [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+    set macro_width [ord::dbu_to_microns [$master getWidth]]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+
+# SRAM row across the south edge
+set macro_count [llength [find_macros]]
+if { $macro_count != 4 } {
+  utl::error FLW 700 "The bank needs four SRAMs, found $macro_count."
+}
+set row_width [expr { 4 * $macro_width + 2 * $::env(SRAM_COLUMN) + 2 * $::env(SRAM_SIDE_MIN) }]
+
+# size at the target utilization
+#
+# The die height plus the top's channel is a whole number of M8 strap
+# pitches, so that the top's straps cross both rows of banks at the feed
+# points of the bank's IR run. The pin band takes up the rest of a row.
+set core_area [expr { ($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION) }]
+set ideal_width [expr { max(sqrt($core_area / $::env(FLOORPLAN_ASPECT)), $row_width) }]
+set ideal_height [expr { $core_area / $ideal_width }]
+set pitch $::env(POWER_FEED_PITCH)
+set pitches [expr { round(($ideal_height + $::env(PIN_BAND) + $::env(TOP_CHANNEL)) / $pitch) }]
+set die_height [expr { $pitches * $pitch - $::env(TOP_CHANNEL) }]
+set height [expr { floor(($die_height - $::env(PIN_BAND)) / $row_height) * $row_height }]
+set width [expr { max($core_area / $height, $row_width) }]
+set width [expr { ceil($width / $site_width) * $site_width }]
+
+set ::env(CORE_AREA) [format "0 0 %.3f %.3f" $width $height]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $die_height]
+puts [format "Bank outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %s" \
+  $cell_area $macro_area $width $height $::env(DIE_AREA)]

@@ -1,0 +1,53 @@
+# Bank partition, hardened once for its eight instances
+export DESIGN_NAME = sf_bank
+export DESIGN_NICKNAME = sf_bank
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# inputs
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sf_bank_func.sdc
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# floorplan, cells and SRAMs at 54% of the core
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ASPECT = 0.84
+export SRAM_COLUMN = 12
+export SRAM_SIDE_MIN = 14
+export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/bank_outline.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/bank_macros.tcl
+
+# pins, all on the north edge in the top's interface order
+export IO_CONSTRAINTS = $(LAYOUT_SCRIPTS)/pins.tcl
+export PIN_LAYER = M5
+export NORTH_PINS = \
+  snoop_in_valid snoop_credit snoop_in_tag snoop_in_set snoop_in_type snoop_in_seq \
+  response_out_valid response_out_seq response_out_region \
+  local_in_valid local_credit local_in_tag local_in_set local_in_line local_in_op \
+  local_in_region local_in_lookup_tag \
+  decision_out_valid decision_done decision_out_broadcast decision_out_lookup_tag \
+  backinv_out_valid backinv_done backinv_out_line \
+  error_valid error_set error_way \
+  rst_n scan_en test_mode scan_in scan_out
+export NORTH_CENTRE_PIN = clk
+
+# power grid
+export PDN_TCL = $(LAYOUT_SCRIPTS)/bank_pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/floorplan_done.tcl
+export POWER_FEED_FILE = power_feed_points.txt
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/sram_clock.tcl

@@ -1,0 +1,54 @@
+# Top level with the eight hardened banks
+export DESIGN_NAME = sf_top
+export DESIGN_NICKNAME = sf_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# inputs and the bank's views
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sf_top_func.sdc
+export BANK_VIEWS ?= $(PROJECT_DIR)/build/sf_bank/views
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/sf_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/sf_bank_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/sf_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/sf_bank_fast.lib
+
+# floorplan
+export TOP_ASPECT = 2
+export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/top_macros.tcl
+
+# pins
+# The L2 interfaces stand on the north edge in the L2 controller's order,
+# with the registers at the east end. Clocks, resets and test pins stand on
+# the south edge.
+export IO_CONSTRAINTS = $(LAYOUT_SCRIPTS)/pins.tcl
+export PIN_LAYER = M5
+export NORTH_PINS = \
+  snoop_valid snoop_ready snoop_addr snoop_type snoop_tag \
+  response_valid response_ready response_region \
+  local_valid local_ready local_addr local_op local_region local_tag \
+  decision_valid decision_ready decision_broadcast decision_tag \
+  backinv_valid backinv_ready backinv_addr \
+  reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata
+export SOUTH_PINS = rst_n reg_clk reg_rst_n test_mode scan_en scan_in scan_out
+export SOUTH_CENTRE_PIN = clk
+
+# power grid
+export PDN_TCL = $(LAYOUT_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/floorplan_done.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/upper_layer_rc.tcl

@@ -1,0 +1,29 @@
+# Centaury-SF bank partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the bank's planned 24,000 cells
+
+[limits]
+ir_drop_pct = 1.0                  # the bank's share of the 3% per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram7_256x34 = 3.0     # counted for each SRAM
+
+# core clock, 900 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+# scan shift, 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]

@@ -1,0 +1,78 @@
+# Centaury-SF top level
+include = "signoff/sf_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sf_top/synth.v"
+def = "build/sf_top/final.def"
+gds = "build/sf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_top_shift.sdc"]
+
+# test pins in functional mode
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# scan shift, every port at a fifth of the period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/sf_fault_pkg.sv", "tb/fakeram7_256x34.sv"]
+
+# the hardened bank, from its own build
+[[macro]]
+name = "sf_bank"
+lef = "build/sf_bank/views/sf_bank.lef"
+gds = "build/sf_bank/final.gds"
+lib = { slow = "build/sf_bank/views/sf_bank_slow.lib", typical = "build/sf_bank/views/sf_bank_typ.lib", fast = "build/sf_bank/views/sf_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through the two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the reset pins around their synchronizers, straight to the registers"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level*", "u_registers.done_level*"]
+reason = "request and done levels of the four-phase crossing between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write*", "u_register_port.request_address*", "u_register_port.request_wdata*",
+        "u_registers.read_data*"]
+reason = "register fields and read data, held from before their level changes until the other side has seen it"
