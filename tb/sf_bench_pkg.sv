@@ -1,0 +1,684 @@
+// Bench state shared by the runs: the L2's lines, the scoreboard and the traffic
+package sf_bench_pkg;
+
+  import sf_pkg::*;
+  import sf_model_pkg::*;
+
+  typedef enum int {
+    LINE_MISS    = 1,
+    LINE_DECIDED = 2,
+    LINE_HELD    = 3,
+    LINE_TAKEN   = 4
+  } line_state_t;
+
+  // force-broadcast bit as the bench knows it
+  localparam int FORCE_OFF = 0;
+  localparam int FORCE_CHANGING = 1;
+  localparam int FORCE_ON = 2;
+
+  typedef struct {
+    logic [ADDR_BITS-1:0] addr;
+    logic [3:0] kind;
+    int expected;
+    bit gated;
+    logic [ADDR_BITS-1:0] gate_line;
+  } snoop_item_t;
+
+  typedef struct {
+    logic [ADDR_BITS-1:0] addr;
+    logic [1:0] op;
+    logic [1:0] region;
+    int expected;
+  } local_item_t;
+
+  typedef struct {
+    logic [ADDR_BITS-1:0] addr;
+    bit upgrade;
+    longint accepted;
+    int force_state;
+    int expected;
+  } lookup_info_t;
+
+  typedef struct {
+    int response;
+    int alternative;
+    int expected;
+    int set_key;
+    logic [ADDR_BITS-1:0] addr;
+    longint accepted;
+  } response_info_t;
+
+  function automatic logic [39:0] line_of(logic [ADDR_BITS-1:0] addr);
+    return addr[45:6];
+  endfunction
+
+  function automatic snoop_item_t snoop_item(logic [ADDR_BITS-1:0] addr, logic [3:0] kind, int expected = -1);
+    snoop_item_t item;
+    item.addr = addr;
+    item.kind = kind;
+    item.expected = expected;
+    item.gated = 1'b0;
+    item.gate_line = '0;
+    return item;
+  endfunction
+
+  function automatic local_item_t local_item(logic [ADDR_BITS-1:0] addr, logic [1:0] op, logic [1:0] region = 2'd0,
+                                             int expected = -1);
+    local_item_t item;
+    item.addr = addr;
+    item.op = op;
+    item.region = region;
+    item.expected = expected;
+    return item;
+  endfunction
+
+  class sf_bench;
+
+    sf_model model;
+    longint now;
+    string failures [$];
+
+    // the L2's lines, by line address
+    line_state_t lines [logic [39:0]];
+    longint decided_at [logic [39:0]];
+    bit upgrade_pending [logic [39:0]];
+
+    // lookups accepted and not yet decided, by tag
+    lookup_info_t lookups [int];
+    bit [255:0] tag_reserved;
+    int tag_next;
+
+    // responses owed, in snoop order
+    response_info_t responses [$];
+
+    // race fences, by bank and set
+    longint last_local [int];
+    longint settle_until [int];
+    int snoops_waiting [int];
+    int lookups_waiting [int];
+
+    // sets of the requests on the wires and not yet taken, or -1
+    int wire_snoop_key;
+    int wire_local_key;
+
+    // transfers seen at the ports
+    int unsigned snoops;
+    int unsigned snoops_none;
+    int unsigned lookups_accepted;
+    int unsigned direct;
+    int unsigned fills;
+    int unsigned evicts;
+    int unsigned backinvs;
+    int unsigned unknown;
+    int force_state;
+
+    // worst latencies, in edges
+    int snoop_latency;
+    int lookup_latency;
+
+    // traffic choices of the random runs
+    bit [7:0] bank_mask;
+    int pool_sets [BANKS][$];
+    int pool_tags;
+    int unknown_percent;
+    int lookup_limit;
+    int local_weights [5];
+
+    function new();
+      model = new();
+      bank_mask = 8'hff;
+      pool_tags = 6;
+      unknown_percent = 0;
+      lookup_limit = 24;
+      local_weights = '{30, 25, 15, 8, 4};
+      for (int b = 0; b < BANKS; b++) begin
+        pool_sets[b] = '{3 + 8 * b, 77 + 8 * b, 150 + 8 * b, 100 + 8 * b, 25 + 8 * b, 180 + 4 * b};
+      end
+      reset();
+    endfunction
+
+    function void fail(string message);
+      failures.push_back(message);
+    endfunction
+
+    // Core reset: the filter forgets everything and the L2 is flushed with it.
+    function void reset();
+      model.reset();
+      lines.delete();
+      decided_at.delete();
+      upgrade_pending.delete();
+      lookups.delete();
+      tag_reserved = '0;
+      tag_next = 0;
+      responses.delete();
+      last_local.delete();
+      settle_until.delete();
+      snoops_waiting.delete();
+      lookups_waiting.delete();
+      wire_snoop_key = -1;
+      wire_local_key = -1;
+      clear_counts();
+      force_state = FORCE_OFF;
+      snoop_latency = 0;
+      lookup_latency = 0;
+    endfunction
+
+    function void clear_counts();
+      snoops = 0;
+      snoops_none = 0;
+      lookups_accepted = 0;
+      direct = 0;
+      fills = 0;
+      evicts = 0;
+      backinvs = 0;
+      unknown = 0;
+      model.clear_counters();
+    endfunction
+
+    function void set_now(longint edge_number);
+      now = edge_number;
+      model.now = edge_number;
+    endfunction
+
+    // lookup tags
+    function int reserve_tag();
+      for (int i = 0; i < 256; i++) begin
+        int tag;
+        tag = (tag_next + i) % 256;
+        if (!tag_reserved[tag]) begin
+          tag_reserved[tag] = 1'b1;
+          tag_next = (tag + 1) % 256;
+          return tag;
+        end
+      end
+      return -1;
+    endfunction
+
+    function line_state_t line_state(logic [ADDR_BITS-1:0] addr);
+      logic [39:0] line;
+      line = line_of(addr);
+      return lines.exists(line) ? lines[line] : line_state_t'(0);
+    endfunction
+
+    // snoop accepted
+    function void snoop_accepted(logic [ADDR_BITS-1:0] addr, logic [3:0] kind);
+      response_info_t info;
+      logic [39:0] line;
+      snoops++;
+      info.response = model.snoop(addr, kind, info.alternative);
+      info.expected = -1;
+      info.addr = addr;
+      info.accepted = now;
+      info.set_key = -1;
+      if (kind > SNOOP_INVALIDATE) begin
+        unknown++;
+      end else begin
+        info.set_key = addr_set_key(addr);
+        snoops_waiting[info.set_key] = snoops_waiting.exists(info.set_key) ? snoops_waiting[info.set_key] + 1 : 1;
+      end
+      responses.push_back(info);
+
+      // a write or invalidate takes the line from the L2, which then evicts it
+      line = line_of(addr);
+      if (kind inside {SNOOP_WRITE, SNOOP_INVALIDATE} && lines.exists(line) && lines[line] == LINE_HELD) begin
+        lines[line] = LINE_TAKEN;
+      end
+    endfunction
+
+    // the run's own expectation for the snoop just accepted
+    function void expect_response(int expected);
+      if (expected >= 0 && responses.size() > 0) begin
+        responses[responses.size() - 1].expected = expected;
+        if (responses[responses.size() - 1].response != expected) begin
+          fail($sformatf("the model answers %0d to the snoop of %h, the specification %0d",
+                         responses[responses.size() - 1].response, responses[responses.size() - 1].addr, expected));
+        end
+      end
+    endfunction
+
+    // response accepted
+    function void response(int region);
+      response_info_t info;
+      if (responses.size() == 0) begin
+        fail($sformatf("response %0d with no snoop waiting for one", region));
+        return;
+      end
+      info = responses.pop_front();
+      if (region == 0) begin
+        snoops_none++;
+      end
+      if (info.set_key >= 0) begin
+        snoops_waiting[info.set_key]--;
+      end
+      if (info.expected >= 0 && region != info.expected) begin
+        fail($sformatf("response %0d to the snoop of %h accepted at edge %0d, the specification gives %0d",
+                       region, info.addr, info.accepted, info.expected));
+      end else if (region != info.response && region != info.alternative) begin
+        fail($sformatf("response %0d to the snoop of %h accepted at edge %0d, expected %0d%s",
+                       region, info.addr, info.accepted, info.response,
+                       (info.alternative >= 0) ? $sformatf(" or %0d", info.alternative) : ""));
+      end
+      if (int'(now - info.accepted) > snoop_latency) begin
+        snoop_latency = int'(now - info.accepted);
+      end
+    endfunction
+
+    // local operation accepted
+    function void local_accepted(local_item_t item, int lookup_tag);
+      local_request_t request;
+      lookup_info_t info;
+      logic [39:0] line;
+      int key;
+      key = addr_set_key(item.addr);
+      line = line_of(item.addr);
+      last_local[key] = now;
+      if (!settle_until.exists(key) || settle_until[key] < now + SETTLE_EDGES) begin
+        settle_until[key] = now + SETTLE_EDGES;
+      end
+      case (item.op)
+        OP_FILL: begin
+          fills++;
+          lines[line] = LINE_HELD;
+        end
+        OP_EVICT: begin
+          evicts++;
+          lines.delete(line);
+        end
+        default: begin
+          lookups_accepted++;
+          info.addr = item.addr;
+          info.upgrade = (item.op == OP_WRITE_LOOKUP) && item.region[0];
+          info.accepted = now;
+          info.force_state = force_state;
+          info.expected = item.expected;
+          lookups[lookup_tag] = info;
+          lookups_waiting[key] = lookups_waiting.exists(key) ? lookups_waiting[key] + 1 : 1;
+          if (info.upgrade) begin
+            upgrade_pending[line] = 1'b1;
+          end else begin
+            lines[line] = LINE_MISS;
+          end
+        end
+      endcase
+      request.addr = item.addr;
+      request.op = item.op;
+      request.region = item.region;
+      request.lookup_tag = 8'(lookup_tag);
+      model.local_op(request);
+      if (model.failure != "") begin
+        fail(model.failure);
+        model.failure = "";
+      end
+    endfunction
+
+    // decision accepted
+    function void decision(int lookup_tag, bit broadcast);
+      lookup_info_t info;
+      logic [39:0] line;
+      int key;
+      bit force_allowed;
+      bit force_required;
+      if (!broadcast) begin
+        direct++;
+      end
+      if (!lookups.exists(lookup_tag)) begin
+        fail($sformatf("decision with tag %0d that no lookup waits for", lookup_tag));
+        return;
+      end
+      info = lookups[lookup_tag];
+      lookups.delete(lookup_tag);
+      tag_reserved[lookup_tag] = 1'b0;
+      force_allowed = (info.force_state != FORCE_OFF) || (force_state != FORCE_OFF);
+      force_required = (info.force_state == FORCE_ON) && (force_state == FORCE_ON);
+      if (!model.decision(lookup_tag, broadcast, force_allowed, force_required)) begin
+        fail($sformatf("%s (lookup of %h accepted at edge %0d)", model.failure, info.addr, info.accepted));
+        model.failure = "";
+      end
+      if (info.expected >= 0 && int'(broadcast) != info.expected && !(broadcast && force_allowed)) begin
+        fail($sformatf("decision %0d for the lookup of %h, the specification gives %0d", broadcast, info.addr, info.expected));
+      end
+      if (int'(now - info.accepted) > lookup_latency) begin
+        lookup_latency = int'(now - info.accepted);
+      end
+
+      // L2 side
+      line = line_of(info.addr);
+      if (info.upgrade) begin
+        upgrade_pending.delete(line);
+      end else if (lines.exists(line) && lines[line] == LINE_MISS) begin
+        lines[line] = LINE_DECIDED;
+        decided_at[line] = now;
+      end
+
+      // Operations of the bank that queued behind this lookup reach the SRAM
+      // only after it has gone.
+      key = addr_set_key(info.addr);
+      lookups_waiting[key]--;
+      for (int s = 0; s < SETS; s++) begin
+        int other;
+        other = addr_bank(info.addr) * SETS + s;
+        if (last_local.exists(other) && last_local[other] >= info.accepted && settle_until[other] < now + SETTLE_EDGES) begin
+          settle_until[other] = now + SETTLE_EDGES;
+        end
+      end
+    endfunction
+
+    // back-invalidate accepted
+    // The L2 removes a line that it holds, and a decided miss is cancelled.
+    // A line that a snoop took is already gone and its evict still goes.
+    function void backinv(logic [BACKINV_ADDR_BITS-1:0] line);
+      backinvs++;
+      if (!model.backinv(line)) begin
+        fail(model.failure);
+        model.failure = "";
+      end
+      if (lines.exists(line) && lines[line] inside {LINE_HELD, LINE_DECIDED}) begin
+        lines.delete(line);
+      end
+    endfunction
+
+    // fences against the races whose order the specification leaves free
+    function bit set_settled(int key);
+      longint last;
+      if (model.set_has_waiting(key)) begin
+        return 1'b0;
+      end
+      if (model.released_at.exists(key) && now < model.released_at[key] + SETTLE_EDGES) begin
+        return 1'b0;
+      end
+      if (lookups_waiting.exists(key) && lookups_waiting[key] > 0) begin
+        return 1'b0;
+      end
+      if (settle_until.exists(key) && now < settle_until[key]) begin
+        return 1'b0;
+      end
+      if (!last_local.exists(key)) begin
+        return 1'b1;
+      end
+      last = last_local[key];
+      foreach (lookups[t]) begin
+        if (addr_bank(lookups[t].addr) == key / SETS && lookups[t].accepted <= last) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function bit snoop_allowed(logic [ADDR_BITS-1:0] addr);
+      return addr_set_key(addr) != wire_local_key && set_settled(addr_set_key(addr));
+    endfunction
+
+    function bit local_allowed(logic [ADDR_BITS-1:0] addr);
+      int key;
+      key = addr_set_key(addr);
+      if (key == wire_snoop_key || (snoops_waiting.exists(key) && snoops_waiting[key] > 0)) begin
+        return 1'b0;
+      end
+      if (model.set_has_waiting(key)) begin
+        return 1'b0;
+      end
+      if (model.released_at.exists(key) && now < model.released_at[key] + SETTLE_EDGES) begin
+        return 1'b0;
+      end
+      return !model.is_live_victim(addr) && !model.victim_just_ended(addr);
+    endfunction
+
+    // nothing owed in either direction
+    function bit quiet();
+      return responses.size() == 0 && lookups.size() == 0 && model.waiting.size() == 0 && model.victims.size() == 0;
+    endfunction
+
+    function string owed();
+      string text;
+      text = $sformatf("%0d responses, %0d decisions, %0d held operations, %0d live victims",
+                       responses.size(), lookups.size(), model.waiting.size(), model.victims.size());
+      foreach (lookups[t]) begin
+        text = {text, $sformatf("; tag %0d for %h accepted at edge %0d", t, lookups[t].addr, lookups[t].accepted)};
+      end
+      foreach (model.victims[v]) begin
+        text = {text, $sformatf("; victim %h next line %0d", {model.victims[v].tag, 8'(model.victims[v].set), 3'(model.victims[v].bank)},
+                                model.victims[v].next_line)};
+      end
+      return text;
+    endfunction
+
+    // random traffic
+    function logic [ADDR_BITS-1:0] pool_line();
+      int bank;
+      int set;
+      do begin
+        bank = $urandom_range(BANKS - 1);
+      end while (!bank_mask[bank]);
+      set = pool_sets[bank][$urandom_range(pool_sets[bank].size() - 1)];
+      return make_addr(26'($urandom_range(pool_tags, 1)), set, bank, $urandom_range(7));
+    endfunction
+
+    // Sets from 240 up take no local operation, so a snoop there never races.
+    function logic [ADDR_BITS-1:0] quiet_line();
+      return make_addr(26'($urandom_range(40, 1)), $urandom_range(255, 240), $urandom_range(BANKS - 1), $urandom_range(7));
+    endfunction
+
+    function snoop_item_t random_snoop();
+      logic [ADDR_BITS-1:0] addr;
+      logic [3:0] kind;
+      int pick;
+      pick = $urandom_range(99);
+      if (pick < unknown_percent) begin
+        kind = 4'($urandom_range(15, 3));
+      end else if (pick < 55) begin
+        kind = SNOOP_READ;
+      end else if (pick < 78) begin
+        kind = SNOOP_WRITE;
+      end else begin
+        kind = SNOOP_INVALIDATE;
+      end
+      // regions whose lines the L2 holds first, most of them present
+      if (lines.size() > 0 && $urandom_range(1) == 0) begin
+        int index;
+        index = $urandom_range(lines.size() - 1);
+        foreach (lines[l]) begin
+          if (index == 0) begin
+            addr = {l, 6'd0};
+            addr[8:6] = 3'($urandom_range(7));
+            if (kind > SNOOP_INVALIDATE || snoop_allowed(addr)) begin
+              return snoop_item(addr, kind);
+            end
+            break;
+          end
+          index--;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        addr = pool_line();
+        if ($urandom_range(4) == 0) begin
+          addr[45:20] = 26'($urandom_range(pool_tags + 3, pool_tags + 1));
+        end
+        if (kind > SNOOP_INVALIDATE || snoop_allowed(addr)) begin
+          return snoop_item(addr, kind);
+        end
+      end
+      return snoop_item(quiet_line(), kind);
+    endfunction
+
+    // A local operation that the L2 may send now, chosen by the weights of
+    // new lookups, fills, evicts, upgrades, abandoned misses and evicts of
+    // lines taken by snoops. Returns 0 when there is none.
+    function bit random_local(output local_item_t item);
+      int total;
+      int pick;
+      int action;
+      logic [ADDR_BITS-1:0] addr;
+      logic [39:0] line;
+      total = 0;
+      foreach (local_weights[i]) begin
+        total += local_weights[i];
+      end
+
+      // taken lines go first
+      foreach (lines[l]) begin
+        if (lines[l] == LINE_TAKEN) begin
+          addr = {l, 6'd0};
+          if (local_allowed(addr) && $urandom_range(3) == 0) begin
+            item = local_item(addr, OP_EVICT);
+            return 1'b1;
+          end
+        end
+      end
+
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        pick = $urandom_range(total - 1);
+        action = 0;
+        while (pick >= local_weights[action]) begin
+          pick -= local_weights[action];
+          action++;
+        end
+        case (action)
+          0: begin
+            addr = pool_line();
+            line = line_of(addr);
+            if (!lines.exists(line) && !upgrade_pending.exists(line) && lookups.size() < lookup_limit && local_allowed(addr)) begin
+              item = local_item(addr, $urandom_range(1) ? OP_WRITE_LOOKUP : OP_READ_LOOKUP);
+              return 1'b1;
+            end
+          end
+          1, 4: begin
+            if (pick_line(LINE_DECIDED, addr) && now - decided_at[line_of(addr)] > $urandom_range(12)) begin
+              if (action == 1) begin
+                item = local_item(addr, OP_FILL, 2'($urandom_range(3) == 3 ? 2 + $urandom_range(1) : $urandom_range(1)));
+              end else begin
+                item = local_item(addr, OP_EVICT);
+              end
+              return 1'b1;
+            end
+          end
+          2: begin
+            if (pick_line(LINE_HELD, addr)) begin
+              item = local_item(addr, OP_EVICT);
+              return 1'b1;
+            end
+          end
+          3: begin
+            if (pick_line(LINE_HELD, addr) && !upgrade_pending.exists(line_of(addr)) && lookups.size() < lookup_limit) begin
+              item = local_item(addr, OP_WRITE_LOOKUP, 2'd1);
+              return 1'b1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+      return 1'b0;
+    endfunction
+
+    // a random line of the L2 in the given state whose set is free to use
+    function bit pick_line(line_state_t state, output logic [ADDR_BITS-1:0] addr);
+      logic [39:0] found [$];
+      foreach (lines[l]) begin
+        if (lines[l] == state && local_allowed({l, 6'd0})) begin
+          found.push_back(l);
+        end
+      end
+      addr = '0;
+      if (found.size() == 0) begin
+        return 1'b0;
+      end
+      addr = {found[$urandom_range(found.size() - 1)], 6'd0};
+      return 1'b1;
+    endfunction
+
+  endclass
+
+  // Sustained traffic for throughput and power. Region n lives in bank n mod 8
+  // and gets a lookup at step n, its fill at step n + 17 and its evict at step
+  // n + 82, so the three local operations of a step go to three banks. One
+  // region in eight keeps its line and gets an upgrade instead of the evict,
+  // and becomes a live victim with a line when its set is reused. Snoops go to
+  // regions between their fill and their evict, to lines that the L2 does not
+  // hold, so no snoop meets a local operation of its region in flight.
+  class sf_workload;
+
+    sf_bench bench;
+    int step;
+    int slot;
+
+    function new(sf_bench bench_handle);
+      bench = bench_handle;
+      step = 0;
+      slot = 0;
+    endfunction
+
+    function logic [ADDR_BITS-1:0] region_line(int n);
+      int bank;
+      int set;
+      bank = n % BANKS;
+      set = ((n / BANKS) % 8) * 29 + 4;
+      return make_addr(26'(n / 64 + 1), set, bank, (n / BANKS) % 8);
+    endfunction
+
+    function bit keeps_line(int n);
+      return (n / BANKS) % 8 == 3;
+    endfunction
+
+    function bit next_local(output local_item_t item);
+      int n;
+      logic [ADDR_BITS-1:0] addr;
+      for (int tries = 0; tries < 3; tries++) begin
+        case (slot)
+          0: begin
+            n = step;
+            addr = region_line(n);
+            if (bench.line_state(addr) != line_state_t'(0) || bench.lookups.size() > 200) begin
+              return 1'b0;
+            end
+            item = local_item(addr, n % 3 == 0 ? OP_WRITE_LOOKUP : OP_READ_LOOKUP);
+            slot = 1;
+            return 1'b1;
+          end
+          1: begin
+            n = step - 17;
+            addr = region_line(n);
+            if (n >= 0 && bench.line_state(addr) == LINE_MISS) begin
+              return 1'b0;
+            end
+            slot = 2;
+            if (n >= 0 && bench.line_state(addr) == LINE_DECIDED) begin
+              item = local_item(addr, OP_FILL, 2'(n % 4 == 1 ? 1 : n % 4 == 2 ? 2 : 0));
+              return 1'b1;
+            end
+          end
+          default: begin
+            n = step - 82;
+            addr = region_line(n);
+            slot = 0;
+            step++;
+            if (n >= 0 && bench.line_state(addr) == LINE_HELD) begin
+              if (keeps_line(n)) begin
+                item = local_item(addr, OP_WRITE_LOOKUP, 2'd1);
+              end else begin
+                item = local_item(addr, OP_EVICT);
+              end
+              return 1'b1;
+            end
+          end
+        endcase
+      end
+      return 1'b0;
+    endfunction
+
+    function snoop_item_t next_snoop();
+      int n;
+      logic [ADDR_BITS-1:0] addr;
+      logic [3:0] kind;
+      kind = 4'($urandom_range(2));
+      if (step < 60) begin
+        return snoop_item(bench.quiet_line(), kind);
+      end
+      n = step - 50 + $urandom_range(10);
+      addr = region_line(n);
+      addr[8:6] = addr[8:6] + 3'($urandom_range(7, 1));
+      return snoop_item(addr, kind);
+    endfunction
+
+  endclass
+
+endpackage

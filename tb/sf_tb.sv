@@ -1,0 +1,1577 @@
+// Self-checking top-level testbench of sf_top
+`timescale 1ns / 1ps
+
+module sf_tb;
+
+  import sf_pkg::*;
+  import sf_model_pkg::*;
+  import sf_bench_pkg::*;
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_ERROR = 8'h0C;
+  localparam logic [7:0] REG_SNOOPS = 8'h10;
+  localparam logic [7:0] REG_SNOOPS_NONE = 8'h14;
+  localparam logic [7:0] REG_LOOKUPS = 8'h18;
+  localparam logic [7:0] REG_DIRECT = 8'h1C;
+  localparam logic [7:0] REG_FILLS = 8'h20;
+  localparam logic [7:0] REG_EVICTS = 8'h24;
+  localparam logic [7:0] REG_BACKINVS = 8'h28;
+  localparam logic [7:0] REG_UNKNOWN = 8'h2C;
+  localparam logic [7:0] REG_PARITY = 8'h30;
+  localparam logic [31:0] ID_VALUE = 32'h5346_0001;
+
+  // ports
+  logic                         clk = 1'b0;
+  logic                         rst_n = 1'b0;
+  logic                         reg_clk = 1'b0;
+  logic                         reg_rst_n = 1'b0;
+  logic                         snoop_valid = 1'b0;
+  logic                         snoop_ready;
+  logic [ADDR_BITS-1:0]         snoop_addr = '0;
+  logic [3:0]                   snoop_type = '0;
+  logic [SNOOP_TAG_BITS-1:0]    snoop_tag = '0;
+  logic                         response_valid;
+  logic                         response_ready = 1'b0;
+  logic [1:0]                   response_region;
+  logic                         local_valid = 1'b0;
+  logic                         local_ready;
+  logic [ADDR_BITS-1:0]         local_addr = '0;
+  logic [1:0]                   local_op = '0;
+  logic [1:0]                   local_region = '0;
+  logic [LOOKUP_TAG_BITS-1:0]   local_tag = '0;
+  logic                         decision_valid;
+  logic                         decision_ready = 1'b0;
+  logic                         decision_broadcast;
+  logic [LOOKUP_TAG_BITS-1:0]   decision_tag;
+  logic                         backinv_valid;
+  logic                         backinv_ready = 1'b0;
+  logic [BACKINV_ADDR_BITS-1:0] backinv_addr;
+  logic                         reg_req = 1'b0;
+  logic                         reg_ack;
+  logic                         reg_write = 1'b0;
+  logic [7:2]                   reg_addr = '0;
+  logic [31:0]                  reg_wdata = '0;
+  logic [31:0]                  reg_rdata;
+  logic                         scan_en = 1'b0;
+  logic                         test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0]       scan_in = '0;
+  logic [SCAN_CHAINS-1:0]       scan_out;
+
+  sf_top dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
+    .snoop_valid        (snoop_valid),
+    .snoop_ready        (snoop_ready),
+    .snoop_addr         (snoop_addr),
+    .snoop_type         (snoop_type),
+    .snoop_tag          (snoop_tag),
+    .response_valid     (response_valid),
+    .response_ready     (response_ready),
+    .response_region    (response_region),
+    .local_valid        (local_valid),
+    .local_ready        (local_ready),
+    .local_addr         (local_addr),
+    .local_op           (local_op),
+    .local_region       (local_region),
+    .local_tag          (local_tag),
+    .decision_valid     (decision_valid),
+    .decision_ready     (decision_ready),
+    .decision_broadcast (decision_broadcast),
+    .decision_tag       (decision_tag),
+    .backinv_valid      (backinv_valid),
+    .backinv_ready      (backinv_ready),
+    .backinv_addr       (backinv_addr),
+    .reg_req            (reg_req),
+    .reg_ack            (reg_ack),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  int seed = 1;
+  bit trace = 1'b0;
+  real period_ns = 1.111;
+  int failures = 0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = !clk;
+    end
+  end
+
+  // The register clock starts at an odd offset so that its edges drift
+  // against the core clock's.
+  initial begin
+    #0.37;
+    forever begin
+      #2.0 reg_clk = !reg_clk;
+    end
+  end
+
+  longint edges = 0;
+  always @(posedge clk) begin
+    edges <= edges + 1;
+  end
+
+  // failures
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL at %0.3f ns, edge %0d (%s): %s", $realtime, edges, test_name, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL too many failures");
+      $error("bench failed");
+      $finish;
+    end
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // engine state
+  sf_bench bench;
+  sf_workload workload;
+  snoop_item_t snoop_directed [$];
+  local_item_t local_directed [$];
+
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_RANDOM = 1;
+  localparam int SOURCE_WORKLOAD = 2;
+  int snoop_source = SOURCE_NONE;
+  int local_source = SOURCE_NONE;
+  int snoop_percent = 100;
+  int local_percent = 100;
+  int response_percent = 100;
+  int decision_percent = 100;
+  int backinv_percent = 100;
+
+  // Transfers are scored only between resets. While drop is set they are
+  // taken and forgotten, as the L2 does across a core reset.
+  bit scoring = 1'b0;
+  bit drop = 1'b0;
+
+  bit snoop_busy = 1'b0;
+  snoop_item_t snoop_current;
+  bit local_busy = 1'b0;
+  local_item_t local_current;
+  int local_current_tag = 0;
+
+  // outputs seen at the last negative edge, for the hold checks
+  bit response_waiting = 1'b0;
+  logic [1:0] response_seen_region = '0;
+  bit decision_waiting = 1'b0;
+  logic [8:0] decision_seen = '0;
+  bit backinv_waiting = 1'b0;
+  logic [BACKINV_ADDR_BITS-1:0] backinv_seen_addr = '0;
+
+  // edges of the first requests taken after a core reset
+  longint first_snoop_edge = -1;
+  longint first_local_edge = -1;
+
+  // transfers for the throughput figures
+  int unsigned snoop_transfers = 0;
+  int unsigned local_transfers = 0;
+  int unsigned response_transfers = 0;
+  int unsigned decision_transfers = 0;
+  int unsigned backinv_transfers = 0;
+
+  // engine, one step at each falling edge of clk
+  // Outputs of the filter are stable from the rising edge before, so the
+  // transfers of the coming rising edge are known once our side is driven.
+  always @(negedge clk) begin
+    if (scoring || drop) begin
+      engine_step();
+    end
+  end
+
+  task automatic engine_step();
+    logic seen_snoop_ready;
+    logic seen_local_ready;
+    logic seen_response_valid;
+    logic [1:0] seen_response_region;
+    logic seen_decision_valid;
+    logic seen_decision_broadcast;
+    logic [LOOKUP_TAG_BITS-1:0] seen_decision_tag;
+    logic seen_backinv_valid;
+    logic [BACKINV_ADDR_BITS-1:0] seen_backinv_addr;
+    seen_snoop_ready = snoop_ready;
+    seen_local_ready = local_ready;
+    seen_response_valid = response_valid;
+    seen_response_region = response_region;
+    seen_decision_valid = decision_valid;
+    seen_decision_broadcast = decision_broadcast;
+    seen_decision_tag = decision_tag;
+    seen_backinv_valid = backinv_valid;
+    seen_backinv_addr = backinv_addr;
+    bench.set_now(edges + 1);
+
+    // output holds
+    if (scoring) begin
+      if (response_waiting && !(seen_response_valid === 1'b1 && seen_response_region === response_seen_region)) begin
+        fail("response_valid or response_region changed before the transfer");
+      end
+      if (decision_waiting && !(seen_decision_valid === 1'b1 && {seen_decision_broadcast, seen_decision_tag} === decision_seen)) begin
+        fail("decision_valid or its fields changed before the transfer");
+      end
+      if (backinv_waiting && !(seen_backinv_valid === 1'b1 && seen_backinv_addr === backinv_seen_addr)) begin
+        fail("backinv_valid or backinv_addr changed before the transfer");
+      end
+    end
+
+    // receivers
+    response_ready = chance(response_percent);
+    decision_ready = chance(decision_percent);
+    backinv_ready = chance(backinv_percent);
+
+    // output transfers, decisions ahead of back-invalidates for the L2
+    response_waiting = 1'b0;
+    decision_waiting = 1'b0;
+    backinv_waiting = 1'b0;
+    if (seen_response_valid === 1'b1) begin
+      if (response_ready) begin
+        response_transfers++;
+        if (trace) begin
+          $display("edge %0d response %0d", edges + 1, seen_response_region);
+        end
+        if (scoring) begin
+          bench.response(int'(seen_response_region));
+        end
+      end else begin
+        response_waiting = 1'b1;
+        response_seen_region = seen_response_region;
+      end
+    end
+    if (seen_decision_valid === 1'b1) begin
+      if (decision_ready) begin
+        decision_transfers++;
+        if (trace) begin
+          $display("edge %0d decision tag %0d broadcast %0d", edges + 1, seen_decision_tag, seen_decision_broadcast);
+        end
+        if (scoring) begin
+          bench.decision(int'(seen_decision_tag), seen_decision_broadcast);
+        end
+      end else begin
+        decision_waiting = 1'b1;
+        decision_seen = {seen_decision_broadcast, seen_decision_tag};
+      end
+    end
+    if (seen_backinv_valid === 1'b1) begin
+      if (backinv_ready) begin
+        backinv_transfers++;
+        if (trace) begin
+          $display("edge %0d back-invalidate %h", edges + 1, seen_backinv_addr);
+        end
+        if (scoring) begin
+          bench.backinv(seen_backinv_addr);
+        end
+      end else begin
+        backinv_waiting = 1'b1;
+        backinv_seen_addr = seen_backinv_addr;
+      end
+    end
+
+    // requests
+    bench.wire_local_key = local_busy ? addr_set_key(local_current.addr) : -1;
+    if (!snoop_busy) begin
+      snoop_busy = next_snoop(snoop_current);
+      snoop_valid = snoop_busy;
+      snoop_addr = snoop_current.addr;
+      snoop_type = snoop_current.kind;
+      snoop_tag = 10'($urandom_range(1023));
+    end
+    bench.wire_snoop_key = (snoop_busy && snoop_current.kind <= SNOOP_INVALIDATE) ? addr_set_key(snoop_current.addr) : -1;
+    if (!local_busy) begin
+      local_busy = next_local(local_current, local_current_tag);
+      local_valid = local_busy;
+      local_addr = local_current.addr;
+      local_op = local_current.op;
+      local_region = local_current.region;
+      local_tag = 8'(local_current_tag);
+    end
+
+    // request transfers
+    if (snoop_busy && seen_snoop_ready === 1'b1) begin
+      snoop_transfers++;
+      snoop_busy = 1'b0;
+      if (trace) begin
+        $display("edge %0d snoop %h type %0d", edges + 1, snoop_current.addr, snoop_current.kind);
+      end
+      if (scoring) begin
+        if (first_snoop_edge < 0) begin
+          first_snoop_edge = edges + 1;
+        end
+        bench.snoop_accepted(snoop_current.addr, snoop_current.kind);
+        bench.expect_response(snoop_current.expected);
+      end
+    end
+    if (local_busy && seen_local_ready === 1'b1) begin
+      local_transfers++;
+      local_busy = 1'b0;
+      if (trace) begin
+        $display("edge %0d local %h op %0d region %0d tag %0d", edges + 1, local_current.addr, local_current.op,
+                 local_current.region, local_current_tag);
+      end
+      if (scoring) begin
+        if (first_local_edge < 0) begin
+          first_local_edge = edges + 1;
+        end
+        bench.local_accepted(local_current, local_current_tag);
+      end else if (local_current.op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP}) begin
+        bench.tag_reserved[local_current_tag] = 1'b0;
+      end
+    end
+
+    while (bench.failures.size() > 0) begin
+      fail(bench.failures.pop_front());
+    end
+  endtask
+
+  // next snoop: the run's own list first, then the chosen traffic
+  function automatic bit next_snoop(output snoop_item_t item);
+    item = snoop_item('0, SNOOP_READ);
+    if (snoop_directed.size() > 0) begin
+      if (snoop_directed[0].gated && !(bench.line_state(snoop_directed[0].gate_line) inside {LINE_DECIDED, LINE_HELD, LINE_TAKEN})) begin
+        return 1'b0;
+      end
+      item = snoop_directed.pop_front();
+      return 1'b1;
+    end
+    if (snoop_source == SOURCE_NONE || !chance(snoop_percent)) begin
+      return 1'b0;
+    end
+    item = (snoop_source == SOURCE_WORKLOAD) ? workload.next_snoop() : bench.random_snoop();
+    return 1'b1;
+  endfunction
+
+  // Next local operation. A listed fill or evict of a line whose miss is
+  // not decided yet waits for the decision; one of a line that a
+  // back-invalidate has taken is not sent, as the L2 would not send it.
+  function automatic bit next_local(output local_item_t item, output int lookup_tag);
+    bit found;
+    item = local_item('0, OP_FILL);
+    lookup_tag = 0;
+    found = 1'b0;
+    while (!found && local_directed.size() > 0) begin
+      item = local_directed[0];
+      if (item.op inside {OP_FILL, OP_EVICT}) begin
+        if (bench.line_state(item.addr) == LINE_MISS) begin
+          return 1'b0;
+        end
+        if (bench.line_state(item.addr) == line_state_t'(0)
+            || (item.op == OP_FILL && bench.line_state(item.addr) != LINE_DECIDED)) begin
+          $display("note at edge %0d: %s of line %h not sent, the line is no longer in the L2",
+                   edges, item.op == OP_FILL ? "fill" : "evict", line_of(item.addr));
+          void'(local_directed.pop_front());
+          continue;
+        end
+      end
+      found = 1'b1;
+    end
+    if (!found) begin
+      if (local_source == SOURCE_NONE || !chance(local_percent)) begin
+        return 1'b0;
+      end
+      if (local_source == SOURCE_WORKLOAD) begin
+        found = workload.next_local(item);
+      end else begin
+        found = bench.random_local(item);
+      end
+      if (!found) begin
+        return 1'b0;
+      end
+    end else begin
+      void'(local_directed.pop_front());
+    end
+    if (item.op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP}) begin
+      lookup_tag = bench.reserve_tag();
+      if (lookup_tag < 0) begin
+        fail("no free lookup tag");
+        lookup_tag = 0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // register master on reg_clk
+  bit reg_busy = 1'b0;
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address[7:2];
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 600);
+    rdata = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack for the %s of register %h", write ? "write" : "read", address));
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 600) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack stays high after the access to register %h", address));
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  // Force broadcast changes in the core domain some time around the access,
+  // so decisions may be either until it has surely taken effect.
+  task automatic set_force_broadcast(input bit on);
+    logic [31:0] control;
+    reg_read(REG_CONTROL, control);
+    bench.force_state = FORCE_CHANGING;
+    reg_write_word(REG_CONTROL, {control[31:2], 1'b0, on});
+    repeat (8) @(posedge clk);
+    bench.force_state = on ? FORCE_ON : FORCE_OFF;
+  endtask
+
+  // common run steps
+  function automatic logic [ADDR_BITS-1:0] at(int bank, int set, int tag, int line);
+    return make_addr(26'(tag), set, bank, line);
+  endfunction
+
+  task automatic send_snoop(logic [ADDR_BITS-1:0] addr, logic [3:0] kind, int expected = -1);
+    snoop_directed.push_back(snoop_item(addr, kind, expected));
+  endtask
+
+  // a snoop that goes out at the edge at which the miss of gate_line is decided
+  task automatic send_snoop_with_decision(logic [ADDR_BITS-1:0] addr, logic [3:0] kind, int expected,
+                                          logic [ADDR_BITS-1:0] gate_line);
+    snoop_item_t item;
+    item = snoop_item(addr, kind, expected);
+    item.gated = 1'b1;
+    item.gate_line = gate_line;
+    snoop_directed.push_back(item);
+  endtask
+
+  task automatic send_local(logic [ADDR_BITS-1:0] addr, logic [1:0] op, logic [1:0] region = 2'd0, int expected = -1);
+    local_directed.push_back(local_item(addr, op, region, expected));
+  endtask
+
+  // a region allocated by a lookup of one line and filled
+  task automatic fetch(logic [ADDR_BITS-1:0] addr, bit write, logic [1:0] region, int expected = -1);
+    send_local(addr, write ? OP_WRITE_LOOKUP : OP_READ_LOOKUP, 2'd0, expected);
+    send_local(addr, OP_FILL, region);
+  endtask
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit all_sent();
+    return snoop_directed.size() == 0 && local_directed.size() == 0 && !snoop_busy && !local_busy;
+  endfunction
+
+  // until the listed requests are out and every response and decision is in
+  task automatic wait_answered(int limit = 4000);
+    longint start;
+    start = edges;
+    while (!(all_sent() && bench.responses.size() == 0 && bench.lookups.size() == 0)) begin
+      @(posedge clk);
+      if (edges - start > limit) begin
+        fail($sformatf("still waiting after %0d edges: %0d snoops and %0d local operations unsent, %s",
+                       limit, snoop_directed.size(), local_directed.size(), bench.owed()));
+        return;
+      end
+    end
+  endtask
+
+  // answered, and long enough for fills and evicts to reach the SRAM
+  task automatic settle(int extra = 24);
+    wait_answered();
+    wait_edges(extra);
+  endtask
+
+  // nothing owed at all, live victims included
+  task automatic wait_quiet(int limit = 8000);
+    longint start;
+    start = edges;
+    while (!(all_sent() && bench.quiet())) begin
+      @(posedge clk);
+      if (edges - start > limit) begin
+        fail($sformatf("not quiet after %0d edges: %s", limit, bench.owed()));
+        return;
+      end
+    end
+    wait_edges(SETTLE_EDGES);
+  endtask
+
+  task automatic traffic_off();
+    snoop_source = SOURCE_NONE;
+    local_source = SOURCE_NONE;
+  endtask
+
+  task automatic receivers_ready();
+    response_percent = 100;
+    decision_percent = 100;
+    backinv_percent = 100;
+    bench.model.walks_may_end = 1'b1;
+  endtask
+
+  task automatic hold_backinvs();
+    backinv_percent = 0;
+    bench.model.walks_may_end = 1'b0;
+  endtask
+
+  // Readies must stay low through the sweep, and the filter shows no valid
+  // before it has a request. Returns the edge after which both readies are high.
+  task automatic wait_reset_end(longint released, output longint rise_edge);
+    rise_edge = -1;
+    while (edges - released < 2000) begin
+      @(negedge clk);
+      if (response_valid !== 1'b0 || decision_valid !== 1'b0 || backinv_valid !== 1'b0) begin
+        fail("an output valid is high during the reset");
+      end
+      if (snoop_ready === 1'b1 && local_ready === 1'b1) begin
+        rise_edge = edges;
+        break;
+      end
+      if (snoop_ready === 1'b1 || local_ready === 1'b1) begin
+        if (edges - released < SETS) begin
+          fail($sformatf("a ready rose %0d edges after the reset was released, before the sweep could end",
+                         edges - released));
+        end
+      end
+    end
+    if (rise_edge < 0) begin
+      fail("snoop_ready and local_ready did not rise after the reset");
+      return;
+    end
+    if (rise_edge - released < SETS) begin
+      fail($sformatf("the readies rose %0d edges after the reset was released, before the sweep could end",
+                     rise_edge - released));
+    end
+  endtask
+
+  task automatic power_on();
+    longint released;
+    longint rise_edge;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_edges(8);
+    #(period_ns * 0.3);
+    reg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    released = edges;
+    wait_reset_end(released, rise_edge);
+    scoring = 1'b1;
+  endtask
+
+  // Core reset in mid-traffic. The L2 is reset with it, so the bench drops
+  // what it had on the wires and forgets what it was owed.
+  task automatic core_reset(int low_edges, output longint fall_edge, output longint rise_edge);
+    longint released;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    fall_edge = edges;
+    drop = 1'b1;
+    scoring = 1'b0;
+
+    // readies and valids low no later than the third edge
+    while (edges < fall_edge + 3) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    if (snoop_ready !== 1'b0 || local_ready !== 1'b0) begin
+      fail("snoop_ready or local_ready still high three edges after rst_n fell");
+    end
+    if (response_valid !== 1'b0 || decision_valid !== 1'b0 || backinv_valid !== 1'b0) begin
+      fail("an output valid still high three edges after rst_n fell");
+    end
+
+    // the L2 is flushed
+    bench.reset();
+    snoop_directed.delete();
+    local_directed.delete();
+    snoop_busy = 1'b0;
+    local_busy = 1'b0;
+    snoop_valid = 1'b0;
+    local_valid = 1'b0;
+    response_waiting = 1'b0;
+    decision_waiting = 1'b0;
+    backinv_waiting = 1'b0;
+    drop = 1'b0;
+    scoring = 1'b1;
+
+    // a lookup and a snoop wait on the wires for the end of the reset
+    first_snoop_edge = -1;
+    first_local_edge = -1;
+    send_local(at(2, 19, 1, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop(at(5, 43, 1, 0), SNOOP_READ, 0);
+    while (edges < fall_edge + low_edges) begin
+      @(negedge clk);
+      if (snoop_ready !== 1'b0 || local_ready !== 1'b0) begin
+        fail("a ready is high while rst_n is low");
+      end
+    end
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    reset_release_time = $realtime;
+    released = edges;
+    wait_reset_end(released, rise_edge);
+  endtask
+
+  // counters against the transfers seen since the last reset or clear
+  task automatic check_counters();
+    logic [31:0] parity;
+    reg_expect(REG_SNOOPS, bench.snoops, "SNOOPS");
+    reg_expect(REG_SNOOPS_NONE, bench.snoops_none, "SNOOPS_NONE");
+    reg_expect(REG_LOOKUPS, bench.lookups_accepted, "LOOKUPS");
+    reg_expect(REG_DIRECT, bench.direct, "DIRECT");
+    reg_expect(REG_FILLS, bench.fills, "FILLS");
+    reg_expect(REG_EVICTS, bench.evicts, "EVICTS");
+    reg_expect(REG_BACKINVS, bench.backinvs, "BACKINVS");
+    reg_expect(REG_UNKNOWN, bench.unknown, "UNKNOWN");
+    reg_read(REG_PARITY, parity);
+    if (parity < bench.model.parity_low || parity > bench.model.parity_high) begin
+      fail($sformatf("PARITY reads %0d, expected %0d to %0d", parity, bench.model.parity_low, bench.model.parity_high));
+    end
+  endtask
+
+  // end of every run
+  task automatic finish_run();
+    traffic_off();
+    receivers_ready();
+    wait_quiet();
+    @(negedge clk);
+    if (response_valid !== 1'b0 || decision_valid !== 1'b0 || backinv_valid !== 1'b0) begin
+      fail("an output valid is high with nothing owed");
+    end
+    check_counters();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    $display("run %s: %0d snoops, %0d lookups, %0d fills, %0d evicts, %0d back-invalidates in %0d edges",
+             test_name, bench.snoops, bench.lookups_accepted, bench.fills, bench.evicts, bench.backinvs, edges);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // Parity fault in one SRAM word, and the model told of it. A write to
+  // another set of the bank goes first, so that no copy of the word waits in
+  // the bank's update register to be forwarded.
+  int scratch_tag = 90;
+
+  task automatic inject(int bank, int set, int way, int bit_index);
+    fetch(at(bank, 230, scratch_tag, 0), 0, 2'd0);
+    scratch_tag++;
+    settle();
+    sf_fault_pkg::inject_bank = bank;
+    sf_fault_pkg::inject_way = way;
+    sf_fault_pkg::inject_set = set;
+    sf_fault_pkg::inject_bit = bit_index;
+    @(negedge clk);
+    sf_fault_pkg::inject_enable = 1'b1;
+    wait_edges(2);
+    @(negedge clk);
+    sf_fault_pkg::inject_enable = 1'b0;
+    bench.model.corrupt(bank, set, way);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    longint start;
+    int unsigned snoops_before;
+    int unsigned locals_before;
+    int snoop_permille;
+    int local_permille;
+    snoop_source = SOURCE_WORKLOAD;
+    local_source = SOURCE_WORKLOAD;
+    wait_edges(300);
+    snoops_before = snoop_transfers;
+    locals_before = local_transfers;
+    start = edges;
+    wait_edges(2000);
+    snoop_permille = int'((snoop_transfers - snoops_before) * 1000 / (edges - start));
+    local_permille = int'((local_transfers - locals_before) * 1000 / (edges - start));
+    $display("FIGURE snoop_throughput_permille %0d", snoop_permille);
+    $display("FIGURE local_throughput_permille %0d", local_permille);
+    if (snoop_permille < 990 || local_permille < 990) begin
+      fail($sformatf("throughput %0d and %0d per 1000 cycles, below one transfer a cycle", snoop_permille, local_permille));
+    end
+  endtask
+
+  task automatic run_latency();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 10 + b, 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+      wait_answered();
+      send_local(at(b, 10 + b, 5, 0), OP_FILL, 2'd1);
+      settle();
+      send_snoop(at(b, 10 + b, 5, 3), SNOOP_READ, 1);
+      wait_answered();
+      send_local(at(b, 10 + b, 5, 1), OP_READ_LOOKUP, 2'd0, 0);
+      wait_answered();
+      send_local(at(b, 10 + b, 5, 1), OP_FILL, 2'd1);
+      settle();
+      send_snoop(at(b, 10 + b, 6, 0), SNOOP_WRITE, 0);
+      wait_answered();
+    end
+    $display("FIGURE snoop_latency_cycles %0d", bench.snoop_latency);
+    $display("FIGURE lookup_latency_cycles %0d", bench.lookup_latency);
+    if (bench.snoop_latency > 7 || bench.lookup_latency > 7) begin
+      fail($sformatf("latency %0d for snoops and %0d for lookups, above 7", bench.snoop_latency, bench.lookup_latency));
+    end
+  endtask
+
+  task automatic run_inflight_miss();
+    logic [ADDR_BITS-1:0] line;
+    int unsigned backinvs_before;
+
+    // a direct write miss to a dirty region with no lines, and a read snoop
+    // accepted at the edge of its decision
+    fetch(at(2, 40, 7, 0), 0, 2'd0, 1);
+    send_local(at(2, 40, 7, 0), OP_EVICT);
+    settle();
+    line = at(2, 40, 7, 1);
+    send_local(line, OP_WRITE_LOOKUP, 2'd0, 0);
+    send_snoop_with_decision(at(2, 40, 7, 1), SNOOP_READ, 2, line);
+    wait_answered();
+    send_local(line, OP_FILL, 2'd0);
+    settle();
+
+    // the same, with the snoop one edge after the decision
+    fetch(at(6, 44, 8, 0), 0, 2'd0, 1);
+    send_local(at(6, 44, 8, 0), OP_EVICT);
+    settle();
+    send_local(at(6, 44, 8, 2), OP_WRITE_LOOKUP, 2'd0, 0);
+    wait_answered();
+    send_snoop(at(6, 44, 8, 2), SNOOP_READ, 2);
+    send_local(at(6, 44, 8, 2), OP_FILL, 2'd0);
+    settle();
+
+    // Overlapping misses: another cluster's broadcast meets our pending
+    // region, and our fill brings a combined response older than it.
+    line = at(3, 41, 9, 0);
+    send_local(line, OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop_with_decision(at(3, 41, 9, 2), SNOOP_READ, 2, line);
+    wait_answered();
+    send_local(line, OP_FILL, 2'd0);
+    settle();
+    send_local(at(3, 41, 9, 3), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(3, 41, 9, 3), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(3, 41, 9, 5), SNOOP_READ, 2);
+    wait_answered();
+
+    line = at(4, 42, 10, 0);
+    send_local(line, OP_WRITE_LOOKUP, 2'd0, 1);
+    send_snoop_with_decision(at(4, 42, 10, 1), SNOOP_WRITE, 2, line);
+    wait_answered();
+    send_local(line, OP_FILL, 2'd0);
+    settle();
+    send_local(at(4, 42, 10, 4), OP_WRITE_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(4, 42, 10, 4), OP_FILL, 2'd0);
+    settle();
+
+    line = at(1, 43, 11, 0);
+    send_local(line, OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop_with_decision(at(1, 43, 11, 6), SNOOP_WRITE, 2, line);
+    wait_answered();
+    send_local(line, OP_FILL, 2'd1);
+    settle();
+    send_local(at(1, 43, 11, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(1, 43, 11, 1), OP_FILL, 2'd1);
+    settle();
+    send_snoop(at(1, 43, 11, 7), SNOOP_READ, 1);
+    wait_answered();
+
+    // A region replaced while its own miss waits at decision_ready. Its
+    // back-invalidates come only after the decision, and the fill that the
+    // L2 sent before them is ignored.
+    decision_percent = 0;
+    backinvs_before = backinv_transfers;
+    send_local(at(5, 60, 30, 0), OP_READ_LOOKUP, 2'd0, 1);
+    for (int t = 31; t <= 34; t++) begin
+      send_local(at(5, 60, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_edges(150);
+    if (backinv_transfers != backinvs_before || backinv_valid !== 1'b0) begin
+      fail("a back-invalidate was offered before the decisions of its bank were accepted");
+    end
+    hold_backinvs();
+    decision_percent = 100;
+    wait_answered();
+    send_local(at(5, 60, 30, 0), OP_FILL, 2'd0);
+    send_local(at(5, 60, 30, 3), OP_READ_LOOKUP, 2'd0, 1);
+    for (int t = 31; t <= 34; t++) begin
+      send_local(at(5, 60, t, 0), OP_FILL, 2'd1);
+    end
+    wait_edges(100);
+    receivers_ready();
+    wait_answered();
+    send_local(at(5, 60, 30, 3), OP_FILL, 2'd0);
+    wait_quiet();
+
+    // the same, with the back-invalidate ahead of the fill: the miss is
+    // cancelled and the L2 looks the line up again
+    decision_percent = 0;
+    for (int t = 40; t <= 44; t++) begin
+      send_local(at(5, 61, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_edges(150);
+    if (backinv_valid !== 1'b0) begin
+      fail("a back-invalidate was offered before the decisions of its bank were accepted");
+    end
+    decision_percent = 100;
+    wait_answered();
+    wait_quiet();
+    for (int t = 40; t <= 44; t++) begin
+      send_local(at(5, 61, t, 0), OP_FILL, 2'd1);
+    end
+    send_local(at(5, 61, 40, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(5, 61, 40, 0), OP_FILL, 2'd1);
+    settle();
+    send_snoop(at(5, 61, 40, 2), SNOOP_READ);
+    wait_quiet();
+  endtask
+
+  task automatic run_live_victim();
+    // set 90 of bank 3: a dirty region with two lines in way 0, then three
+    // clean ones, so that the pseudo-LRU bits name way 0
+    fetch(at(3, 90, 11, 0), 1, 2'd0, 1);
+    fetch(at(3, 90, 11, 1), 0, 2'd0, 0);
+    for (int t = 12; t <= 14; t++) begin
+      fetch(at(3, 90, t, 0), 0, 2'd1, 1);
+    end
+
+    // set 100 of bank 6: a clean region with other clean holders
+    for (int t = 21; t <= 24; t++) begin
+      fetch(at(6, 100, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+
+    // replacements while the L2 takes no back-invalidate
+    hold_backinvs();
+    send_local(at(3, 90, 15, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop(at(3, 90, 11, 4), SNOOP_READ, 2);
+    send_local(at(3, 90, 11, 2), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop(at(3, 90, 11, 5), SNOOP_WRITE, 2);
+    send_local(at(6, 100, 25, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop(at(3, 90, 11, 6), SNOOP_INVALIDATE, 2);
+    send_snoop(at(6, 100, 21, 3), SNOOP_READ, 1);
+    send_snoop(at(6, 100, 21, 4), SNOOP_WRITE, 1);
+
+    // other requests of the bank go on
+    send_local(at(3, 90, 12, 1), OP_READ_LOOKUP, 2'd0, 0);
+    send_local(at(3, 91, 16, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(3, 90, 15, 0), OP_FILL, 2'd1);
+    send_local(at(6, 100, 25, 0), OP_FILL, 2'd1);
+    wait_edges(300);
+    if (bench.lookups.size() != 1 || bench.responses.size() != 0) begin
+      fail($sformatf("with backinv_ready low, %s; only the lookup of the live victim should wait", bench.owed()));
+    end
+    if (backinv_valid !== 1'b1) begin
+      fail("no back-invalidate offered while two victims wait");
+    end
+    for (int i = 0; i < 4; i++) begin
+      send_snoop(at(3, 90, 11, i), SNOOP_READ, 2);
+      send_snoop(at(6, 100, 21, i), SNOOP_READ, 1);
+    end
+    wait_edges(40);
+
+    // the walks, then the waiting lookup finds its region absent
+    receivers_ready();
+    wait_answered();
+    send_local(at(3, 90, 11, 2), OP_FILL, 2'd0);
+    send_local(at(3, 90, 12, 1), OP_FILL, 2'd1);
+    send_local(at(3, 91, 16, 0), OP_FILL, 2'd1);
+    settle();
+    send_snoop(at(3, 90, 11, 7), SNOOP_READ, 2);
+    send_snoop(at(6, 100, 21, 7), SNOOP_READ, 0);
+    wait_quiet();
+  endtask
+
+  task automatic run_same_set();
+    // Bank 1, sets 20 (s), 21 (t) and 22 (u). Eight lookups of one region
+    // interleaved with lookups of another set, then their fills, then the
+    // evicts, each stream on consecutive cycles.
+    for (int l = 0; l < 8; l++) begin
+      send_local(at(1, 20, 3, l), OP_READ_LOOKUP, 2'd0, 1);
+      send_local(at(1, 21, 4, l), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_answered();
+    for (int l = 0; l < 8; l++) begin
+      send_local(at(1, 20, 3, l), OP_FILL, (l == 7) ? 2'd0 : 2'd1);
+      send_local(at(1, 21, 4, l), OP_FILL, 2'd1);
+    end
+    settle();
+    send_snoop(at(1, 20, 3, 0), SNOOP_READ, 2);
+    send_snoop(at(1, 21, 4, 0), SNOOP_READ, 1);
+    wait_answered();
+    for (int l = 0; l < 7; l++) begin
+      send_local(at(1, 20, 3, l), OP_EVICT);
+      send_local(at(1, 21, 5, l), OP_READ_LOOKUP, 2'd0, 1);
+      send_snoop(at(1, 22, 50 + l, 0), SNOOP_READ, 0);
+    end
+    settle();
+    send_snoop(at(1, 20, 3, 0), SNOOP_READ, 2);
+    wait_answered();
+    send_local(at(1, 20, 3, 7), OP_EVICT);
+    settle();
+    send_snoop(at(1, 20, 3, 0), SNOOP_READ, 0);
+    wait_answered();
+
+    // fills and evicts of one region back to back, then a lookup that
+    // reads the state they left
+    for (int l = 0; l < 4; l++) begin
+      send_local(at(1, 20, 6, l), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_answered();
+    send_local(at(1, 20, 6, 0), OP_FILL, 2'd2);
+    send_local(at(1, 20, 6, 1), OP_FILL, 2'd0);
+    send_local(at(1, 20, 6, 2), OP_FILL, 2'd1);
+    send_local(at(1, 20, 6, 3), OP_FILL, 2'd0);
+    send_local(at(1, 20, 6, 0), OP_EVICT);
+    send_local(at(1, 20, 6, 1), OP_EVICT);
+    send_local(at(1, 20, 6, 2), OP_EVICT);
+    settle();
+    send_snoop(at(1, 20, 6, 5), SNOOP_READ, 2);
+    wait_answered();
+    send_local(at(1, 20, 6, 4), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(1, 20, 6, 4), OP_EVICT);
+    send_local(at(1, 20, 6, 3), OP_EVICT);
+    settle();
+    send_snoop(at(1, 20, 6, 5), SNOOP_READ, 0);
+    wait_answered();
+
+    // fill, other set, fill, other set, evict: each update is still in the
+    // update register when the next access to its set reads
+    send_local(at(1, 20, 7, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(1, 20, 7, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(1, 20, 7, 0), OP_FILL, 2'd1);
+    send_local(at(1, 21, 5, 7), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(1, 20, 7, 1), OP_FILL, 2'd2);
+    send_local(at(1, 21, 4, 0), OP_EVICT);
+    send_local(at(1, 20, 7, 0), OP_EVICT);
+    settle();
+    send_local(at(1, 20, 7, 2), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(1, 20, 7, 2), OP_EVICT);
+    send_local(at(1, 20, 7, 1), OP_EVICT);
+    settle();
+    send_snoop(at(1, 20, 7, 3), SNOOP_READ, 0);
+    wait_answered();
+
+    // An evict and a new lookup of the same line in a row, around a
+    // snoop of another set of the bank. The count stays at one.
+    fetch(at(1, 23, 8, 0), 0, 2'd0, 1);
+    settle();
+    for (int i = 0; i < 6; i++) begin
+      send_local(at(1, 23, 8, 0), OP_EVICT);
+      send_snoop(at(1, 22, 60, i), SNOOP_WRITE, 0);
+      send_local(at(1, 23, 8, 0), OP_READ_LOOKUP);
+      send_local(at(1, 23, 8, 0), OP_FILL, 2'd0);
+    end
+    settle();
+    send_snoop(at(1, 23, 8, 1), SNOOP_READ, 2);
+    wait_answered();
+    send_local(at(1, 23, 8, 0), OP_EVICT);
+    settle();
+    send_snoop(at(1, 23, 8, 1), SNOOP_READ, 0);
+    wait_answered();
+
+    // Six lookups of new regions in one set, back to back. The fifth and
+    // sixth each see the allocations and pseudo-LRU updates before them,
+    // which the model checks through the victims' back-invalidates.
+    for (int t = 40; t <= 45; t++) begin
+      send_local(at(1, 22, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_answered();
+    wait_quiet();
+    for (int t = 40; t <= 45; t++) begin
+      send_local(at(1, 22, t, 0), OP_FILL, 2'd0);
+    end
+    settle();
+  endtask
+
+  task automatic run_write_then_read();
+    // a write miss filled with a clean combined response is dirty here
+    fetch(at(4, 70, 50, 0), 1, 2'd1, 1);
+    settle();
+    send_snoop(at(4, 70, 50, 3), SNOOP_READ, 2);
+    wait_answered();
+    fetch(at(4, 70, 50, 1), 0, 2'd0, 0);
+    settle();
+    send_snoop(at(4, 70, 50, 5), SNOOP_WRITE, 2);
+    wait_answered();
+    fetch(at(4, 70, 50, 2), 0, 2'd0, 1);
+    settle();
+
+    // an upgrade makes the region dirty and leaves the count alone
+    fetch(at(4, 71, 51, 0), 0, 2'd1, 1);
+    settle();
+    send_snoop(at(4, 71, 51, 4), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(4, 71, 51, 0), OP_WRITE_LOOKUP, 2'd1, 1);
+    settle();
+    send_snoop(at(4, 71, 51, 4), SNOOP_READ, 2);
+    wait_answered();
+    send_local(at(4, 71, 51, 0), OP_EVICT);
+    settle();
+    send_snoop(at(4, 71, 51, 4), SNOOP_READ, 0);
+    wait_answered();
+
+    // an upgrade to a region that is dirty here and shared by nobody
+    fetch(at(4, 72, 52, 0), 0, 2'd0, 1);
+    settle();
+    send_local(at(4, 72, 52, 0), OP_WRITE_LOOKUP, 2'd1, 0);
+    settle();
+    send_snoop(at(4, 72, 52, 6), SNOOP_READ, 2);
+    wait_answered();
+
+    // an upgrade to an absent region allocates nothing
+    send_local(at(4, 73, 53, 0), OP_WRITE_LOOKUP, 2'd1, 1);
+    settle();
+    send_snoop(at(4, 73, 53, 0), SNOOP_READ, 0);
+    wait_answered();
+
+    // a write miss to a clean-shared region adds a line and makes it dirty
+    fetch(at(4, 74, 54, 0), 0, 2'd1, 1);
+    settle();
+    fetch(at(4, 74, 54, 1), 1, 2'd1, 1);
+    settle();
+    send_snoop(at(4, 74, 54, 2), SNOOP_READ, 2);
+    wait_answered();
+    send_local(at(4, 74, 54, 0), OP_EVICT);
+    send_local(at(4, 74, 54, 1), OP_EVICT);
+    settle();
+    send_snoop(at(4, 74, 54, 2), SNOOP_READ, 0);
+    wait_answered();
+
+    // a write miss to a pending region, both filled with clean responses
+    send_local(at(4, 75, 55, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(4, 75, 55, 1), OP_WRITE_LOOKUP, 2'd0, 1);
+    send_local(at(4, 75, 55, 0), OP_FILL, 2'd1);
+    send_local(at(4, 75, 55, 1), OP_FILL, 2'd1);
+    settle();
+    send_snoop(at(4, 75, 55, 2), SNOOP_READ, 2);
+    wait_answered();
+    send_local(at(4, 75, 55, 2), OP_READ_LOOKUP, 2'd0, 0);
+    wait_answered();
+    send_local(at(4, 75, 55, 2), OP_FILL, 2'd1);
+    settle();
+  endtask
+
+  task automatic run_backinv_stall();
+    int unsigned snoops_before;
+    int unsigned decisions_before;
+    longint start;
+    int waiting;
+
+    // four regions with a line each in set 30 of bank 0, clean-shared,
+    // clean here with dirty holders elsewhere, dirty here and clean-shared
+    fetch(at(0, 30, 60, 0), 0, 2'd1, 1);
+    fetch(at(0, 30, 61, 0), 0, 2'd2, 1);
+    fetch(at(0, 30, 62, 0), 0, 2'd0, 1);
+    fetch(at(0, 30, 63, 0), 0, 2'd1, 1);
+    settle();
+
+    // four replacements fill the victim buffer of bank 0, and two more
+    // lookups of that bank then wait for a slot
+    hold_backinvs();
+    for (int t = 64; t <= 67; t++) begin
+      send_local(at(0, 30, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_answered();
+    send_local(at(0, 30, 68, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(0, 31, 69, 0), OP_READ_LOOKUP, 2'd0, 1);
+
+    // full snoop traffic, and local traffic in the other banks, which
+    // never replaces a region
+    bench.bank_mask = 8'hfe;
+    bench.pool_tags = 4;
+    snoop_source = SOURCE_RANDOM;
+    snoop_percent = 100;
+    local_source = SOURCE_RANDOM;
+    local_percent = 70;
+    wait_edges(50);
+    snoops_before = snoop_transfers;
+    decisions_before = decision_transfers;
+    start = edges;
+    for (int i = 0; i < 20; i++) begin
+      wait_edges(100);
+      foreach (bench.model.victims[v]) begin
+        send_snoop(at(0, 30, int'(bench.model.victims[v].tag), i % 8), SNOOP_READ);
+      end
+    end
+    if ((snoop_transfers - snoops_before) * 100 < 90 * (edges - start)) begin
+      fail($sformatf("%0d snoops accepted in %0d edges with backinv_ready low", snoop_transfers - snoops_before, edges - start));
+    end
+    if (decision_transfers - decisions_before < 100) begin
+      fail($sformatf("only %0d decisions in %0d edges from the banks with free victim slots",
+                     decision_transfers - decisions_before, edges - start));
+    end
+    waiting = 0;
+    foreach (bench.lookups[t]) begin
+      waiting += (addr_bank(bench.lookups[t].addr) == 0);
+    end
+    if (waiting != 2) begin
+      fail($sformatf("%0d lookups of bank 0 wait with its victim buffer full, expected 2", waiting));
+    end
+
+    // the L2 takes the back-invalidates again
+    traffic_off();
+    receivers_ready();
+    wait_quiet();
+    for (int t = 64; t <= 69; t++) begin
+      send_local(at(0, (t == 69) ? 31 : 30, t, 0), OP_FILL, 2'd1);
+    end
+    settle();
+  endtask
+
+  // register traffic beside the core traffic
+  bit register_loop = 1'b0;
+  realtime ready_rise_time = 0.0;
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge snoop_ready) begin
+    ready_rise_time = $realtime;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  task automatic register_reads();
+    logic [31:0] data;
+    logic [31:0] last_snoops;
+    last_snoops = 0;
+    while (register_loop) begin
+      reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+      reg_read(REG_SNOOPS, data);
+      if (data < last_snoops) begin
+        fail($sformatf("SNOOPS went down from %0d to %0d", last_snoops, data));
+      end
+      last_snoops = data;
+      wait_edges(20);
+    end
+  endtask
+
+  logic [31:0] status_read = '0;
+  realtime access_ack = 0.0;
+  realtime reset_release_time = 0.0;
+  bit access_done = 1'b0;
+
+  task automatic run_core_reset();
+    longint fall_edge;
+    longint rise_edge;
+
+    // traffic, with force broadcast on so that the reset must clear it
+    set_force_broadcast(1'b1);
+    snoop_source = SOURCE_RANDOM;
+    local_source = SOURCE_RANDOM;
+    snoop_percent = 80;
+    local_percent = 80;
+    register_loop = 1'b1;
+    fork
+      register_reads();
+    join_none
+    wait_edges(600);
+    register_loop = 1'b0;
+    wait (!reg_busy);
+
+    // A register access meets the reset and completes once the reset is
+    // released, and a snoop and a lookup wait on the wires for the first
+    // edge at which the readies are high.
+    access_done = 1'b0;
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        wait_edges(6);
+        reg_read(REG_STATUS, status_read);
+        access_ack = ack_rise_time;
+        access_done = 1'b1;
+      end
+    join_none
+    core_reset(8, fall_edge, rise_edge);
+
+    // the first edge after the reset
+    snoop_source = SOURCE_NONE;
+    local_source = SOURCE_NONE;
+    wait_edges(1);
+    wait (access_done);
+    if (access_ack < reset_release_time) begin
+      fail($sformatf("a register access that met the core reset was acknowledged at %0.3f ns, before rst_n was released at %0.3f ns",
+                     access_ack, reset_release_time));
+    end
+    if (access_ack < ready_rise_time && status_read[0] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h during the sweep, expected the ready bit clear", status_read));
+    end
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after the core reset");
+    finish_after_reset(rise_edge);
+  endtask
+
+  task automatic finish_after_reset(longint rise_edge);
+    if (first_snoop_edge != rise_edge + 1 || first_local_edge != rise_edge + 1) begin
+      fail($sformatf("the requests waiting at the end of the reset were taken at edges %0d and %0d, expected %0d",
+                     first_snoop_edge, first_local_edge, rise_edge + 1));
+    end
+    wait_answered();
+    send_local(at(2, 3 + 16, 1, 0), OP_FILL, 2'd1);
+    settle();
+    send_snoop(at(2, 3 + 16, 1, 4), SNOOP_READ, 1);
+    wait_answered();
+    snoop_source = SOURCE_RANDOM;
+    local_source = SOURCE_RANDOM;
+    register_loop = 1'b1;
+    fork
+      register_reads();
+    join_none
+    wait_edges(600);
+    register_loop = 1'b0;
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    int unsigned snoops_before;
+    int waited;
+
+    set_force_broadcast(1'b1);
+    snoop_source = SOURCE_RANDOM;
+    local_source = SOURCE_RANDOM;
+    snoop_percent = 70;
+    local_percent = 70;
+    wait_edges(300);
+
+    // a read in flight when the register reset comes, and the master reset with it
+    reg_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = REG_SNOOPS[7:2];
+    reg_req = 1'b1;
+    @(posedge reg_clk);
+    #0.9;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    snoops_before = snoop_transfers;
+    repeat (3) @(posedge reg_clk);
+    for (int i = 0; i < 4; i++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack is high during the register reset");
+      end
+    end
+
+    // a new access in the first cycle after it
+    reg_rst_n = 1'b1;
+    reg_addr = REG_ID[7:2];
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 600);
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+      fail($sformatf("the first access after the register reset read %h with reg_ack %b", reg_rdata, reg_ack));
+    end
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0 && waited < 1200) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    reg_busy = 1'b0;
+    if (snoop_transfers == snoops_before) begin
+      fail("no snoop was accepted during the register reset");
+    end
+
+    // the core domain kept its control register and counters
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL after the register reset");
+    wait_edges(300);
+    set_force_broadcast(1'b0);
+    wait_edges(300);
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] data;
+
+    // set 50 of bank 2: a clean region in way 0, a dirty one in way 1
+    fetch(at(2, 50, 21, 0), 0, 2'd1, 1);
+    fetch(at(2, 50, 22, 0), 0, 2'd0, 1);
+    settle();
+    inject(2, 50, 1, 5);
+    send_snoop(at(2, 50, 21, 3), SNOOP_READ, 2);
+    send_snoop(at(2, 50, 22, 3), SNOOP_READ, 2);
+    send_snoop(at(2, 50, 23, 3), SNOOP_WRITE, 2);
+    wait_answered();
+    fetch(at(2, 50, 21, 1), 0, 2'd1, 1);
+    settle();
+    fetch(at(2, 50, 22, 1), 0, 2'd1, 1);
+    settle();
+    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (50 << 2) | 1, "ERROR after the first fault");
+    reg_expect(REG_STATUS, 32'h3, "STATUS with an error logged");
+
+    // Set 51: four regions, and a fault in way 0, which the pseudo-LRU bits
+    // name. The replacement takes way 1, and the log keeps the first error.
+    for (int t = 31; t <= 34; t++) begin
+      fetch(at(2, 51, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    inject(2, 51, 0, 30);
+    send_local(at(2, 51, 35, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_quiet();
+    send_local(at(2, 51, 35, 0), OP_FILL, 2'd1);
+    settle();
+    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (50 << 2) | 1, "ERROR keeps the first fault");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+    reg_expect(REG_ERROR, 32'h0, "ERROR after clearing");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after clearing the error");
+    send_snoop(at(2, 51, 31, 0), SNOOP_READ, 2);
+    wait_answered();
+    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (51 << 2) | 0, "ERROR after the second fault");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+
+    // single faults in ways 2 and 3, each logged with its way
+    for (int way = 2; way <= 3; way++) begin
+      for (int t = 36; t <= 39; t++) begin
+        fetch(at(6, 51 + way, t, 0), 0, 2'd1, 1);
+      end
+      settle();
+      inject(6, 51 + way, way, 7 + way);
+      send_snoop(at(6, 51 + way, 36, 1), SNOOP_READ, 2);
+      send_local(at(6, 51 + way, 37, 1), OP_READ_LOOKUP, 2'd0, 1);
+      wait_answered();
+      send_local(at(6, 51 + way, 37, 1), OP_FILL, 2'd1);
+      settle();
+      reg_expect(REG_ERROR, 32'h8000_0000 | (6 << 10) | ((51 + way) << 2) | way, "ERROR after a fault in one way");
+      reg_write_word(REG_ERROR, 32'h8000_0000);
+      bench.model.clear_error();
+    end
+
+    // set 52 of bank 5 with every way bad: nothing is allocated
+    for (int t = 41; t <= 44; t++) begin
+      fetch(at(5, 52, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    inject(5, 52, 0, 0);
+    inject(5, 52, 1, 12);
+    inject(5, 52, 2, 25);
+    inject(5, 52, 3, 33);
+    send_local(at(5, 52, 45, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(5, 52, 45, 0), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(5, 52, 45, 0), SNOOP_READ, 2);
+    send_snoop(at(5, 52, 41, 0), 4'd9, 2);
+    wait_answered();
+    reg_read(REG_ERROR, data);
+    if (data[31] !== 1'b1 || data[12:10] !== 3'd5 || data[9:2] !== 8'd52) begin
+      fail($sformatf("ERROR reads %h after faults in every way of set 52 of bank 5", data));
+    end
+
+    // unknown snoop types among known ones, with the responses held back
+    // for a while and then taken
+    fetch(at(7, 120, 60, 0), 0, 2'd1, 1);
+    settle();
+    response_percent = 0;
+    for (int i = 0; i < 48; i++) begin
+      if (i % 3 == 0) begin
+        send_snoop(at(7, 120, 60, i % 8), 4'(3 + i % 13), 2);
+      end else if (i % 3 == 1) begin
+        send_snoop(at(7, 120, 60, i % 8), SNOOP_READ, 1);
+      end else begin
+        send_snoop(at(7, 121, 61, i % 8), SNOOP_READ, 0);
+      end
+    end
+    wait_edges(80);
+    response_percent = 60;
+    wait_answered();
+    response_percent = 100;
+  endtask
+
+  bit registers_done = 1'b0;
+
+  task automatic run_backpressure();
+    int outstanding;
+    int unsigned snoops_before;
+
+    snoop_source = SOURCE_RANDOM;
+    local_source = SOURCE_RANDOM;
+    snoop_percent = 90;
+    local_percent = 90;
+    bench.unknown_percent = 4;
+
+    // registers during traffic
+    registers_done = 1'b0;
+    fork
+      begin
+        logic [31:0] value;
+        logic [31:0] last_lookups;
+        last_lookups = 0;
+        for (int i = 0; i < 3; i++) begin
+          reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+          reg_read(REG_LOOKUPS, value);
+          if (value < last_lookups) begin
+            fail($sformatf("LOOKUPS went down from %0d to %0d", last_lookups, value));
+          end
+          last_lookups = value;
+          set_force_broadcast(1'b1);
+          wait_edges(150);
+          reg_expect(REG_CONTROL, 32'h1, "CONTROL with force broadcast");
+          set_force_broadcast(1'b0);
+          reg_expect(REG_ERROR, 32'h0, "ERROR without faults");
+          reg_write_word(8'h40 + 8'(4 * i), 32'hffff_ffff);
+          reg_expect(8'h40 + 8'(4 * i), 32'h0, "an unused address");
+          reg_expect(REG_STATUS, 32'h1, "STATUS during traffic");
+        end
+        registers_done = 1'b1;
+      end
+    join_none
+
+    // random receivers
+    for (int phase = 0; phase < 12; phase++) begin
+      response_percent = $urandom_range(100, 20);
+      decision_percent = $urandom_range(100, 20);
+      backinv_percent = $urandom_range(100, 10);
+      wait_edges(150);
+    end
+
+    // response_ready low: snoops stop once 64 responses are owed
+    response_percent = 0;
+    wait_edges(300);
+    outstanding = bench.responses.size();
+    snoops_before = snoop_transfers;
+    wait_edges(50);
+    $display("with response_ready low, snoops stopped with %0d responses owed", outstanding);
+    if (outstanding < ROB_ENTRIES || snoop_transfers != snoops_before) begin
+      fail($sformatf("with response_ready low, %0d responses owed and %0d snoops taken in 50 edges, expected at least %0d and none",
+                     outstanding, snoop_transfers - snoops_before, ROB_ENTRIES));
+    end
+    response_percent = 100;
+
+    // decision_ready and backinv_ready low for a while
+    decision_percent = 0;
+    wait_edges(200);
+    decision_percent = 100;
+    backinv_percent = 0;
+    wait_edges(200);
+    receivers_ready();
+    wait_edges(100);
+
+    // clear the counters at rest
+    wait (registers_done);
+    traffic_off();
+    wait_quiet();
+    reg_write_word(REG_CONTROL, 32'h2);
+    bench.clear_counts();
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after clearing the counters");
+    for (logic [7:0] address = REG_SNOOPS; address <= REG_PARITY; address += 4) begin
+      reg_expect(address, 32'h0, "a counter after clearing");
+    end
+    snoop_source = SOURCE_RANDOM;
+    local_source = SOURCE_RANDOM;
+    wait_edges(300);
+  endtask
+
+  task automatic run_random();
+    bench.unknown_percent = 3;
+    snoop_source = SOURCE_RANDOM;
+    local_source = SOURCE_RANDOM;
+    register_loop = 1'b1;
+    fork
+      register_reads();
+    join_none
+    for (int phase = 0; phase < 24; phase++) begin
+      snoop_percent = $urandom_range(100, 30);
+      local_percent = $urandom_range(100, 30);
+      response_percent = $urandom_range(100, 60);
+      decision_percent = $urandom_range(100, 60);
+      backinv_percent = $urandom_range(100, 40);
+      wait_edges(250);
+    end
+    register_loop = 1'b0;
+  endtask
+
+  // watchdog
+  initial begin
+    #(60000.0 * 1.111);
+    $display("BENCH FAIL watchdog: run %s still going at %0.3f ns", test_name, $realtime);
+    $error("bench watchdog");
+    $finish;
+  end
+
+  initial begin
+    bench = new();
+    workload = new(bench);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    power_on();
+    case (test_name)
+      "workload":        run_workload();
+      "latency":         run_latency();
+      "inflight_miss":   run_inflight_miss();
+      "live_victim":     run_live_victim();
+      "same_set":        run_same_set();
+      "write_then_read": run_write_then_read();
+      "backinv_stall":   run_backinv_stall();
+      "core_reset":      run_core_reset();
+      "reg_reset":       run_reg_reset();
+      "errors":          run_errors();
+      "backpressure":    run_backpressure();
+      "random":          run_random();
+      default:           fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+endmodule
