@@ -6,116 +6,193 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 comma := ,
 space := $() $()
+# output folder, which a second build can move elsewhere
+BUILD ?= build
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
 sf_bank_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank.json)
+# The kit's later SIMPLE_RVT_FF release is left out, as the platform leaves it out.
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
 slow_libs = $(foreach vt,$(1),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SRAM_LIB := $(LIB_DIR)/fakeram7_256x34.lib
 
 # synthesis
-build/%/synth.v: tools/synth.tcl tools/cell_summary.tcl constraints/%_func.sdc $$($$*_RTL)
-	mkdir -p build/$*/synth
-	gatesyn tools/synth.tcl $* constraints/$*_func.sdc build/$* $(THREADS) $($*_RTL) \
-	  > build/$*/synth/synth.log 2>&1 || { tail -n 30 build/$*/synth/synth.log; exit 1; }
-	grep -h "FLOW-04[0-2]" build/$*/synth/synth.log
-	tclsh tools/cell_summary.tcl build/$*/synth/cells.txt | tee build/$*/synth/summary.txt
+$(BUILD)/%/synth.v: tools/synth.tcl tools/cell_summary.tcl constraints/%_func.sdc $$($$*_RTL)
+	mkdir -p $(BUILD)/$*/synth
+	gatesyn tools/synth.tcl $* constraints/$*_func.sdc $(BUILD)/$* $(THREADS) $($*_RTL) \
+	  > $(BUILD)/$*/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/$*/synth/synth.log; exit 1; }
+	grep -h "FLOW-04[0-2]" $(BUILD)/$*/synth/synth.log
+	tclsh tools/cell_summary.tcl $(BUILD)/$*/synth/cells.txt | tee $(BUILD)/$*/synth/summary.txt
 
 # flow through global placement, and to the final layout
 # The flow takes the netlist as it stands. Its own synthesis outputs are marked
 # old (-o) so that make does not redo them, and each run starts from empty
 # folders so that a new netlist is never mixed with older stages. Placement for
 # CI and the final layout keep their folders apart, as variants place and final.
-flow_results = $(CURDIR)/build/$(1)/flow/results/asap7/$(1)/$(2)
+flow_results = $(CURDIR)/$(BUILD)/$(1)/flow/results/asap7/$(1)/$(2)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  DESIGN_NICKNAME=$(1) FLOW_VARIANT=$(2) WORK_HOME=$(CURDIR)/build/$(1)/flow \
+  DESIGN_NICKNAME=$(1) FLOW_VARIANT=$(2) WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/flow \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
-  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth.v \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
   SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc \
   FUNC_SDC=$(CURDIR)/constraints/$(1)_func.sdc SHIFT_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $($(1)_$(2)_settings) \
   -o $(call flow_results,$(1),$(2))/1_2_yosys.v -o $(call flow_results,$(1),$(2))/1_2_yosys.sdc
-flow_start = rm -rf $(foreach folder,results logs reports objects,build/$(1)/flow/$(folder)/asap7/$(1)/$(2)) && \
+flow_start = rm -rf $(foreach folder,results logs reports objects,$(BUILD)/$(1)/flow/$(folder)/asap7/$(1)/$(2)) && \
   mkdir -p $(call flow_results,$(1),$(2)) && \
-  cp build/$(1)/synth.v $(call flow_results,$(1),$(2))/1_2_yosys.v && \
+  cp $(BUILD)/$(1)/synth.v $(call flow_results,$(1),$(2))/1_2_yosys.v && \
   cp constraints/$(1)_func.sdc $(call flow_results,$(1),$(2))/1_2_yosys.sdc
-write_views = ODB=$(call flow_results,$(1),$(2))/$(3).odb OUT=build/$(1) STAGE=$(4) \
-  laypnr -no_init -no_splash -exit -threads $(THREADS) -log build/$(1)/$(4)_views.log tools/write_views.tcl
+write_views = ODB=$(call flow_results,$(1),$(2))/$(3).odb OUT=$(BUILD)/$(1) STAGE=$(4) \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/$(4)_views.log tools/write_views.tcl
 
-build/%/placed.def: build/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $(wildcard flow/$$*/*)
+$(BUILD)/%/placed.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $(wildcard flow/$$*/* flow/common.mk flow/scripts/*)
 	$(call flow_start,$*,place)
 	$(call flow_make,$*,place) $(call flow_results,$*,place)/3_3_place_gp.odb
+	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,place)/power_sources.toml $(BUILD)/$*/)
 	$(call write_views,$*,place,3_3_place_gp,placed)
 
-build/%/final.def: build/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $(wildcard flow/$$*/*)
+# detailed placement with the flow's timing repair, and its timing at the slow
+# and fast corners
+$(BUILD)/%/repaired.def: $(BUILD)/%/placed.def flow/scripts/placed_timing.tcl
+	$(call flow_make,$*,place) $(call flow_results,$*,place)/3_6_place_repair_timing.odb
+	$(call write_views,$*,place,3_6_place_repair_timing,repaired)
+	$(call placed_timing,$*,slow,SS)
+	$(call placed_timing,$*,fast,FF)
+	grep -h "^cells\|^worst slack\|^tns" $(BUILD)/$*/repaired_timing_slow.txt $(BUILD)/$*/repaired_timing_fast.txt
+placed_macro_libs = $(if $(filter sf_bank,$(1)),$(SRAM_LIB),$(BUILD)/sf_bank/placed_views/sf_bank_$(2).lib)
+placed_timing = ODB=$(call flow_results,$(1),place)/3_6_place_repair_timing.odb SDC=constraints/$(1)_func.sdc \
+  LIBS="$(call corner_libs,$(3)) $(call placed_macro_libs,$(1),$(2))" PLATFORM_DIR=$(PLATFORM_DIR) \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/repaired_timing_$(2).txt \
+  flow/scripts/placed_timing.tcl > /dev/null
+
+# views of the placed bank, for placing the top
+# Each corner's Liberty view is written in a session of its own.
+$(BUILD)/sf_bank/placed_views/sf_bank.lef: $(BUILD)/sf_bank/repaired.def flow/scripts/bank_views.tcl
+	rm -rf $(BUILD)/sf_bank/placed_views
+	mkdir -p $(BUILD)/sf_bank/placed_views
+	$(call placed_bank_view,slow,SS)
+	$(call placed_bank_view,typ,TT)
+	$(call placed_bank_view,fast,FF)
+placed_bank_view = ODB=$(call flow_results,sf_bank,place)/3_6_place_repair_timing.odb SDC=constraints/sf_bank_func.sdc \
+  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/sf_bank/placed_views CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/sf_bank/placed_views/$(1).log flow/scripts/bank_views.tcl
+sf_top_place_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank/placed_views
+$(BUILD)/sf_top/placed.def: $(BUILD)/sf_bank/placed_views/sf_bank.lef
+
+$(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $(wildcard flow/$$*/* flow/common.mk flow/scripts/*)
 	$(call flow_start,$*,final)
 	$(call flow_make,$*,final) $(call flow_results,$*,final)/6_final.gds
-	cp $(call flow_results,$*,final)/6_final.gds build/$*/final.gds
+	cp $(call flow_results,$*,final)/6_final.gds $(BUILD)/$*/final.gds
+	cp $(call flow_results,$*,final)/6_final.spef $(BUILD)/$*/final.spef
+	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,final)/power_sources.toml $(BUILD)/$*/)
 	$(call write_views,$*,final,6_final,final)
 
-# views of the final bank for the top
+# views of the final bank for the top, from its extracted wires
 # Each corner's Liberty view is written in a session of its own, since with
 # several corners loaded every view gets the slow clock-to-output.
-build/sf_bank/views/sf_bank.lef: build/sf_bank/final.def
-	mkdir -p build/sf_bank/views
-	for corner in slow typical fast; do \
-	  $(call flow_make,sf_bank,final) CORNERS=$$corner do-generate_abstract; \
-	  cp $(call flow_results,sf_bank,final)/sf_bank_$$corner.lib build/sf_bank/views/; \
-	done
-	mv build/sf_bank/views/sf_bank_typical.lib build/sf_bank/views/sf_bank_typ.lib
-	cp $(call flow_results,sf_bank,final)/sf_bank.lef $@
+$(BUILD)/sf_bank/views/sf_bank.lef: $(BUILD)/sf_bank/final.def flow/scripts/bank_views.tcl
+	rm -rf $(BUILD)/sf_bank/views
+	mkdir -p $(BUILD)/sf_bank/views
+	$(call final_bank_view,slow,SS)
+	$(call final_bank_view,typ,TT)
+	$(call final_bank_view,fast,FF)
+	cp $(BUILD)/sf_bank/final.gds $(BUILD)/sf_bank/views/sf_bank.gds
+final_bank_view = ODB=$(call flow_results,sf_bank,final)/6_final.odb SPEF=$(call flow_results,sf_bank,final)/6_final.spef \
+  SDC=constraints/sf_bank_func.sdc LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/sf_bank/views CORNER=$(1) \
+  PLATFORM_DIR=$(PLATFORM_DIR) laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/sf_bank/views/$(1).log \
+  flow/scripts/bank_views.tcl
+sf_top_final_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank/views
+$(BUILD)/sf_top/final.def: $(BUILD)/sf_bank/views/sf_bank.lef
+
+# flat timing of both final levels with their extracted wires, a session for
+# each mode and corner
+flat_timing = LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef" LIBS="$(call corner_libs,$(3)) $(SRAM_LIB)" \
+  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BUILD)/sf_bank/final.v \
+  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BUILD)/sf_bank/final.spef \
+  SDC=constraints/sf_top_$(1).sdc MODE=$(1) CORNER=$(2) \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/flat/$(1)_$(2).txt scripts/flat_timing.tcl > /dev/null
+$(BUILD)/flat/summary.txt: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
+	mkdir -p $(BUILD)/flat
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
+	  $(call flat_timing,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) || failed=1;)) \
+	grep -h "^flat \|^FLAT" $(BUILD)/flat/*_*.txt | tee $@.run; \
+	test $$failed -eq 0
+	mv $@.run $@
+
+# pictures of the placed levels
+# The picture is drawn wide, so that cells show, and then reduced.
+TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+picture_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/placed_views/sf_bank.lef)
+runs/%_placed.png: $(BUILD)/%/repaired.def flow/scripts/picture.tcl
+	LEFS="$(call picture_lefs,$*)" DEF=$(BUILD)/$*/repaired.def IMAGE=$(BUILD)/$*/placed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/picture.log flow/scripts/picture.tcl
+	convert $(BUILD)/$*/placed_full.png -resize 900x900 -colors 64 $@
+	ls -l $@
+
+# pictures of the routed levels
+routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/views/sf_bank.lef)
+runs/%_routed.png: $(BUILD)/%/final.def flow/scripts/picture.tcl
+	LEFS="$(call routed_lefs,$*)" DEF=$(BUILD)/$*/final.def IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/routed_picture.log flow/scripts/picture.tcl
+	convert $(BUILD)/$*/routed_full.png -resize 900x900 -colors 64 $@
+	ls -l $@
 
 # floorplan and scan targets, held by the flow's own check
-floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1) NETLIST=build/$(1)/synth.v \
-  laypnr -no_init -no_splash -exit -threads $(THREADS) -log build/$(1)/floorplan_check.log scripts/check_floorplan.tcl
+floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/floorplan_check.log scripts/check_floorplan.tcl
 
 # equivalence of the placed bank with the RTL
 # Repair in the flow may take any of the three Vt flavors.
 EQUIV_LIBS := $(call slow_libs,LVT RVT SLVT) $(SRAM_LIB)
 # The checker refuses inputs under a symbolic link or in its own folder, so it
 # runs in the real folder with its inputs one folder below.
-EQUIV_DIR = $(realpath build)/sf_bank/eqcheck
-build/sf_bank/equiv/pass: build/sf_bank/placed.def tools/eqcheck_job.yaml $(sf_bank_RTL)
-	rm -rf build/sf_bank/equiv
-	mkdir -p build/sf_bank/equiv/in
+EQUIV_DIR = $(realpath $(BUILD))/sf_bank/equiv
+$(BUILD)/sf_bank/equiv/pass: $(BUILD)/sf_bank/placed.def tools/eqcheck_job.yaml $(sf_bank_RTL)
+	rm -rf $(BUILD)/sf_bank/equiv
+	mkdir -p $(BUILD)/sf_bank/equiv/in
 	gatesyn ref --top sf_bank $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings build/sf_bank/equiv/in/findings.txt -o build/sf_bank/equiv/in/reference.v $(sf_bank_RTL)
-	cp build/sf_bank/placed_equiv.v build/sf_bank/equiv/in/placed.v
-	cp -r build/sf_bank/synth/stages build/sf_bank/equiv/in/stages
+	  --findings $(BUILD)/sf_bank/equiv/in/findings.txt -o $(BUILD)/sf_bank/equiv/in/reference.v $(sf_bank_RTL)
+	cp $(BUILD)/sf_bank/placed_equiv.v $(BUILD)/sf_bank/equiv/in/placed.v
+	cp -r $(BUILD)/sf_bank/synth/stages $(BUILD)/sf_bank/equiv/in/stages
 	LIBS="$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))" THREADS=$(THREADS) \
-	  envsubst < tools/eqcheck_job.yaml > build/sf_bank/equiv/job.yaml
+	  envsubst < tools/eqcheck_job.yaml > $(BUILD)/sf_bank/equiv/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
-	tail -n 5 build/sf_bank/equiv/eqcheck.log
+	tail -n 5 $(BUILD)/sf_bank/equiv/eqcheck.log
 	touch $@
 
 # bench on the RTL, every run that design.json lists
 # Sign-off adds the SRAM's model from the configuration and its own models of
 # kit cells in the RTL, so these runs add the same.
 SIM_MODELS := tb/sf_fault_pkg.sv tb/fakeram7_256x34.sv tb/ICGx1_ASAP7_75t_L.sv
-build/bench/summary.txt: design.json tools/bench.tcl $(sf_top_RTL) $(wildcard tb/*)
-	mkdir -p build/bench
-	tclsh tools/bench.tcl design.json build/bench $(THREADS) $(SIM_MODELS) | tee build/bench/summary.txt.run
-	mv build/bench/summary.txt.run build/bench/summary.txt
+$(BUILD)/bench/summary.txt: design.json tools/bench.tcl $(sf_top_RTL) $(wildcard tb/*)
+	mkdir -p $(BUILD)/bench
+	tclsh tools/bench.tcl design.json $(BUILD)/bench $(THREADS) $(SIM_MODELS) | tee $(BUILD)/bench/summary.txt.run
+	mv $(BUILD)/bench/summary.txt.run $(BUILD)/bench/summary.txt
 
 # four-state run in the simulator with the unknown-output monitor bound in
-build/four_state/x.log: design.json tests/sf_x_monitor.sv $(sf_top_RTL) $(wildcard tb/*)
-	mkdir -p build/four_state
-	tclsh tools/bench.tcl --files design.json $(SIM_MODELS) > build/four_state/files.f
-	echo tests/sf_x_monitor.sv >> build/four_state/files.f
-	poppy sim -f build/four_state/files.f --top sf_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
+$(BUILD)/four_state/x.log: design.json tests/sf_x_monitor.sv $(sf_top_RTL) $(wildcard tb/*)
+	mkdir -p $(BUILD)/four_state
+	tclsh tools/bench.tcl --files design.json $(SIM_MODELS) > $(BUILD)/four_state/files.f
+	echo tests/sf_x_monitor.sv >> $(BUILD)/four_state/files.f
+	poppy sim -f $(BUILD)/four_state/files.f --top sf_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
 	  +test=latency +period_ns=1.111 > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
 	grep -q "^BENCH PASS" $@.run || { tail -n 30 $@.run; echo "the run did not pass"; exit 1; }
 	grep "^X-CHECK PASS" $@.run || { tail -n 30 $@.run; echo "the unknown-output monitor did not pass"; exit 1; }
 	mv $@.run $@
 
 # sign-off runs
-signoff_early = signoff run signoff/$(1).toml --early $(2)
-signoff_only = signoff run signoff/$(1).toml --only $(2)
-signoff_full = signoff run signoff/$(1).toml
+# The configurations find the build through their variable build.
+signoff_args = signoff/$(1).toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/$(1)
+signoff_early = signoff run $(call signoff_args,$(1)) --early $(2)
+signoff_only = signoff run $(call signoff_args,$(1)) --only $(2)
+signoff_full = signoff run $(call signoff_args,$(1))
 
 # protocol models
 model_run = bash model/run.sh
