@@ -2,33 +2,44 @@
 
 include tools/flow.mk
 
-.PHONY: synth-bank synth-top place-bank place-top route-bank route-top views-bank bench four-state equiv-bank \
-        early model ci signoff clean
+.PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures \
+        route-bank route-top views-bank flat-timing bench four-state equiv-bank early model ci signoff clean
 
 # synthesis
-synth-bank: build/sf_bank/synth.v
-synth-top: build/sf_top/synth.v
+synth-bank: $(BUILD)/sf_bank/synth.v
+synth-top: $(BUILD)/sf_top/synth.v
 
 # flow, through global placement
-place-bank: build/sf_bank/placed.def
-place-top: build/sf_bank/views/sf_bank.lef build/sf_top/placed.def
+place-bank: $(BUILD)/sf_bank/placed.def
+place-top: $(BUILD)/sf_top/placed.def
+
+# flow, through detailed placement and timing repair, with placed timing; the
+# top takes the views of the placed bank
+place-repair-bank: $(BUILD)/sf_bank/repaired.def
+place-repair-top: $(BUILD)/sf_top/repaired.def
+views-placed-bank: $(BUILD)/sf_bank/placed_views/sf_bank.lef
+pictures: runs/sf_bank_placed.png runs/sf_top_placed.png
+routed-pictures: runs/sf_bank_routed.png runs/sf_top_routed.png
 
 # flow, to the final layout, and the bank's views for the top
-route-bank: build/sf_bank/final.def
-route-top: build/sf_top/final.def
-views-bank: build/sf_bank/views/sf_bank.lef
+route-bank: $(BUILD)/sf_bank/final.def
+route-top: $(BUILD)/sf_top/final.def
+views-bank: $(BUILD)/sf_bank/views/sf_bank.lef
+
+# flat timing across both levels
+flat-timing: $(BUILD)/flat/summary.txt
 
 # simulation
-bench: build/bench/summary.txt
-four-state: build/four_state/x.log
+bench: $(BUILD)/bench/summary.txt
+four-state: $(BUILD)/four_state/x.log
 
 # equivalence
-equiv-bank: build/sf_bank/equiv/pass
+equiv-bank: $(BUILD)/sf_bank/equiv/pass
 
 # sign-off before routing, on the placed bank and the synthesized top
-early: build/sf_bank/placed.def build/sf_top/synth.v
-	$(call signoff_early,sf_bank,build/sf_bank/placed.def)
-	$(call signoff_early,sf_top,build/sf_top/synth.v)
+early: $(BUILD)/sf_bank/placed.def $(BUILD)/sf_top/synth.v
+	$(call signoff_early,sf_bank,$(BUILD)/sf_bank/placed.def)
+	$(call signoff_early,sf_top,$(BUILD)/sf_top/synth.v)
 
 # protocol models, outside CI
 model:
@@ -38,8 +49,8 @@ model:
 CI_STEPS := bench-signoff place-bank equiv-bank early floorplan-check
 .PHONY: bench-signoff floorplan-check
 bench-signoff:
-	$(call signoff_only,sf_top,lock$(comma)design$(comma)bench)
-floorplan-check: build/sf_bank/placed.def
+	$(call signoff_only,sf_top,lock$(comma)design$(comma)bench$(comma)mutants)
+floorplan-check: $(BUILD)/sf_bank/placed.def
 	$(call floorplan_check,sf_bank)
 
 ci:
@@ -49,8 +60,8 @@ ci:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	mkdir -p build/ci; \
-	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
+	mkdir -p $(BUILD)/ci; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
 # Full sign-off, bank first. Each level is rebuilt to its final layout before
@@ -61,4 +72,4 @@ signoff: route-bank views-bank
 	$(call signoff_full,sf_top)
 
 clean:
-	rm -rf build/sf_bank build/sf_top build/bench build/four_state build/signoff
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff

@@ -12,6 +12,7 @@
     "rtl/sf_decision_merge.sv",
     "rtl/sf_event_counter.sv",
     "rtl/sf_input_stage.sv",
+    "rtl/sf_local_queue.sv",
     "rtl/sf_plru_array.sv",
     "rtl/sf_register_port.sv",
     "rtl/sf_registers.sv",

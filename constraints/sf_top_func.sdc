@@ -63,6 +63,18 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 445 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# scan_en is timed at the shift rate of 100 MHz, as the integration notes
+# (section Scan) give it, because it changes only between shift and capture.
+# Its paths therefore get nine core periods, one shift period, and keep their
+# hold check at the launching edge.
+set_multicycle_path -setup 9 -from [get_ports scan_en]
+set_multicycle_path -hold 8 -from [get_ports scan_en]
+
+# scan_en also reaches the register port's flops on reg_clk, where the bound
+# between the two clocks below would give it one core period. It gets the
+# shift period there as well.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] 10000
+
 # The resets are asynchronous and only enter two-stage synchronizers. Each is
 # bounded to one period of its own clock so that both stages see it in the same
 # cycle, and has no hold check.

@@ -7,6 +7,7 @@
     "rtl/sf_bank_issue.sv",
     "rtl/sf_bank_update.sv",
     "rtl/sf_clock_gate.sv",
+    "rtl/sf_local_queue.sv",
     "rtl/sf_plru_array.sv",
     "rtl/sf_request_queue.sv",
     "rtl/sf_sram.sv",
@@ -44,6 +45,7 @@
       "rtl/sf_sync.sv",
       "rtl/sf_top.sv",
       "tb/sf_model_pkg.sv",
+      "tb/sf_bench_pkg.sv",
       "tb/sf_fault_pkg.sv",
       "tb/sf_tb.sv"
     ],

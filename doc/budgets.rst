@@ -86,6 +86,35 @@ flop and wire added nothing. These figures are estimates. Flat timing across
 both levels with extracted parasitics decides whether the split holds, and
 these budgets are revised from its first run.
 
+Scan enable
+-----------
+
+``scan_en`` keeps the test pins' budget at the top's port, 445 ps, but it
+changes only between shift and capture and is timed at the shift rate of
+100 MHz, as the integration notes give it in section Scan. The top's functional
+constraints therefore give paths from ``scan_en`` nine core periods (10 ns) and
+keep their hold check at the launching edge. Within one period the pin could
+not be met, because the enable runs from the south edge to every bank's north
+edge and then through the bank's own enable tree. In run place-b (see the
+run records) the farthest bank missed by 35 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - input delay at the top's ``scan_en`` pin
+     - 445
+   * - port driver and repeated wire to ``u_bank3``, from the south edge to
+       its north edge
+     - 339
+   * - the bank's enable tree and scan flop setup, from its view
+     - 327
+   * - setup uncertainty
+     - 35
+   * - total, against a period of 1111
+     - 1146
+
 Drivers and loads
 -----------------
 

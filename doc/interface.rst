@@ -491,7 +491,8 @@ but not which. ``backinv_addr`` is the line's address bits 45 to 6, that is
 the region tag, set, bank and line.
 
 A victim's back-invalidates are sent only after every decision that its bank
-gave before the victim was chosen has been accepted at ``decision_ready``. A
+gave before the victim was chosen, and the decision of the lookup that chose
+it, have been accepted at ``decision_ready``. A
 back-invalidate thus always reaches the L2 after the decision of any miss that
 the victim's count includes, and the L2 cancels such a miss (see
 `The L2's side`_).
@@ -719,8 +720,9 @@ processed after the walk, it could lower the count of the region allocated
 again by a later lookup. The filter therefore ignores every fill or evict of a
 region that was accepted at the local port before the last back-invalidate of
 that region was accepted at ``backinv_ready``, and is processed after it. A
-lookup accepted in that window is processed normally, because its decision
-comes after the walk.
+fill or evict accepted at the same edge as that back-invalidate counts as
+stale too. A lookup accepted in that window is processed normally, because its
+decision comes after the walk.
 
 Test mode
 ---------

@@ -173,10 +173,17 @@ source. An access to the same set one cycle later reads the stale word and
 takes the new one from the update register.
 
 This gives the loop that sets the bank's timing. It starts at the SRAM read
-data and runs through the forward multiplexer, the tag compare, victim
-selection, the count and state update and the parity tree, back into the update
-register, all in one cycle. The pseudo-LRU bits of the set are written at the
-same edge, so the next access to the set reads them fresh.
+data and runs through the parity check and the tag compare, the forward
+multiplexer, victim selection and the count and state update, back into the
+update register, all in one cycle. We put the forward multiplexer after the
+compare rather than before it. A forwarded word always has good parity and its
+tag match was computed at issue, so only the result is selected, which keeps a
+wide select off the SRAM data. The new word's parity is the tag's parity,
+taken at issue, combined with that of the new state and count.
+
+The pseudo-LRU bits are written one edge after the loop, and issue takes a
+bypass from that pending write, so the loop drives no wide array. No read-stage
+forward is needed, because local operations issue one at a time.
 
 =====================================================  ===========
 Loop budget at SS                                      ps

@@ -28,3 +28,21 @@ export POWER_FEED_OFFSET = 2.4
 
 # scan
 export SCAN_SYNC_FIRST_STAGE = *stage1*
+
+# clock tree
+# The tree is built of BUFx12 and bounded in skew, because the port budgets
+# count from the mean arrival and sign-off holds the port registers to 30 ps
+# of it. Repair follows in POST_CTS_TCL, once the constraints are read again.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_repair.tcl
+
+# timing repair
+# Hold inside a bank reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 15
+
+# fill
+# Fillers only, since decaps carry M1 shapes that the router has not seen. The
+# platform adds the other Vts' decaps to the list unless it is overridden, and
+# each Vt needs fillers of its own implant.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -1,11 +1,15 @@
 # Centaury-SF bank partition
-include = "signoff/sf_bank.limits.toml"
+# The flow writes the power sources, at the points below the top's M8 straps.
+include = ["signoff/sf_bank.limits.toml", "$build/sf_bank/power_sources.toml"]
 design = "designs/sf_bank.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/sf_bank/synth.v"
-def = "build/sf_bank/final.def"
-gds = "build/sf_bank/final.gds"
+synth = "$build/sf_bank/synth.v"
+def = "$build/sf_bank/final.def"
+gds = "$build/sf_bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -42,6 +46,12 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# netlist
+[[allow]]
+what = "unread_input"
+names = ["local_in_line"]
+reason = "the bank's port list carries the line of a local operation, which no bank operation needs; the top drives one net to all eight banks"
 
 [[macro]]
 name = "fakeram7_256x34"

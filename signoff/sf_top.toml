@@ -2,10 +2,13 @@
 include = "signoff/sf_top.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/sf_top/synth.v"
-def = "build/sf_top/final.def"
-gds = "build/sf_top/final.gds"
+synth = "$build/sf_top/synth.v"
+def = "$build/sf_top/final.def"
+gds = "$build/sf_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -42,9 +45,10 @@ model = ["tb/sf_fault_pkg.sv", "tb/fakeram7_256x34.sv"]
 # the hardened bank, from its own build
 [[macro]]
 name = "sf_bank"
-lef = "build/sf_bank/views/sf_bank.lef"
-gds = "build/sf_bank/final.gds"
-lib = { slow = "build/sf_bank/views/sf_bank_slow.lib", typical = "build/sf_bank/views/sf_bank_typ.lib", fast = "build/sf_bank/views/sf_bank_fast.lib" }
+lef = "$build/sf_bank/views/sf_bank.lef"
+gds = "$build/sf_bank/final.gds"
+lib = { slow = "$build/sf_bank/views/sf_bank_slow.lib", typical = "$build/sf_bank/views/sf_bank_typ.lib", fast = "$build/sf_bank/views/sf_bank_fast.lib" }
+report = "$build/signoff/sf_bank/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -76,3 +80,9 @@ scheme = "qualified"
 from = ["u_register_port.request_write*", "u_register_port.request_address*", "u_register_port.request_wdata*",
         "u_registers.read_data*"]
 reason = "register fields and read data, held from before their level changes until the other side has seen it"
+
+# coverage
+[[coverage.exclude]]
+module = "sf_reset_sync"
+text = ["test_mode ? rst_n : synced"]
+reason = "test_mode takes the reset pin around the synchronizer for scan only, and the functional bench holds test_mode at 0"

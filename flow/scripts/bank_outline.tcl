@@ -35,34 +35,47 @@ foreach inst [$block getInsts] {
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
     set macro_width [ord::dbu_to_microns [$master getWidth]]
+    set macro_height [ord::dbu_to_microns [$master getHeight]]
   } else {
     set cell_area [expr { $cell_area + $area }]
   }
 }
 
 # SRAM row across the south edge
+# The sides beside the row are whole sites, so that the row can be centred
+# without one side coming out short.
 set macro_count [llength [find_macros]]
 if { $macro_count != 4 } {
   utl::error FLW 700 "The bank needs four SRAMs, found $macro_count."
 }
-set row_width [expr { 4 * $macro_width + 2 * $::env(SRAM_COLUMN) + 2 * $::env(SRAM_SIDE_MIN) }]
+set side [expr { ceil($::env(SRAM_SIDE_MIN) / $site_width) * $site_width }]
+set row_width [expr { 4 * $macro_width + 2 * $::env(SRAM_COLUMN) + 2 * $side }]
 
 # size at the target utilization
 #
 # The die height plus the top's channel is a whole number of M8 strap
 # pitches, so that the top's straps cross both rows of banks at the feed
-# points of the bank's IR run. The pin band takes up the rest of a row.
+# points of the bank's IR run. The pin band takes up the rest of a row. The
+# width then brings the core to the target utilization. Where the SRAM row
+# would make the core wider than that, we take a pitch off the height.
 set core_area [expr { ($cell_area + $macro_area) * 100.0 / $::env(FLOORPLAN_UTILIZATION) }]
 set ideal_width [expr { max(sqrt($core_area / $::env(FLOORPLAN_ASPECT)), $row_width) }]
 set ideal_height [expr { $core_area / $ideal_width }]
 set pitch $::env(POWER_FEED_PITCH)
 set pitches [expr { round(($ideal_height + $::env(PIN_BAND) + $::env(TOP_CHANNEL)) / $pitch) }]
-set die_height [expr { $pitches * $pitch - $::env(TOP_CHANNEL) }]
-set height [expr { floor(($die_height - $::env(PIN_BAND)) / $row_height) * $row_height }]
+while { 1 } {
+  set die_height [expr { $pitches * $pitch - $::env(TOP_CHANNEL) }]
+  set height [expr { floor(($die_height - $::env(PIN_BAND)) / $row_height) * $row_height }]
+  set lower_height [expr { ($pitches - 1) * $pitch - $::env(TOP_CHANNEL) - $::env(PIN_BAND) }]
+  if { $core_area / $height >= $row_width || $lower_height < 1.5 * $macro_height } {
+    break
+  }
+  incr pitches -1
+}
 set width [expr { max($core_area / $height, $row_width) }]
 set width [expr { ceil($width / $site_width) * $site_width }]
 
 set ::env(CORE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $die_height]
-puts [format "Bank outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %s" \
-  $cell_area $macro_area $width $height $::env(DIE_AREA)]
+puts [format "Bank outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %s, %.1f%% used" \
+  $cell_area $macro_area $width $height $::env(DIE_AREA) [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]]

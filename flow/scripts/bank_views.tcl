@@ -24,8 +24,14 @@ puts $sink [join $kept "\n"]
 close $sink
 read_sdc $constraints
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# extracted wires of the routed bank, else estimates from the placement
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name sf_bank_$::env(CORNER) $::env(VIEWS)/sf_bank_$::env(CORNER).lib

@@ -11,6 +11,8 @@ if { [env_var_exists_and_non_empty POWER_FEED_FILE] } {
   set points 0
 
   # the top's M8 strap of a net crosses every M5 strap of that net
+  # The points are written as the power sources of the bank's sign-off.
+  puts $feed "\[power\]"
   foreach net_name {VDD VSS} first_y [list $offset [expr { $offset + $pitch / 2 }]] {
     set net [$block findNet $net_name]
     set columns {}
@@ -24,15 +26,17 @@ if { [env_var_exists_and_non_empty POWER_FEED_FILE] } {
         }
       }
     }
+    set sources {}
     foreach column [lsort -integer -index 0 -unique $columns] {
       lassign $column x y_low y_high
       for { set y [expr { [$core yMin] + $first_y }] } { $y <= $y_high } { incr y $pitch } {
         if { $y >= $y_low } {
-          puts $feed [format "%s M5 %.3f %.3f" $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+          lappend sources [format {["M5", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
           incr points
         }
       }
     }
+    puts $feed "sources.$net_name = \[\n  [join $sources ",\n  "],\n\]"
   }
   close $feed
   puts "Feed points: $points in $::env(POWER_FEED_FILE)"

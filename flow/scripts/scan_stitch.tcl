@@ -285,4 +285,8 @@ dict for {root flops} $domains {
 close $chain_report
 puts "Scan stitch: $flop_count flops in $next_chain chains"
 
+# The scan output buffers come after the power grid's connection, so their
+# supply pins are joined here.
+global_connect
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -36,7 +36,7 @@ export NORTH_CENTRE_PIN = clk
 # power grid
 export PDN_TCL = $(LAYOUT_SCRIPTS)/bank_pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/floorplan_done.tcl
-export POWER_FEED_FILE = power_feed_points.txt
+export POWER_FEED_FILE = power_sources.toml
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
-export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/sram_clock.tcl

@@ -10,6 +10,7 @@ export ADDITIONAL_LEFS = $(BANK_VIEWS)/sf_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/sf_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/sf_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/sf_bank_fast.lib
+export ADDITIONAL_GDS = $(BANK_VIEWS)/sf_bank.gds
 
 # floorplan
 export TOP_ASPECT = 2
@@ -46,6 +47,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl

@@ -1,0 +1,224 @@
+Runs
+====
+
+Every run so far, on 2026-12-20 and on the uncommitted tree over c4e574a. The
+placed figures are timed with ideal clocks and wires estimated from the
+placement. The SRAM has a typical view only and the top rests on the bank's
+abstract, so they are estimates. Setup is read at SS and hold at FF. No run
+has routed, so there is no DRC count yet. Area counts the macros. Cells are
+standard cells, taps apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Area, um2
+     - Cells
+   * - ci-a
+     - bank
+     - global placement, stopped by 4 open supply pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - 9,492 with taps
+   * - ci-b
+     - bank
+     - global placement; equivalence, early and floorplan steps stopped
+     -
+     -
+     -
+     - 0.099
+     -
+     -
+     -
+   * - ci-c
+     - bank
+     - CI, 4 of 5 steps
+     -
+     -
+     -
+     - 0.099
+     -
+     -
+     - 10,888
+   * - ci-d
+     - bank
+     - CI, 4 of 5 steps (the bench changed during the run)
+     -
+     -
+     -
+     - 0.099
+     -
+     -
+     - 10,888
+   * - ci-e
+     - bank
+     - CI, 4 of 5 steps (a pending row outlived its failure)
+     -
+     -
+     -
+     - 0.099
+     -
+     -
+     - 10,888
+   * - ci-f
+     - bank
+     - CI, 5 of 5 steps
+     -
+     -
+     -
+     - 0.099
+     -
+     -
+     - 10,888
+   * - place-a
+     - bank
+     - detailed placement and repair
+     - +62.5
+     - 0
+     - +0.5
+     - 0.099
+     -
+     - 3,388
+     - 10,796
+   * - place-a
+     - top
+     - detailed placement and repair
+     - -1.5
+     - -1.5
+     - +9.3
+     - 0.099
+     -
+     - 54,454
+     - 14,861
+   * - place-b
+     - bank
+     - detailed placement and repair
+     - +59.9
+     - 0
+     - +9.7
+     - 0.099
+     -
+     - 3,384
+     - 10,822
+   * - place-b
+     - top
+     - detailed placement and repair
+     - -34.8
+     - -59.8
+     - +9.1
+     - 0.099
+     -
+     - 52,425
+     - 15,671
+   * - place-c
+     - top
+     - detailed placement and repair
+     - +86.8
+     - 0
+     - +11.5
+     - 0.098
+     -
+     - 52,433
+     - 15,620
+   * - place-d
+     - bank
+     - detailed placement and repair
+     - +63.6
+     - 0
+     - +3.7
+     - 0.099
+     -
+     - 3,428
+     - 10,813
+   * - place-d
+     - top
+     - detailed placement and repair
+     - +119.5
+     - 0
+     - +13.5
+     - 0.099
+     -
+     - 52,444
+     - 15,411
+   * - place-e
+     - bank
+     - detailed placement and repair, on the netlist of ci-f
+     - +63.6
+     - 0
+     - +3.7
+     - 0.099
+     -
+     - 3,428
+     - 10,813
+   * - place-e
+     - top
+     - detailed placement and repair, on the netlist of ci-f
+     - +123.1
+     - 0
+     - +13.3
+     - 0.100
+     -
+     - 52,431
+     - 15,132
+   * - synth-depth
+     - bank
+     - synthesis at queue depths 8, 16 and 24
+     -
+     -
+     -
+     -
+     -
+     - 2,744 to 3,410 (cells only)
+     - 8,573 to 11,866
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Runs
+     - Decided
+   * - ``ci_supply.rst``
+     - ci-a to ci-e
+     - the supply connection after the scan stitch, the file lists, the
+       equivalence folder and mutants in CI
+   * - ``place_outline.rst``
+     - place-a, place-b
+     - the bank outline where the SRAM row binds its width
+   * - ``place_scan_enable.rst``
+     - place-b, place-c
+     - the scan enable's timing in functional mode
+   * - ``place_repair_cells.rst``
+     - place-c to place-e
+     - the cell restrictions of the repair after detailed placement; the
+       placed figures of both levels
+   * - ``queue_depth.rst``
+     - synth-depth
+     - the bank's size against ``QUEUE_DEPTH``
+
+The pictures ``sf_bank_placed.png`` and ``sf_top_placed.png`` show place-e.
+In the bank the four SRAMs stand in one row along the south edge, the west
+one alone, the middle two back to back and the east one alone, and the logic
+fills the band above them up to the pins along the north edge. The logic
+column between the eastern pair is filled down to the south edge, while the
+western column and the west side are empty below about a third of the SRAM
+height. No region is packed tight: the placement keeps to its target density
+of 62%. In the top the eight banks stand in two rows of four under the
+68 um strip. The top's cells gather at the foot of the strip, along the
+banks' pins, and in the middle channel and the channel between the rows,
+which carry the lower row's wires. Most of the strip stays empty, because
+the 2:1 outline, not the logic, sets its height. The pins stand close along
+the north edge and sparse along the south edge, with ``clk`` at its centre.
