@@ -55,7 +55,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=inflight_miss",
+      "+test=live_victim",
+      "+test=same_set",
+      "+test=write_then_read",
+      "+test=backinv_stall",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

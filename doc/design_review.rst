@@ -147,10 +147,11 @@ again under load.
        again first. The stale evict lowers the new count, and the region can
        later answer "no lines" with a line held.
      - serious
-     - Open. Ignoring an evict or fill of a line not looked up since the walk
-       ended would settle it, but that needs a bit for each line and the 34-bit
-       word has none spare. It is listed as a known limitation.
-     - stale evict bench run, expected to fail and kept on the pending list
+     - Fixed. The L2 drops unsent fills and evicts of a back-invalidated line,
+       and the filter ignores every fill or evict of a region accepted before
+       the region's last back-invalidate was accepted (the interface
+       specification, section Stale fills and evicts).
+     - message model, ``live_victim``
    * - S6
      - With asynchronous reset assertion, ``rst_n`` falling between edges
        changes the port readies and valids at a time that no path is timed
@@ -160,6 +161,6 @@ again under load.
        the synchronizer.
      - ``core_reset``
 
-None of the runs in the last column has been made yet. The testbench, the
-models and the layout scripts are being written, and the IR runs follow the
-first routed bank and top.
+The bench runs in the last column pass on the RTL (Centaury-SF
+verification, section Results). Rows R8 and R9 rest on the layout and IR runs
+of the bank and the top.

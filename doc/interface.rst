@@ -507,9 +507,10 @@ While it is live:
   operations of that bank wait behind it;
 * snoops and the other banks are not held up by it.
 
-Each bank holds up to four live victims. A lookup starts only with a free
-victim slot, so a full victim buffer holds back lookups in that bank and
-nothing else. Snoops never wait on back-invalidates.
+Each bank holds up to four live victims. A read or write miss lookup starts
+only with a free victim slot, so a full victim buffer holds back such lookups
+in that bank and nothing else. An upgrade never allocates, so it needs no
+slot. Snoops never wait on back-invalidates.
 
 Back-invalidates from different banks and of different victims are merged in
 an order that the filter chooses. Those of one victim are in line order.

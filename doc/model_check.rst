@@ -179,15 +179,16 @@ evict and looks up again. A marked upgrade is dropped and repeated. A broadcast
 decision is used as usual, since the L2's own broadcast follows the snoop on
 the ring.
 
-**A stale evict lowers a new allocation's count.** Section Known limitation.
+**A stale evict lowers a new allocation's count.** Section Stale fills and
+evicts, which this case led to.
 Cluster A write-misses line 1 and the filter then replaces the region (count 1,
 a live victim). A broadcasts, modifies line 1 and queues its fill behind the
 victim, then replaces line 1 in the L2 before the walk reaches it, so it owes
 an evict. The walk's back-invalidates are taken, line 1 being already gone, and
 the victim ends. The fill is ignored and a read miss lookup of line 0 allocates
 the region again with count 1. The owed evict of line 1 then takes the count to
-0 while line 0 is being fetched, and a snoop would answer 0. The rule suggested
-in the specification needs a bit for each line of a region, which the SRAM word
+0 while line 0 is being fetched, and a snoop would answer 0. A rule that tracks
+looked-up lines needs a bit for each line of a region, which the SRAM word
 has no room for. Two rules settle it instead:
 
 * the L2 drops a fill or evict of a line that it has not yet sent when it

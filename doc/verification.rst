@@ -4,9 +4,9 @@ Centaury-SF verification
 We verify ``sf_top`` at its ports with a self-checking testbench written from
 the interface specification. A reference model in plain SystemVerilog predicts
 every response, decision and back-invalidate, a model of the L2 drives the
-local port as the L2's side of the specification requires, and each run ends
-with ``BENCH PASS`` or with ``BENCH FAIL`` lines and an error. The bench never
-reaches inside the design, overrides no parameter and writes no file.
+local port as the specification's section L2's side requires, and each run
+ends with ``BENCH PASS`` or with ``BENCH FAIL`` lines and an error. The bench
+never reaches inside the design, overrides no parameter and writes no file.
 
 Testbench
 ---------
@@ -22,20 +22,18 @@ Testbench
        that drives and scores the ports, the register master and the twelve
        runs
    * - ``tb/sf_bench_pkg.sv``
-     - The L2's lines, the scoreboard around the model, the fences described
-       below, random traffic and the sustained workload
+     - The L2's lines and what it owes, the scoreboard around the model, the
+       fences described below, random traffic and the sustained workload
    * - ``tb/sf_model_pkg.sv``
      - Reference model: region states, response and decision tables, counts,
        victim selection with the pseudo-LRU bits, live victims, held
-       operations and back-invalidate order
+       operations, stale fills and evicts and back-invalidate order
    * - ``tb/fakeram7_256x34.sv``
      - Model of the kit's 256x34 SRAM with a hook that flips one stored bit
    * - ``tb/sf_fault_pkg.sv``
      - Variables that set the hook: bank, way, set, bit and a rising enable
    * - ``tb/ICGx1_ASAP7_75t_L.sv``
      - Model of the kit's clock gate for the project's own simulations
-   * - ``tb/sf_stale_evict_tb.sv``
-     - Separate bench of the known limitation, expected to fail
 
 The bench runs from the project root, once for each run, in Verilator
 (``--binary --timing``) and in the project's four-state simulator. A run is
@@ -46,8 +44,13 @@ inputs and ``test_mode`` stay at 0. ``+trace`` prints every transfer.
 
 Every run starts with both resets low for eight core cycles, and no output is
 judged before the readies rise after the sweep. A watchdog ends any run that
-is still going after 60,000 core cycles. All twelve runs take about a second
-in Verilator once the bench is built.
+is still going after 60,000 core cycles. The longest run takes about 16,000.
+All twelve runs take about three seconds in Verilator once the bench is built.
+
+Earlier the stale evict case had a bench of its own, kept as a known
+limitation. The specification now settles it (section Stale fills and evicts),
+the design implements the rule, and the ``live_victim`` run covers it, so that
+bench is gone.
 
 Checking
 --------
@@ -61,12 +64,17 @@ that accepts it.
 
 * Responses must come in snoop order with the model's value.
 * Decisions are matched by tag. The bench keeps every tag in flight unique.
-  Decisions of one bank must keep their processing order, except a lookup that
-  waited for a victim or a victim slot.
-* Each back-invalidate must be the next line of a live victim of the model, and
-  a victim's first one must follow the decisions that its bank had given when
-  the victim was chosen.
-* An output valid that is not taken must stay high with the same fields.
+  A bank processes its local operations in the order accepted, so the
+  decisions of one bank must keep that order.
+* Each back-invalidate must be the next line of a live victim of the model. A
+  victim's first one must follow the decisions that its bank had given when
+  the victim was chosen, and that of the lookup which chose it.
+* The model ignores a fill or evict of a region that was accepted no later
+  than the last back-invalidate of a victim of that region and is processed
+  after it. Whether the design did the same shows in later responses and
+  decisions.
+* An output valid that is not taken must stay high with the same fields, and
+  ``reg_ack`` must rise only while ``reg_req`` is high.
 * Counters are read at rest, at the end of every run, and must equal the
   transfers that the bench saw since the last reset or clear. ``PARITY`` must
   lie between the number of requests that read a set with a bad way and the
@@ -78,14 +86,31 @@ The L2's side
 -------------
 
 The bench's L2 keeps a state for each line it touches: miss sent, decided,
-held, or taken by a snoop. It sends a lookup only for a line it does not hold,
-a fill only after its miss is decided, and an upgrade only for a held line. A
-miss may be abandoned with an evict. A back-invalidate removes a held line and
-cancels a decided miss, and the bench then sends no fill or evict for it. A
-write or invalidate snoop takes a held line, and the L2 sends its evict.
-Listed fills and evicts of a line that a back-invalidate has removed are
-dropped with a note, as the L2 would drop them. ``backinv_ready`` and
-``decision_ready`` never depend on other traffic.
+held, or taken by a snoop. It follows every rule of the specification's
+section L2's side:
+
+* It sends a lookup only for a line it does not hold, a fill only after its
+  miss is decided, and an upgrade only for a line that it holds shared. A miss
+  may be abandoned with an evict. A write or invalidate snoop takes a held
+  line, and the L2 sends its evict.
+* A line from a read miss is held shared, whatever the combined response. It
+  becomes modifiable only after a write miss or an upgrade, and a read snoop
+  makes it shared again.
+* A fill carries the ring's combined response after a broadcast and 3 after a
+  direct decision. Listed fills of the runs give the response of a broadcast,
+  and the bench puts 3 in their place when the miss went direct.
+* The ring snoops the L2 when the filter's response is accepted. A snoop that
+  meets an undecided miss or upgrade of the same line, accepted before that
+  edge, marks it when either is a write (a write or invalidate snoop, or a
+  write miss or upgrade). A marked miss that gets a direct decision is
+  abandoned with an evict and looked up again, and a marked upgrade that gets
+  one is sent again. A broadcast decision is used as usual.
+* A back-invalidate removes a held line and cancels a decided miss. The L2
+  then drops the fill or evict of that line that it has not sent, and looks a
+  cancelled miss up again later. Listed fills and evicts of such a line are
+  dropped with a note. An upgrade whose line was back-invalidated before its
+  decision is repeated as a write miss lookup.
+* ``backinv_ready`` and ``decision_ready`` never depend on other traffic.
 
 Orders the specification leaves free
 ------------------------------------
@@ -97,8 +122,12 @@ its decision, no operation held for a victim, no local operation accepted in
 the last 64 edges and none still queued behind an undecided lookup of its
 bank. It sends a local operation only to a set with no snoop waiting for its
 response. A request on the wire counts as in flight. Directed runs space their
-requests in the same way, except where a run tests the edge that the
-specification guarantees, such as a snoop accepted at the edge of a decision.
+requests in the same way, except where a run tests an edge that the
+specification fixes, such as a snoop accepted at the edge of a decision,
+where the order is made certain, such as a snoop sent while the decision it
+races waits at ``decision_ready``, or where both orders give the same answer,
+such as a read snoop one to four edges after the lookup that replaces its
+region.
 
 The other free orders are handled as follows.
 
@@ -114,11 +143,13 @@ The other free orders are handled as follows.
        ``backinv_ready`` low only the victim's answer is.
    * - Snoop to a region whose victim ended in the last 64 edges
      - "No lines" or the victim's answer is accepted.
-   * - Local operation to a region whose victim ended in the last 64 edges
-     - Its decision is not held to the bank's order. Random traffic sends none.
+   * - Local operation to a live victim's region
+     - The model holds it, and every later local operation of its bank, until
+       the walk ends, and then ignores it if it is a fill or evict. Random
+       traffic sends such operations too, on lines of the victims.
    * - Lookup of a bank whose four victim slots are taken
      - The model holds it, and the local operations of the bank behind it,
-       until a slot frees. Its decision is not held to the bank's order.
+       until a slot frees.
    * - Lookup accepted or decided while ``CONTROL`` bit 0 changes
      - Either decision is accepted. Once the write is acknowledged and eight
        edges have passed, only a broadcast is.
@@ -127,9 +158,6 @@ The other free orders are handled as follows.
    * - ``PARITY`` for a request that meets several bad ways, or an unknown
        snoop or held lookup that may read its set
      - Counted once or once for each bad way.
-   * - ``response_ready`` low
-     - Acceptance must stop with at least 64 responses owed. The run prints
-       the number.
 
 SRAM faults
 -----------
@@ -171,33 +199,52 @@ Test plan
      - A read snoop accepted at the edge of a direct write miss's decision, and
        one edge later, answers 2. Our fill with a combined response older than
        another cluster's snoop leaves the region shared (read and write
-       cases). A region replaced while its miss waits at ``decision_ready``
-       sends no back-invalidate before the decisions, the fill sent before the
-       walk is ignored, and a miss cancelled by the walk is looked up again.
+       cases). In every bank, four victims in turn are chosen while the
+       decisions of their bank, their own included, wait at
+       ``decision_ready``, and none is walked before those decisions. A fill
+       sent before the walk is ignored, and a miss cancelled by the walk is
+       looked up again. The marking rule: a direct upgrade met by a read snoop
+       is sent again and broadcasts, a direct read miss met by a write snoop
+       is abandoned and looked up again, and a marked write miss that
+       broadcasts is used.
      - R1, S1, S4
    * - ``live_victim``
      - With ``backinv_ready`` low, snoops to a dirty and to a clean victim
        answer 2 and 1, including one accepted with the replacing lookup. A
-       lookup of the victim's region waits for the walk while other lookups of
-       the bank are decided. After the walk the waiting lookup allocates again.
-     - R2, S2
+       lookup of the victim's region waits for the walk, the later local
+       operations of its bank wait behind it, and another bank goes on. After
+       the walk the waiting lookup allocates again. Stale evicts and a stale
+       fill accepted well before, three to one edges before and at the edge of
+       the last back-invalidate are ignored, while an evict of another region
+       of the set in the same window is not. Sixteen operations, fifteen of them
+       on the victim's region, fill the local queue of every bank twice, so
+       stale marks are tried in every queue entry. In every bank a snoop follows a
+       replacing lookup by one to four edges, in every victim slot.
+     - R2, S2, S5
    * - ``same_set``
      - Lookups, fills and evicts streamed to one set on consecutive cycles and
        interleaved with other sets of the bank. Counts checked through snoop
        responses 0 and non-0, states through decisions. Six allocations in one
-       set check victim choice through the victims' back-invalidates.
+       set check victim choice through the victims' back-invalidates. Then the
+       pseudo-LRU bits of every set of every bank name way 2 after four
+       allocations and a hit on way 1, and the replacement must walk no
+       region.
      - R3
    * - ``write_then_read``
      - A write miss filled with a clean response answers 2 to a read snoop.
        Upgrades make a region dirty and leave its count, an upgrade to an
        absent region allocates nothing, and write misses to shared and pending
-       regions.
+       regions. A read snoop answered 0 turns a region dirty elsewhere, from
+       three states, so a later read lookup broadcasts. A broadcast read that
+       no cluster shares leaves the region clean here, and the L2 writes only
+       after an upgrade that broadcasts.
      - R4, S3
    * - ``backinv_stall``
      - ``backinv_ready`` low for 2,000 cycles with four live victims in bank 0.
+       An evict of that bank needs no victim slot and is processed at once.
        Snoops flow at full rate and must be taken on at least 90% of cycles,
        snoops to the victims answer from them, the other banks keep deciding,
-       and the two lookups of bank 0 wait until the walks go on.
+       and two lookups of bank 0 wait until the walks go on.
      - R5
    * - ``core_reset``
      - Core reset alone in random traffic with force broadcast set. Readies
@@ -217,70 +264,179 @@ Test plan
      - R6
    * - ``errors``
      - Parity faults in one way, in the way that the pseudo-LRU bits name and
-       in every way of a set. Snoops answer 2, lookups broadcast, the bad way
-       is neither matched nor chosen, ``ERROR`` keeps the first fault until
-       cleared, ``STATUS`` bit 1 follows it and ``PARITY`` counts. Unknown
-       snoop types among known ones answer 2 in order, with responses held
-       back and released.
+       in every way of set 52 of every bank. Snoops answer 2, lookups
+       broadcast, the bad way is neither matched nor chosen, ``ERROR`` keeps
+       the first fault until cleared, ``STATUS`` bit 1 follows it and
+       ``PARITY`` counts. Unknown snoop types among known ones answer 2 in
+       order in every bank, with lookups of the same bank beside them so that
+       the snoops queue, and with responses held back and released.
      - R7
    * - ``backpressure``
      - Random ``response_ready``, ``decision_ready`` and ``backinv_ready``, each
        also held low for a while, with register traffic: ``ID``, force
-       broadcast on and off, ``ERROR``, ``STATUS``, an unused address and a
-       counter clear at rest.
+       broadcast on and off, ``ERROR``, ``STATUS``, unused addresses (0x40,
+       0x84, 0x90), ``reg_req`` held 0 to 12 cycles after ``reg_ack`` and a
+       counter clear at rest. With ``response_ready`` low, snoops must stop
+       with exactly 66 responses owed.
      - R5
    * - ``random``
      - Mixed legal traffic with a few unknown snoop types, random back-pressure
        and register reads, scored against the model.
      - all
 
-Known limitation
-----------------
+Each case that the protocol models found (Protocol model check, section Rules
+found) is a directed test.
 
-``tb/sf_stale_evict_tb.sv`` is a bench top of its own, ``sf_stale_evict_tb``,
-run by the project's make target as a listed miss and not by sign-off. In set
-33 of bank 1 it makes region 1 hold line 0 and the pseudo-LRU bits name its
-way. With ``backinv_ready`` low a lookup replaces region 1. The L2 then misses
-on line 1 of region 1 and evicts line 0 before it has taken that line's
-back-invalidate. After the walk the held lookup allocates region 1 again with
-count 1, and the stale evict lowers it to 0. A read snoop with line 1 filled
-must answer 2, and today answers 0, so the run fails. The same sequence
-without the stale evict passes.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Model case
+     - Run
+   * - A read snoop answered 0 leaves the region clean
+     - ``write_then_read``
+   * - An L2 that takes a line exclusive on a broadcast read hides it
+     - ``write_then_read``, ``inflight_miss``
+   * - A direct decision can predate a snoop that the L2 has already seen
+     - ``inflight_miss``
+   * - A stale evict lowers a new allocation's count, with the expected
+       answer 1 since the fill no longer changes this cluster's part
+     - ``live_victim``
+   * - A snoop that meets a victim made at the edge of its issue
+     - ``live_victim``
 
 Results
 -------
 
-The runs were made against the RTL as it stood when the bench was finished,
-in Verilator with every bench and RTL file and the clock-gate model.
+The figures below come from the final bench on the RTL as it stands, in
+Verilator, and from
+``signoff run signoff/sf_top.toml --only lock,design,bench,coverage,mutants``,
+which passed every check it ran.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 68
+   :widths: 20 10 70
 
    * - Run
      - Result
-     - Figures and findings
+     - Figures
    * - ``workload``
      - pass
-     - ``snoop_throughput_permille`` 1000, ``local_throughput_permille`` 1000
+     - ``snoop_throughput_permille`` 1000, ``local_throughput_permille`` 1000,
+       2,889 edges
    * - ``latency``
      - pass
      - ``snoop_latency_cycles`` 7, ``lookup_latency_cycles`` 7
+   * - ``inflight_miss``
+     - pass
+     - one marked miss abandoned and one marked upgrade repeated, 288
+       back-invalidates, 4,367 edges
    * - ``live_victim``
-     - fail
-     - Lookups of other regions in the bank wait behind the lookup held for
-       the live victim. The section on back-invalidates says other requests
-       are not held up, while the ordering section keeps local operations and
-       the decisions of a bank in order, and the two cannot both hold. The
-       specification must choose.
+     - pass
+     - 118 stale fills and evicts ignored, 1,288 back-invalidates, 12,691
+       edges
+   * - ``same_set``
+     - pass
+     - 12,309 lookups, 15,641 edges
    * - ``backpressure``
      - pass
-     - Snoops stop with 66 responses owed.
-   * - other eight runs
+     - snoops stop with 66 responses owed
+   * - other six runs
      - pass
-     - The random run also passes with seeds 2 to 13.
+     - The random run also passes with seeds 2 to 13, each with a few stale
+       fills and evicts and some upgrades repeated as misses.
 
-In four-state simulation the readies never rise after reset. The router shifts
-an unreset bank number to form each bank's issue bit, so every credit counter
-is unknown. With that line gated by its valid, the four-state runs give the
-same results as above. The stale evict bench fails as expected.
+All twelve runs take 3.3 s in Verilator once the bench is built. They pass
+as well in the four-state simulator, with the unknown-output monitor of
+``tests/sf_x_monitor.sv`` bound in, which finds no unknown control output
+after either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Coverage
+     - 100% of lines (621) and 100% of branches (320). The ``test_mode`` arm
+       of ``sf_reset_sync`` is excluded in ``signoff/sf_top.toml``, since the
+       functional bench holds ``test_mode`` at 0.
+   * - Mutants over all modules
+     - 27 of 30 caught (90%, at least 85%)
+   * - Mutants in control logic
+     - 19 of 20 caught (95%, at least 70%), two more proved equivalent and one
+       set aside
+
+With the runs as first brought up to date, nine mutants over all modules and
+six in control logic survived (21 of 30 and 14 of 20 caught). The runs then
+got the checks that the test
+plan now lists: the pseudo-LRU bits of every set, all-bad sets and queued
+unknown snoop types in every bank, victims waiting for decisions in every
+slot of every bank, a snoop in the edges after a replacement in every slot,
+stale marks in every local queue entry, fills and evicts beside a full
+victim buffer, unused register addresses with bit 7 set, and ``reg_req`` held
+after ``reg_ack``. Four mutants survive, and none changes what the
+specification lets a bench see:
+
+* ``sf_round_robin``, the back-invalidate merge's pick updated after an idle
+  cycle, changes only the order of back-invalidates of different banks,
+  which the filter chooses.
+* ``sf_victim_select`` in bank 6 with ``found`` held at 1 differs only when
+  all four ways of a set have bad parity, and the ``errors`` run's set of that
+  kind in bank 6 shows no difference at the ports.
+* Bit 13 of the ``FILLS`` counter held at 0 shows only after 8,192 fills,
+  which no run of this length reaches.
+* Every victim slot of bank 0 taking a new decision count at each lookup
+  makes walks start later, never earlier, and the specification sets no
+  bound on when back-invalidates go out.
+
+Each new check was seen to fail on a copy of one RTL file with the fault in
+it, made under ``build/`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Fault
+     - Run
+     - Reported
+   * - stale fills and evicts processed
+     - ``live_victim``
+     - answers 0 and a broadcast where the specification gives 1 and direct
+   * - a fill or evict accepted at the edge of the last back-invalidate not
+       marked stale
+     - ``live_victim``
+     - answer 0, expected 1
+   * - the read-stage victim compare on the wrong slot
+     - ``live_victim``
+     - answer 0, expected 1 or 2
+   * - one local queue entry marks lookups instead of fills and evicts
+     - ``live_victim``
+     - answer 0, expected 1
+   * - one victim slot not waiting for its bank's decisions
+     - ``inflight_miss``
+     - back-invalidate before a decision
+   * - a pseudo-LRU set never written
+     - ``same_set``
+     - back-invalidate of a region that no live victim holds
+   * - snoop type bit 2 lost in one snoop queue entry
+     - ``errors``
+     - answer 0, expected 2
+   * - fills and evicts waiting for a victim slot
+     - ``backinv_stall``
+     - answer 1, expected 0
+   * - the register port starting an access while ``reg_ack`` is high
+     - ``backpressure``
+     - ``reg_ack`` rose while ``reg_req`` was low
+
+One disagreement between the specification and the design is open. The
+specification makes every lookup wait for a free victim slot (section
+Back-invalidates, and the ordering table's row for a full victim buffer), and
+it defines an upgrade as a write lookup. The design lets an upgrade issue with
+all four slots taken, since an upgrade never allocates. The model follows the
+specification. A copy of the ``backinv_stall`` run that sends an upgrade to
+bank 0 with its four victims live sees the decision (broadcast) six edges
+after the upgrade is accepted, where the model holds it until a walk ends.
+None of the twelve runs meets this case, nor the random run with seeds 2 to
+13, and a random run that does meet it fails until the specification states
+which is meant.

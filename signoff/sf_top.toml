@@ -56,6 +56,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
 
+# inputs that the interface specification carries but the filter never reads
+[[allow]]
+what = "unread_input"
+names = ["snoop_addr[0]", "snoop_addr[1]", "snoop_addr[2]", "snoop_addr[3]", "snoop_addr[4]", "snoop_addr[5]", "snoop_addr[6]", "snoop_addr[7]", "snoop_addr[8]"]
+reason = "a snoop is answered for its whole 512-byte region, so the address bits below the region are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["local_addr[0]", "local_addr[1]", "local_addr[2]", "local_addr[3]", "local_addr[4]", "local_addr[5]"]
+reason = "a local operation names a line, so the byte offset within the 64-byte line is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["snoop_tag"]
+reason = "the ring transaction tag travels with the snoop but is not used by the filter, as the interface specification gives it"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "only CONTROL bits 1 and 0 and ERROR bit 31 can be written; the other write data bits are ignored"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"

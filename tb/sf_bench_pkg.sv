@@ -22,6 +22,8 @@ package sf_bench_pkg;
     int expected;
     bit gated;
     logic [ADDR_BITS-1:0] gate_line;
+    int delay;
+    int unsigned gate_transfers;
   } snoop_item_t;
 
   typedef struct {
@@ -29,11 +31,16 @@ package sf_bench_pkg;
     logic [1:0] op;
     logic [1:0] region;
     int expected;
+    bit paired;
+    int pair_lead;
+    logic [39:0] pair_line;
   } local_item_t;
 
   typedef struct {
     logic [ADDR_BITS-1:0] addr;
+    bit write;
     bit upgrade;
+    bit marked;
     longint accepted;
     int force_state;
     int expected;
@@ -45,6 +52,7 @@ package sf_bench_pkg;
     int expected;
     int set_key;
     logic [ADDR_BITS-1:0] addr;
+    logic [3:0] kind;
     longint accepted;
   } response_info_t;
 
@@ -59,6 +67,8 @@ package sf_bench_pkg;
     item.expected = expected;
     item.gated = 1'b0;
     item.gate_line = '0;
+    item.delay = -1;
+    item.gate_transfers = 0;
     return item;
   endfunction
 
@@ -69,6 +79,9 @@ package sf_bench_pkg;
     item.op = op;
     item.region = region;
     item.expected = expected;
+    item.paired = 1'b0;
+    item.pair_lead = 0;
+    item.pair_line = '0;
     return item;
   endfunction
 
@@ -78,10 +91,24 @@ package sf_bench_pkg;
     longint now;
     string failures [$];
 
-    // the L2's lines, by line address
+    // The L2's lines, by line address. A held line is shared unless the L2
+    // may modify it, after a write miss or an upgrade.
     line_state_t lines [logic [39:0]];
     longint decided_at [logic [39:0]];
     bit upgrade_pending [logic [39:0]];
+    bit miss_write [logic [39:0]];
+    bit decided_direct [logic [39:0]];
+    bit modifiable [logic [39:0]];
+    bit upgrade_lost [logic [39:0]];
+
+    // Local operations that the L2 owes before any other: the evict and new
+    // lookup of an abandoned miss, and a repeated upgrade. Lines whose decided
+    // miss a back-invalidate cancelled are looked up again later.
+    local_item_t owed [$];
+    logic [39:0] repeats [$];
+    int unsigned marked_misses;
+    int unsigned marked_upgrades;
+    int unsigned upgrades_repeated;
 
     // lookups accepted and not yet decided, by tag
     lookup_info_t lookups [int];
@@ -122,7 +149,7 @@ package sf_bench_pkg;
     int pool_tags;
     int unknown_percent;
     int lookup_limit;
-    int local_weights [5];
+    int local_weights [6];
 
     function new();
       model = new();
@@ -130,7 +157,7 @@ package sf_bench_pkg;
       pool_tags = 6;
       unknown_percent = 0;
       lookup_limit = 24;
-      local_weights = '{30, 25, 15, 8, 4};
+      local_weights = '{30, 25, 15, 8, 4, 10};
       for (int b = 0; b < BANKS; b++) begin
         pool_sets[b] = '{3 + 8 * b, 77 + 8 * b, 150 + 8 * b, 100 + 8 * b, 25 + 8 * b, 180 + 4 * b};
       end
@@ -147,6 +174,15 @@ package sf_bench_pkg;
       lines.delete();
       decided_at.delete();
       upgrade_pending.delete();
+      miss_write.delete();
+      decided_direct.delete();
+      modifiable.delete();
+      upgrade_lost.delete();
+      owed.delete();
+      repeats.delete();
+      marked_misses = 0;
+      marked_upgrades = 0;
+      upgrades_repeated = 0;
       lookups.delete();
       tag_reserved = '0;
       tag_next = 0;
@@ -208,6 +244,7 @@ package sf_bench_pkg;
       info.response = model.snoop(addr, kind, info.alternative);
       info.expected = -1;
       info.addr = addr;
+      info.kind = kind;
       info.accepted = now;
       info.set_key = -1;
       if (kind > SNOOP_INVALIDATE) begin
@@ -218,10 +255,14 @@ package sf_bench_pkg;
       end
       responses.push_back(info);
 
-      // a write or invalidate takes the line from the L2, which then evicts it
+      // A write or invalidate takes the line from the L2, which then evicts
+      // it. A read leaves the L2 a shared copy.
       line = line_of(addr);
       if (kind inside {SNOOP_WRITE, SNOOP_INVALIDATE} && lines.exists(line) && lines[line] == LINE_HELD) begin
         lines[line] = LINE_TAKEN;
+      end
+      if (kind == SNOOP_READ) begin
+        modifiable.delete(line);
       end
     endfunction
 
@@ -261,6 +302,25 @@ package sf_bench_pkg;
       if (int'(now - info.accepted) > snoop_latency) begin
         snoop_latency = int'(now - info.accepted);
       end
+      mark_lookups(info);
+    endfunction
+
+    // The ring snoops the L2 after the filter's response. A snoop that meets
+    // the L2's own undecided miss or upgrade of the line marks it when either
+    // is a write. Lookups accepted from this edge on are ordered after the
+    // snoop, so only older ones are marked.
+    function void mark_lookups(response_info_t info);
+      bit snoop_write;
+      if (info.kind > SNOOP_INVALIDATE) begin
+        return;
+      end
+      snoop_write = info.kind inside {SNOOP_WRITE, SNOOP_INVALIDATE};
+      foreach (lookups[t]) begin
+        if (line_of(lookups[t].addr) == line_of(info.addr) && lookups[t].accepted < now
+            && (snoop_write || lookups[t].write)) begin
+          lookups[t].marked = 1'b1;
+        end
+      end
     endfunction
 
     // local operation accepted
@@ -275,19 +335,29 @@ package sf_bench_pkg;
       if (!settle_until.exists(key) || settle_until[key] < now + SETTLE_EDGES) begin
         settle_until[key] = now + SETTLE_EDGES;
       end
+      // A fill of a miss that a back-invalidate cancelled while the fill was
+      // on the wire brings data that the L2 discards.
       case (item.op)
         OP_FILL: begin
           fills++;
-          lines[line] = LINE_HELD;
+          if (lines.exists(line) && lines[line] == LINE_DECIDED) begin
+            lines[line] = LINE_HELD;
+            if (miss_write.exists(line) && miss_write[line]) begin
+              modifiable[line] = 1'b1;
+            end
+          end
         end
         OP_EVICT: begin
           evicts++;
           lines.delete(line);
+          modifiable.delete(line);
         end
         default: begin
           lookups_accepted++;
           info.addr = item.addr;
+          info.write = (item.op == OP_WRITE_LOOKUP);
           info.upgrade = (item.op == OP_WRITE_LOOKUP) && item.region[0];
+          info.marked = 1'b0;
           info.accepted = now;
           info.force_state = force_state;
           info.expected = item.expected;
@@ -297,6 +367,7 @@ package sf_bench_pkg;
             upgrade_pending[line] = 1'b1;
           end else begin
             lines[line] = LINE_MISS;
+            miss_write[line] = info.write;
           end
         end
       endcase
@@ -304,6 +375,7 @@ package sf_bench_pkg;
       request.op = item.op;
       request.region = item.region;
       request.lookup_tag = 8'(lookup_tag);
+      request.accepted = now;
       model.local_op(request);
       if (model.failure != "") begin
         fail(model.failure);
@@ -342,12 +414,34 @@ package sf_bench_pkg;
       end
 
       // L2 side
+      // A marked miss or upgrade that goes direct is ordered before a snoop
+      // that the L2 has already seen, so the L2 does not use it. An upgrade
+      // of a line that a back-invalidate removed becomes a write miss.
       line = line_of(info.addr);
       if (info.upgrade) begin
         upgrade_pending.delete(line);
+        if (upgrade_lost.exists(line)) begin
+          upgrade_lost.delete(line);
+          upgrades_repeated++;
+          owed.push_back(local_item({line, 6'd0}, OP_WRITE_LOOKUP));
+        end else if (lines.exists(line) && lines[line] == LINE_HELD) begin
+          if (info.marked && !broadcast) begin
+            marked_upgrades++;
+            owed.push_back(local_item({line, 6'd0}, OP_WRITE_LOOKUP, 2'd1));
+          end else begin
+            modifiable[line] = 1'b1;
+          end
+        end
       end else if (lines.exists(line) && lines[line] == LINE_MISS) begin
-        lines[line] = LINE_DECIDED;
-        decided_at[line] = now;
+        if (info.marked && !broadcast) begin
+          marked_misses++;
+          owed.push_back(local_item({line, 6'd0}, OP_EVICT));
+          owed.push_back(local_item({line, 6'd0}, info.write ? OP_WRITE_LOOKUP : OP_READ_LOOKUP));
+        end else begin
+          lines[line] = LINE_DECIDED;
+          decided_at[line] = now;
+          decided_direct[line] = !broadcast;
+        end
       end
 
       // Operations of the bank that queued behind this lookup reach the SRAM
@@ -364,16 +458,23 @@ package sf_bench_pkg;
     endfunction
 
     // back-invalidate accepted
-    // The L2 removes a line that it holds, and a decided miss is cancelled.
-    // A line that a snoop took is already gone and its evict still goes.
+    // The L2 removes a line that it holds and drops the fill or evict that it
+    // has not sent. A decided miss is cancelled and looked up again later.
     function void backinv(logic [BACKINV_ADDR_BITS-1:0] line);
       backinvs++;
       if (!model.backinv(line)) begin
         fail(model.failure);
         model.failure = "";
       end
-      if (lines.exists(line) && lines[line] inside {LINE_HELD, LINE_DECIDED}) begin
+      if (upgrade_pending.exists(line)) begin
+        upgrade_lost[line] = 1'b1;
+      end
+      if (lines.exists(line) && lines[line] inside {LINE_HELD, LINE_DECIDED, LINE_TAKEN}) begin
+        if (lines[line] == LINE_DECIDED) begin
+          repeats.push_back(line);
+        end
         lines.delete(line);
+        modifiable.delete(line);
       end
     endfunction
 
@@ -420,18 +521,19 @@ package sf_bench_pkg;
       if (model.released_at.exists(key) && now < model.released_at[key] + SETTLE_EDGES) begin
         return 1'b0;
       end
-      return !model.is_live_victim(addr) && !model.victim_just_ended(addr);
+      return 1'b1;
     endfunction
 
     // nothing owed in either direction
     function bit quiet();
-      return responses.size() == 0 && lookups.size() == 0 && model.waiting.size() == 0 && model.victims.size() == 0;
+      return responses.size() == 0 && lookups.size() == 0 && model.waiting.size() == 0 && model.victims.size() == 0
+             && owed.size() == 0;
     endfunction
 
-    function string owed();
+    function string owed_text();
       string text;
-      text = $sformatf("%0d responses, %0d decisions, %0d held operations, %0d live victims",
-                       responses.size(), lookups.size(), model.waiting.size(), model.victims.size());
+      text = $sformatf("%0d responses, %0d decisions, %0d held operations, %0d live victims, %0d owed local operations",
+                       responses.size(), lookups.size(), model.waiting.size(), model.victims.size(), owed.size());
       foreach (lookups[t]) begin
         text = {text, $sformatf("; tag %0d for %h accepted at edge %0d", t, lookups[t].addr, lookups[t].accepted)};
       end
@@ -514,6 +616,21 @@ package sf_bench_pkg;
         total += local_weights[i];
       end
 
+      // lookups that a back-invalidate cancelled are repeated
+      for (int i = 0; i < repeats.size(); i++) begin
+        line = repeats[i];
+        addr = {line, 6'd0};
+        if (lines.exists(line)) begin
+          repeats.delete(i);
+          return 1'b0;
+        end
+        if (local_allowed(addr) && lookups.size() < lookup_limit) begin
+          item = local_item(addr, (miss_write.exists(line) && miss_write[line]) ? OP_WRITE_LOOKUP : OP_READ_LOOKUP);
+          repeats.delete(i);
+          return 1'b1;
+        end
+      end
+
       // taken lines go first
       foreach (lines[l]) begin
         if (lines[l] == LINE_TAKEN) begin
@@ -544,7 +661,7 @@ package sf_bench_pkg;
           1, 4: begin
             if (pick_line(LINE_DECIDED, addr) && now - decided_at[line_of(addr)] > $urandom_range(12)) begin
               if (action == 1) begin
-                item = local_item(addr, OP_FILL, 2'($urandom_range(3) == 3 ? 2 + $urandom_range(1) : $urandom_range(1)));
+                item = local_item(addr, OP_FILL, fill_region(addr, 2'($urandom_range(3) == 3 ? 2 : $urandom_range(1))));
               end else begin
                 item = local_item(addr, OP_EVICT);
               end
@@ -552,15 +669,33 @@ package sf_bench_pkg;
             end
           end
           2: begin
-            if (pick_line(LINE_HELD, addr)) begin
+            if (pick_line(LINE_HELD, addr) && !upgrade_pending.exists(line_of(addr))) begin
               item = local_item(addr, OP_EVICT);
               return 1'b1;
             end
           end
           3: begin
-            if (pick_line(LINE_HELD, addr) && !upgrade_pending.exists(line_of(addr)) && lookups.size() < lookup_limit) begin
+            if (pick_line(LINE_HELD, addr) && !upgrade_pending.exists(line_of(addr)) && !modifiable.exists(line_of(addr))
+                && lookups.size() < lookup_limit) begin
               item = local_item(addr, OP_WRITE_LOOKUP, 2'd1);
               return 1'b1;
+            end
+          end
+          5: begin
+            if (victim_line(addr)) begin
+              line = line_of(addr);
+              if (!lines.exists(line)) begin
+                if (lookups.size() < lookup_limit) begin
+                  item = local_item(addr, $urandom_range(1) ? OP_WRITE_LOOKUP : OP_READ_LOOKUP);
+                  return 1'b1;
+                end
+              end else if (lines[line] == LINE_DECIDED) begin
+                item = local_item(addr, OP_FILL, fill_region(addr, 2'($urandom_range(2))));
+                return 1'b1;
+              end else if (lines[line] == LINE_HELD && !upgrade_pending.exists(line)) begin
+                item = local_item(addr, OP_EVICT);
+                return 1'b1;
+              end
             end
           end
           default: begin
@@ -568,6 +703,28 @@ package sf_bench_pkg;
         endcase
       end
       return 1'b0;
+    endfunction
+
+    // A random line of a live victim's region whose set is free to use. The
+    // L2 may still send operations on such a line; they wait for the walk, and
+    // its fills and evicts are stale.
+    function bit victim_line(output logic [ADDR_BITS-1:0] addr);
+      sf_victim victim;
+      addr = '0;
+      if (model.victims.size() == 0) begin
+        return 1'b0;
+      end
+      victim = model.victims[$urandom_range(model.victims.size() - 1)];
+      addr = make_addr(victim.tag, victim.set, victim.bank, $urandom_range(7));
+      return local_allowed(addr) && !upgrade_pending.exists(line_of(addr));
+    endfunction
+
+    // The combined response that a fill carries: the ring's after a
+    // broadcast, 3 after a direct decision.
+    function logic [1:0] fill_region(logic [ADDR_BITS-1:0] addr, logic [1:0] combined);
+      logic [39:0] line;
+      line = line_of(addr);
+      return (decided_direct.exists(line) && decided_direct[line]) ? 2'd3 : combined;
     endfunction
 
     // a random line of the L2 in the given state whose set is free to use
@@ -591,10 +748,11 @@ package sf_bench_pkg;
   // Sustained traffic for throughput and power. Region n lives in bank n mod 8
   // and gets a lookup at step n, its fill at step n + 17 and its evict at step
   // n + 82, so the three local operations of a step go to three banks. One
-  // region in eight keeps its line and gets an upgrade instead of the evict,
-  // and becomes a live victim with a line when its set is reused. Snoops go to
-  // regions between their fill and their evict, to lines that the L2 does not
-  // hold, so no snoop meets a local operation of its region in flight.
+  // region in eight keeps its line, upgraded instead of evicted when it came
+  // from a read miss, and becomes a live victim with a line when its set is
+  // reused. Snoops go to regions between their fill and their evict, to lines
+  // that the L2 does not hold, so no snoop meets a local operation of its
+  // region in flight.
   class sf_workload;
 
     sf_bench bench;
@@ -642,7 +800,7 @@ package sf_bench_pkg;
             end
             slot = 2;
             if (n >= 0 && bench.line_state(addr) == LINE_DECIDED) begin
-              item = local_item(addr, OP_FILL, 2'(n % 4 == 1 ? 1 : n % 4 == 2 ? 2 : 0));
+              item = local_item(addr, OP_FILL, bench.fill_region(addr, 2'(n % 4 == 1 ? 1 : n % 4 == 2 ? 2 : 0)));
               return 1'b1;
             end
           end
@@ -652,12 +810,14 @@ package sf_bench_pkg;
             slot = 0;
             step++;
             if (n >= 0 && bench.line_state(addr) == LINE_HELD) begin
-              if (keeps_line(n)) begin
-                item = local_item(addr, OP_WRITE_LOOKUP, 2'd1);
-              end else begin
+              if (!keeps_line(n)) begin
                 item = local_item(addr, OP_EVICT);
+                return 1'b1;
               end
-              return 1'b1;
+              if (n % 3 != 0) begin
+                item = local_item(addr, OP_WRITE_LOOKUP, 2'd1);
+                return 1'b1;
+              end
             end
           end
         endcase

@@ -36,16 +36,18 @@ package sf_model_pkg;
   endfunction
 
   // state tables of the interface specification
-  function automatic logic [2:0] state_after_snoop(logic [2:0] state, logic [3:0] kind);
-    logic read;
-    read = (kind == SNOOP_READ);
+  // A read that finds lines raises the other clusters' part to clean. A read
+  // answered 0, a write and an invalidate raise it to dirty.
+  function automatic logic [2:0] state_after_snoop(logic [2:0] state, logic [3:0] kind, int count);
+    bit shared;
+    shared = (kind == SNOOP_READ) && count > 0;
     case (state)
       REGION_PENDING_CLEAN: return REGION_CLEAN_DIRTY;
       REGION_PENDING_DIRTY: return REGION_DIRTY_DIRTY;
-      REGION_CLEAN_CLEAN:   return read ? REGION_CLEAN_CLEAN : REGION_CLEAN_DIRTY;
+      REGION_CLEAN_CLEAN:   return shared ? REGION_CLEAN_CLEAN : REGION_CLEAN_DIRTY;
       REGION_CLEAN_DIRTY:   return REGION_CLEAN_DIRTY;
-      REGION_DIRTY_INVALID: return read ? REGION_DIRTY_CLEAN : REGION_DIRTY_DIRTY;
-      REGION_DIRTY_CLEAN:   return read ? REGION_DIRTY_CLEAN : REGION_DIRTY_DIRTY;
+      REGION_DIRTY_INVALID: return shared ? REGION_DIRTY_CLEAN : REGION_DIRTY_DIRTY;
+      REGION_DIRTY_CLEAN:   return shared ? REGION_DIRTY_CLEAN : REGION_DIRTY_DIRTY;
       default:              return state;
     endcase
   endfunction
@@ -71,16 +73,17 @@ package sf_model_pkg;
     endcase
   endfunction
 
+  // A fill sets the other clusters' part of a pending region and never
+  // lowers it elsewhere. Code 3 follows a direct decision and leaves a
+  // tracked region as it is; on a pending region it counts as dirty.
   function automatic logic [2:0] state_after_fill(logic [2:0] state, logic [1:0] combined);
-    int others;
-    others = (combined >= 2) ? 2 : int'(combined);
     case (state)
-      REGION_PENDING_CLEAN: return (others == 0) ? REGION_DIRTY_INVALID : (others == 1) ? REGION_CLEAN_CLEAN : REGION_CLEAN_DIRTY;
-      REGION_PENDING_DIRTY: return (others == 0) ? REGION_DIRTY_INVALID : (others == 1) ? REGION_DIRTY_CLEAN : REGION_DIRTY_DIRTY;
-      REGION_CLEAN_CLEAN:   return (others == 0) ? REGION_DIRTY_CLEAN : (others == 1) ? REGION_CLEAN_CLEAN : REGION_CLEAN_DIRTY;
-      REGION_CLEAN_DIRTY:   return (others == 0) ? REGION_DIRTY_DIRTY : REGION_CLEAN_DIRTY;
-      REGION_DIRTY_INVALID: return (others == 0) ? REGION_DIRTY_INVALID : (others == 1) ? REGION_DIRTY_CLEAN : REGION_DIRTY_DIRTY;
-      REGION_DIRTY_CLEAN:   return (others == 2) ? REGION_DIRTY_DIRTY : REGION_DIRTY_CLEAN;
+      REGION_PENDING_CLEAN: return (combined <= 1) ? REGION_CLEAN_CLEAN : REGION_CLEAN_DIRTY;
+      REGION_PENDING_DIRTY: return (combined == 0) ? REGION_DIRTY_INVALID : (combined == 1) ? REGION_DIRTY_CLEAN : REGION_DIRTY_DIRTY;
+      REGION_CLEAN_CLEAN:   return (combined == 2) ? REGION_CLEAN_DIRTY : REGION_CLEAN_CLEAN;
+      REGION_CLEAN_DIRTY:   return REGION_CLEAN_DIRTY;
+      REGION_DIRTY_INVALID: return (combined == 1) ? REGION_DIRTY_CLEAN : (combined == 2) ? REGION_DIRTY_DIRTY : REGION_DIRTY_INVALID;
+      REGION_DIRTY_CLEAN:   return (combined == 2) ? REGION_DIRTY_DIRTY : REGION_DIRTY_CLEAN;
       default:              return state;
     endcase
   endfunction
@@ -120,7 +123,8 @@ package sf_model_pkg;
     logic [2:0] state;
     int count;
     int next_line;
-    // lookups of its bank whose decisions must be accepted before its walk
+    // decisions that must be accepted before its walk: those its bank had
+    // given and that of the lookup that chose it
     bit [255:0] older_decisions;
   endclass
 
@@ -130,15 +134,15 @@ package sf_model_pkg;
     logic [1:0] op;
     logic [1:0] region;
     logic [LOOKUP_TAG_BITS-1:0] lookup_tag;
+    longint accepted;
   } local_request_t;
 
-  // Decision of a lookup, without the force-broadcast bit. Decisions of a
-  // bank come in processing order unless the lookup waited for a victim or
-  // met one that had just ended, when ordered is 0.
+  // Decision of a lookup, without the force-broadcast bit. A bank processes
+  // its local operations in the order accepted, so its decisions keep that
+  // order.
   typedef struct {
     int bank;
     bit broadcast;
-    bit ordered;
   } decision_t;
 
   class sf_model;
@@ -175,6 +179,9 @@ package sf_model_pkg;
     int error_set;
     bit [3:0] error_ways;
 
+    // stale fills and evicts ignored, for the run's summary
+    int unsigned stale_ignored;
+
     // what the last failed check found
     string failure;
 
@@ -205,6 +212,7 @@ package sf_model_pkg;
       failure = "";
       walks_may_end = 1'b1;
       victim_ended_response.delete();
+      stale_ignored = 0;
       clear_error();
     endfunction
 
@@ -241,15 +249,6 @@ package sf_model_pkg;
 
     function bit is_live_victim(logic [ADDR_BITS-1:0] addr);
       return find_victim(addr_bank(addr), addr_set(addr), addr_tag(addr)) >= 0;
-    endfunction
-
-    function bit is_waiting(logic [ADDR_BITS-1:0] addr);
-      foreach (waiting[i]) begin
-        if (region_key(waiting[i].addr) == region_key(addr)) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
     endfunction
 
     function bit set_has_waiting(int set_key);
@@ -336,6 +335,9 @@ package sf_model_pkg;
       way = find_way(bank, set, tag);
       victim = find_victim(bank, set, tag);
       if (bad_ways(bank, set) > 0) begin
+        if (way >= 0) begin
+          way_state[bank][set][way] = state_after_snoop(way_state[bank][set][way], kind, way_count[bank][set][way]);
+        end
         return RESPONSE_DIRTY;
       end
       if (victim >= 0) begin
@@ -352,22 +354,30 @@ package sf_model_pkg;
         return RESPONSE_NONE;
       end
       response = present_response(way_state[bank][set][way], way_count[bank][set][way]);
-      way_state[bank][set][way] = state_after_snoop(way_state[bank][set][way], kind);
+      way_state[bank][set][way] = state_after_snoop(way_state[bank][set][way], kind, way_count[bank][set][way]);
       return response;
     endfunction
 
     // Local operation at acceptance. An operation on a live victim's region,
-    // or behind one that waits, is held until the victim ends.
+    // or behind one of its bank that waits, is held until it may go on.
     function void local_op(local_request_t request);
       if (must_wait(request)) begin
         note_parity(addr_bank(request.addr), addr_set(request.addr), 1'b0);
         waiting.push_back(request);
         return;
       end
-      process_local(request, !victim_just_ended(request.addr));
+      process_local(request);
     endfunction
 
-    function void process_local(local_request_t request, bit ordered);
+    // A fill or evict accepted no later than the last back-invalidate of a
+    // victim of its region, and processed after it, is stale.
+    function bit is_stale(local_request_t request);
+      logic [36:0] key;
+      key = region_key(request.addr);
+      return request.op inside {OP_FILL, OP_EVICT} && victim_ended_at.exists(key) && victim_ended_at[key] >= request.accepted;
+    endfunction
+
+    function void process_local(local_request_t request);
       int bank;
       int set;
       int way;
@@ -376,6 +386,10 @@ package sf_model_pkg;
       set = addr_set(request.addr);
       tag = addr_tag(request.addr);
       note_parity(bank, set, 1'b1);
+      if (is_stale(request)) begin
+        stale_ignored++;
+        return;
+      end
       way = find_way(bank, set, tag);
       case (request.op)
         OP_FILL: begin
@@ -391,12 +405,30 @@ package sf_model_pkg;
         default: begin
           bit broadcast;
           broadcast = lookup(request, bank, set, tag, way);
-          decisions[int'(request.lookup_tag)] = '{bank: bank, broadcast: broadcast, ordered: ordered};
-          if (ordered) begin
-            decision_order[bank].push_back(int'(request.lookup_tag));
-          end
+          decisions[int'(request.lookup_tag)] = '{bank: bank, broadcast: broadcast};
+          decision_order[bank].push_back(int'(request.lookup_tag));
         end
       endcase
+    endfunction
+
+    // victim selection
+    function int choose_way(int bank, int set);
+      int chosen;
+      chosen = -1;
+      for (int w = 0; w < WAYS && chosen < 0; w++) begin
+        if (!way_bad[bank][set][w] && way_state[bank][set][w] == REGION_INVALID) begin
+          chosen = w;
+        end
+      end
+      if (chosen < 0 && !way_bad[bank][set][plru_way(plru[bank][set])]) begin
+        chosen = plru_way(plru[bank][set]);
+      end
+      for (int w = 0; w < WAYS && chosen < 0; w++) begin
+        if (!way_bad[bank][set][w]) begin
+          chosen = w;
+        end
+      end
+      return chosen;
     endfunction
 
     function bit lookup(local_request_t request, int bank, int set, logic [TAG_BITS-1:0] tag, int way);
@@ -420,21 +452,7 @@ package sf_model_pkg;
         return 1'b1;
       end
 
-      // victim selection
-      chosen = -1;
-      for (int w = 0; w < WAYS && chosen < 0; w++) begin
-        if (!way_bad[bank][set][w] && way_state[bank][set][w] == REGION_INVALID) begin
-          chosen = w;
-        end
-      end
-      if (chosen < 0 && !way_bad[bank][set][plru_way(plru[bank][set])]) begin
-        chosen = plru_way(plru[bank][set]);
-      end
-      for (int w = 0; w < WAYS && chosen < 0; w++) begin
-        if (!way_bad[bank][set][w]) begin
-          chosen = w;
-        end
-      end
+      chosen = choose_way(bank, set);
       if (chosen < 0) begin
         return 1'b1;
       end
@@ -449,6 +467,7 @@ package sf_model_pkg;
         victim.count = way_count[bank][set][chosen];
         victim.next_line = 0;
         victim.older_decisions = '0;
+        victim.older_decisions[request.lookup_tag] = 1'b1;
         foreach (decisions[t]) begin
           if (decisions[t].bank == bank) begin
             victim.older_decisions[t] = 1'b1;
@@ -472,15 +491,13 @@ package sf_model_pkg;
       end
       expected = decisions[lookup_tag];
       decisions.delete(lookup_tag);
-      if (expected.ordered) begin
-        if (decision_order[expected.bank].size() == 0 || decision_order[expected.bank][0] != lookup_tag) begin
-          failure = $sformatf("decision with tag %0d of bank %0d overtook tag %0d of the same bank",
-                              lookup_tag, expected.bank,
-                              (decision_order[expected.bank].size() > 0) ? decision_order[expected.bank][0] : -1);
-          return 1'b0;
-        end
-        void'(decision_order[expected.bank].pop_front());
+      if (decision_order[expected.bank].size() == 0 || decision_order[expected.bank][0] != lookup_tag) begin
+        failure = $sformatf("decision with tag %0d of bank %0d overtook tag %0d of the same bank",
+                            lookup_tag, expected.bank,
+                            (decision_order[expected.bank].size() > 0) ? decision_order[expected.bank][0] : -1);
+        return 1'b0;
       end
+      void'(decision_order[expected.bank].pop_front());
       if (broadcast != expected.broadcast && !(broadcast && force_allowed)) begin
         failure = $sformatf("decision with tag %0d is %0d, expected %0d", lookup_tag, broadcast, expected.broadcast);
         return 1'b0;
@@ -532,22 +549,20 @@ package sf_model_pkg;
       return failure == "";
     endfunction
 
-    // An operation waits while its region is a live victim or an earlier
-    // operation of its region waits. A lookup also waits while its bank has
-    // no free victim slot. Local operations of a bank stay in order behind a
-    // lookup that waits for a slot.
+    // An operation waits while its region is a live victim, and a lookup
+    // while its bank has no free victim slot. Local operations of a bank stay
+    // in order, so every later one of the bank waits behind one that waits.
     function bit must_wait(local_request_t request);
       int bank;
-      if (is_live_victim(request.addr) || is_waiting(request.addr)) begin
+      bank = addr_bank(request.addr);
+      if (is_live_victim(request.addr)) begin
         return 1'b1;
       end
-      bank = addr_bank(request.addr);
       if (request.op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP} && victims_in_bank(bank) >= VICTIM_ENTRIES) begin
         return 1'b1;
       end
       foreach (waiting[i]) begin
-        if (addr_bank(waiting[i].addr) == bank && waiting[i].op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP}
-            && !is_live_victim(waiting[i].addr)) begin
+        if (addr_bank(waiting[i].addr) == bank) begin
           return 1'b1;
         end
       end
@@ -566,7 +581,7 @@ package sf_model_pkg;
           waiting.push_back(request);
         end else begin
           released_at[addr_set_key(request.addr)] = now;
-          process_local(request, 1'b0);
+          process_local(request);
         end
       end
     endfunction

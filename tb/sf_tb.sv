@@ -167,6 +167,11 @@ module sf_tb;
   bit snoop_busy = 1'b0;
   snoop_item_t snoop_current;
   bit local_busy = 1'b0;
+  bit pair_now = 1'b0;
+  bit pair_line_held = 1'b0;
+  logic [39:0] pair_line = '0;
+  longint pair_release = -1;
+  longint pair_edge = -1;
   local_item_t local_current;
   int local_current_tag = 0;
 
@@ -185,6 +190,7 @@ module sf_tb;
   // transfers for the throughput figures
   int unsigned snoop_transfers = 0;
   int unsigned local_transfers = 0;
+  longint last_local_edge = -1;
   int unsigned response_transfers = 0;
   int unsigned decision_transfers = 0;
   int unsigned backinv_transfers = 0;
@@ -233,9 +239,22 @@ module sf_tb;
     end
 
     // receivers
+    // A listed operation that is paired with the back-invalidate of its line
+    // goes out once that back-invalidate is offered, and the back-invalidate
+    // is then held until pair_lead edges after the operation's transfer.
+    // With no lead both transfer at one edge, at which local_ready is high.
     response_ready = chance(response_percent);
     decision_ready = chance(decision_percent);
     backinv_ready = chance(backinv_percent);
+    pair_now = 1'b0;
+    if (local_directed.size() > 0 && local_directed[0].paired && seen_backinv_valid === 1'b1
+        && seen_backinv_addr == local_directed[0].pair_line) begin
+      pair_now = !local_busy && bench.owed.size() == 0 && (local_directed[0].pair_lead > 0 || seen_local_ready === 1'b1);
+      backinv_ready = pair_now && local_directed[0].pair_lead == 0;
+    end else if (pair_line_held && seen_backinv_valid === 1'b1 && seen_backinv_addr == pair_line) begin
+      backinv_ready = pair_release >= 0 && edges + 1 >= pair_release;
+      pair_line_held = !backinv_ready;
+    end
 
     // output transfers, decisions ahead of back-invalidates for the L2
     response_waiting = 1'b0;
@@ -320,7 +339,16 @@ module sf_tb;
     end
     if (local_busy && seen_local_ready === 1'b1) begin
       local_transfers++;
+      last_local_edge = edges + 1;
       local_busy = 1'b0;
+      if (local_current.paired) begin
+        pair_edge = edges + 1;
+        if (local_current.pair_lead > 0) begin
+          pair_line_held = 1'b1;
+          pair_line = local_current.pair_line;
+          pair_release = edges + 1 + local_current.pair_lead;
+        end
+      end
       if (trace) begin
         $display("edge %0d local %h op %0d region %0d tag %0d", edges + 1, local_current.addr, local_current.op,
                  local_current.region, local_current_tag);
@@ -347,6 +375,10 @@ module sf_tb;
       if (snoop_directed[0].gated && !(bench.line_state(snoop_directed[0].gate_line) inside {LINE_DECIDED, LINE_HELD, LINE_TAKEN})) begin
         return 1'b0;
       end
+      if (snoop_directed[0].delay >= 0
+          && (local_transfers < snoop_directed[0].gate_transfers || edges + 1 < last_local_edge + snoop_directed[0].delay)) begin
+        return 1'b0;
+      end
       item = snoop_directed.pop_front();
       return 1'b1;
     end
@@ -357,17 +389,30 @@ module sf_tb;
     return 1'b1;
   endfunction
 
-  // Next local operation. A listed fill or evict of a line whose miss is
-  // not decided yet waits for the decision; one of a line that a
-  // back-invalidate has taken is not sent, as the L2 would not send it.
+  // Next local operation: what the L2 owes, the run's own list, then the
+  // chosen traffic. A listed fill or evict of a line whose miss is not
+  // decided yet waits for the decision; one of a line that a back-invalidate
+  // has taken is not sent, as the L2 would not send it. A listed fill gives
+  // the combined response of a broadcast and carries 3 after a direct
+  // decision.
   function automatic bit next_local(output local_item_t item, output int lookup_tag);
     bit found;
     item = local_item('0, OP_FILL);
     lookup_tag = 0;
     found = 1'b0;
+    if (bench.owed.size() > 0) begin
+      if (local_source == SOURCE_RANDOM && !bench.local_allowed(bench.owed[0].addr)) begin
+        return 1'b0;
+      end
+      item = bench.owed.pop_front();
+      found = 1'b1;
+    end
     while (!found && local_directed.size() > 0) begin
       item = local_directed[0];
-      if (item.op inside {OP_FILL, OP_EVICT}) begin
+      if (item.paired && !pair_now) begin
+        return 1'b0;
+      end
+      if (item.op inside {OP_FILL, OP_EVICT} && !item.paired) begin
         if (bench.line_state(item.addr) == LINE_MISS) begin
           return 1'b0;
         end
@@ -379,6 +424,10 @@ module sf_tb;
           continue;
         end
       end
+      if (item.op == OP_FILL) begin
+        item.region = bench.fill_region(item.addr, item.region);
+      end
+      void'(local_directed.pop_front());
       found = 1'b1;
     end
     if (!found) begin
@@ -393,8 +442,6 @@ module sf_tb;
       if (!found) begin
         return 1'b0;
       end
-    end else begin
-      void'(local_directed.pop_front());
     end
     if (item.op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP}) begin
       lookup_tag = bench.reserve_tag();
@@ -408,6 +455,18 @@ module sf_tb;
 
   // register master on reg_clk
   bit reg_busy = 1'b0;
+  int reg_hold = 0;
+
+  // reg_ack rises only while reg_req is high
+  logic req_at_edge = 1'b0;
+  logic ack_at_edge = 1'b0;
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b1 && reg_ack === 1'b1 && ack_at_edge === 1'b0 && req_at_edge === 1'b0) begin
+      fail("reg_ack rose while reg_req was low");
+    end
+    req_at_edge = reg_req;
+    ack_at_edge = reg_ack;
+  end
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -430,6 +489,7 @@ module sf_tb;
     if (reg_ack !== 1'b1) begin
       fail($sformatf("no reg_ack for the %s of register %h", write ? "write" : "read", address));
     end
+    repeat (reg_hold) @(negedge reg_clk);
     reg_req = 1'b0;
     waited = 0;
     while (reg_ack !== 1'b0 && waited < 600) begin
@@ -489,8 +549,43 @@ module sf_tb;
     snoop_directed.push_back(item);
   endtask
 
+  // a snoop accepted delay edges after the last local operation listed so far
+  task automatic send_snoop_after_local(logic [ADDR_BITS-1:0] addr, logic [3:0] kind, int expected, int delay);
+    snoop_item_t item;
+    item = snoop_item(addr, kind, expected);
+    item.delay = delay;
+    item.gate_transfers = local_transfers + local_directed.size() + int'(local_busy);
+    snoop_directed.push_back(item);
+  endtask
+
   task automatic send_local(logic [ADDR_BITS-1:0] addr, logic [1:0] op, logic [1:0] region = 2'd0, int expected = -1);
     local_directed.push_back(local_item(addr, op, region, expected));
+  endtask
+
+  // A listed operation that the port accepts lead edges before the L2
+  // accepts the back-invalidate of line, or at the same edge.
+  task automatic send_local_with_backinv(logic [ADDR_BITS-1:0] addr, logic [1:0] op, int lead, logic [ADDR_BITS-1:0] line);
+    local_item_t item;
+    item = local_item(addr, op);
+    item.paired = 1'b1;
+    item.pair_lead = lead;
+    item.pair_line = line_of(line);
+    local_directed.push_back(item);
+  endtask
+
+  // until the listed lookups have been decided and their decisions wait at
+  // the port, with decision_ready held low
+  task automatic wait_decisions_offered(int count, int limit = 400);
+    longint start;
+    start = edges;
+    while (!(all_sent() && bench.model.decisions.size() >= count && decision_valid === 1'b1)) begin
+      @(posedge clk);
+      if (edges - start > limit) begin
+        fail($sformatf("no decision offered after %0d edges: %s", limit, bench.owed_text()));
+        return;
+      end
+    end
+    wait_edges(8);
   endtask
 
   // a region allocated by a lookup of one line and filled
@@ -504,7 +599,7 @@ module sf_tb;
   endtask
 
   function automatic bit all_sent();
-    return snoop_directed.size() == 0 && local_directed.size() == 0 && !snoop_busy && !local_busy;
+    return snoop_directed.size() == 0 && local_directed.size() == 0 && bench.owed.size() == 0 && !snoop_busy && !local_busy;
   endfunction
 
   // until the listed requests are out and every response and decision is in
@@ -515,7 +610,7 @@ module sf_tb;
       @(posedge clk);
       if (edges - start > limit) begin
         fail($sformatf("still waiting after %0d edges: %0d snoops and %0d local operations unsent, %s",
-                       limit, snoop_directed.size(), local_directed.size(), bench.owed()));
+                       limit, snoop_directed.size(), local_directed.size(), bench.owed_text()));
         return;
       end
     end
@@ -527,6 +622,19 @@ module sf_tb;
     wait_edges(extra);
   endtask
 
+  // no live victim left
+  task automatic wait_walks(int limit = 2000);
+    longint start;
+    start = edges;
+    while (!(all_sent() && bench.model.victims.size() == 0)) begin
+      @(posedge clk);
+      if (edges - start > limit) begin
+        fail($sformatf("walks not ended after %0d edges: %s", limit, bench.owed_text()));
+        return;
+      end
+    end
+  endtask
+
   // nothing owed at all, live victims included
   task automatic wait_quiet(int limit = 8000);
     longint start;
@@ -534,7 +642,7 @@ module sf_tb;
     while (!(all_sent() && bench.quiet())) begin
       @(posedge clk);
       if (edges - start > limit) begin
-        fail($sformatf("not quiet after %0d edges: %s", limit, bench.owed()));
+        fail($sformatf("not quiet after %0d edges: %s", limit, bench.owed_text()));
         return;
       end
     end
@@ -687,6 +795,8 @@ module sf_tb;
     reg_expect(REG_ID, ID_VALUE, "ID");
     $display("run %s: %0d snoops, %0d lookups, %0d fills, %0d evicts, %0d back-invalidates in %0d edges",
              test_name, bench.snoops, bench.lookups_accepted, bench.fills, bench.evicts, bench.backinvs, edges);
+    $display("run %s: %0d stale fills and evicts, %0d marked misses and %0d marked upgrades repeated, %0d upgrades repeated as misses",
+             test_name, bench.model.stale_ignored, bench.marked_misses, bench.marked_upgrades, bench.upgrades_repeated);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -766,10 +876,12 @@ module sf_tb;
   task automatic run_inflight_miss();
     logic [ADDR_BITS-1:0] line;
     int unsigned backinvs_before;
+    int unsigned marked_before;
+    int unsigned direct_before;
 
     // a direct write miss to a dirty region with no lines, and a read snoop
     // accepted at the edge of its decision
-    fetch(at(2, 40, 7, 0), 0, 2'd0, 1);
+    fetch(at(2, 40, 7, 0), 1, 2'd0, 1);
     send_local(at(2, 40, 7, 0), OP_EVICT);
     settle();
     line = at(2, 40, 7, 1);
@@ -780,7 +892,7 @@ module sf_tb;
     settle();
 
     // the same, with the snoop one edge after the decision
-    fetch(at(6, 44, 8, 0), 0, 2'd0, 1);
+    fetch(at(6, 44, 8, 0), 1, 2'd0, 1);
     send_local(at(6, 44, 8, 0), OP_EVICT);
     settle();
     send_local(at(6, 44, 8, 2), OP_WRITE_LOOKUP, 2'd0, 0);
@@ -790,7 +902,8 @@ module sf_tb;
     settle();
 
     // Overlapping misses: another cluster's broadcast meets our pending
-    // region, and our fill brings a combined response older than it.
+    // region, and our fill brings a combined response older than it. The L2
+    // holds the read line shared, so the region stays clean here.
     line = at(3, 41, 9, 0);
     send_local(line, OP_READ_LOOKUP, 2'd0, 1);
     send_snoop_with_decision(at(3, 41, 9, 2), SNOOP_READ, 2, line);
@@ -801,7 +914,7 @@ module sf_tb;
     wait_answered();
     send_local(at(3, 41, 9, 3), OP_FILL, 2'd0);
     settle();
-    send_snoop(at(3, 41, 9, 5), SNOOP_READ, 2);
+    send_snoop(at(3, 41, 9, 5), SNOOP_READ, 1);
     wait_answered();
 
     line = at(4, 42, 10, 0);
@@ -827,6 +940,32 @@ module sf_tb;
     settle();
     send_snoop(at(1, 43, 11, 7), SNOOP_READ, 1);
     wait_answered();
+
+    // In every bank, regions of sets 62 to 65 replaced one at a time while
+    // their own misses wait at decision_ready, so that each victim slot in
+    // turn holds a victim that must wait. No back-invalidate comes before
+    // the decisions.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 62; set <= 65; set++) begin
+        decision_percent = 0;
+        for (int t = 30; t <= 34; t++) begin
+          send_local(at(b, set, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+        end
+        wait_edges(40);
+        if (backinv_valid !== 1'b0) begin
+          fail($sformatf("a back-invalidate of bank %0d was offered before the decisions of its bank were accepted", b));
+        end
+        decision_percent = 100;
+        wait_answered();
+        wait_walks();
+      end
+      for (int set = 62; set <= 65; set++) begin
+        for (int t = 31; t <= 34; t++) begin
+          send_local(at(b, set, t, 0), OP_FILL, 2'd1);
+        end
+      end
+      settle();
+    end
 
     // A region replaced while its own miss waits at decision_ready. Its
     // back-invalidates come only after the decision, and the fill that the
@@ -876,9 +1015,83 @@ module sf_tb;
     settle();
     send_snoop(at(5, 61, 40, 2), SNOOP_READ);
     wait_quiet();
+
+    // Marked upgrade. The region is dirty here with no other holder and the
+    // L2 holds line 1 shared. Its upgrade is decided direct, and a read snoop
+    // reaches the filter and the L2 before that decision does. The L2 drops
+    // the decision and sends the upgrade again, which now broadcasts. Of the
+    // three lookups only the first upgrade and the read of line 2 go direct.
+    fetch(at(7, 70, 12, 0), 1, 2'd0, 1);
+    fetch(at(7, 70, 12, 1), 0, 2'd0, 0);
+    settle();
+    marked_before = bench.marked_upgrades;
+    direct_before = bench.direct;
+    decision_percent = 0;
+    send_local(at(7, 70, 12, 1), OP_WRITE_LOOKUP, 2'd1, 0);
+    wait_decisions_offered(1);
+    send_snoop(at(7, 70, 12, 1), SNOOP_READ, 2);
+    wait_edges(20);
+    decision_percent = 100;
+    wait_answered();
+    settle();
+    send_local(at(7, 70, 12, 2), OP_READ_LOOKUP, 2'd0, 0);
+    wait_answered();
+    send_local(at(7, 70, 12, 2), OP_FILL, 2'd0);
+    settle();
+    if (bench.marked_upgrades != marked_before + 1 || bench.direct != direct_before + 2) begin
+      fail($sformatf("the upgrade met by a snoop before its direct decision: %0d repeated, %0d direct decisions, expected 1 and 2",
+                     bench.marked_upgrades - marked_before, bench.direct - direct_before));
+    end
+
+    // Marked miss. A read miss of the same kind of region is decided
+    // direct, and a write snoop of the line arrives first at the L2. The
+    // miss is abandoned with an evict and looked up again, and the repeat
+    // broadcasts. The counts show one line for each line the L2 holds.
+    fetch(at(7, 71, 13, 0), 1, 2'd0, 1);
+    settle();
+    marked_before = bench.marked_misses;
+    direct_before = bench.direct;
+    decision_percent = 0;
+    send_local(at(7, 71, 13, 3), OP_READ_LOOKUP, 2'd0, 0);
+    wait_decisions_offered(1);
+    send_snoop(at(7, 71, 13, 3), SNOOP_WRITE, 2);
+    wait_edges(20);
+    decision_percent = 100;
+    send_local(at(7, 71, 13, 3), OP_FILL, 2'd2);
+    settle();
+    if (bench.marked_misses != marked_before + 1 || bench.direct != direct_before + 1) begin
+      fail($sformatf("the miss met by a write snoop before its direct decision: %0d abandoned, %0d direct decisions, expected 1 and 1",
+                     bench.marked_misses - marked_before, bench.direct - direct_before));
+    end
+    send_snoop(at(7, 71, 13, 5), SNOOP_READ, 2);
+    send_local(at(7, 71, 13, 0), OP_EVICT);
+    send_local(at(7, 71, 13, 3), OP_EVICT);
+    settle();
+    send_snoop(at(7, 71, 13, 5), SNOOP_READ, 0);
+    wait_answered();
+
+    // A marked miss that gets a broadcast is used as usual.
+    marked_before = bench.marked_misses;
+    decision_percent = 0;
+    send_local(at(7, 72, 14, 0), OP_WRITE_LOOKUP, 2'd0, 1);
+    wait_decisions_offered(1);
+    send_snoop(at(7, 72, 14, 0), SNOOP_READ, 2);
+    wait_edges(20);
+    decision_percent = 100;
+    send_local(at(7, 72, 14, 0), OP_FILL, 2'd0);
+    settle();
+    send_local(at(7, 72, 14, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(7, 72, 14, 1), OP_FILL, 2'd0);
+    settle();
+    if (bench.marked_misses != marked_before) begin
+      fail("a marked miss with a broadcast decision was abandoned");
+    end
   endtask
 
   task automatic run_live_victim();
+    int waiting;
+
     // set 90 of bank 3: a dirty region with two lines in way 0, then three
     // clean ones, so that the pseudo-LRU bits name way 0
     fetch(at(3, 90, 11, 0), 1, 2'd0, 1);
@@ -904,14 +1117,20 @@ module sf_tb;
     send_snoop(at(6, 100, 21, 3), SNOOP_READ, 1);
     send_snoop(at(6, 100, 21, 4), SNOOP_WRITE, 1);
 
-    // other requests of the bank go on
+    // The later local operations of bank 3 wait behind the lookup of the
+    // victim's region, and bank 6 goes on.
     send_local(at(3, 90, 12, 1), OP_READ_LOOKUP, 2'd0, 0);
     send_local(at(3, 91, 16, 0), OP_READ_LOOKUP, 2'd0, 1);
     send_local(at(3, 90, 15, 0), OP_FILL, 2'd1);
     send_local(at(6, 100, 25, 0), OP_FILL, 2'd1);
+    send_local(at(6, 101, 26, 0), OP_READ_LOOKUP, 2'd0, 1);
     wait_edges(300);
-    if (bench.lookups.size() != 1 || bench.responses.size() != 0) begin
-      fail($sformatf("with backinv_ready low, %s; only the lookup of the live victim should wait", bench.owed()));
+    waiting = 0;
+    foreach (bench.lookups[t]) begin
+      waiting += (addr_bank(bench.lookups[t].addr) == 3);
+    end
+    if (bench.lookups.size() != 3 || waiting != 3 || bench.responses.size() != 0) begin
+      fail($sformatf("with backinv_ready low, %s; the three lookups of bank 3 should wait", bench.owed_text()));
     end
     if (backinv_valid !== 1'b1) begin
       fail("no back-invalidate offered while two victims wait");
@@ -922,22 +1141,191 @@ module sf_tb;
     end
     wait_edges(40);
 
-    // the walks, then the waiting lookup finds its region absent
+    // The walks end, and the waiting lookup finds its region absent. Its
+    // read miss is filled with no other holder, and the region stays clean
+    // here.
     receivers_ready();
     wait_answered();
     send_local(at(3, 90, 11, 2), OP_FILL, 2'd0);
     send_local(at(3, 90, 12, 1), OP_FILL, 2'd1);
     send_local(at(3, 91, 16, 0), OP_FILL, 2'd1);
+    send_local(at(6, 101, 26, 0), OP_FILL, 2'd1);
     settle();
-    send_snoop(at(3, 90, 11, 7), SNOOP_READ, 2);
+    send_snoop(at(3, 90, 11, 7), SNOOP_READ, 1);
     send_snoop(at(6, 100, 21, 7), SNOOP_READ, 0);
     wait_quiet();
+
+    // Stale evict. In set 33 of bank 5 region 1 holds line 0 in the way that
+    // the pseudo-LRU bits name, and regions 2 to 4 hold no line. Region 5
+    // replaces region 1 while the L2 takes no back-invalidate. The L2 then
+    // misses on line 1 of region 1 and replaces line 0, whose evict is
+    // accepted before its back-invalidate. After the walk the lookup
+    // allocates region 1 again with count 1, and the stale evict must leave
+    // that count alone.
+    fetch(at(5, 33, 1, 0), 0, 2'd0, 1);
+    for (int t = 2; t <= 4; t++) begin
+      send_local(at(5, 33, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+      send_local(at(5, 33, t, 0), OP_EVICT);
+    end
+    settle();
+    hold_backinvs();
+    send_local(at(5, 33, 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(5, 33, 1, 1), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(5, 33, 1, 0), OP_EVICT);
+    send_snoop(at(5, 33, 1, 2), SNOOP_READ, 1);
+    wait_edges(60);
+    if (bench.lookups.size() != 1) begin
+      fail($sformatf("the lookup of the live victim's region did not wait for its walk: %s", bench.owed_text()));
+    end
+    receivers_ready();
+    wait_answered();
+    send_local(at(5, 33, 1, 1), OP_FILL, 2'd0);
+    send_local(at(5, 33, 5, 0), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(5, 33, 1, 3), SNOOP_READ, 1);
+    wait_quiet();
+
+    // Stale fill. Region 31 of set 34 is replaced while its write miss is
+    // decided and not yet filled. A write miss of line 1 waits for the walk,
+    // and the fill of line 0 follows it with a dirty combined response. The
+    // stale fill must not reach the region that the write miss allocates
+    // again. That miss is filled with no other holder, so a read lookup then
+    // goes direct.
+    send_local(at(5, 34, 31, 0), OP_WRITE_LOOKUP, 2'd0, 1);
+    for (int t = 32; t <= 34; t++) begin
+      send_local(at(5, 34, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+      send_local(at(5, 34, t, 0), OP_EVICT);
+    end
+    settle();
+    hold_backinvs();
+    send_local(at(5, 34, 35, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(5, 34, 31, 1), OP_WRITE_LOOKUP, 2'd0, 1);
+    send_local(at(5, 34, 31, 0), OP_FILL, 2'd2);
+    wait_edges(60);
+    receivers_ready();
+    wait_answered();
+    send_local(at(5, 34, 31, 1), OP_FILL, 2'd0);
+    send_local(at(5, 34, 35, 0), OP_FILL, 2'd0);
+    settle();
+    send_local(at(5, 34, 31, 2), OP_READ_LOOKUP, 2'd0, 0);
+    wait_answered();
+    send_local(at(5, 34, 31, 2), OP_FILL, 2'd0);
+    settle();
+
+    // Evicts close to the last back-invalidate. Region 41 of sets 35 to 42
+    // holds line 7 and region 46 line 0, and region 41 is replaced. A lookup
+    // of its line 2 waits for the walk. The L2 sends an evict at the very
+    // edge at which it accepts the back-invalidate of line 7, or one to
+    // three edges before. An evict of line 7 is stale, so the new count of
+    // region 41 stays at 1. An evict of region 46 is not, and its count
+    // drops to 0.
+    for (int step = 0; step < 8; step++) begin
+      int set;
+      int lead;
+      bit stale;
+      set = 35 + step;
+      lead = step % 4;
+      stale = (step < 4);
+      fetch(at(5, set, 41, 7), 0, 2'd0, 1);
+      fetch(at(5, set, 46, 0), 0, 2'd0, 1);
+      for (int t = 43; t <= 44; t++) begin
+        send_local(at(5, set, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+        send_local(at(5, set, t, 0), OP_EVICT);
+      end
+      settle();
+      hold_backinvs();
+      pair_edge = -1;
+      send_local(at(5, set, 45, 0), OP_READ_LOOKUP, 2'd0, 1);
+      send_local(at(5, set, 41, 2), OP_READ_LOOKUP, 2'd0, 1);
+      send_local_with_backinv(stale ? at(5, set, 41, 7) : at(5, set, 46, 0), OP_EVICT, lead, at(5, set, 41, 7));
+      wait_edges(60);
+      receivers_ready();
+      wait_answered();
+      if (pair_edge < 0) begin
+        fail($sformatf("the evict did not go out %0d edges before the back-invalidate of line 7", lead));
+      end
+      send_local(at(5, set, 41, 2), OP_FILL, 2'd1);
+      send_local(at(5, set, 45, 0), OP_FILL, 2'd1);
+      settle();
+      send_snoop(at(5, set, 41, 5), SNOOP_READ, 1);
+      send_snoop(at(5, set, 46, 5), SNOOP_READ, stale ? 1 : 0);
+      wait_quiet();
+    end
+
+    // Stale operations in every entry of a bank's local queue. Region 50 of
+    // set 40 holds lines 0 to 6 and is replaced while the L2 takes no
+    // back-invalidate. The L2 misses on line 7 and on a line of set 41,
+    // evicts lines 0 to 6 and misses on them again, so the queue fills
+    // behind the victim. The evicts are stale and the lookups are not: after
+    // the walk the region holds all eight lines, and once the L2 has evicted
+    // seven of them a snoop still finds one. Each bank does this twice, in
+    // sets 40 and 42, so that the queue is filled from two positions.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int set = 40; set <= 42; set += 2) begin
+        for (int l = 0; l < 7; l++) begin
+          fetch(at(b, set, 50, l), 0, 2'd0, (l == 0) ? 1 : 0);
+        end
+        for (int t = 51; t <= 53; t++) begin
+          send_local(at(b, set, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+          send_local(at(b, set, t, 0), OP_EVICT);
+        end
+        settle();
+        hold_backinvs();
+        send_local(at(b, set, 54, 0), OP_READ_LOOKUP, 2'd0, 1);
+        send_local(at(b, set, 50, 7), OP_READ_LOOKUP, 2'd0, 1);
+        send_local(at(b, set + 1, 55, 0), OP_READ_LOOKUP, 2'd0, 1);
+        for (int l = 0; l < 7; l++) begin
+          send_local(at(b, set, 50, l), OP_EVICT);
+        end
+        for (int l = 0; l < 7; l++) begin
+          send_local(at(b, set, 50, l), OP_READ_LOOKUP, 2'd0, 1);
+        end
+        wait_edges(60);
+        receivers_ready();
+        wait_answered();
+        for (int l = 0; l < 8; l++) begin
+          send_local(at(b, set, 50, l), OP_FILL, 2'd0);
+        end
+        send_local(at(b, set, 54, 0), OP_FILL, 2'd0);
+        send_local(at(b, set + 1, 55, 0), OP_FILL, 2'd0);
+        settle();
+        for (int l = 0; l < 7; l++) begin
+          send_local(at(b, set, 50, l), OP_EVICT);
+        end
+        settle();
+        send_snoop(at(b, set, 50, 3), SNOOP_READ, 1);
+        wait_quiet();
+      end
+    end
+
+    // A snoop of a region some edges after the lookup that replaces it, so
+    // that in one of them the snoop issues while the victim is being made.
+    // Four regions with a line each in set 200 of every bank, and sixteen
+    // replacements there, four for each delay, which use every victim slot.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 80; t <= 83; t++) begin
+        send_local(at(b, 200, t, 0), OP_READ_LOOKUP, 2'd0, 1);
+      end
+      wait_answered();
+      for (int k = 0; k < 16; k++) begin
+        int way;
+        way = bench.model.choose_way(b, 200);
+        hold_backinvs();
+        send_local(at(b, 200, 84 + k, 0), OP_READ_LOOKUP, 2'd0, 1);
+        send_snoop_after_local(at(b, 200, int'(bench.model.way_tag[b][200][way]), 3), SNOOP_READ, 2, 1 + k / 4);
+        wait_answered();
+        receivers_ready();
+        wait_walks();
+      end
+    end
   endtask
 
   task automatic run_same_set();
     // Bank 1, sets 20 (s), 21 (t) and 22 (u). Eight lookups of one region
     // interleaved with lookups of another set, then their fills, then the
-    // evicts, each stream on consecutive cycles.
+    // evicts, each stream on consecutive cycles. Every fill leaves region 3
+    // clean here, so its snoops answer 1 while it holds a line.
     for (int l = 0; l < 8; l++) begin
       send_local(at(1, 20, 3, l), OP_READ_LOOKUP, 2'd0, 1);
       send_local(at(1, 21, 4, l), OP_READ_LOOKUP, 2'd0, 1);
@@ -948,7 +1336,7 @@ module sf_tb;
       send_local(at(1, 21, 4, l), OP_FILL, 2'd1);
     end
     settle();
-    send_snoop(at(1, 20, 3, 0), SNOOP_READ, 2);
+    send_snoop(at(1, 20, 3, 0), SNOOP_READ, 1);
     send_snoop(at(1, 21, 4, 0), SNOOP_READ, 1);
     wait_answered();
     for (int l = 0; l < 7; l++) begin
@@ -957,7 +1345,7 @@ module sf_tb;
       send_snoop(at(1, 22, 50 + l, 0), SNOOP_READ, 0);
     end
     settle();
-    send_snoop(at(1, 20, 3, 0), SNOOP_READ, 2);
+    send_snoop(at(1, 20, 3, 0), SNOOP_READ, 1);
     wait_answered();
     send_local(at(1, 20, 3, 7), OP_EVICT);
     settle();
@@ -978,7 +1366,7 @@ module sf_tb;
     send_local(at(1, 20, 6, 1), OP_EVICT);
     send_local(at(1, 20, 6, 2), OP_EVICT);
     settle();
-    send_snoop(at(1, 20, 6, 5), SNOOP_READ, 2);
+    send_snoop(at(1, 20, 6, 5), SNOOP_READ, 1);
     wait_answered();
     send_local(at(1, 20, 6, 4), OP_READ_LOOKUP, 2'd0, 1);
     wait_answered();
@@ -1018,7 +1406,7 @@ module sf_tb;
       send_local(at(1, 23, 8, 0), OP_FILL, 2'd0);
     end
     settle();
-    send_snoop(at(1, 23, 8, 1), SNOOP_READ, 2);
+    send_snoop(at(1, 23, 8, 1), SNOOP_READ, 1);
     wait_answered();
     send_local(at(1, 23, 8, 0), OP_EVICT);
     settle();
@@ -1037,6 +1425,34 @@ module sf_tb;
       send_local(at(1, 22, t, 0), OP_FILL, 2'd0);
     end
     settle();
+
+    // Pseudo-LRU bits of every set. Regions 100 to 103 take the four ways
+    // and a second lookup of region 101 touches way 1, so the bits name way
+    // 2. Region 102 gives up its line, and region 104 must replace it
+    // without a back-invalidate. A wrong choice replaces a region with a
+    // line, whose walk the model does not expect. The four steps go over
+    // every set before the next, so each bank always has work.
+    for (int step = 0; step < 4; step++) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (b == 1 && s >= 20 && s <= 23) begin
+            continue;
+          end
+          case (step)
+            0: begin
+              for (int t = 100; t <= 103; t++) begin
+                send_local(at(b, s, t, 0), OP_READ_LOOKUP);
+              end
+            end
+            1: send_local(at(b, s, 102, 0), OP_EVICT);
+            2: send_local(at(b, s, 101, 1), OP_READ_LOOKUP);
+            default: send_local(at(b, s, 104, 0), OP_READ_LOOKUP);
+          endcase
+        end
+      end
+      wait_answered(40000);
+    end
+    wait_quiet();
   endtask
 
   task automatic run_write_then_read();
@@ -1066,8 +1482,10 @@ module sf_tb;
     send_snoop(at(4, 71, 51, 4), SNOOP_READ, 0);
     wait_answered();
 
-    // an upgrade to a region that is dirty here and shared by nobody
-    fetch(at(4, 72, 52, 0), 0, 2'd0, 1);
+    // An upgrade to a region that is dirty here and shared by nobody. Line 1
+    // was written, and line 0 is read direct and held shared.
+    fetch(at(4, 72, 52, 1), 1, 2'd0, 1);
+    fetch(at(4, 72, 52, 0), 0, 2'd0, 0);
     settle();
     send_local(at(4, 72, 52, 0), OP_WRITE_LOOKUP, 2'd1, 0);
     settle();
@@ -1105,6 +1523,59 @@ module sf_tb;
     wait_answered();
     send_local(at(4, 75, 55, 2), OP_FILL, 2'd1);
     settle();
+
+    // A read snoop answered 0 makes the other clusters' part dirty, because
+    // the reader records the region as its own alone. Regions with no lines
+    // left, dirty here with no other holder, clean here and shared, and
+    // dirty here and shared, then broadcast a read lookup.
+    fetch(at(4, 76, 56, 1), 1, 2'd0, 1);
+    send_local(at(4, 76, 56, 1), OP_EVICT);
+    fetch(at(4, 77, 57, 1), 0, 2'd1, 1);
+    send_local(at(4, 77, 57, 1), OP_EVICT);
+    fetch(at(4, 78, 58, 1), 1, 2'd1, 1);
+    send_local(at(4, 78, 58, 1), OP_EVICT);
+    settle();
+    send_snoop(at(4, 76, 56, 0), SNOOP_READ, 0);
+    send_snoop(at(4, 77, 57, 0), SNOOP_READ, 0);
+    send_snoop(at(4, 78, 58, 0), SNOOP_READ, 0);
+    wait_answered();
+    fetch(at(4, 76, 56, 0), 0, 2'd0, 1);
+    fetch(at(4, 77, 57, 0), 0, 2'd0, 1);
+    fetch(at(4, 78, 58, 0), 0, 2'd0, 1);
+    settle();
+    send_snoop(at(4, 76, 56, 4), SNOOP_READ, 2);
+    send_snoop(at(4, 77, 57, 4), SNOOP_READ, 1);
+    send_snoop(at(4, 78, 58, 4), SNOOP_READ, 2);
+    wait_answered();
+
+    // A broadcast read that no other cluster answers leaves the line shared
+    // in the L2 and the region clean here. Another cluster's read then hears
+    // clean, and the L2 writes only after an upgrade, which broadcasts.
+    fetch(at(4, 79, 59, 0), 0, 2'd0, 1);
+    settle();
+    send_snoop(at(4, 79, 59, 2), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(4, 79, 59, 0), OP_WRITE_LOOKUP, 2'd1, 1);
+    settle();
+    send_snoop(at(4, 79, 59, 2), SNOOP_READ, 2);
+    wait_answered();
+
+    // The same with the other cluster's read accepted at the edge of our
+    // decision, before the fill. The pending region answers 2 and records
+    // dirty holders elsewhere, and the fill leaves it clean here.
+    send_local(at(4, 80, 60, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop_with_decision(at(4, 80, 60, 3), SNOOP_READ, 2, at(4, 80, 60, 0));
+    wait_answered();
+    send_local(at(4, 80, 60, 0), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(4, 80, 60, 3), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(4, 80, 60, 0), OP_WRITE_LOOKUP, 2'd1, 1);
+    settle();
+    send_local(at(4, 80, 60, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(4, 80, 60, 1), OP_FILL, 2'd0);
+    settle();
   endtask
 
   task automatic run_backinv_stall();
@@ -1114,19 +1585,26 @@ module sf_tb;
     int waiting;
 
     // four regions with a line each in set 30 of bank 0, clean-shared,
-    // clean here with dirty holders elsewhere, dirty here and clean-shared
+    // clean here with dirty holders elsewhere, dirty here alone, and dirty
+    // here and clean-shared, and a line held shared in set 32
     fetch(at(0, 30, 60, 0), 0, 2'd1, 1);
     fetch(at(0, 30, 61, 0), 0, 2'd2, 1);
-    fetch(at(0, 30, 62, 0), 0, 2'd0, 1);
-    fetch(at(0, 30, 63, 0), 0, 2'd1, 1);
+    fetch(at(0, 30, 62, 0), 1, 2'd0, 1);
+    fetch(at(0, 30, 63, 0), 1, 2'd1, 1);
+    fetch(at(0, 32, 70, 0), 0, 2'd1, 1);
     settle();
 
-    // four replacements fill the victim buffer of bank 0, and two more
-    // lookups of that bank then wait for a slot
+    // Four replacements fill the victim buffer of bank 0. An evict of that
+    // bank needs no slot and goes on, and two more lookups then wait for a
+    // slot.
     hold_backinvs();
     for (int t = 64; t <= 67; t++) begin
       send_local(at(0, 30, t, 0), OP_READ_LOOKUP, 2'd0, 1);
     end
+    wait_answered();
+    send_local(at(0, 32, 70, 0), OP_EVICT);
+    wait_edges(SETTLE_EDGES);
+    send_snoop(at(0, 32, 70, 1), SNOOP_READ, 0);
     wait_answered();
     send_local(at(0, 30, 68, 0), OP_READ_LOOKUP, 2'd0, 1);
     send_local(at(0, 31, 69, 0), OP_READ_LOOKUP, 2'd0, 1);
@@ -1395,31 +1873,62 @@ module sf_tb;
       bench.model.clear_error();
     end
 
-    // set 52 of bank 5 with every way bad: nothing is allocated
-    for (int t = 41; t <= 44; t++) begin
-      fetch(at(5, 52, t, 0), 0, 2'd1, 1);
-    end
-    settle();
-    inject(5, 52, 0, 0);
-    inject(5, 52, 1, 12);
-    inject(5, 52, 2, 25);
-    inject(5, 52, 3, 33);
-    send_local(at(5, 52, 45, 0), OP_READ_LOOKUP, 2'd0, 1);
-    wait_answered();
-    send_local(at(5, 52, 45, 0), OP_FILL, 2'd0);
-    settle();
-    send_snoop(at(5, 52, 45, 0), SNOOP_READ, 2);
-    send_snoop(at(5, 52, 41, 0), 4'd9, 2);
-    wait_answered();
-    reg_read(REG_ERROR, data);
-    if (data[31] !== 1'b1 || data[12:10] !== 3'd5 || data[9:2] !== 8'd52) begin
-      fail($sformatf("ERROR reads %h after faults in every way of set 52 of bank 5", data));
+    // Set 52 of every bank with every way bad: nothing is allocated, and a
+    // second lookup of the region still finds it absent.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 41; t <= 44; t++) begin
+        fetch(at(b, 52, t, 0), 0, 2'd1, 1);
+      end
+      settle();
+      reg_write_word(REG_ERROR, 32'h8000_0000);
+      bench.model.clear_error();
+      inject(b, 52, 0, 0);
+      inject(b, 52, 1, 12);
+      inject(b, 52, 2, 25);
+      inject(b, 52, 3, 33);
+      send_local(at(b, 52, 45, 0), OP_READ_LOOKUP, 2'd0, 1);
+      wait_answered();
+      send_local(at(b, 52, 45, 0), OP_FILL, 2'd0);
+      settle();
+      send_local(at(b, 52, 45, 1), OP_WRITE_LOOKUP, 2'd0, 1);
+      wait_answered();
+      send_local(at(b, 52, 45, 1), OP_FILL, 2'd0);
+      settle();
+      send_snoop(at(b, 52, 45, 0), SNOOP_READ, 2);
+      send_snoop(at(b, 52, 41, 0), 4'd9, 2);
+      wait_answered();
+      reg_read(REG_ERROR, data);
+      if (data[31] !== 1'b1 || data[12:10] !== 3'(b) || data[9:2] !== 8'd52) begin
+        fail($sformatf("ERROR reads %h after faults in every way of set 52 of bank %0d", data, b));
+      end
     end
 
-    // unknown snoop types among known ones, with the responses held back
-    // for a while and then taken
-    fetch(at(7, 120, 60, 0), 0, 2'd1, 1);
+    // Unknown snoop types among known ones in every bank. Lookups of the
+    // same bank take its SRAM at the same time, so the snoops queue up.
+    // Then the responses are held back for a while and taken.
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(at(b, 120, 60, 0), 0, 2'd1, 1);
+    end
     settle();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        send_local(at(b, 130 + i, 62, 0), OP_READ_LOOKUP, 2'd0, 1);
+      end
+      for (int i = 0; i < 36; i++) begin
+        if (i % 3 == 0) begin
+          send_snoop(at(b, 121, 61, i % 8), 4'(3 + (i / 3 + b) % 13), 2);
+        end else if (i % 3 == 1) begin
+          send_snoop(at(b, 120, 60, i % 8), SNOOP_READ, 1);
+        end else begin
+          send_snoop(at(b, 121, 61, i % 8), SNOOP_READ, 0);
+        end
+      end
+      wait_answered();
+      for (int i = 0; i < 16; i++) begin
+        send_local(at(b, 130 + i, 62, 0), OP_FILL, 2'd1);
+      end
+      settle();
+    end
     response_percent = 0;
     for (int i = 0; i < 48; i++) begin
       if (i % 3 == 0) begin
@@ -1441,6 +1950,7 @@ module sf_tb;
   task automatic run_backpressure();
     int outstanding;
     int unsigned snoops_before;
+    logic [7:0] unused_addresses [3] = '{8'h40, 8'h84, 8'h90};
 
     snoop_source = SOURCE_RANDOM;
     local_source = SOURCE_RANDOM;
@@ -1467,10 +1977,17 @@ module sf_tb;
           reg_expect(REG_CONTROL, 32'h1, "CONTROL with force broadcast");
           set_force_broadcast(1'b0);
           reg_expect(REG_ERROR, 32'h0, "ERROR without faults");
-          reg_write_word(8'h40 + 8'(4 * i), 32'hffff_ffff);
-          reg_expect(8'h40 + 8'(4 * i), 32'h0, "an unused address");
+          reg_write_word(unused_addresses[i], 32'hffff_ffff);
+          reg_expect(unused_addresses[i], 32'h0, "an unused address");
           reg_expect(REG_STATUS, 32'h1, "STATUS during traffic");
         end
+
+        // the master keeps reg_req high for a while after reg_ack
+        for (int hold = 0; hold <= 12; hold++) begin
+          reg_hold = hold;
+          reg_expect(REG_ID, ID_VALUE, "ID with reg_req held after reg_ack");
+        end
+        reg_hold = 0;
         registers_done = 1'b1;
       end
     join_none
@@ -1483,16 +2000,17 @@ module sf_tb;
       wait_edges(150);
     end
 
-    // response_ready low: snoops stop once 64 responses are owed
+    // response_ready low: snoops stop once 66 responses are owed, 64 in the
+    // reorder buffer and two in the input stage
     response_percent = 0;
     wait_edges(300);
     outstanding = bench.responses.size();
     snoops_before = snoop_transfers;
     wait_edges(50);
     $display("with response_ready low, snoops stopped with %0d responses owed", outstanding);
-    if (outstanding < ROB_ENTRIES || snoop_transfers != snoops_before) begin
-      fail($sformatf("with response_ready low, %0d responses owed and %0d snoops taken in 50 edges, expected at least %0d and none",
-                     outstanding, snoop_transfers - snoops_before, ROB_ENTRIES));
+    if (outstanding != ROB_ENTRIES + 2 || snoop_transfers != snoops_before) begin
+      fail($sformatf("with response_ready low, %0d responses owed and %0d snoops taken in 50 edges, expected %0d and none",
+                     outstanding, snoop_transfers - snoops_before, ROB_ENTRIES + 2));
     end
     response_percent = 100;
 
