@@ -1,12 +1,16 @@
 Runs
 ====
 
-Every run so far, on 2026-12-20 and on the uncommitted tree over c4e574a. The
-placed figures are timed with ideal clocks and wires estimated from the
-placement. The SRAM has a typical view only and the top rests on the bank's
-abstract, so they are estimates. Setup is read at SS and hold at FF. No run
-has routed, so there is no DRC count yet. Area counts the macros. Cells are
-standard cells, taps apart.
+Every run so far, on 2026-12-20, the placement runs on the uncommitted tree
+over c4e574a and the routing runs over 3c3c7e9. The placed figures are timed
+with ideal clocks and wires estimated from the placement. The routed figures
+are timed with the built tree and extracted wires, by sign-off where it ran,
+else by the flow's own report. The SRAM has a typical view only and the top
+rests on the bank's abstract, so all of them are estimates. Setup is read at
+SS and hold at FF. Overflow is that of global placement for the placed runs
+and of global routing for the routed ones. DRC counts the router's checker,
+and the deck where sign-off ran it. Area counts the macros. Cells are standard
+cells, taps and fillers apart.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +185,56 @@ standard cells, taps apart.
      -
      - 2,744 to 3,410 (cells only)
      - 8,573 to 11,866
+   * - route-a
+     - bank
+     - final layout, filled with the other Vts' decaps
+     - +49.3
+     - 0
+     - -
+     - 11 edges over the adjusted capacity
+     - 0 (router)
+     - 3,632
+     - 13,023
+   * - route-b
+     - bank
+     - stopped at fill (DPL-0050)
+     - -
+     - -
+     - -
+     - 11 edges over the adjusted capacity
+     - 0 (router)
+     - -
+     - 13,023
+   * - route-c
+     - bank
+     - final layout and views; whole sign-off run
+     - +55.4
+     - 0
+     - +10.5
+     - 11 edges over the adjusted capacity
+     - 0
+     - 3,632
+     - 13,023
+   * - route-d
+     - top
+     - final layout, on the views of route-c
+     - -45.3
+     - -1,993
+     - -
+     - -
+     - 0 (router)
+     - -
+     - -
+   * - route-e
+     - top
+     - final layout, on the views of route-c
+     - +127.8
+     - 0
+     - +10.0
+     - 1 edge over the adjusted capacity
+     - 0 (router)
+     - 52,774
+     - 19,449
 
 Records
 -------
@@ -208,6 +262,10 @@ Records
    * - ``queue_depth.rst``
      - synth-depth
      - the bank's size against ``QUEUE_DEPTH``
+   * - ``route_first.rst``
+     - route-a to route-e
+     - the clock tree and repair after it, the fill cells, the scan enable
+       into the register port; the bank's sign-off and flat timing
 
 The pictures ``sf_bank_placed.png`` and ``sf_top_placed.png`` show place-e.
 In the bank the four SRAMs stand in one row along the south edge, the west
@@ -222,3 +280,11 @@ banks' pins, and in the middle channel and the channel between the rows,
 which carry the lower row's wires. Most of the strip stays empty, because
 the 2:1 outline, not the logic, sets its height. The pins stand close along
 the north edge and sparse along the south edge, with ``clk`` at its centre.
+
+The pictures ``sf_bank_routed.png`` and ``sf_top_routed.png`` show route-c
+and route-e. The bank's routing is densest in the two logic columns between
+the SRAM pairs and above them, where the compare and update loop meets the
+queues, and the wires to the north pins fan out over the band above the
+SRAMs. In the top the wires between the strip and the banks run over the
+banks on M6 and M7, and the top's cells stay at the foot of the strip and in
+the channels.

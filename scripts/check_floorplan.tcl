@@ -19,9 +19,9 @@ proc fail { item detail } {
 
 # targets of the specification
 set targets {
-  sf_bank {utilization 54 utilization_tolerance 1.5 pin_edges {NORTH} sram_count 4}
+  sf_bank {utilization 54 utilization_tolerance 1.5 pin_edges {NORTH} sram_count 4 slvt_max 32}
   sf_top {aspect 2.0 aspect_tolerance 0.2 channel_max 12 strap_pitch_max 10 pin_edges {NORTH SOUTH}
-          bank_rows 2 bank_columns 4 strap_layer M8}
+          bank_rows 2 bank_columns 4 strap_layer M8 slvt_max 32}
 }
 set target [dict get $targets $level]
 
@@ -580,6 +580,21 @@ if { $problems == {} } {
   pass scan_chains "[llength $lengths] chains of [join $lengths {, }] flops, every scan flop on one"
 } else {
   fail scan_chains "[lindex $problems 0] ([llength $problems] in all)"
+}
+
+# threshold voltage mix
+set slvt 0
+foreach inst $cells {
+  if { [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
+    incr slvt
+  }
+}
+set share [expr { 100.0 * $slvt / max([llength $cells], 1) }]
+set detail [format "%d of %d cells SLVT (%.1f%%), at most %s%%" $slvt [llength $cells] $share [dict get $target slvt_max]]
+if { $share <= [dict get $target slvt_max] } {
+  pass vt_mix $detail
+} else {
+  fail vt_mix $detail
 }
 
 puts "$passes passed, $failures failed"

@@ -36,9 +36,18 @@ puts [format "flat %s %s: setup slack %.1f ps, TNS %.1f ps, hold slack %.1f ps, 
   $::env(MODE) $::env(CORNER) $setup [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
   $hold [expr { [sta::total_negative_slack_cmd min] * 1e12 }]]
 
-# worst paths
+# worst paths, then those that cross a bank's edge
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+set edge_pins {}
+foreach pin [get_pins u_bank?/*] {
+  if { ![string match */clk [get_full_name $pin]] } {
+    lappend edge_pins $pin
+  }
+}
+report_checks -path_delay max -through $edge_pins -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -through $edge_pins -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -through $edge_pins -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_clock_skew

@@ -549,8 +549,8 @@ package sf_model_pkg;
       return failure == "";
     endfunction
 
-    // An operation waits while its region is a live victim, and a lookup
-    // while its bank has no free victim slot. Local operations of a bank stay
+    // An operation waits while its region is a live victim, and a miss
+    // lookup while its bank has no free victim slot (an upgrade needs none). Local operations of a bank stay
     // in order, so every later one of the bank waits behind one that waits.
     function bit must_wait(local_request_t request);
       int bank;
@@ -558,7 +558,9 @@ package sf_model_pkg;
       if (is_live_victim(request.addr)) begin
         return 1'b1;
       end
-      if (request.op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP} && victims_in_bank(bank) >= VICTIM_ENTRIES) begin
+      if (request.op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP}
+          && !(request.op == OP_WRITE_LOOKUP && request.region[0])
+          && victims_in_bank(bank) >= VICTIM_ENTRIES) begin
         return 1'b1;
       end
       foreach (waiting[i]) begin

@@ -148,6 +148,40 @@ runs/%_routed.png: $(BUILD)/%/final.def flow/scripts/picture.tcl
 floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/floorplan_check.log scripts/check_floorplan.tcl
 
+# scan shift through every chain of both final netlists
+# The kit's cell models cover its RVT cells only, so the LVT and SLVT cells are
+# copies of them under their own names, in the build folder, and the
+# primitives that the models repeat are declared once, ahead of them. The flops' outputs
+# get 20 ps there, so that a zero-delay clock tree cannot race the shift.
+# The banks take scan_in[2k+1:2k], k the bank's number, and the top's own
+# chains keep their pin numbers.
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+$(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def tests/sf_scan_shift_tb.sv
+	rm -rf $(BUILD)/scan_shift
+	mkdir -p $(BUILD)/scan_shift/models
+	awk '/^primitive/ { keep = !seen[$$2]++ } keep { print } /^endprimitive/ { keep = 0 }' $(CELL_MODELS) \
+	  > $(BUILD)/scan_shift/models/primitives.v
+	for vt in R L SL; do \
+	  for model in $(CELL_MODELS); do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' \
+	      -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #0.02 (QN, int_fwire_IQN);/' $$model > $(BUILD)/scan_shift/models/$${vt}_$$(basename $$model); \
+	  done; \
+	done
+	ls $(BUILD)/scan_shift/models/primitives.v $(BUILD)/scan_shift/models/[LRS]*.v > $(BUILD)/scan_shift/files.f
+	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BUILD)/sf_bank/final.v\n$(BUILD)/sf_top/final.v\ntests/sf_scan_shift_tb.sv" >> $(BUILD)/scan_shift/files.f
+	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
+	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank,final)/scan_chains.txt; \
+	  done) $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(call flow_results,sf_top,final)/scan_chains.txt)"; \
+	poppy sim -f $(BUILD)/scan_shift/files.f --top sf_scan_shift_tb --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1 \
+	  $$lengths > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
+	grep -q "^SCAN PASS" $@.run || { tail -n 30 $@.run; echo "the shift did not pass"; exit 1; }
+	grep "^chain\|^SCAN" $@.run
+	mv $@.run $@
+
+# floorplan, scan and Vt targets, held to each final layout
+final_check = ODB=$(call flow_results,$(1),final)/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/final_check.log scripts/check_floorplan.tcl
+
 # equivalence of the placed bank with the RTL
 # Repair in the flow may take any of the three Vt flavors.
 EQUIV_LIBS := $(call slow_libs,LVT RVT SLVT) $(SRAM_LIB)
