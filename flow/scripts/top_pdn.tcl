@@ -23,11 +23,13 @@ add_pdn_stripe -grid {top} -layer {M8} -width $strap_width -spacing [expr { $pit
 add_pdn_stripe -grid {top} -layer {M9} -width $strap_width -spacing {8.4} -pitch {20.0} -offset {5.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
-add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # banks, fed from M8 down to their M5 straps
 # The stacks' default V6 cuts stand 34 nm apart, and the rules want 45, so
-# every stack from M5 to M8 takes a cut pitch of 78 nm.
+# every stack from M5 to M8 takes a cut pitch of 78 nm. Its M6 pad runs across
+# M6's direction, where the rules allow at most 640 nm, so a stack has at most
+# eight rows of cuts (636 nm of M6).
 define_pdn_grid -name {bank} -voltage_domains {CORE} -macro -cells {sf_bank} -halo {0 0 0 0}
-add_pdn_connect -grid {bank} -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {bank} -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
