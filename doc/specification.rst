@@ -31,12 +31,18 @@ SRAM                          ``fakeram7_256x34``, four a bank, behind ``sf_sram
 core clock and reset          ``clk`` (900 MHz), ``rst_n`` (active low)
 register clock and reset      ``reg_clk`` (250 MHz), ``reg_rst_n`` (active low)
 modes                         ``func`` and ``shift``
-queue depth                   ``QUEUE_DEPTH`` in ``sf_pkg``, 16
+queue depth                   ``QUEUE_DEPTH`` in ``sf_pkg``, 24
 ============================  ==============================================
 
-The queue depth moves the bank's size more than anything else. It is 16 for
-now and may be set between 8 and 24 after trial synthesis without changing the
-throughput, because the queues only absorb bursts to one bank.
+The queue depth moves the bank's size more than anything else, and may lie
+between 8 and 24 without changing the throughput, because the queues only
+absorb bursts to one bank. Synthesis of the bank gave 8,573, 10,156 and 11,866
+cells at depths 8, 16 and 24 (run queue-depth in ``runs/``), so even the
+deepest queue leaves the bank at about half the planned 24,000 cells. We set
+the depth to 24, the value nearest the plan, and take the planned size as
+corrected to about 12,000 cells a bank, 11,000 at the top and 107,000 in all
+(synthesized), or 16,000 a bank and 150,000 in all once placed with the clock
+tree, hold buffers and taps.
 
 Targets
 -------
@@ -328,6 +334,15 @@ its timing view, and flat timing across both levels decides the balance.
 Clock gates (``sf_clock_gate``, with a test enable) sit on the queue entries,
 the pseudo-LRU array and the counters. ``test_mode`` holds every gate open.
 
+In the bank the SRAM clock pins are taken off the net while the tree is built,
+because the tree builder would otherwise give them a macro tree of their own
+that clocks them well before the flops around them. Each is then driven from an
+ungated leaf near it through a BUFx12 of its own. Directly on a leaf, an SRAM
+clock pin (25 fF) took that leaf's slew to 73 to 95 ps at the typical corner,
+over the kit's 60 ps. A BUFx4 cured the slew but clocked the SRAM 66 ps late and
+left the loop 52 ps of slack. The BUFx12 gives 78 ps (runs freeze-a to freeze-c
+in ``runs/``).
+
 Scan
 ----
 
@@ -340,12 +355,12 @@ a chain of its own. The lengths below were counted on the final layouts.
 =====================  ======  ===================  ===========
 Level                  Chains  Flops in each chain  Clock
 =====================  ======  ===================  ===========
-``sf_bank``, each      2       1,412 and 1,411      ``clk``
-``sf_top``             3       816, 815 and 816     ``clk``
+``sf_bank``, each      2       1,778 and 1,777      ``clk``
+``sf_top``             3       813, 812 and 813     ``clk``
 ``sf_top``             1       48                   ``reg_clk``
 =====================  ======  ===================  ===========
 
-The longest chain takes 1,412 shift cycles, 14.1 us at 100 MHz. A scan shift
+The longest chain takes 1,778 shift cycles, 17.8 us at 100 MHz. A scan shift
 simulation runs through every chain.
 
 Flow
@@ -369,6 +384,16 @@ extracted parasitics. The sign-off command runs each level, bank first.
 Continuous integration runs the sign-off command's lock, design and bench
 checks and the bank's flow through global placement, with an equivalence check
 of that netlist against the RTL and an early check of the placed design.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. From then on
+an RTL change needs a reason from a report, a review or a failing test, given
+in its commit and in ``runs/``. The last changes before freeze were the queue
+depth of 24 and the removal of the line index from the bank's local request
+port, which no bank operation reads since stale fills and evicts are found by
+region.
 
 Late change
 -----------

@@ -22,7 +22,6 @@ module sf_bank
   input  logic                          local_in_valid,
   input  logic [TAG_BITS-1:0]           local_in_tag,
   input  logic [SET_BITS-1:0]           local_in_set,
-  input  logic [LINE_BITS-1:0]          local_in_line,
   input  logic [1:0]                    local_in_op,
   input  logic [1:0]                    local_in_region,
   input  logic [LOOKUP_TAG_BITS-1:0]    local_in_lookup_tag,
@@ -63,7 +62,7 @@ module sf_bank
   // of a local operation.
   /* verilator lint_off UNUSEDSIGNAL */
   logic                 unused;
-  assign unused = scan_en ^ (^scan_in) ^ (^local_in_line);
+  assign unused = scan_en ^ (^scan_in);
   /* verilator lint_on UNUSEDSIGNAL */
   assign scan_out = '0;
 

@@ -2,7 +2,7 @@
 package sf_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 24;
   localparam int BANKS = 8;
   localparam int WAYS = 4;
   localparam int SETS = 256;

@@ -25,7 +25,6 @@ module sf_router
   input  logic [TAG_BITS-1:0]        local_tag,
   input  logic [SET_BITS-1:0]        local_set,
   input  logic [BANK_BITS-1:0]       local_bank,
-  input  logic [LINE_BITS-1:0]       local_line,
   input  logic [1:0]                 local_op,
   input  logic [1:0]                 local_region,
   input  logic [LOOKUP_TAG_BITS-1:0] local_lookup_tag,
@@ -45,7 +44,6 @@ module sf_router
   output logic [BANKS-1:0]           bank_local_valid,
   output logic [TAG_BITS-1:0]        bank_local_tag,
   output logic [SET_BITS-1:0]        bank_local_set,
-  output logic [LINE_BITS-1:0]       bank_local_line,
   output logic [1:0]                 bank_local_op,
   output logic [1:0]                 bank_local_region,
   output logic [LOOKUP_TAG_BITS-1:0] bank_local_lookup_tag,
@@ -135,7 +133,6 @@ module sf_router
     if (local_taken) begin
       bank_local_tag <= local_tag;
       bank_local_set <= local_set;
-      bank_local_line <= local_line;
       bank_local_op <= local_op;
       bank_local_region <= local_region;
       bank_local_lookup_tag <= local_lookup_tag;

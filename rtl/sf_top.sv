@@ -60,7 +60,7 @@ module sf_top
   // from the top's logic.
 
   localparam int SNOOP_FIELD_BITS = TAG_BITS + SET_BITS + BANK_BITS + 4;
-  localparam int LOCAL_FIELD_BITS = TAG_BITS + SET_BITS + BANK_BITS + LINE_BITS + 2 + 2 + LOOKUP_TAG_BITS;
+  localparam int LOCAL_FIELD_BITS = TAG_BITS + SET_BITS + BANK_BITS + 2 + 2 + LOOKUP_TAG_BITS;
   localparam int LINE_ADDRESS_BITS = TAG_BITS + SET_BITS + LINE_BITS;
 
   // resets
@@ -86,7 +86,6 @@ module sf_top
   logic [BANKS-1:0]             bank_local_valid;
   logic [TAG_BITS-1:0]          bank_local_tag;
   logic [SET_BITS-1:0]          bank_local_set;
-  logic [LINE_BITS-1:0]         bank_local_line;
   logic [1:0]                   bank_local_op;
   logic [1:0]                   bank_local_region;
   logic [LOOKUP_TAG_BITS-1:0]   bank_local_lookup_tag;
@@ -183,7 +182,7 @@ module sf_top
     .enable    (banks_ready),
     .in_valid  (local_valid),
     .in_ready  (local_ready),
-    .in_data   ({local_addr[45:6], local_op, local_region, local_tag}),
+    .in_data   ({local_addr[45:9], local_op, local_region, local_tag}),
     .out_valid (local_head_valid),
     .out_taken (local_taken),
     .out_data  (local_head)
@@ -201,10 +200,9 @@ module sf_top
     .snoop_type            (snoop_head[3:0]),
     .local_valid           (local_head_valid),
     .local_taken           (local_taken),
-    .local_tag             (local_head[51:26]),
-    .local_set             (local_head[25:18]),
-    .local_bank            (local_head[17:15]),
-    .local_line            (local_head[14:12]),
+    .local_tag             (local_head[48:23]),
+    .local_set             (local_head[22:15]),
+    .local_bank            (local_head[14:12]),
     .local_op              (local_head[11:10]),
     .local_region          (local_head[9:8]),
     .local_lookup_tag      (local_head[7:0]),
@@ -220,7 +218,6 @@ module sf_top
     .bank_local_valid      (bank_local_valid),
     .bank_local_tag        (bank_local_tag),
     .bank_local_set        (bank_local_set),
-    .bank_local_line       (bank_local_line),
     .bank_local_op         (bank_local_op),
     .bank_local_region     (bank_local_region),
     .bank_local_lookup_tag (bank_local_lookup_tag),
@@ -239,7 +236,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[0]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
@@ -275,7 +271,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[1]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
@@ -311,7 +306,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[2]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
@@ -347,7 +341,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[3]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
@@ -383,7 +376,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[4]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
@@ -419,7 +411,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[5]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
@@ -455,7 +446,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[6]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
@@ -491,7 +481,6 @@ module sf_top
     .local_in_valid          (bank_local_valid[7]),
     .local_in_tag            (bank_local_tag),
     .local_in_set            (bank_local_set),
-    .local_in_line           (bank_local_line),
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),

@@ -47,12 +47,6 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# netlist
-[[allow]]
-what = "unread_input"
-names = ["local_in_line"]
-reason = "the bank's port list carries the line of a local operation, which no bank operation needs; the top drives one net to all eight banks"
-
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/sf_fault_pkg.sv", "tb/fakeram7_256x34.sv"]

@@ -64,8 +64,8 @@ reason = "a snoop is answered for its whole 512-byte region, so the address bits
 
 [[allow]]
 what = "unread_input"
-names = ["local_addr[0]", "local_addr[1]", "local_addr[2]", "local_addr[3]", "local_addr[4]", "local_addr[5]"]
-reason = "a local operation names a line, so the byte offset within the 64-byte line is not read"
+names = ["local_addr[0]", "local_addr[1]", "local_addr[2]", "local_addr[3]", "local_addr[4]", "local_addr[5]", "local_addr[6]", "local_addr[7]", "local_addr[8]"]
+reason = "every local operation is tracked for its whole 512-byte region, so the line and byte bits below the region are not read"
 
 [[allow]]
 what = "unread_input"
@@ -86,9 +86,17 @@ reason = "asynchronous reset pins, each released through the two-stage synchroni
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "reg_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test mode takes the reset pins around their synchronizers, straight to the registers"
+reason = "test mode takes the core reset pin around its synchronizer, straight to the registers"
+
+# scan output of the register port's chain
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the register port's flops on reg_clk form a scan chain of their own, whose scan output the functional constraints time against clk like the other scan outputs; it carries shift data only, which the shift mode times"
 
 # register port
 [[crossing]]
