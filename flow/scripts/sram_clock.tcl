@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
 }
 
 # leaf of the nearest flop that no clock gate drives
+# Each SRAM gets a leaf of its own.
+set taken_leaves {}
 dict for {sram_name root_name} $sram_clock_nets {
   set sram [$block findInst $sram_name]
   set pin [$sram findITerm clk]
@@ -50,6 +52,9 @@ dict for {sram_name root_name} $sram_clock_nets {
   set leaf "NULL"
   foreach candidate [lsort -integer -index 0 $candidates] {
     set net [[[lindex $candidate 1] findITerm CLK] getNet]
+    if { [lsearch -exact $taken_leaves [$net getName]] >= 0 } {
+      continue
+    }
     if { [ungated_from $net $root_name] } {
       set leaf $net
       break
@@ -58,6 +63,19 @@ dict for {sram_name root_name} $sram_clock_nets {
   if { $leaf == "NULL" } {
     utl::error FLW 760 "No ungated leaf of $root_name for $sram_name."
   }
-  $pin connect $leaf
-  puts "SRAM $sram_name clocked from [$leaf getName]"
+  lappend taken_leaves [$leaf getName]
+
+  # A buffer of its own at the pin, since an SRAM clock pin on a leaf net
+  # took that leaf's slew over the kit's limit at the typical corner.
+  set index [llength $taken_leaves]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
+  set branch [odb::dbNet_create $block sram_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $sram_name clocked from [$leaf getName] through [$buffer getName]"
 }
+global_connect

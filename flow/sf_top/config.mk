@@ -52,5 +52,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 
+# Flat timing counts the port budgets from the mean clock arrival over the
+# banks' registers as well, about 20 ps later at FF than over the top's own,
+# which took 7 ps of hold from the top's input ports (run flat-b). The top
+# therefore repairs hold to 40 ps.
+export HOLD_SLACK_MARGIN = 40
+
 # reports
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/upper_layer_rc.tcl
