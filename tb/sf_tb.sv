@@ -701,7 +701,8 @@ module sf_tb;
     longint rise_edge;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    wait_edges(8);
+    // at least three reg_clk cycles, the register reset's minimum pulse
+    wait_edges(16);
     #(period_ns * 0.3);
     reg_rst_n = 1'b1;
     rst_n = 1'b1;
