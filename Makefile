@@ -54,7 +54,7 @@ model:
 CI_STEPS := bench-signoff place-bank equiv-bank early floorplan-check
 .PHONY: bench-signoff floorplan-check
 bench-signoff:
-	$(call signoff_only,sf_top,lock$(comma)design$(comma)bench$(comma)mutants)
+	$(call signoff_only,sf_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 floorplan-check: $(BUILD)/sf_bank/placed.def
 	$(call floorplan_check,sf_bank)
 

@@ -381,9 +381,10 @@ The bank's LEF and a timing view for each corner, each written in a session of
 its own, feed the top. A project script then times both levels flat with
 extracted parasitics. The sign-off command runs each level, bank first.
 
-Continuous integration runs the sign-off command's lock, design and bench
-checks and the bank's flow through global placement, with an equivalence check
-of that netlist against the RTL and an early check of the placed design.
+Continuous integration runs the sign-off command's lock, design, bench,
+coverage and mutant checks and the bank's flow through global placement, with
+an equivalence check of that netlist against the RTL, early checks of both
+levels and the floorplan check of the placed bank.
 
 RTL freeze
 ----------

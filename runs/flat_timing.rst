@@ -67,3 +67,41 @@ In the top's own run the worst hold at FF was +10.0 ps, and flat it is
 +9.5 ps on the same end, so the bank's view gives the top a faithful clock
 arrival. In the bank's own run the worst hold at FF was +10.5 ps on a scan
 input, and flat the banks' worst is +13.3 ps.
+
+Freeze pass
+-----------
+
+Runs flat-b and flat-c time the freeze layouts (bank freeze-d). In flat-b the
+top was built with the first pass's hold margin of 15 ps, and hold missed at
+FF on the top's own input ports:
+
+.. code-block:: text
+
+   u_decision_merge.g_fifo[4].u_fifo.entries[5][4]$_DFFE_PP_/SI   -7.32 (VIOLATED)
+   u_reorder_buffer.entry_region[12][0]$_DFFE_PP_/SI              -4.83 (VIOLATED)
+   u_local_stage.skid_data[42]$_DFFE_PP_/D                        -3.38 (VIOLATED)
+
+The input delays count from the mean clock arrival at the registers. Flat,
+that mean takes in the banks' registers too and comes out at 202 ps at FF,
+while the capturing flop above is clocked at 249 ps, so the top's own
+sign-off, whose mean covers its own registers only, saw these paths with
+more hold. The top now repairs hold to 40 ps. In flat-c, on that top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup slack, ps
+     - Hold slack, ps
+   * - func, SS
+     - +74.8
+     - +36.5
+   * - func, FF
+     - +308.1
+     - +13.6
+   * - shift, SS
+     - +7,382.7
+     - +36.5
+   * - shift, FF
+     - +7,679.4
+     - +13.6

@@ -235,7 +235,57 @@ cells, taps and fillers apart.
      - 0 (router)
      - 52,774
      - 19,449
-
+   * - freeze-a
+     - bank
+     - final layout; whole sign-off run, failed the clock slew at TT
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 11,809 synthesized
+   * - freeze-b
+     - bank
+     - final layout; clock slew at TT still over on one pin
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 11,809 synthesized
+   * - freeze-c
+     - bank
+     - final layout; whole sign-off run, SIGNOFF PASS, SRAM loop +51.9
+     - +51.9
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 
+     - 11,809 synthesized
+   * - freeze-d
+     - bank
+     - final layout and views; whole sign-off run, SIGNOFF PASS
+     - +78.4
+     - 0
+     - +13.6
+     - 
+     - 0
+     - 6,967 (die)
+     - 15,948 placed
+   * - flat-b
+     - both
+     - flat timing on freeze-d and the first top layout, hold missed at FF
+     - +74.8
+     - 0
+     - -7.3
+     - 
+     - 
+     - 
+     - 
+TOP_ROWS
 Records
 -------
 
@@ -262,6 +312,12 @@ Records
    * - ``queue_depth.rst``
      - synth-depth
      - the bank's size against ``QUEUE_DEPTH``
+   * - ``freeze.rst``
+     - freeze-a to freeze-d
+     - the queue depth of 24 and the SRAM clock buffers at freeze
+   * - ``flat_timing.rst``
+     - flat-a to flat-c
+     - flat timing across both levels, and the top's hold margin
    * - ``route_first.rst``
      - route-a to route-e
      - the clock tree and repair after it, the fill cells, the scan enable
