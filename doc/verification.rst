@@ -42,7 +42,7 @@ chosen by ``+test=NAME``, the random run also takes ``+seed=N``, and
 clock runs at 4.0 ns with a phase that drifts against the core clock. Scan
 inputs and ``test_mode`` stay at 0. ``+trace`` prints every transfer.
 
-Every run starts with both resets low for eight core cycles, and no output is
+Every run starts with both resets low for sixteen core cycles, and no output is
 judged before the readies rise after the sweep. A watchdog ends any run that
 is still going after 60,000 core cycles. The longest run takes about 16,000.
 All twelve runs take about three seconds in Verilator once the bench is built.
@@ -440,3 +440,34 @@ after the upgrade is accepted, where the model holds it until a walk ends.
 None of the twelve runs meets this case, nor the random run with seeds 2 to
 13, and a random run that does meet it fails until the specification states
 which is meant.
+
+Checks on the netlists and layouts
+----------------------------------
+
+Besides the sign-off command, the project runs four checks of its own on the
+final layouts. Each was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Bad input that failed it
+   * - ``make scan-shift``
+     - a pattern shifted through each of the 20 chains of the final netlists
+       comes out intact and inverted as ASAP7's scan flops give it
+     - chain 5 given one flop fewer than it has (950 wrong bits, run
+       scan-bad)
+   * - ``make four-state``
+     - in a four-state simulation no control output is unknown after either
+       reset
+     - a run with ``snoop_ready`` forced unknown, and one that never enters
+       reset
+   * - ``make flat-timing``
+     - setup and hold across both levels at SS and FF in both modes
+     - the top of run flat-b, whose input ports missed hold by 7.3 ps
+   * - ``make target-checks``
+     - outline, utilization, pin sides and order, macro placement, channels,
+       routing and supply layers, M8 strap pitch, scan chains and the SLVT
+       share
+     - the DEF in ``tests/cases``, with no grid, a turned SRAM and broken pins
