@@ -162,5 +162,7 @@ again under load.
      - ``core_reset``
 
 The bench runs in the last column pass on the RTL (Centaury-SF
-verification, section Results). Rows R8 and R9 rest on the layout and IR runs
-of the bank and the top.
+verification, section Results). Row R8 rests on the bank's placement and
+routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
+R9 on the sign-off IR runs, which read 0.34% on the bank fed at the stack
+points (run freeze-d) and 1.91% on the top (run freeze-e).

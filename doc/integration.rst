@@ -102,7 +102,8 @@ The block's supply pins are the M9 straps of its M8 and M9 mesh, and the chip
 grid must connect to every one of them. The static IR target of 3% a rail
 covers the drop from those pins down to the cells, and the chip's own drop
 above them is not part of it. The 32 SRAMs are counted at 3 mW each, 96 mW in
-all. The logic's power is to be measured from the workload run's activity.
+all. The workload run gives 198.6 mW for the whole block at the typical
+corner, SRAMs included (run freeze-e).
 
 Scan
 ----
@@ -111,8 +112,10 @@ The block has 20 scan chains, two for each bank and four for the top level,
 mapped to ``scan_in`` and ``scan_out`` as the interface specification lists.
 ``scan_en`` selects shift and is timed at 100 MHz. ``test_mode`` must be high
 throughout test. It drives the internal resets straight from the reset pins and
-holds every clock gate open, so the tester controls every flop. Chain lengths
-are to be measured after stitching.
+holds every clock gate open, so the tester controls every flop. Each bank's
+chains hold 1,778 and 1,777 flops, and the top's 813, 812 and 813 on ``clk``
+and 48 on ``reg_clk``. Every ASAP7 scan flop inverts, so a chain of odd length
+delivers its pattern inverted.
 
 What the L2 must do
 -------------------

@@ -285,7 +285,27 @@ cells, taps and fillers apart.
      - 
      - 
      - 
-TOP_ROWS
+   * - freeze-e
+     - top
+     - final layout on the views of freeze-d; whole sign-off run, SIGNOFF PASS
+     - +85.7
+     - 0
+     - +32.6
+     - 
+     - 0
+     - 84,288 (die)
+     - 24,318 placed
+   * - flat-c
+     - both
+     - flat timing on freeze-d and freeze-e
+     - +74.8
+     - 0
+     - +13.6
+     - 
+     - 
+     - 
+     - 
+
 Records
 -------
 
