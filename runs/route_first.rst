@@ -1,7 +1,7 @@
 Routing: first pass of both levels to GDS
 =========================================
 
-Runs route-a to route-c (bank) and route-d to route-f (top), on 2026-12-20,
+Runs route-a to route-c (bank) and route-d to route-g (top), on 2026-12-20,
 uncommitted (on 3c3c7e9), with eight cores. Each run goes from the synthesized
 netlist to the final layout in the ``final`` variant of the flow, in a build
 folder of its own. The SRAM has a typical view only, so every figure that
@@ -203,9 +203,63 @@ each checked over 1,476 to 2,840 bits. Given a chain length one short, it
 failed with 743 wrong bits, and with one scan input of the bank tied low it
 failed on the eight chains through that flop (5,883 wrong bits).
 
+Sign-off of the top
+-------------------
+
+Route-f, the top on 78 nm stacks, had its whole run fail two checks:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 6 items passed
+        fail unlisted/func: 1 crossings with no [[crossing]] entry: u_register_port.reg_rdata[15] (reg_clk) to scan_out[19] (clk).
+        fail other/rst_n: reg_rst_n: matches no crossing that an earlier entry has not taken
+   FAIL  drc          3 of 4 items passed
+        fail rule/M6.W.2: 1253 of 'Max. vertical width of M6 : 640nm' at (207.04, 70.68) in sf_top, (210.01, 70.68) in sf_top ...
+
+The register port's flops on ``reg_clk`` make a scan chain of their own, and
+its tail drives ``scan_out[19]``, which the functional constraints time
+against ``clk`` like every scan output. That path carries shift data only and
+is now listed as a crossing of scheme other in functional mode. The shift
+mode's entry for the reset pins named ``reg_rst_n`` too, which no crossing
+matched there, so it names ``rst_n`` alone.
+
+The markers stand 2.976 um apart, the M5 strap pitch, on every stack from M5
+to M8. With 20 rows of cuts the stack's M6 pad was 1.572 um long across M6's
+direction, where the deck allows 640 nm. Route-g limits each stack to eight
+rows of cuts, which gives a 600 nm pad. Its whole run passed every check but
+``levels``, because the bank's GDS had been written again after the bank's own
+run, so that no run had judged it:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3904 s
+   FAIL  levels       0 of 1 items passed, 0 s
+        fail sf_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - route-f
+     - route-g
+   * - setup slack at SS, ps
+     - +128.3
+     - +117.6
+   * - hold slack at FF, ps
+     - +7.1
+     - +8.1
+   * - M6.W.2 markers
+     - 1,253
+     - 0
+   * - cuts in each M5 to M8 stack
+     - 20
+     - 8
+
+Both ran on the tree before the RTL freeze. The runs after it, with their
+whole sign-off runs, are recorded in ``freeze.rst``.
+
 Not checked here
 ----------------
 
-The top's whole sign-off run is recorded in ``route_signoff_top.rst``. The
-bank's rails on its south edge reach 9 to 23 nm below the die, which global
-routing warns of (GRT-0041) and no check has failed on.
+The bank's rails on its south edge reach 9 to 23 nm below the die, which
+global routing warns of (GRT-0041) and no check has failed on.

@@ -235,6 +235,28 @@ cells, taps and fillers apart.
      - 0 (router)
      - 52,774
      - 19,449
+   * - route-f
+     - top
+     - final layout with 78 nm stacks; whole sign-off run failed crossings
+       and DRC (1,253 of M6.W.2)
+     - +128.3
+     - 0
+     - +7.1
+     - 1 edge over the adjusted capacity
+     - 1,253
+     - -
+     - -
+   * - route-g
+     - top
+     - final layout with stacks of eight rows; whole sign-off run failed
+       levels only (the bank's GDS written again after its run)
+     - +117.6
+     - 0
+     - +8.1
+     - 1 edge over the adjusted capacity
+     - 0
+     - -
+     - 19,812
    * - freeze-a
      - bank
      - final layout; whole sign-off run, failed the clock slew at TT
@@ -339,9 +361,10 @@ Records
      - flat-a to flat-c
      - flat timing across both levels, and the top's hold margin
    * - ``route_first.rst``
-     - route-a to route-e
+     - route-a to route-g
      - the clock tree and repair after it, the fill cells, the scan enable
-       into the register port; the bank's sign-off and flat timing
+       into the register port, the top's via stacks and crossings; the
+       bank's sign-off and flat timing
 
 The pictures ``sf_bank_placed.png`` and ``sf_top_placed.png`` show place-e.
 In the bank the four SRAMs stand in one row along the south edge, the west
@@ -357,8 +380,8 @@ which carry the lower row's wires. Most of the strip stays empty, because
 the 2:1 outline, not the logic, sets its height. The pins stand close along
 the north edge and sparse along the south edge, with ``clk`` at its centre.
 
-The pictures ``sf_bank_routed.png`` and ``sf_top_routed.png`` show route-c
-and route-e. The bank's routing is densest in the two logic columns between
+The pictures ``sf_bank_routed.png`` and ``sf_top_routed.png`` show freeze-d
+and freeze-e. The bank's routing is densest in the two logic columns between
 the SRAM pairs and above them, where the compare and update loop meets the
 queues, and the wires to the north pins fan out over the band above the
 SRAMs. In the top the wires between the strip and the banks run over the
