@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the specification's 54% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7040

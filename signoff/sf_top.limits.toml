@@ -77,3 +77,8 @@ max = 7
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 7
+
+# outline of two rows of four banks with 12 um channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 85200
