@@ -33,6 +33,9 @@ if {$level eq "sf_top"} {
   read_rtl -top sf_top -blackbox sf_bank {*}$sources
   set_reset_inputs {rst_n reg_rst_n}
 } else {
+  # The victim select stays a module with the ports of the text, so that the
+  # planned zero-count change can replace its gates alone on the routed bank.
+  set_keep_hierarchy -in_place sf_victim_select
   read_rtl -top $level {*}$sources
   set_reset_inputs rst_n
 }
