@@ -226,7 +226,9 @@ $(BUILD)/four_state/x.log: design.json tests/sf_x_monitor.sv $(sf_top_RTL) $(wil
 signoff_args = signoff/$(1).toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/$(1)
 signoff_early = signoff run $(call signoff_args,$(1)) --early $(2)
 signoff_only = signoff run $(call signoff_args,$(1)) --only $(2)
-signoff_full = signoff run $(call signoff_args,$(1))
+# SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff_full = signoff run $(call signoff_args,$(1)) $(SIGNOFF_FLAGS)
 
 # protocol models
 model_run = bash model/run.sh
