@@ -51,7 +51,7 @@ flow_start = rm -rf $(foreach folder,results logs reports objects,$(BUILD)/$(1)/
 write_views = ODB=$(call flow_results,$(1),$(2))/$(3).odb OUT=$(BUILD)/$(1) STAGE=$(4) \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/$(4)_views.log tools/write_views.tcl
 
-$(BUILD)/%/placed.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $(wildcard flow/$$*/* flow/common.mk flow/scripts/*)
+$(BUILD)/%/placed.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*)
 	$(call flow_start,$*,place)
 	$(call flow_make,$*,place) $(call flow_results,$*,place)/3_3_place_gp.odb
 	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,place)/power_sources.toml $(BUILD)/$*/)
@@ -85,7 +85,7 @@ placed_bank_view = ODB=$(call flow_results,sf_bank,place)/3_6_place_repair_timin
 sf_top_place_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank/placed_views
 $(BUILD)/sf_top/placed.def: $(BUILD)/sf_bank/placed_views/sf_bank.lef
 
-$(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $(wildcard flow/$$*/* flow/common.mk flow/scripts/*)
+$(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*)
 	$(call flow_start,$*,final)
 	$(call flow_make,$*,final) $(call flow_results,$*,final)/6_final.gds
 	cp $(call flow_results,$*,final)/6_final.gds $(BUILD)/$*/final.gds
