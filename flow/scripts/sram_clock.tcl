@@ -30,6 +30,20 @@ proc ungated_from { net root_name } {
   return 0
 }
 
+# net at the input of the buffer that drives a leaf
+proc leaf_parent { leaf } {
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      foreach input [[$iterm getInst] getITerms] {
+        if { [$input isInputSignal] } {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  utl::error FLW 761 "Leaf [$leaf getName] has no buffer driving it."
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if { [regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
@@ -66,12 +80,17 @@ dict for {sram_name root_name} $sram_clock_nets {
   lappend taken_leaves [$leaf getName]
 
   # A buffer of its own at the pin, since an SRAM clock pin on a leaf net
-  # took that leaf's slew over the kit's limit at the typical corner.
+  # took that leaf's slew over the kit's limit at the typical corner. It
+  # hangs beside the leaf's buffer, on the net that drives it, so that the
+  # SRAM sees the clock with the flops. One level lower, it came 45 ps after
+  # them, and the bank's timing model then gave the top that later arrival
+  # as the bank's insertion delay.
+  set parent [leaf_parent $leaf]
   set index [llength $taken_leaves]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
   set branch [odb::dbNet_create $block sram_clock_$index]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $branch
   $pin connect $branch
   $buffer setLocation [expr { int($x) }] [expr { int($y) }]

@@ -51,3 +51,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+
+# timing repair
+# Repair keeps 60 ps of setup slack at the slow corner, which the zero-count
+# victim detect in the SRAM read to update register loop needs.
+export SETUP_SLACK_MARGIN = 60
