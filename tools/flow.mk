@@ -126,6 +126,28 @@ $(BUILD)/flat/summary.txt: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def 
 	test $$failed -eq 0
 	mv $@.run $@
 
+# clock insertion delay and skew of the bank, the top and both flat, with
+# their extracted wires, a session for each level and corner
+# The top alone takes the bank's LEF and timing views, and flat the bank stays
+# a module of its own.
+clock_figures = LEVEL=$(1) CORNER=$(2) \
+  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/views/sf_bank.lef)" \
+  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/views/sf_bank_$(3).lib)" \
+  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BUILD)/sf_bank/final.v \
+  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BUILD)/sf_bank/final.spef \
+  SDC=constraints/$(if $(filter sf_bank,$(1)),sf_bank,sf_top)_func.sdc \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/clock/$(1)_$(2).txt scripts/clock_figures.tcl > /dev/null
+$(BUILD)/clock/summary.txt: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def $(BUILD)/sf_bank/views/sf_bank.lef \
+  scripts/clock_figures.tcl constraints/sf_top_func.sdc constraints/sf_bank_func.sdc
+	mkdir -p $(BUILD)/clock
+	@failed=0; \
+	$(foreach level,sf_bank sf_top flat,$(foreach corner,SS:slow FF:fast,\
+	  $(call clock_figures,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) || failed=1;)) \
+	grep -h "^clock \|^budget \|^over \|^worst \|^info \|^CLOCK" $(foreach level,sf_bank sf_top flat,$(BUILD)/clock/$(level)_SS.txt $(BUILD)/clock/$(level)_FF.txt) \
+	  | tee $@.run; \
+	test $$failed -eq 0
+	mv $@.run $@
+
 # pictures of the placed levels
 # The picture is drawn wide, so that cells show, and then reduced.
 TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
