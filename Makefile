@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures \
-        route-bank route-top views-bank flat-timing target-checks bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank flat-timing clock-figures target-checks bench four-state scan-shift equiv-bank early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -26,9 +26,10 @@ route-bank: $(BUILD)/sf_bank/final.def
 route-top: $(BUILD)/sf_top/final.def
 views-bank: $(BUILD)/sf_bank/views/sf_bank.lef
 
-# flat timing across both levels, and the targets that sign-off does not
-# measure, on both final layouts
+# flat timing across both levels, clock insertion delay and skew, and the
+# targets that sign-off does not measure, on both final layouts
 flat-timing: $(BUILD)/flat/summary.txt
+clock-figures: $(BUILD)/clock/summary.txt
 target-checks: $(BUILD)/sf_bank/final.def $(BUILD)/sf_top/final.def
 	$(call final_check,sf_bank)
 	$(call final_check,sf_top)
@@ -76,7 +77,7 @@ signoff: route-bank views-bank
 	$(call signoff_full,sf_bank)
 	$(MAKE) --no-print-directory route-top
 	$(call signoff_full,sf_top)
-	$(MAKE) --no-print-directory flat-timing target-checks scan-shift four-state
+	$(MAKE) --no-print-directory flat-timing clock-figures target-checks scan-shift four-state
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock

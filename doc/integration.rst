@@ -95,6 +95,41 @@ forgets every region. After the core reset is released, ``snoop_ready`` and
 ``local_ready`` stay low for about 260 cycles while the banks clear their
 SRAMs. ``STATUS`` bit 0 shows the end of that sweep.
 
+Clock insertion delay and skew
+------------------------------
+
+Each bank has its own clock tree from its ``clk`` pin, and the bank's
+insertion delay is what the top balances to. The top's tree brings ``clk`` to
+the eight bank pins that much earlier than to its own flops, so that a bank's
+registers and the top's flops see the same edge together. The SRAM clock pins
+are driven by a buffer of their own and see the edge after the registers
+around them. ``reg_clk`` reaches only the top's register port.
+
+The figures below are from run clock-a (``make clock-figures``) on the freeze
+layouts, with extracted wires and propagated clocks. Each is a sink's arrival
+from the block's clock pin, in ps, midway between the early and late arrival,
+given as the minimum, mean and maximum over the sinks.
+
+=================================  ======  =====================  =====================
+Sinks                              Count   SS                     FF
+=================================  ======  =====================  =====================
+``clk``, top registers             2,438   383.0, 392.8, 411.0    229.6, 237.3, 245.6
+``clk``, bank registers, flat      28,440  348.4, 358.4, 371.5    205.2, 213.4, 226.6
+``clk``, SRAMs, flat               32      395.5, 404.1, 416.7    233.3, 241.1, 252.8
+``clk``, bank clock pins           8       169.4, 174.5, 179.9    99.5, 104.2, 108.5
+``clk``, bank alone, registers     3,555   188.0, 192.8, 200.5    109.7, 113.1, 121.9
+``reg_clk``, top registers         48      298.2, 299.1, 299.7    187.8, 188.2, 190.1
+=================================  ======  =====================  =====================
+
+Across the whole block ``clk`` has 62.6 ps of skew at SS and 40.5 ps at FF
+over all registers. The port budgets of the bank allow 30 ps between the
+top's flop and the bank's register on a path across a bank pin. On the freeze
+layouts that skew is 47.2 ps at SS and 32.7 ps at FF, because the banks'
+registers are clocked 34.4 ps (SS) before the top's flops on average. Flat
+timing still meets setup and hold on those paths. The top's tree is to be
+rebalanced so that the bank pins arrive later, and the table will be
+refreshed from that layout.
+
 Power hookup
 ------------
 

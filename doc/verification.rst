@@ -444,7 +444,7 @@ which is meant.
 Checks on the netlists and layouts
 ----------------------------------
 
-Besides the sign-off command, the project runs four checks of its own on the
+Besides the sign-off command, the project runs five checks of its own on the
 final layouts. Each was seen to fail once on a bad input.
 
 .. list-table::
@@ -466,6 +466,12 @@ final layouts. Each was seen to fail once on a bad input.
    * - ``make flat-timing``
      - setup and hold across both levels at SS and FF in both modes
      - the top of run flat-b, whose input ports missed hold by 7.3 ps
+   * - ``make clock-figures``
+     - clock insertion delay and skew of each level and flat at SS and FF,
+       and at most 30 ps between a top flop and a bank register on every
+       path across a bank pin
+     - the bank's constraints without its clock, in ``tests/cases``; the
+       freeze layouts, with 47.2 ps across a bank pin (run clock-a)
    * - ``make target-checks``
      - outline, utilization, pin sides and order, macro placement, channels,
        routing and supply layers, M8 strap pitch, scan chains and the SLVT

@@ -327,6 +327,17 @@ cells, taps and fillers apart.
      - 
      - 
      - 
+   * - clock-a
+     - both
+     - clock figures on freeze-d and freeze-e; 47.2 ps of skew across a bank
+       pin, over the budget's 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -360,6 +371,10 @@ Records
    * - ``flat_timing.rst``
      - flat-a to flat-c
      - flat timing across both levels, and the top's hold margin
+   * - ``clock_figures.rst``
+     - clock-a
+     - clock insertion delay and skew of both levels and flat, and the
+       top's tree against the bank's insertion delay
    * - ``route_first.rst``
      - route-a to route-g
      - the clock tree and repair after it, the fill cells, the scan enable
