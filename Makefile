@@ -73,11 +73,18 @@ ci:
 # Full sign-off, bank first. Each level is rebuilt to its final layout before
 # its run; the top's run reads the bank's views. The project's own checks
 # follow on both final layouts.
-signoff: route-bank views-bank
+signoff:
+	@echo "signoff: bank layout from $$(date -u +%T)"
+	$(MAKE) --no-print-directory route-bank views-bank
+	@echo "signoff: bank sign-off from $$(date -u +%T)"
 	$(call signoff_full,sf_bank)
+	@echo "signoff: top layout from $$(date -u +%T)"
 	$(MAKE) --no-print-directory route-top
+	@echo "signoff: top sign-off from $$(date -u +%T)"
 	$(call signoff_full,sf_top)
+	@echo "signoff: project checks from $$(date -u +%T)"
 	$(MAKE) --no-print-directory flat-timing clock-figures target-checks scan-shift four-state
+	@echo "signoff: done at $$(date -u +%T)"
 
 clean:
 	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock
