@@ -57,11 +57,23 @@ set_output_delay {*}$register -max 1800 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # test pins, at the local interface's budget
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# Chain 19 holds the register port's flops, which run on reg_clk, so its scan
+# pins are timed against reg_clk with the same budget. Every other chain
+# shifts on clk.
+set core_chains {}
+for { set chain 0 } { $chain < 19 } { incr chain } {
+  lappend core_chains $chain
+}
+set test_inputs [get_ports [concat scan_en test_mode [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set test_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set_input_delay {*}$core -max 445 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 445 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 445 $test_outputs
+set_output_delay {*}$core -min 0 $test_outputs
+set_input_delay {*}$register -max 445 [get_ports {scan_in[19]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$register -max 445 [get_ports {scan_out[19]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[19]}]
 
 # scan_en is timed at the shift rate of 100 MHz, as the integration notes
 # (section Scan) give it, because it changes only between shift and capture.

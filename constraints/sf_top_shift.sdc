@@ -28,10 +28,18 @@ set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
 # every port at a fifth of the shift period, the register port on reg_clk
-set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set register_outputs [get_ports {reg_ack reg_rdata*}]
-set core_inputs [get_ports {snoop_valid snoop_addr* snoop_type* snoop_tag* response_ready local_valid local_addr* local_op* local_region* local_tag* decision_ready backinv_ready scan_en test_mode scan_in*}]
-set core_outputs [get_ports {snoop_ready response_valid response_region* local_ready decision_valid decision_broadcast decision_tag* backinv_valid backinv_addr* scan_out*}]
+# Scan chain 19 holds the register port's flops and shifts on reg_clk, so its
+# scan pins go with the register port. Every other chain shifts on clk.
+set core_chains {}
+for { set chain 0 } { $chain < 19 } { incr chain } {
+  lappend core_chains $chain
+}
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[19]}]
+set register_outputs [get_ports {reg_ack reg_rdata* scan_out[19]}]
+set core_inputs [get_ports [concat {snoop_valid snoop_addr* snoop_type* snoop_tag* response_ready local_valid local_addr* local_op* local_region* local_tag* decision_ready backinv_ready scan_en test_mode} \
+  [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set core_outputs [get_ports [concat {snoop_ready response_valid response_region* local_ready decision_valid decision_broadcast decision_tag* backinv_valid backinv_addr*} \
+  [lmap chain $core_chains { format {scan_out[%d]} $chain }]]]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs

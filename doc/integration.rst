@@ -114,8 +114,10 @@ mapped to ``scan_in`` and ``scan_out`` as the interface specification lists.
 throughout test. It drives the internal resets straight from the reset pins and
 holds every clock gate open, so the tester controls every flop. Each bank's
 chains hold 1,778 and 1,777 flops, and the top's 813, 812 and 813 on ``clk``
-and 48 on ``reg_clk``. Every ASAP7 scan flop inverts, so a chain of odd length
-delivers its pattern inverted.
+(chains 16 to 18) and 48 on ``reg_clk`` (chain 19). The tester must drive
+``scan_in[19]`` and strobe ``scan_out[19]`` against ``reg_clk``, and every
+other scan pin against ``clk``. Every ASAP7 scan flop inverts, so a chain of
+odd length delivers its pattern inverted.
 
 What the L2 must do
 -------------------

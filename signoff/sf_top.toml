@@ -90,14 +90,6 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode takes the core reset pin around its synchronizer, straight to the registers"
 
-# scan output of the register port's chain
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the register port's flops on reg_clk form a scan chain of their own, whose scan output the functional constraints time against clk like the other scan outputs; it carries shift data only, which the shift mode times"
-
 # register port
 [[crossing]]
 scheme = "synchroniser"
