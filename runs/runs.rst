@@ -327,6 +327,58 @@ cells, taps and fillers apart.
      - 
      - 
      - 
+   * - closure-top-a
+     - top
+     - global routing; scan chain 19 timed on reg_clk, hold repair at its
+       buffer limit
+     -
+     -
+     -
+     - 3 edges, 1 after repair
+     -
+     -
+     -
+   * - closure-top-b
+     - top
+     - global routing; hold margin of 40 ps at the inputs on clk only
+     -
+     -
+     -
+     - 1 edge, 1 after repair
+     -
+     -
+     -
+   * - closure-top-c
+     - top
+     - global routing; rows removed along the bank pin edges
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - closure-top-d
+     - top
+     - final layout with the settings of closure-top-c; whole sign-off run,
+       SIGNOFF PASS
+     - +105.2
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 84,288 (die)
+     - 20,012 placed
+   * - flat-d
+     - both
+     - flat timing on freeze-d and closure-top-d
+     - +74.8
+     - 0
+     - +13.5
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -357,6 +409,11 @@ Records
    * - ``freeze.rst``
      - freeze-a to freeze-d
      - the queue depth of 24 and the SRAM clock buffers at freeze
+   * - ``top_layout.rst``
+     - closure-top-a to closure-top-d, flat-d
+     - the register chain's scan pins on reg_clk, the hold margin at the
+       top's inputs alone, the rows along the bank pin edges, and the
+       warnings of the final logs
    * - ``flat_timing.rst``
      - flat-a to flat-c
      - flat timing across both levels, and the top's hold margin

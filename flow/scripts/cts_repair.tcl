@@ -7,6 +7,17 @@ source $::env(LAYOUT_SCRIPTS)/sram_clock.tcl
 # clears SDC_FILE before this stage and passes the path as FUNC_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# inputs with hold in hand
+# A level whose input budgets flat timing counts from an earlier clock arrival
+# than its own run lists those inputs, and their hold is repaired against an
+# input delay that much earlier. Only the flow sees the earlier delay.
+if { [env_var_exists_and_non_empty HOLD_EARLY_INPUTS] } {
+  set early_inputs [get_ports $::env(HOLD_EARLY_INPUTS)]
+  set_input_delay {*}[at_mean_arrival clk] -min -$::env(HOLD_EARLY_BY) $early_inputs
+  puts "Hold taken $::env(HOLD_EARLY_BY) ps early at [llength $early_inputs] inputs"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -168,6 +168,19 @@ if { [dict size $domains] > [llength $chains] } {
   utl::error FLW 741 "[dict size $domains] clock domains need a chain each, [llength $chains] chains are free."
 }
 
+# Domains take the chains from west to east, the largest first, so that the
+# constraints can name each chain's clock (the top's reg_clk chain is the
+# easternmost).
+set ordered {}
+foreach root [lsort [dict keys $domains]] {
+  lappend ordered [list [llength [dict get $domains $root]] $root]
+}
+set sorted_domains {}
+foreach item [lsort -integer -decreasing -index 0 $ordered] {
+  dict set sorted_domains [lindex $item 1] [dict get $domains [lindex $item 1]]
+}
+set domains $sorted_domains
+
 # chains for each domain, by flop count
 set share {}
 dict for {root flops} $domains {

@@ -24,3 +24,46 @@ foreach bank $banks {
   $bank setPlacementStatus FIRM
   incr k
 }
+
+# rows off the banks' pin edges
+# Every broadcast bus (snoop and local address and tag) meets the four banks
+# of a row along their pin edges, so its trunk and the repair buffers on it
+# crowd the first rows beyond those edges. The rows of a band there are
+# removed, so that it keeps its tracks for the trunks. A blockage would not
+# serve, since the taps and end caps come later and would stand under it.
+set keepout [ord::microns_to_dbu $::env(BANK_PIN_KEEPOUT)]
+set bands {}
+foreach bank $banks {
+  set outline [$bank getBBox]
+  set pins_y {}
+  foreach iterm [$bank getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getMPins] == {} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend pins_y [$box yMin] [$box yMax]
+  }
+  set pins_y [lsort -integer $pins_y]
+  if { [lindex $pins_y end] == [$outline yMax] } {
+    lappend bands [list [$outline xMin] [$outline yMax] [$outline xMax] [expr { [$outline yMax] + $keepout }]]
+  } elseif { [lindex $pins_y 0] == [$outline yMin] } {
+    lappend bands [list [$outline xMin] [expr { [$outline yMin] - $keepout }] [$outline xMax] [$outline yMin]]
+  } else {
+    utl::error FLW 751 "[$bank getName] has no pins on its north or south edge."
+  }
+}
+
+set removed 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach band $bands {
+    lassign $band x_low y_low x_high y_high
+    if { [$row_box yMax] > $y_low && [$row_box yMin] < $y_high
+         && [$row_box xMax] > $x_low && [$row_box xMin] < $x_high } {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts [format "Rows removed along the bank pin edges: %d, in bands of %.2f um" $removed $::env(BANK_PIN_KEEPOUT)]

@@ -17,6 +17,9 @@ export TOP_ASPECT = 2
 export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/top_macros.tcl
+# Rows within 2.16 um of a bank's pin edge are removed, to leave the tracks
+# there to the broadcast buses that run along the pins (run closure-top-c).
+export BANK_PIN_KEEPOUT = 2.16
 
 # pins
 # The L2 interfaces stand on the north edge in the L2 controller's order,
@@ -53,10 +56,16 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 
 # Flat timing counts the port budgets from the mean clock arrival over the
-# banks' registers as well, about 20 ps later at FF than over the top's own,
-# which took 7 ps of hold from the top's input ports (run flat-b). The top
-# therefore repairs hold to 40 ps.
-export HOLD_SLACK_MARGIN = 40
+# banks' registers as well, earlier at FF than over the top's own, which took
+# 7 ps of hold from the top's inputs on clk (run flat-b). Those inputs get their
+# hold repaired 25 ps early, 40 ps in all with the common margin. The other
+# paths keep the common margin, since a margin of 40 ps everywhere padded
+# every scan hop and ran hold repair into its buffer limit (runs freeze-e and
+# closure-top-b).
+export HOLD_EARLY_BY = 25
+export HOLD_EARLY_INPUTS = snoop_valid snoop_addr* snoop_type* snoop_tag* response_ready \
+  local_valid local_addr* local_op* local_region* local_tag* decision_ready backinv_ready \
+  scan_en test_mode $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18,scan_in[$(chain)])
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/upper_layer_rc.tcl
