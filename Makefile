@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures \
-        route-bank route-top views-bank flat-timing target-checks bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank flat-timing target-checks outline-check bench four-state scan-shift equiv-bank early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -29,9 +29,19 @@ views-bank: $(BUILD)/sf_bank/views/sf_bank.lef
 # flat timing across both levels, and the targets that sign-off does not
 # measure, on both final layouts
 flat-timing: $(BUILD)/flat/summary.txt
-target-checks: $(BUILD)/sf_bank/final.def $(BUILD)/sf_top/final.def
+target-checks: $(BUILD)/sf_bank/final.def $(BUILD)/sf_top/final.def outline-check
 	$(call final_check,sf_bank)
 	$(call final_check,sf_top)
+
+# no shape of the bank's view or final layout outside its outline, and the bad
+# view in tests/cases refused
+PYTHON_EXE ?= python3
+outline_check = $(PYTHON_EXE) scripts/check_outline.py
+outline-check: $(BUILD)/sf_bank/views/sf_bank.lef
+	$(outline_check) $(BUILD)/sf_bank/views/sf_bank.lef
+	$(outline_check) $(BUILD)/sf_bank/final.def $(addprefix --lef ,$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef)
+	status=0; $(outline_check) tests/cases/outline_bad_block.lef > $(BUILD)/sf_bank/outline_bad.txt || status=$$?; \
+	  test $$status -eq 1 || { cat $(BUILD)/sf_bank/outline_bad.txt; echo "the bad view was not refused"; exit 1; }
 
 # simulation
 bench: $(BUILD)/bench/summary.txt

@@ -291,6 +291,13 @@ stacked SRAMs (84 um) take nearly the bank's whole height. That walls the logic
 column in and leaves no room for its roughly 120 nets and 880 hold buffers to
 get out.
 
+The bank's core starts one row (0.27 um) above the die's south edge, because
+the bottom row's followpin rails and their vias reach up to 23 nm beyond the
+core and the bank's view must keep all its metal inside its outline. The SRAM
+row stands at the lowest height that puts the SRAMs' M4 pins on M4 tracks and
+their top edge on a gcell boundary of the global router, 0.768 um, and M1 to
+M4 are closed beneath it (run closure-bank-a in ``runs/``).
+
 The top places the banks in two rows of four, all with ports north, inside a
 6 um margin and with 12 um channels between them. A 24 um strip along the north
 edge holds the top's logic under its pins. Snoop and response logic sit at the

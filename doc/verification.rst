@@ -444,7 +444,7 @@ which is meant.
 Checks on the netlists and layouts
 ----------------------------------
 
-Besides the sign-off command, the project runs four checks of its own on the
+Besides the sign-off command, the project runs five checks of its own on the
 final layouts. Each was seen to fail once on a bad input.
 
 .. list-table::
@@ -471,3 +471,8 @@ final layouts. Each was seen to fail once on a bad input.
        routing and supply layers, M8 strap pitch, scan chains and the SLVT
        share
      - the DEF in ``tests/cases``, with no grid, a turned SRAM and broken pins
+   * - ``make outline-check``, part of ``make target-checks``
+     - no shape of the bank's LEF view or final DEF lies outside its outline
+     - the view in ``tests/cases`` with an M1 rail and an M4 obstruction
+       across its south edge; freeze-d's view (77 shapes) and final DEF
+       (1,704 shapes)

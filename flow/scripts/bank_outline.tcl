@@ -51,6 +51,13 @@ if { $macro_count != 4 } {
 set side [expr { ceil($::env(SRAM_SIDE_MIN) / $site_width) * $site_width }]
 set row_width [expr { 4 * $macro_width + 2 * $::env(SRAM_COLUMN) + 2 * $side }]
 
+# south margin
+# The core stands one row above the die's south edge. The outer followpin
+# rails, their vias and the straps' ends reach up to 23 nm beyond the core,
+# and a whole row keeps the rows and the M2 track pattern, which repeats every
+# row, in step with each other.
+set south $row_height
+
 # size at the target utilization
 #
 # The die height plus the top's channel is a whole number of M8 strap
@@ -65,8 +72,8 @@ set pitch $::env(POWER_FEED_PITCH)
 set pitches [expr { round(($ideal_height + $::env(PIN_BAND) + $::env(TOP_CHANNEL)) / $pitch) }]
 while { 1 } {
   set die_height [expr { $pitches * $pitch - $::env(TOP_CHANNEL) }]
-  set height [expr { floor(($die_height - $::env(PIN_BAND)) / $row_height) * $row_height }]
-  set lower_height [expr { ($pitches - 1) * $pitch - $::env(TOP_CHANNEL) - $::env(PIN_BAND) }]
+  set height [expr { floor(($die_height - $::env(PIN_BAND) - $south) / $row_height) * $row_height }]
+  set lower_height [expr { ($pitches - 1) * $pitch - $::env(TOP_CHANNEL) - $::env(PIN_BAND) - $south }]
   if { $core_area / $height >= $row_width || $lower_height < 1.5 * $macro_height } {
     break
   }
@@ -75,7 +82,7 @@ while { 1 } {
 set width [expr { max($core_area / $height, $row_width) }]
 set width [expr { ceil($width / $site_width) * $site_width }]
 
-set ::env(CORE_AREA) [format "0 0 %.3f %.3f" $width $height]
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $south $width [expr { $south + $height }]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $die_height]
 puts [format "Bank outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %s, %.1f%% used" \
   $cell_area $macro_area $width $height $::env(DIE_AREA) [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]]
