@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run so far, on 2026-12-20, the placement runs on the uncommitted tree
-over c4e574a and the routing runs over 3c3c7e9. The placed figures are timed
+over c4e574a and the routing runs over 3c3c7e9, but for the runs of the bank
+layout record, which are over cad139e. The placed figures are timed
 with ideal clocks and wires estimated from the placement. The routed figures
 are timed with the built tree and extracted wires, by sign-off where it ran,
 else by the flow's own report. The SRAM has a typical view only and the top
@@ -327,6 +328,26 @@ cells, taps and fillers apart.
      - 
      - 
      - 
+   * - grt-a to grt-m
+     - bank
+     - global routing and its repair; outline and congestion trials
+     - 
+     - 
+     - 
+     - 0 to 89 edges
+     - 
+     - 6,975 (die)
+     - 11,832 synthesized
+   * - closure-bank-a
+     - bank
+     - final layout and views; whole sign-off run, SIGNOFF PASS
+     - +74.3
+     - 0
+     - +12.1
+     - 2 edges
+     - 0
+     - 6,975 (die)
+     - 15,939 placed
 
 Records
 -------
@@ -365,6 +386,11 @@ Records
      - the clock tree and repair after it, the fill cells, the scan enable
        into the register port, the top's via stacks and crossings; the
        bank's sign-off and flat timing
+   * - ``bank_layout.rst``
+     - grt-a to grt-m, closure-bank-a
+     - the bank's core a row above the die's south edge, the SRAM row's
+       height, the screens under and beside the SRAM row and the global
+       routing reserve
 
 The pictures ``sf_bank_placed.png`` and ``sf_top_placed.png`` show place-e.
 In the bank the four SRAMs stand in one row along the south edge, the west

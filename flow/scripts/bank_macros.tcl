@@ -20,7 +20,41 @@ set column [ord::microns_to_dbu $::env(SRAM_COLUMN)]
 set row_width [expr { 4 * $sram_width + 2 * $column }]
 set x [expr { [$core xMin] + ([$core dx] - $row_width) / 2 }]
 set x [expr { $x / $site_width * $site_width }]
+
+# height of the SRAM row
+# The core starts a row above the die, and a row is not a whole number of M4
+# pitches, so the row is lifted until the SRAM's signal pins lie on M4
+# tracks. It is lifted further, a track at a time, until its top edge falls
+# on a boundary of the global router's gcells (within half an M4 pitch
+# above it). A gcell cut by the edge keeps only a few free tracks, and
+# the router ran out of them there, beside the pins at the top of the SRAM.
+set pin_layer [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set centres {}
+foreach mterm [[[lindex $srams 0] getMaster] getMTerms] {
+  if { [$mterm getSigType] ne "SIGNAL" } {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] eq "M4" } {
+        lappend centres [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+  }
+}
+if { $centres eq {} } {
+  utl::error FLW 711 "No M4 signal pin on fakeram7_256x34."
+}
+set pin_centre [tcl::mathfunc::min {*}$centres]
 set y [$core yMin]
+set y [expr { $y + ($track_origin - $y - $pin_centre) % $track_step }]
+set sram_height [[[lindex $srams 0] getMaster] getHeight]
+set gcell [ord::microns_to_dbu $::env(GLOBAL_ROUTE_GCELL)]
+while { ($y + $sram_height) % $gcell > $track_step / 2 } {
+  incr y $track_step
+}
+puts "SRAM row at y [ord::dbu_to_microns $y], top edge [ord::dbu_to_microns [expr { $y + $sram_height }]]"
 
 # west pair, then east pair
 # The SRAM's pins are on its left edge, so the western SRAM of each pair is
@@ -36,4 +70,38 @@ foreach inst $srams orient {MY R0 MY R0} {
   } else {
     set x [expr { $x + $sram_width }]
   }
+}
+
+# routing screen under the SRAM row
+# The strip between the die's south edge and the SRAMs holds only a few M2
+# and M4 tracks. Global routing took it as a short cut between the two logic
+# columns and overfilled it, so M1 to M4 are closed there as over the SRAMs.
+# The screen stops an M4 pitch short of the SRAMs, since a wide shape needs
+# 72 nm to the lowest M4 pin.
+set die [$block getDieArea]
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$die yMin] [$box xMax] [expr { [$box yMin] - $track_step }]
+  }
+}
+
+# cells kept out of the column mouths and the inner top corners
+# The nets of both SRAMs of a pair leave their column through its mouth, and
+# the inner corners gathered the local queue's clock gates and the clock
+# root. Soft blockages keep placed logic there thin and leave the buffers of
+# the clock tree and of repair free to land.
+set boxes [lmap inst $srams {$inst getBBox}]
+set top [[lindex $boxes 0] yMax]
+set depth [ord::microns_to_dbu 2.16]
+set reach [ord::microns_to_dbu 2.28]
+foreach {west east} $boxes {
+  set blockage [odb::dbBlockage_create $block [$west xMax] [expr { $top - $depth }] \
+    [$east xMin] [expr { $top + $depth / 2 }]]
+  $blockage setSoft
+}
+foreach x [list [[lindex $boxes 1] xMin] [[lindex $boxes 2] xMax]] {
+  set blockage [odb::dbBlockage_create $block [expr { $x - $reach }] $top [expr { $x + $reach }] [expr { $top + $reach }]]
+  $blockage setSoft
 }

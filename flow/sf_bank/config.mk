@@ -15,6 +15,9 @@ export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT = 0.84
 export SRAM_COLUMN = 12
 export SRAM_SIDE_MIN = 14
+# The global router's gcells on this platform's tracks are 0.57 um square,
+# from the die's corner, as its congestion reports give them.
+export GLOBAL_ROUTE_GCELL = 0.57
 export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/bank_outline.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/bank_macros.tcl
@@ -44,10 +47,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
 # placement
+# Placement is drawn with seed 2. Of four draws with this floorplan it left
+# global routing the fewest gcell edges over its reserve, tied with seed 3,
+# whose timing came out far worse (run closure-bank-a).
 export PLACE_DENSITY = 0.62
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/bank_routing.tcl
