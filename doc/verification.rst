@@ -477,3 +477,8 @@ final layouts. Each was seen to fail once on a bad input.
        routing and supply layers, M8 strap pitch, scan chains and the SLVT
        share
      - the DEF in ``tests/cases``, with no grid, a turned SRAM and broken pins
+   * - ``make outline-check``, part of ``make target-checks``
+     - no shape of the bank's LEF view or final DEF lies outside its outline
+     - the view in ``tests/cases`` with an M1 rail and an M4 obstruction
+       across its south edge; freeze-d's view (77 shapes) and final DEF
+       (1,704 shapes)
