@@ -4,9 +4,11 @@ Centaury-SF design review
 The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through it and reported only faults that they
 could show. Rows R1 to R10 come from that review. The later changes to the
-protocol and resets were reviewed in the same way, which gave rows S1 to S6.
-A case is rated serious when it gives a wrong response or decision, loses a
-transfer, deadlocks the ports or keeps the layout from closing.
+protocol and resets were reviewed in the same way, which gave rows S1 to S6,
+and so was the late change (zero-count victim preference), which gave rows E1
+to E4. A case is rated serious when it gives a wrong response or decision,
+loses a transfer, deadlocks the ports or keeps the layout from closing, and
+moderate when it costs cells, wiring or slack without breaking the function.
 
 Bench runs are the testbench's ``+test=NAME`` runs. The message model and the
 pipeline model are the two protocol models that ``make model`` runs. The
@@ -160,9 +162,71 @@ again under load.
      - Both resets are asserted as well as released at a clock edge through
        the synchronizer.
      - ``core_reset``
+   * - E1
+     - Under the zero-count rule the reference model, the interface's victim
+       rules, the pipeline model and the stale fill and evict cases of
+       ``live_victim`` still follow the old rule. In set 33 of bank 5 region 1
+       (count 1) sits in way 0, which the pseudo-LRU bits name, and regions 2
+       to 4 were looked up and evicted to count 0 in ways 1 to 3. Region 5's
+       lookup forgets way 1 instead of making region 1 a live victim, so
+       region 1's next lookup hits and goes direct where the case expects a
+       broadcast after a walk. Sets 34 to 42 fail the same way, and no stale
+       case makes a victim any more.
+     - serious
+     - The reference model, the interface specification (section Victim
+       selection) and the pipeline model take the rule. The stale cases are
+       rebuilt so that the other ways hold lines and each checks that its
+       live victim is made. The check of every set's pseudo-LRU bits in
+       ``same_set`` also relied on a zero-count way and now replaces regions
+       with lines. Directed cases cover the rule itself.
+     - ``live_victim``: a zero-count way over the pseudo-LRU way, a count
+       brought to 0 by an evict still in the update register and one raised
+       from 0 by a lookup there, a zero-count way with bad parity passed
+       over, all four ways at count 0, and the rebuilt stale cases;
+       ``same_set``; pipeline model
+   * - E2
+     - The top cannot be signed off again with only the bank's views changed.
+       Its design lists the frozen RTL, so pointing its bank entry at the ECO
+       bank's report fails the levels check on the RTL, pointing it at the
+       frozen bank's report fails it on the GDS, and the top's bench would
+       check the old rule against a layout with the new one.
+     - serious
+     - The RTL in the tree takes the change. The top gets an ECO
+       configuration that reads the patched RTL and the ECO bank's GDS, LEF,
+       Liberty views and sign-off report.
+     - planned: sign-off of the top's ECO configuration, and flat timing run
+       again with the ECO bank's parasitics
+   * - E3
+     - The routed bank has no free site, and removed cells fail the frozen
+       placement. The freeze layout holds about 77,000 fillers, so the first
+       new cell has no legal site with every other cell locked, and removing
+       fillers or the old priority gates removes cells that the frozen
+       placement check expects.
+     - serious
+     - Fillers are removed around the new cells, which are placed with every
+       other cell firm, then fill is placed again and only the touched nets
+       are rerouted. The bank's ECO configuration keeps outline, pins, pin
+       order, clock tree and placement in its frozen section, with the
+       removed fillers and gates listed as exceptions with a reason.
+     - planned: sign-off of the bank's ECO configuration with its frozen
+       section
+   * - E4
+     - Copying the fan-in cones of the changed registers duplicates the
+       loop's parity and compare logic. Through the hit signal the cones of
+       the way, pseudo-LRU and victim buffer registers take in all four parity
+       trees and tag compares, so the copy adds about 270 gates where the
+       change needs about 20, and loads and reroutes all 136 SRAM read nets
+       that start the worst path.
+     - moderate
+     - The patch is taken at the victim select's inputs. The existing valid,
+       parity and forwarded count nets are reused and only the selection
+       gates are replaced.
+     - planned: the ECO record, with cells added, removed and resized, nets
+       rerouted, and the SRAM loop's slack before and after
 
 The bench runs in the last column pass on the RTL (Centaury-SF
-verification, section Results). Row R8 rests on the bank's placement and
+verification, section Results). Rows E2 to E4 name runs of the ECO flow that
+have not been made yet. Row R8 rests on the bank's placement and
 routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
 R9 on the sign-off IR runs, which read 0.34% on the bank fed at the stack
 points (run freeze-d) and 1.91% on the top (run freeze-e).

@@ -465,11 +465,19 @@ Victim selection
 A lookup that finds its region absent takes a way of the set:
 
 #. the lowest-numbered way whose state is I and whose parity is good;
+#. otherwise the lowest-numbered way whose state is not I, whose count is 0
+   and whose parity is good;
 #. otherwise the way that the set's pseudo-LRU bits name, if its parity is
    good;
 #. otherwise the lowest-numbered way with good parity.
 
 If all four ways have bad parity nothing is allocated and the decision is 1.
+
+Rule 2 reads each count as every earlier fill, evict and lookup of the set
+left it, one processed in the cycle before included (see `Ordering`_). For
+example, with regions of counts 8, 4, 2 and 0 in ways 0 to 3 and the
+pseudo-LRU bits naming way 0, a miss takes way 3 and forgets its region. With
+every count at 0 it takes way 0, whatever the pseudo-LRU bits name.
 
 The pseudo-LRU state of a set is three bits, all 0 after reset. Bit 0 chooses
 the pair (0 ways 0 and 1, 1 ways 2 and 3), bit 1 the way in the first pair
@@ -479,8 +487,9 @@ Each lookup, hit or allocation, touches its way ``w``. Bit 0 is set to 1 if
 way 0 and to 0 for way 1. If ``w`` is 2 or 3, bit 2 is set to 1 for way 2 and
 to 0 for way 3. Fills, evicts and snoops do not touch it.
 
-A replaced region whose count is 0 is simply forgotten. A replaced region with
-a count above 0 becomes a live victim.
+A replaced region whose count is 0 is simply forgotten, without
+back-invalidates. A replaced region with a count above 0 becomes a live
+victim.
 
 Back-invalidates
 ----------------

@@ -63,9 +63,11 @@ the specification, so the model tries 0, 1 and 2 and all are safe. The choice
 only affects precision (see `Decisions`_).
 
 The model leaves out parity errors, unknown types, the force-broadcast bit,
-resets, other banks and regions, and the pseudo-LRU choice, which the filter's
-free replacement covers. Only cluster 0 uses line 1. The clusters collide on
-line 0, and line 1 is needed only for the count and the victim walk.
+resets, other banks and regions, and the victim choice (zero-count way first,
+then the pseudo-LRU way). The filter's free replacement covers that choice,
+because it may replace the region at any count. Only cluster 0 uses line 1.
+The clusters collide on line 0, and line 1 is needed only for the count and
+the victim walk.
 
 Pipeline model
 --------------
@@ -90,6 +92,9 @@ the following parts of the bank:
   after the victim ends
 * a lookup issued only with a free victim slot, and the pseudo-LRU bit read at
   issue
+* victim choice on the forwarded words of the read stage: the lowest way in
+  state I, else the lowest way with count 0, else the way that the pseudo-LRU
+  bit names
 * the snoop, lookup, fill and evict tables and the response and decision
   tables, with counts saturating at 2.
 
@@ -119,15 +124,20 @@ Results
    * - ``messages.m``
      - 11,253,017
      - 46,919,977
-     - 243 s
+     - 269 s
      - no error
    * - ``pipeline.m``
-     - 3,324,522
-     - 60,630,804
-     - 162 s
+     - 3,217,604
+     - 57,812,520
+     - 156 s
      - no error
 
-The run times are for a shared 15-core machine. The message model is the
+These figures come from ``make model`` after the late change (zero-count
+victim preference), with the message model run beside a four-thread sign-off
+job, and from a run of the pipeline model alone. The message model does not
+encode the victim choice and reached the same states as before the change
+(then in 243 s). The pipeline model reached 3,324,522 states with the old
+rule. The run times are for a shared 15-core machine. The message model is the
 larger one and is near the five-minute limit, so a new feature there must come
 with a cut elsewhere.
 

@@ -402,13 +402,39 @@ region.
 Late change
 -----------
 
-After freeze, victim selection will prefer a way whose count is zero before it
-falls back to the pseudo-LRU. This adds a zero-count detect on the read data
-beside the tag compare, gated by good parity so that a corrupted count never
-drops a region without its back-invalidates. The change is an ECO on the frozen
-bank database, taken by all eight instances, with the outline and every pin in
-place. The frozen RTL and scripts stay as they are. The RTL change is a patch
-applied to a copy, and the ECO netlist must be equivalent to the patched RTL.
+After freeze, victim selection prefers a way whose count is zero before it
+falls back to the pseudo-LRU. A lookup that misses now takes, in order, the
+lowest-numbered way in state I with good parity, the lowest-numbered valid way
+with good parity and a count of 0, the way that the pseudo-LRU bits name if
+its parity is good, and the lowest-numbered way with good parity. Among
+several zero-count ways the lowest is taken, like the first rule, so the
+detect is a four-input NOR of each way's count and a priority over four ways.
+It reads the count of the same forwarded word that the tag compare reads, so
+a fill or evict still in the update register is seen by the next access to
+that set. The pseudo-LRU bits are touched by the allocation as before.
+
+A zero-count region is forgotten without back-invalidates, as any count-0
+victim was before the change. A way with bad parity is never chosen on its
+count. Parity does not cover every fault, though. A double-bit error in the
+count passes parity, as it did before the change, and a region whose count
+reads 0 through such an error may now be taken as a zero-count victim and
+forgotten, with no back-invalidates for the lines that the L2 still holds.
+Before the change the same error already dropped the region when the
+pseudo-LRU bits named its way, so the new rule makes the loss more likely but
+does not add it.
+
+Nothing else in the bank changes. Issue still reserves a victim slot before a
+miss lookup, so throughput and latency are unchanged, and no register is
+added. The detect sits in the loop from the SRAM read data to the update
+register, beside the tag compare, in the slack that the loop budget above
+keeps for it.
+
+The RTL in the tree takes the change, since it is the design that is
+released and simulated at integration. The reference model, the interface
+specification (section Victim selection), the pipeline model and the bench
+follow it. The change is an ECO on the frozen bank database, taken by all
+eight instances, with the outline and every pin in place, and the ECO
+netlist must be equivalent to the patched RTL.
 
 Decisions
 ---------

@@ -26,7 +26,7 @@ Testbench
        fences described below, random traffic and the sustained workload
    * - ``tb/sf_model_pkg.sv``
      - Reference model: region states, response and decision tables, counts,
-       victim selection with the pseudo-LRU bits, live victims, held
+       victim selection by state, count and pseudo-LRU bits, live victims, held
        operations, stale fills and evicts and back-invalidate order
    * - ``tb/fakeram7_256x34.sv``
      - Model of the kit's 256x34 SRAM with a hook that flips one stored bit
@@ -44,8 +44,9 @@ inputs and ``test_mode`` stay at 0. ``+trace`` prints every transfer.
 
 Every run starts with both resets low for sixteen core cycles, and no output is
 judged before the readies rise after the sweep. A watchdog ends any run that
-is still going after 60,000 core cycles. The longest run takes about 16,000.
-All twelve runs take about three seconds in Verilator once the bench is built.
+is still going after 60,000 core cycles. The longest run (``same_set``) takes
+about 45,000. All twelve runs take about six seconds in Verilator once the
+bench is built.
 
 Earlier the stale evict case had a bench of its own, kept as a known
 limitation. The specification now settles it (section Stale fills and evicts),
@@ -218,18 +219,30 @@ Test plan
        the last back-invalidate are ignored, while an evict of another region
        of the set in the same window is not. Sixteen operations, fifteen of them
        on the victim's region, fill the local queue of every bank twice, so
-       stale marks are tried in every queue entry. In every bank a snoop follows a
-       replacing lookup by one to four edges, in every victim slot.
-     - R2, S2, S5
+       stale marks are tried in every queue entry. In every stale case the
+       other ways of the set hold lines, so the zero-count rule leaves the
+       victim to the pseudo-LRU bits, and the run checks that the live victim
+       is made. In every bank a snoop follows a replacing lookup by one to
+       four edges, in every victim slot. Then the zero-count rule, each case
+       in a bank of its own, seen through back-invalidates, responses and
+       decisions: a zero-count way taken over the pseudo-LRU way with counts
+       8, 4 and 2 in the lower ways, a count brought to 0 by an evict still in
+       the update register, a count raised from 0 by a lookup still there, a
+       zero-count way with a parity fault passed over for the next one, and
+       all four ways at count 0, where way 0 is taken and then the lower of
+       the two zero-count ways left.
+     - R2, S2, S5, E1
    * - ``same_set``
      - Lookups, fills and evicts streamed to one set on consecutive cycles and
        interleaved with other sets of the bank. Counts checked through snoop
        responses 0 and non-0, states through decisions. Six allocations in one
-       set check victim choice through the victims' back-invalidates. Then the
-       pseudo-LRU bits of every set of every bank name way 2 after four
-       allocations and a hit on way 1, and the replacement must walk no
-       region.
-     - R3
+       set check victim choice through the victims' back-invalidates. Then
+       every set of every bank holds four regions with a line each, so that
+       the pseudo-LRU bits choose the victim. The bits name way 2 in even
+       sets and way 3 in odd ones, then way 1 after that replacement, and
+       each replacement must walk the region that the bits name, 4,088 walks
+       in all.
+     - R3, E1
    * - ``write_then_read``
      - A write miss filled with a clean response answers 2 to a read snoop.
        Upgrades make a region dirty and leave its count, an upgrade to an
@@ -323,21 +336,21 @@ which passed every check it ran.
    * - ``workload``
      - pass
      - ``snoop_throughput_permille`` 1000, ``local_throughput_permille`` 1000,
-       2,889 edges
+       2,907 edges
    * - ``latency``
      - pass
      - ``snoop_latency_cycles`` 7, ``lookup_latency_cycles`` 7
    * - ``inflight_miss``
      - pass
      - one marked miss abandoned and one marked upgrade repeated, 288
-       back-invalidates, 4,367 edges
+       back-invalidates, 4,385 edges
    * - ``live_victim``
      - pass
-     - 118 stale fills and evicts ignored, 1,288 back-invalidates, 12,691
+     - 118 stale fills and evicts ignored, 1,552 back-invalidates, 13,972
        edges
    * - ``same_set``
      - pass
-     - 12,309 lookups, 15,641 edges
+     - 15,375 lookups, 32,720 back-invalidates, 45,302 edges
    * - ``backpressure``
      - pass
      - snoops stop with 66 responses owed
@@ -346,7 +359,7 @@ which passed every check it ran.
      - The random run also passes with seeds 2 to 13, each with a few stale
        fills and evicts and some upgrades repeated as misses.
 
-All twelve runs take 3.3 s in Verilator once the bench is built. They pass
+All twelve runs take 5.8 s in Verilator once the bench is built. They pass
 as well in the four-state simulator, with the unknown-output monitor of
 ``tests/sf_x_monitor.sv`` bound in, which finds no unknown control output
 after either reset.
@@ -358,13 +371,13 @@ after either reset.
    * - Check
      - Result
    * - Coverage
-     - 100% of lines (621) and 100% of branches (320). The ``test_mode`` arm
+     - 100% of lines (622) and 100% of branches (321). The ``test_mode`` arm
        of ``sf_reset_sync`` is excluded in ``signoff/sf_top.toml``, since the
        functional bench holds ``test_mode`` at 0.
    * - Mutants over all modules
-     - 27 of 30 caught (90%, at least 85%)
+     - 28 of 30 caught (93%, at least 85%)
    * - Mutants in control logic
-     - 19 of 20 caught (95%, at least 70%), two more proved equivalent and one
+     - 19 of 20 caught (95%, at least 70%), one more proved equivalent and one
        set aside
 
 With the runs as first brought up to date, nine mutants over all modules and
@@ -375,15 +388,17 @@ unknown snoop types in every bank, victims waiting for decisions in every
 slot of every bank, a snoop in the edges after a replacement in every slot,
 stale marks in every local queue entry, fills and evicts beside a full
 victim buffer, unused register addresses with bit 7 set, and ``reg_req`` held
-after ``reg_ack``. Four mutants survive, and none changes what the
-specification lets a bench see:
+after ``reg_ack``. With the zero-count change the draw took in a mutant of the
+new detect (a count compare held true), which the ``workload`` run catches,
+and three in the pseudo-LRU array of one set or group (a write compare
+inverted, a write compare held false, a group clock gate that never opens).
+All three survived while every set's pseudo-LRU check still ended on a
+zero-count way, and the rebuilt check in ``same_set`` catches them. Three
+mutants survive, and none changes what the specification lets a bench see:
 
 * ``sf_round_robin``, the back-invalidate merge's pick updated after an idle
   cycle, changes only the order of back-invalidates of different banks,
   which the filter chooses.
-* ``sf_victim_select`` in bank 6 with ``found`` held at 1 differs only when
-  all four ways of a set have bad parity, and the ``errors`` run's set of that
-  kind in bank 6 shows no difference at the ports.
 * Bit 13 of the ``FILLS`` counter held at 0 shows only after 8,192 fills,
   which no run of this length reaches.
 * Every victim slot of bank 0 taking a new decision count at each lookup
@@ -428,6 +443,43 @@ it, made under ``build/`` only.
    * - the register port starting an access while ``reg_ack`` is high
      - ``backpressure``
      - ``reg_ack`` rose while ``reg_req`` was low
+
+The late change (zero-count victim preference) reworked three parts of the
+bench. The stale cases of ``live_victim`` had brought the other ways of their
+sets to count 0 with evicts, so under the new rule the replacing lookup took a
+zero-count way and no victim was made. Their other ways now hold a line each,
+and each case checks that its live victim is made. The check of every set's
+pseudo-LRU bits in ``same_set`` relied on a zero-count way in the same way and
+now replaces regions with lines. The zero-count cases at the end of
+``live_victim`` cover the rule itself. They were run on a copy of the RTL with
+the change reversed, made under ``build/`` only, each case alone in a copy of
+the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - On the RTL before the change
+   * - zero-count way over the pseudo-LRU way
+     - fails: a back-invalidate is offered with ``backinv_ready`` low, then
+       eight back-invalidates that no live victim holds
+   * - count brought to 0 by an evict in the update register
+     - fails in the same way
+   * - count raised from 0 by a lookup in the update register
+     - passes, since both rules take the pseudo-LRU way there. It fails on a
+       copy whose victim select reads the count from the SRAM data instead of
+       the forwarded word, with back-invalidates of region 83 that no live
+       victim holds, and the evict case fails on that copy too.
+   * - zero-count way with bad parity
+     - fails: a back-invalidate is offered with ``backinv_ready`` low
+   * - all four ways at count 0
+     - fails: decision 1 for region 103 where the specification gives 0, and
+       0 for region 101 where it gives 1
+
+The whole ``live_victim`` run on that copy fails at its first zero-count case.
+The rebuilt stale cases before it pass there, as they should, because no way
+of their sets has a count of 0 when the victim is chosen.
 
 One disagreement between the specification and the design is open. The
 specification makes every lookup wait for a free victim slot (section

@@ -257,8 +257,14 @@ begin
         result.word.count := words[way].count + 1;
       endif;
     else
-      -- lowest invalid way, else the pseudo-LRU way
+      -- lowest invalid way, else the lowest way with no lines, else the
+      -- pseudo-LRU way
       way := lru;
+      for w := WAY_COUNT - 1 to 0 by -1 do
+        if words[w].state != REGION_I & words[w].count = 0 then
+          way := w;
+        endif;
+      endfor;
       for w := WAY_COUNT - 1 to 0 by -1 do
         if words[w].state = REGION_I then
           way := w;

@@ -412,11 +412,18 @@ package sf_model_pkg;
     endfunction
 
     // victim selection
+    // The counts are those left by every earlier fill, evict and lookup, as
+    // the bank's forwarding gives them.
     function int choose_way(int bank, int set);
       int chosen;
       chosen = -1;
       for (int w = 0; w < WAYS && chosen < 0; w++) begin
         if (!way_bad[bank][set][w] && way_state[bank][set][w] == REGION_INVALID) begin
+          chosen = w;
+        end
+      end
+      for (int w = 0; w < WAYS && chosen < 0; w++) begin
+        if (!way_bad[bank][set][w] && way_state[bank][set][w] != REGION_INVALID && way_count[bank][set][w] == 0) begin
           chosen = w;
         end
       end

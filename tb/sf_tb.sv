@@ -594,6 +594,13 @@ module sf_tb;
     send_local(addr, OP_FILL, region);
   endtask
 
+  // The run relies on the region of addr being made a live victim.
+  task automatic expect_live_victim(logic [ADDR_BITS-1:0] addr);
+    if (!bench.model.is_live_victim(addr)) begin
+      fail($sformatf("region %h was not made a live victim: %s", addr[45:9], bench.owed_text()));
+    end
+  endtask
+
   task automatic wait_edges(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1157,16 +1164,16 @@ module sf_tb;
     wait_quiet();
 
     // Stale evict. In set 33 of bank 5 region 1 holds line 0 in the way that
-    // the pseudo-LRU bits name, and regions 2 to 4 hold no line. Region 5
-    // replaces region 1 while the L2 takes no back-invalidate. The L2 then
-    // misses on line 1 of region 1 and replaces line 0, whose evict is
-    // accepted before its back-invalidate. After the walk the lookup
-    // allocates region 1 again with count 1, and the stale evict must leave
-    // that count alone.
+    // the pseudo-LRU bits name, and regions 2 to 4 hold a line each, so that
+    // no way has a count of 0. Region 5 replaces region 1 while the L2 takes
+    // no back-invalidate. The L2 then misses on line 1 of region 1 and
+    // replaces line 0, whose evict is accepted before its back-invalidate.
+    // After the walk the lookup allocates region 1 again with count 1 (and
+    // replaces region 3 on the way), and the stale evict must leave that
+    // count alone.
     fetch(at(5, 33, 1, 0), 0, 2'd0, 1);
     for (int t = 2; t <= 4; t++) begin
-      send_local(at(5, 33, t, 0), OP_READ_LOOKUP, 2'd0, 1);
-      send_local(at(5, 33, t, 0), OP_EVICT);
+      fetch(at(5, 33, t, 0), 0, 2'd0, 1);
     end
     settle();
     hold_backinvs();
@@ -1175,6 +1182,7 @@ module sf_tb;
     send_local(at(5, 33, 1, 0), OP_EVICT);
     send_snoop(at(5, 33, 1, 2), SNOOP_READ, 1);
     wait_edges(60);
+    expect_live_victim(at(5, 33, 1, 0));
     if (bench.lookups.size() != 1) begin
       fail($sformatf("the lookup of the live victim's region did not wait for its walk: %s", bench.owed_text()));
     end
@@ -1187,20 +1195,20 @@ module sf_tb;
     wait_quiet();
 
     // Stale fill. Region 31 of set 34 is replaced while its write miss is
-    // decided and not yet filled. A write miss of line 1 waits for the walk,
-    // and the fill of line 0 follows it with a dirty combined response. The
-    // stale fill must not reach the region that the write miss allocates
-    // again. That miss is filled with no other holder, so a read lookup then
-    // goes direct.
+    // decided and not yet filled, with regions 32 to 34 holding a line each.
+    // A write miss of line 1 waits for the walk, and the fill of line 0
+    // follows it with a dirty combined response. The stale fill must not
+    // reach the region that the write miss allocates again. That miss is
+    // filled with no other holder, so a read lookup then goes direct.
     send_local(at(5, 34, 31, 0), OP_WRITE_LOOKUP, 2'd0, 1);
     for (int t = 32; t <= 34; t++) begin
-      send_local(at(5, 34, t, 0), OP_READ_LOOKUP, 2'd0, 1);
-      send_local(at(5, 34, t, 0), OP_EVICT);
+      fetch(at(5, 34, t, 0), 0, 2'd0, 1);
     end
     settle();
     hold_backinvs();
     send_local(at(5, 34, 35, 0), OP_READ_LOOKUP, 2'd0, 1);
     wait_answered();
+    expect_live_victim(at(5, 34, 31, 0));
     send_local(at(5, 34, 31, 1), OP_WRITE_LOOKUP, 2'd0, 1);
     send_local(at(5, 34, 31, 0), OP_FILL, 2'd2);
     wait_edges(60);
@@ -1215,7 +1223,8 @@ module sf_tb;
     settle();
 
     // Evicts close to the last back-invalidate. Region 41 of sets 35 to 42
-    // holds line 7 and region 46 line 0, and region 41 is replaced. A lookup
+    // holds line 7, and regions 46, 43 and 44 line 0 each, and region 41 is
+    // replaced. A lookup
     // of its line 2 waits for the walk. The L2 sends an evict at the very
     // edge at which it accepts the back-invalidate of line 7, or one to
     // three edges before. An evict of line 7 is stale, so the new count of
@@ -1231,8 +1240,7 @@ module sf_tb;
       fetch(at(5, set, 41, 7), 0, 2'd0, 1);
       fetch(at(5, set, 46, 0), 0, 2'd0, 1);
       for (int t = 43; t <= 44; t++) begin
-        send_local(at(5, set, t, 0), OP_READ_LOOKUP, 2'd0, 1);
-        send_local(at(5, set, t, 0), OP_EVICT);
+        fetch(at(5, set, t, 0), 0, 2'd0, 1);
       end
       settle();
       hold_backinvs();
@@ -1241,6 +1249,7 @@ module sf_tb;
       send_local(at(5, set, 41, 2), OP_READ_LOOKUP, 2'd0, 1);
       send_local_with_backinv(stale ? at(5, set, 41, 7) : at(5, set, 46, 0), OP_EVICT, lead, at(5, set, 41, 7));
       wait_edges(60);
+      expect_live_victim(at(5, set, 41, 7));
       receivers_ready();
       wait_answered();
       if (pair_edge < 0) begin
@@ -1255,7 +1264,8 @@ module sf_tb;
     end
 
     // Stale operations in every entry of a bank's local queue. Region 50 of
-    // set 40 holds lines 0 to 6 and is replaced while the L2 takes no
+    // set 40 holds lines 0 to 6, regions 51 to 53 a line each, and region 50
+    // is replaced while the L2 takes no
     // back-invalidate. The L2 misses on line 7 and on a line of set 41,
     // evicts lines 0 to 6 and misses on them again, so the queue fills
     // behind the victim. The evicts are stale and the lookups are not: after
@@ -1268,8 +1278,7 @@ module sf_tb;
           fetch(at(b, set, 50, l), 0, 2'd0, (l == 0) ? 1 : 0);
         end
         for (int t = 51; t <= 53; t++) begin
-          send_local(at(b, set, t, 0), OP_READ_LOOKUP, 2'd0, 1);
-          send_local(at(b, set, t, 0), OP_EVICT);
+          fetch(at(b, set, t, 0), 0, 2'd0, 1);
         end
         settle();
         hold_backinvs();
@@ -1283,6 +1292,7 @@ module sf_tb;
           send_local(at(b, set, 50, l), OP_READ_LOOKUP, 2'd0, 1);
         end
         wait_edges(60);
+        expect_live_victim(at(b, set, 50, 0));
         receivers_ready();
         wait_answered();
         for (int l = 0; l < 8; l++) begin
@@ -1320,6 +1330,166 @@ module sf_tb;
         wait_walks();
       end
     end
+
+    zero_count_victims();
+  endtask
+
+  // Victims chosen by their line count. Each case has a bank of its own, so
+  // that a wrong choice in one leaves the others' sets as they were.
+  task automatic zero_count_victims();
+
+    // Zero-count way over the pseudo-LRU way. In set 120 of bank 0 regions
+    // 61 to 63 hold 8, 4 and 2 lines in ways 0 to 2, and region 64 in way 3
+    // has evicted its one line. The pseudo-LRU bits name way 0. Region 65
+    // takes way 3 and forgets region 64 without a walk, and region 61 keeps
+    // its lines. Counts 8, 4 and 2 in the lower ways tell a count compare
+    // that misses a bit.
+    for (int l = 0; l < 8; l++) begin
+      fetch(at(0, 120, 61, l), 0, 2'd0, (l == 0) ? 1 : 0);
+    end
+    for (int l = 0; l < 4; l++) begin
+      fetch(at(0, 120, 62, l), 0, 2'd0, (l == 0) ? 1 : 0);
+    end
+    for (int l = 0; l < 2; l++) begin
+      fetch(at(0, 120, 63, l), 0, 2'd0, (l == 0) ? 1 : 0);
+    end
+    fetch(at(0, 120, 64, 0), 0, 2'd0, 1);
+    send_local(at(0, 120, 64, 0), OP_EVICT);
+    settle();
+    hold_backinvs();
+    send_local(at(0, 120, 65, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(40);
+    if (backinv_valid !== 1'b0) begin
+      fail("zero-count way over the pseudo-LRU way: a back-invalidate is offered, so a region with lines was replaced");
+    end
+    receivers_ready();
+    send_local(at(0, 120, 65, 0), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(0, 120, 61, 5), SNOOP_READ, 1);
+    send_snoop(at(0, 120, 63, 5), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(0, 120, 64, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(0, 120, 64, 1), OP_FILL, 2'd0);
+    wait_quiet();
+
+    // Count brought to 0 by an evict that is still in the update register.
+    // In set 121 of bank 1 regions 71 to 74 hold a line each and the
+    // pseudo-LRU bits name way 0. The evict of region 73 and the lookup of
+    // region 75 follow each other, so the lookup reads the count of way 2
+    // from the update register, not from the SRAM.
+    for (int t = 71; t <= 74; t++) begin
+      fetch(at(1, 121, t, 0), 0, 2'd0, 1);
+    end
+    settle();
+    hold_backinvs();
+    send_local(at(1, 121, 73, 0), OP_EVICT);
+    send_local(at(1, 121, 75, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(40);
+    if (backinv_valid !== 1'b0) begin
+      fail("count brought to 0 by an evict in the update register: a back-invalidate is offered, so the evict was not seen");
+    end
+    receivers_ready();
+    send_local(at(1, 121, 75, 0), OP_FILL, 2'd0);
+    settle();
+    for (int t = 71; t <= 74; t++) begin
+      if (t != 73) begin
+        send_snoop(at(1, 121, t, 2), SNOOP_READ, 1);
+      end
+    end
+    wait_answered();
+    send_local(at(1, 121, 73, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(1, 121, 73, 1), OP_FILL, 2'd0);
+    wait_quiet();
+
+    // The reverse in set 122: region 83 has a count of 0 in the SRAM, and a
+    // lookup of it raises the count to 1 just before the lookup of region
+    // 85. Region 85 must then take way 0, which the pseudo-LRU bits name,
+    // and make region 81 a live victim.
+    for (int t = 81; t <= 84; t++) begin
+      fetch(at(1, 122, t, 0), 0, 2'd0, 1);
+    end
+    send_local(at(1, 122, 83, 0), OP_EVICT);
+    settle();
+    hold_backinvs();
+    send_local(at(1, 122, 83, 1), OP_READ_LOOKUP, 2'd0, 0);
+    send_local(at(1, 122, 85, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(40);
+    expect_live_victim(at(1, 122, 81, 0));
+    if (backinv_valid !== 1'b1) begin
+      fail("count raised from 0 by a lookup in the update register: no back-invalidate is offered, so a region with a line was forgotten");
+    end
+    receivers_ready();
+    send_local(at(1, 122, 83, 1), OP_FILL, 2'd0);
+    send_local(at(1, 122, 85, 0), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(1, 122, 83, 4), SNOOP_READ, 1);
+    wait_quiet();
+
+    // Zero-count way with bad parity. In set 123 of bank 2 regions 92 and 94
+    // in ways 1 and 3 have evicted their lines, and way 1 then takes a
+    // parity fault in its tag. Region 95 passes over way 1 and takes way 3.
+    // A later miss of region 94 then finds no zero-count way and replaces
+    // region 91 in way 0, which the pseudo-LRU bits name.
+    for (int t = 91; t <= 94; t++) begin
+      fetch(at(2, 123, t, 0), 0, 2'd0, 1);
+    end
+    send_local(at(2, 123, 92, 0), OP_EVICT);
+    send_local(at(2, 123, 94, 0), OP_EVICT);
+    settle();
+    inject(2, 123, 1, 20);
+    hold_backinvs();
+    send_local(at(2, 123, 95, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(40);
+    if (backinv_valid !== 1'b0) begin
+      fail("zero-count way with bad parity: a back-invalidate is offered, so the good zero-count way was passed over");
+    end
+    send_local(at(2, 123, 94, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(40);
+    expect_live_victim(at(2, 123, 91, 0));
+    if (backinv_valid !== 1'b1) begin
+      fail("zero-count way with bad parity: no back-invalidate after the miss of region 94, so its region was not replaced");
+    end
+    receivers_ready();
+    send_local(at(2, 123, 95, 0), OP_FILL, 2'd0);
+    send_local(at(2, 123, 94, 1), OP_FILL, 2'd0);
+    wait_quiet();
+
+    // All four ways at count 0. In set 124 of bank 4 a second lookup of
+    // region 101 in way 0 leaves the pseudo-LRU bits naming way 2, and then
+    // every line is evicted. Region 105 takes way 0, the lowest. Regions 103
+    // and 104 still hit and go direct, while region 101 misses and takes
+    // way 1, the lowest of the two zero-count ways left.
+    for (int t = 101; t <= 104; t++) begin
+      fetch(at(4, 124, t, 0), 0, 2'd0, 1);
+    end
+    fetch(at(4, 124, 101, 1), 0, 2'd0, 0);
+    send_local(at(4, 124, 101, 0), OP_EVICT);
+    send_local(at(4, 124, 101, 1), OP_EVICT);
+    for (int t = 102; t <= 104; t++) begin
+      send_local(at(4, 124, t, 0), OP_EVICT);
+    end
+    settle();
+    fetch(at(4, 124, 105, 0), 0, 2'd0, 1);
+    settle();
+    send_local(at(4, 124, 103, 1), OP_READ_LOOKUP, 2'd0, 0);
+    wait_answered();
+    send_local(at(4, 124, 101, 2), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(4, 124, 104, 1), OP_READ_LOOKUP, 2'd0, 0);
+    send_local(at(4, 124, 102, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(4, 124, 103, 1), OP_FILL, 2'd0);
+    send_local(at(4, 124, 101, 2), OP_FILL, 2'd0);
+    send_local(at(4, 124, 104, 1), OP_FILL, 2'd0);
+    send_local(at(4, 124, 102, 1), OP_FILL, 2'd0);
+    wait_quiet();
   endtask
 
   task automatic run_same_set();
@@ -1428,11 +1598,17 @@ module sf_tb;
     settle();
 
     // Pseudo-LRU bits of every set. Regions 100 to 103 take the four ways
-    // and a second lookup of region 101 touches way 1, so the bits name way
-    // 2. Region 102 gives up its line, and region 104 must replace it
-    // without a back-invalidate. A wrong choice replaces a region with a
-    // line, whose walk the model does not expect. The four steps go over
-    // every set before the next, so each bank always has work.
+    // with a count of 1 each, so no way has a count of 0 and the bits choose
+    // the victim. A second lookup of region 100 leaves them naming way 2 in
+    // even sets, and lookups of regions 102 and 100 leave them naming way 3
+    // in odd sets. Region 104 then replaces region 102 or 103, and region
+    // 105 replaces region 101 in way 1, each with a walk that the model
+    // expects. A wrong choice walks another region. A set whose bits are
+    // never written keeps one value and cannot name both ways, and after
+    // each replacement in steps 2 and 3 the bits name a way that the next
+    // set of the group does not expect, so a set written by its neighbours
+    // fails too. Each step goes over every set before the next, so each bank
+    // always has work.
     for (int step = 0; step < 4; step++) begin
       for (int s = 0; s < SETS; s++) begin
         for (int b = 0; b < BANKS; b++) begin
@@ -1445,15 +1621,20 @@ module sf_tb;
                 send_local(at(b, s, t, 0), OP_READ_LOOKUP);
               end
             end
-            1: send_local(at(b, s, 102, 0), OP_EVICT);
-            2: send_local(at(b, s, 101, 1), OP_READ_LOOKUP);
-            default: send_local(at(b, s, 104, 0), OP_READ_LOOKUP);
+            1: begin
+              if (s % 2 == 1) begin
+                send_local(at(b, s, 102, 1), OP_READ_LOOKUP);
+              end
+              send_local(at(b, s, 100, 1), OP_READ_LOOKUP);
+            end
+            2: send_local(at(b, s, 104, 0), OP_READ_LOOKUP);
+            default: send_local(at(b, s, 105, 0), OP_READ_LOOKUP);
           endcase
         end
       end
       wait_answered(40000);
     end
-    wait_quiet();
+    wait_quiet(40000);
   endtask
 
   task automatic run_write_then_read();
