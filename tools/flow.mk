@@ -14,6 +14,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
 sf_bank_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank.json)
+# With a patch in eco/, the bank's layout is built from a copy of the RTL with
+# the patch reversed, so that it stays the signed-off base of the ECO, and the
+# patched RTL is synthesized apart for the ECO's equivalence.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ifneq ($(ECO_PATCHES),)
+sf_bank_eco_RTL := $(sf_bank_RTL)
+sf_bank_RTL := $(addprefix $(BUILD)/eco_base/,$(sf_bank_eco_RTL))
+endif
 # The kit's later SIMPLE_RVT_FF release is left out, as the platform leaves it out.
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
@@ -230,3 +238,6 @@ signoff_full = signoff run $(call signoff_args,$(1))
 
 # protocol models
 model_run = bash model/run.sh
+
+# ECO on the routed bank
+include tools/eco.mk

@@ -48,8 +48,16 @@ set_timing_derate -late 1.10 -net_delay
 
 # The bank's loop from the SRAM read data back into the update register keeps
 # 60 ps spare, which the planned zero-count detect beside the compare needs.
+# The ECO's synthesis takes a larger margin (SRAM_LOOP_MARGIN), since only its
+# victim select gates go into the routed bank, where they must fit in the
+# slack that the layout has left. This estimate sees some 300 ps more spare
+# in that loop than the routed bank has.
 if {$level eq "sf_bank"} {
-  set_path_margin -from [get_pins u_way*.u_macro/clk] 60
+  set loop_margin 60
+  if {[info exists ::env(SRAM_LOOP_MARGIN)]} {
+    set loop_margin $::env(SRAM_LOOP_MARGIN)
+  }
+  set_path_margin -from [get_pins u_way*.u_macro/clk] $loop_margin
 }
 
 synthesize -stages $reports/stages
