@@ -70,13 +70,14 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off, bank first. Each level is rebuilt to its final layout before
-# its run; the top's run reads the bank's views. The project's own checks
-# follow on both final layouts.
+# its run; the top's run reads the bank's views. With a patch in eco/, the
+# bank's layout is the ECO's base, and the bank is signed off as the ECO bank.
+# The project's own checks follow on both final layouts.
 signoff: route-bank views-bank
-	$(call signoff_full,sf_bank)
+	$(if $(ECO_PATCHES),$(MAKE) --no-print-directory eco-signoff,$(call signoff_full,sf_bank))
 	$(MAKE) --no-print-directory route-top
 	$(call signoff_full,sf_top)
 	$(MAKE) --no-print-directory flat-timing target-checks scan-shift four-state
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/eco_base $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat

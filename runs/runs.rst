@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run so far, on 2026-12-20, the placement runs on the uncommitted tree
-over c4e574a and the routing runs over 3c3c7e9. The placed figures are timed
+over c4e574a, the routing runs over 3c3c7e9 and the ECO runs over cad139e. The placed figures are timed
 with ideal clocks and wires estimated from the placement. The routed figures
 are timed with the built tree and extracted wires, by sign-off where it ran,
 else by the flow's own report. The SRAM has a typical view only and the top
@@ -327,6 +327,29 @@ cells, taps and fillers apart.
      - 
      - 
      - 
+   * - eco-a
+     - bank
+     - ECO on the routed base, gates of the patched RTL synthesized as the
+       base; setup missed at SS (flow's timing)
+     - -39.9
+     -
+     -
+     -
+     - 0
+     - 6,950 (die)
+     -
+   * - eco-b
+     - bank
+     - ECO with the patched RTL synthesized at a 350 ps SRAM loop margin;
+       whole sign-off run failed the bench, whose model keeps the old rule,
+       and with the new bench the mutants only
+     - +58.1
+     - 0
+     - +13.7
+     -
+     - 0
+     - 6,950 (die)
+     - 15,690 placed
 
 Records
 -------
@@ -365,6 +388,11 @@ Records
      - the clock tree and repair after it, the fill cells, the scan enable
        into the register port, the top's via stacks and crossings; the
        bank's sign-off and flat timing
+   * - ``eco.rst``
+     - eco-base, eco-a, eco-b
+     - the late zero-count victim ECO on the routed bank: its base, the
+       border nets that repair had changed, and the synthesis margin of the
+       new gates
 
 The pictures ``sf_bank_placed.png`` and ``sf_top_placed.png`` show place-e.
 In the bank the four SRAMs stand in one row along the south edge, the west
