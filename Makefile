@@ -97,4 +97,4 @@ signoff:
 	@echo "signoff: done at $$(date -u +%T)"
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/eco_base $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock
