@@ -230,3 +230,6 @@ signoff_full = signoff run $(call signoff_args,$(1))
 
 # protocol models
 model_run = bash model/run.sh
+
+# hand-off views
+include tools/handoff.mk
