@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures \
-        route-bank route-top views-bank flat-timing target-checks bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank handoff update-views flat-timing target-checks bench four-state scan-shift equiv-bank early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -25,6 +25,11 @@ routed-pictures: runs/sf_bank_routed.png runs/sf_top_routed.png
 route-bank: $(BUILD)/sf_bank/final.def
 route-top: $(BUILD)/sf_top/final.def
 views-bank: $(BUILD)/sf_bank/views/sf_bank.lef
+
+# hand-off views of both final levels (GDS, LEF, Liberty, netlist, SPEF, SDC
+# and pin list); update-views copies the LEF, Liberty, SDC and pin lists into
+# views/ to be committed
+handoff: $(BUILD)/handoff/manifest.txt
 
 # flat timing across both levels, and the targets that sign-off does not
 # measure, on both final layouts
@@ -69,14 +74,16 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
-# Full sign-off, bank first. Each level is rebuilt to its final layout before
-# its run; the top's run reads the bank's views. The project's own checks
+# Full sign-off, bank first. Each level is rebuilt to its final layout and its
+# hand-off views before its run, since sign-off compares the committed views
+# with them; the top's run reads the bank's views. The project's own checks
 # follow on both final layouts.
 signoff: route-bank views-bank
+	$(MAKE) --no-print-directory $(BUILD)/sf_bank/handoff/views.done
 	$(call signoff_full,sf_bank)
-	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory route-top handoff
 	$(call signoff_full,sf_top)
 	$(MAKE) --no-print-directory flat-timing target-checks scan-shift four-state
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/handoff

@@ -11,24 +11,86 @@ time and test it.
 Views
 -----
 
-Each view is built by the project's Makefile from a clean checkout.
+``make handoff`` writes the views of both levels from their final layouts into
+``build/handoff/sf_top/`` and ``build/handoff/sf_bank/``, and lists every file
+with its size and SHA-256 in ``build/handoff/manifest.txt``. The LEF, Liberty,
+SDC and pin list are also committed in ``views/sf_top/`` and
+``views/sf_bank/``, each naming its generator in its first line. The sign-off
+configuration of each level holds these copies equal to a fresh build, with
+Liberty figures allowed to differ by 1% or 0.5 ps. GDS, netlists and SPEF are
+not committed. The files of ``sf_top`` are listed below, and those of
+``sf_bank`` are named alike.
 
-==============  ==========================================  =====================
-View            Contents                                    Levels
-==============  ==========================================  =====================
-GDS             full layout, bank cells and SRAMs merged    ``sf_top``, ``sf_bank``
-LEF             outline, pins, obstructions, supply straps  ``sf_top``, ``sf_bank``
-Liberty         timing at SS and FF                         ``sf_top``, ``sf_bank``
-netlist         routed Verilog with scan                    ``sf_top``, ``sf_bank``
-SPEF            extracted parasitics at each corner         ``sf_top``, ``sf_bank``
-SDC             constraints for ``func`` and ``shift``      ``sf_top``, ``sf_bank``
-ECO script      the late bank change and its record         ``sf_bank``
-==============  ==========================================  =====================
+=========  ==========================================  =========  ==============================================
+View       Files                                       Committed  Contents
+=========  ==========================================  =========  ==============================================
+GDS        ``sf_top.gds``                              no         full layout, bank cells and SRAMs merged
+LEF        ``sf_top.lef``                              yes        abstract with outline, pins, supply straps and
+                                                                  obstructions
+Liberty    ``sf_top_slow.lib``, ``sf_top_typ.lib``,    yes        timing model at SS (0.63 V, 100 C), TT (0.70 V,
+           ``sf_top_fast.lib``                                    25 C) and FF (0.77 V, 0 C)
+netlist    ``sf_top.v``                                no         routed Verilog with scan, without taps and
+                                                                  fillers
+SPEF       ``sf_top_slow.spef``, ``sf_top_typ.spef``,  no         extracted wires of the routed layout
+           ``sf_top_fast.spef``
+SDC        ``sf_top_func.sdc``, ``sf_top_shift.sdc``   yes        constraints of each mode, standing alone
+pin list   ``sf_top_pins.csv``                         yes        every pin bit with its edge, order, layer,
+                                                                  position and budget in each mode
+=========  ==========================================  =========  ==============================================
 
-The die is about 448 x 216 um and routes M1 to M7, with power on M8 and M9. The
-size is an estimate until the first top placement measures it. The late change
-to victim selection is made on the bank with its outline and pins unchanged, so
-the top's LEF and pin positions do not change with it.
+The platform's extraction rules hold a single RC model, so the three SPEF
+files of a level are extracted from that one model and carry the same wires.
+Each says so in its first line, and only the cells' Liberty differs between
+corners. The sign-off command's own extraction uses the same single model at
+every corner.
+
+The SDC files are written after the clock tree from the project's constraints,
+with every value explicit. Clocks are propagated, and each port delay is a
+number counted from a register clock pin near the mean clock arrival
+(``-reference_pin``), so the budget keeps its meaning at every corner. The files
+source nothing and define no procedures. Each Liberty model is written in a
+session of its own corner, from the functional constraints without their
+driving cells, and the top's models rest on the bank's model of the same
+corner. The models leave out path exceptions that use ``-through`` or ``-to``,
+so they can be tighter than the layout.
+
+The die is 410.454 x 205.35 um and routes M1 to M7, with power on M8 and M9.
+The bank is 93.636 x 74.4 um and routes M1 to M5. The late change to victim
+selection is made on the bank with its outline and pins unchanged, so the
+top's LEF and pin positions do not change with it. Its ECO script and record
+come with the bank once the change is made.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from the final layouts by one target, after the layouts
+themselves (``make route-bank views-bank route-top``, or ``make signoff``):
+
+.. code-block:: sh
+
+   make handoff        # both levels into build/handoff/, with the manifest
+   make update-views   # copies the LEF, Liberty, SDC and pin lists into views/
+
+The steps run in sessions of their own for each level, bank first, in the
+order below.
+
+==========  ===========================================  =====================================
+View        Made from                                    Script
+==========  ===========================================  =====================================
+SPEF        the final database, once a corner            ``scripts/handoff_parasitics.tcl``
+SDC         the final database, the slow SPEF and the    ``scripts/handoff_sdc.tcl``
+            mode's constraints, once a mode
+Liberty     the final database, the corner's SPEF and    ``scripts/handoff_liberty.tcl``
+            the functional SDC, once a corner
+LEF         the final database                           ``scripts/handoff_abstract.tcl``
+pin list    the final database and both SDC files        ``scripts/handoff_abstract.tcl``
+GDS         the final layout's GDS, copied
+netlist     the final layout's netlist, copied
+==========  ===========================================  =====================================
+
+After ``make update-views`` the changed views are committed with the layout
+that made them. Two builds from the freeze layouts gave byte-equal files,
+Liberty included.
 
 Pin order
 ---------
@@ -54,7 +116,103 @@ registers          73    ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
 
 The register port follows the back-invalidate interface at the east end. The
 south edge carries the clocks, resets and test pins (46 in all), with ``clk``
-at its centre. Exact pin positions come with the LEF.
+at its centre.
+
+The tables below give every port of both levels, each bus in one row, from the
+committed pin lists. Order counts from 0 at the west end of each edge, and a
+position is the pin's centre in x from the die's lower left corner. Every pin
+is 24 nm wide and 480 nm deep on M5 at the edge. The budgets are the port
+delays of each mode, minimum to maximum, against the clock given. The clock
+pins have none, nor have the top's reset pins, which are bounded as given under
+`Clocks and resets`_. The bank's ``rst_n`` comes from a top register and has a
+budget like the bank's other inputs.
+
+.. Rows written by tclsh scripts/pin_table.tcl views/sf_top/sf_top_pins.csv
+
+======================  ========  =========  =====  ==========  =====  ==================  ===========  =========  =========
+Port                    Bits      Direction  Edge   Order       Layer  Position, um        Clock        func, ps   shift, ps
+======================  ========  =========  =====  ==========  =====  ==================  ===========  =========  =========
+``snoop_valid``         1         in         north  0           M5     6.444               ``clk``      0 to 555   0 to 2000
+``snoop_ready``         1         out        north  1           M5     8.028               ``clk``      0 to 555   0 to 2000
+``snoop_addr``          0 to 45   in         north  2 to 47     M5     9.612 to 80.892     ``clk``      0 to 555   0 to 2000
+``snoop_type``          0 to 3    in         north  48 to 51    M5     82.476 to 87.228    ``clk``      0 to 555   0 to 2000
+``snoop_tag``           0 to 9    in         north  52 to 61    M5     88.812 to 103.068   ``clk``      0 to 555   0 to 2000
+``response_valid``      1         out        north  62          M5     104.652             ``clk``      0 to 555   0 to 2000
+``response_ready``      1         in         north  63          M5     106.236             ``clk``      0 to 555   0 to 2000
+``response_region``     0 to 1    out        north  64 to 65    M5     107.820 to 109.404  ``clk``      0 to 555   0 to 2000
+``local_valid``         1         in         north  66          M5     110.988             ``clk``      0 to 445   0 to 2000
+``local_ready``         1         out        north  67          M5     112.572             ``clk``      0 to 445   0 to 2000
+``local_addr``          0 to 45   in         north  68 to 113   M5     114.156 to 185.436  ``clk``      0 to 445   0 to 2000
+``local_op``            0 to 1    in         north  114 to 115  M5     187.020 to 188.604  ``clk``      0 to 445   0 to 2000
+``local_region``        0 to 1    in         north  116 to 117  M5     190.188 to 191.772  ``clk``      0 to 445   0 to 2000
+``local_tag``           0 to 7    in         north  118 to 125  M5     193.356 to 204.444  ``clk``      0 to 445   0 to 2000
+``decision_valid``      1         out        north  126         M5     206.028             ``clk``      0 to 445   0 to 2000
+``decision_ready``      1         in         north  127         M5     207.612             ``clk``      0 to 445   0 to 2000
+``decision_broadcast``  1         out        north  128         M5     209.196             ``clk``      0 to 445   0 to 2000
+``decision_tag``        0 to 7    out        north  129 to 136  M5     210.780 to 221.868  ``clk``      0 to 445   0 to 2000
+``backinv_valid``       1         out        north  137         M5     223.452             ``clk``      0 to 445   0 to 2000
+``backinv_ready``       1         in         north  138         M5     225.036             ``clk``      0 to 445   0 to 2000
+``backinv_addr``        0 to 39   out        north  139 to 178  M5     226.620 to 288.396  ``clk``      0 to 445   0 to 2000
+``reg_req``             1         in         north  179         M5     289.980             ``reg_clk``  0 to 1800  0 to 2000
+``reg_ack``             1         out        north  180         M5     291.564             ``reg_clk``  0 to 1800  0 to 2000
+``reg_write``           1         in         north  181         M5     293.148             ``reg_clk``  0 to 1800  0 to 2000
+``reg_addr``            2 to 7    in         north  182 to 187  M5     294.732 to 302.652  ``reg_clk``  0 to 1800  0 to 2000
+``reg_wdata``           0 to 31   in         north  188 to 219  M5     304.236 to 353.340  ``reg_clk``  0 to 1800  0 to 2000
+``reg_rdata``           0 to 31   out        north  220 to 251  M5     354.924 to 404.028  ``reg_clk``  0 to 1800  0 to 2000
+``rst_n``               1         in         south  0           M5     10.908                           none       none
+``reg_clk``             1         in         south  1           M5     19.740                           none       none
+``reg_rst_n``           1         in         south  2           M5     28.572                           none       none
+``test_mode``           1         in         south  3           M5     37.404              ``clk``      0 to 445   0 to 2000
+``scan_en``             1         in         south  4           M5     46.236              ``clk``      0 to 445   0 to 2000
+``scan_in``             0 to 16   in         south  5 to 21     M5     55.068 to 196.380   ``clk``      0 to 445   0 to 2000
+``clk``                 1         in         south  22          M5     205.212                          none       none
+``scan_in``             17 to 19  in         south  23 to 25    M5     214.044 to 231.708  ``clk``      0 to 445   0 to 2000
+``scan_out``            0 to 19   out        south  26 to 45    M5     240.540 to 408.348  ``clk``      0 to 445   0 to 2000
+======================  ========  =========  =====  ==========  =====  ==================  ===========  =========  =========
+
+The bank's 172 pins all stand on its north edge, with ``clk`` in the middle.
+The top places its eight instances in two rows of four, all with this edge to
+the north.
+
+.. Rows written by tclsh scripts/pin_table.tcl views/sf_bank/sf_bank_pins.csv
+
+===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
+Port                         Bits     Direction  Edge   Order       Layer  Position, um      Clock    func, ps  shift, ps
+===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
+``snoop_in_valid``           1        in         north  0           M5     6.012             ``clk``  0 to 555  0 to 2000
+``snoop_credit``             1        out        north  1           M5     6.492             ``clk``  0 to 555  0 to 2000
+``snoop_in_tag``             0 to 25  in         north  2 to 27     M5     6.972 to 18.972   ``clk``  0 to 555  0 to 2000
+``snoop_in_set``             0 to 7   in         north  28 to 35    M5     19.452 to 22.812  ``clk``  0 to 555  0 to 2000
+``snoop_in_type``            0 to 3   in         north  36 to 39    M5     23.292 to 24.732  ``clk``  0 to 555  0 to 2000
+``snoop_in_seq``             0 to 5   in         north  40 to 45    M5     25.212 to 27.612  ``clk``  0 to 555  0 to 2000
+``response_out_valid``       1        out        north  46          M5     28.092            ``clk``  0 to 555  0 to 2000
+``response_out_seq``         0 to 5   out        north  47 to 52    M5     28.572 to 30.972  ``clk``  0 to 555  0 to 2000
+``response_out_region``      0 to 1   out        north  53 to 54    M5     31.452 to 31.932  ``clk``  0 to 555  0 to 2000
+``local_in_valid``           1        in         north  55          M5     32.412            ``clk``  0 to 555  0 to 2000
+``local_credit``             1        out        north  56          M5     32.892            ``clk``  0 to 555  0 to 2000
+``local_in_tag``             0 to 25  in         north  57 to 82    M5     33.372 to 45.372  ``clk``  0 to 555  0 to 2000
+``local_in_set``             0 to 1   in         north  83 to 84    M5     45.852 to 46.332  ``clk``  0 to 555  0 to 2000
+``clk``                      1        in         north  85          M5     46.812                     none      none
+``local_in_set``             2 to 7   in         north  86 to 91    M5     47.292 to 49.692  ``clk``  0 to 555  0 to 2000
+``local_in_op``              0 to 1   in         north  92 to 93    M5     50.172 to 50.652  ``clk``  0 to 555  0 to 2000
+``local_in_region``          0 to 1   in         north  94 to 95    M5     51.132 to 51.612  ``clk``  0 to 555  0 to 2000
+``local_in_lookup_tag``      0 to 7   in         north  96 to 103   M5     52.092 to 55.452  ``clk``  0 to 555  0 to 2000
+``decision_out_valid``       1        out        north  104         M5     55.932            ``clk``  0 to 555  0 to 2000
+``decision_done``            1        in         north  105         M5     56.412            ``clk``  0 to 555  0 to 2000
+``decision_out_broadcast``   1        out        north  106         M5     56.892            ``clk``  0 to 555  0 to 2000
+``decision_out_lookup_tag``  0 to 7   out        north  107 to 114  M5     57.372 to 60.732  ``clk``  0 to 555  0 to 2000
+``backinv_out_valid``        1        out        north  115         M5     61.212            ``clk``  0 to 555  0 to 2000
+``backinv_done``             1        in         north  116         M5     61.692            ``clk``  0 to 555  0 to 2000
+``backinv_out_line``         0 to 36  out        north  117 to 153  M5     62.172 to 79.452  ``clk``  0 to 555  0 to 2000
+``error_valid``              1        out        north  154         M5     79.932            ``clk``  0 to 555  0 to 2000
+``error_set``                0 to 7   out        north  155 to 162  M5     80.412 to 83.772  ``clk``  0 to 555  0 to 2000
+``error_way``                0 to 1   out        north  163 to 164  M5     84.252 to 84.732  ``clk``  0 to 555  0 to 2000
+``rst_n``                    1        in         north  165         M5     85.212            ``clk``  0 to 555  0 to 2000
+``scan_en``                  1        in         north  166         M5     85.692            ``clk``  0 to 555  0 to 2000
+``test_mode``                1        in         north  167         M5     86.172            ``clk``  0 to 555  0 to 2000
+``scan_in``                  0 to 1   in         north  168 to 169  M5     86.652 to 87.132  ``clk``  0 to 555  0 to 2000
+``scan_out``                 0 to 1   out        north  170 to 171  M5     87.612 to 88.092  ``clk``  0 to 555  0 to 2000
+===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
 
 Budgets
 -------
@@ -87,51 +245,111 @@ with 35 ps setup and 8 ps hold uncertainty.
 balances the eight banks with the top's logic, so integration sees one
 insertion delay for each clock, given in the Liberty view.
 
-``rst_n`` and ``reg_rst_n`` are active low and may be driven asynchronously.
-Each is synchronized inside the block in assertion and release and must stay
-low for at least three cycles of its running clock. A core reset must be
-applied only together with a reset or flush of the L2, because the filter
-forgets every region. After the core reset is released, ``snoop_ready`` and
-``local_ready`` stay low for about 260 cycles while the banks clear their
-SRAMs. ``STATUS`` bit 0 shows the end of that sweep.
+Both resets are active low and may be driven asynchronously. Each is
+synchronized inside the block in assertion and release by a two-stage
+synchronizer on its own clock, and must stay low for at least three cycles of
+that clock while it runs. A core reset must be applied only together with a
+reset or flush of the L2, because the filter forgets every region and drops
+every accepted request.
+
+=============  ===========  ===============================  ======================================  ================================
+Pin            Clock        Clears                           Ports during and after                  Timing
+=============  ===========  ===============================  ======================================  ================================
+``rst_n``      ``clk``      every region, queue, victim,     ``snoop_ready``, ``local_ready`` and    ``func``: 1111 ps to the
+                            counter and register but the     every output valid low by the third     synchronizers, no hold check;
+                            register port                    ``clk`` edge; readies rise once every   ``shift``: 10 ns, straight to
+                                                             bank has swept its 256 sets (about 260  the registers
+                                                             cycles), and ``STATUS`` bit 0 then
+                                                             reads 1
+``reg_rst_n``  ``reg_clk``  the register port; an access in  ``reg_ack`` low; a request is taken in  ``func``: 4000 ps to the
+                            flight ends without an           the first cycle after release           synchronizer, no hold check;
+                            acknowledge                                                              ``shift``: 10 ns
+=============  ===========  ===============================  ======================================  ================================
+
+A request accepted in the first cycle after the readies rise is processed
+normally. The register reset leaves the core domain, its counters and the
+control register as they were. In test mode both synchronizers are bypassed
+(see `Scan`_). The interface specification (Centaury-SF interface), section
+Resets, states what each reset does in full.
 
 Power hookup
 ------------
 
-The block's supply pins are the M9 straps of its M8 and M9 mesh, and the chip
-grid must connect to every one of them. The static IR target of 3% a rail
-covers the drop from those pins down to the cells, and the chip's own drop
-above them is not part of it. The 32 SRAMs are counted at 3 mW each, 96 mW in
-all. The workload run gives 198.6 mW for the whole block at the typical
-corner, SRAMs included (run freeze-e).
+The block's supply pins are the M9 straps of its M8 and M9 mesh, 1.6 um wide
+at 20 um pitch for each net, and the chip grid must connect to every one of
+them. The static IR target of 3% a rail covers the drop from those pins down
+to the cells, and the chip's own drop above them is not part of it. The drops
+of the two levels add, so the target is split between them as below. The 32
+SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 198.6 mW
+for the whole block at the typical corner, SRAMs included (run freeze-e).
+
+===========  ========  ===========================  ==============================================
+Level        Share     Static drop                  Fed at
+===========  ========  ===========================  ==============================================
+``sf_top``   2%        1.91% (run freeze-e)         every M9 strap, the block's supply pins
+``sf_bank``  1%        0.34% (run freeze-d)         the 465 points where the top's M8 straps cross
+                                                    the bank's M5 straps (248 ``VDD``, 217 ``VSS``)
+sum          3%        2.25%
+===========  ========  ===========================  ==============================================
+
+The top's M8 straps cross every bank at 9.6 um pitch for each net, ``VDD`` and
+``VSS`` 4.8 um apart, and reach the bank's M5 straps (0.12 um at 2.976 um
+pitch) through via stacks of up to eight rows of cuts. The bank's own sign-off
+run is fed only at those crossings, not along whole straps, so the drop along
+its M5 straps counts in its 1%. The points are written by the bank's floorplan
+step into ``build/sf_bank/power_sources.toml``, which the bank's sign-off
+configuration reads.
 
 Scan
 ----
 
 The block has 20 scan chains, two for each bank and four for the top level,
-mapped to ``scan_in`` and ``scan_out`` as the interface specification lists.
-``scan_en`` selects shift and is timed at 100 MHz. ``test_mode`` must be high
-throughout test. It drives the internal resets straight from the reset pins and
-holds every clock gate open, so the tester controls every flop. Each bank's
-chains hold 1,778 and 1,777 flops, and the top's 813, 812 and 813 on ``clk``
-and 48 on ``reg_clk``. Every ASAP7 scan flop inverts, so a chain of odd length
-delivers its pattern inverted.
+on ``scan_in`` and ``scan_out``. ``scan_en`` selects shift and is timed at
+100 MHz. ``test_mode`` must be high throughout test. It drives the internal
+resets straight from the reset pins and holds every clock gate open, so the
+tester controls every flop. The lengths below were counted in the chain lists
+of the final layouts of runs freeze-d (bank) and freeze-e (top).
+
+=============================  ===========================  ===========  =====================
+Chains                         ``scan_in``, ``scan_out``    Clock        Flops in each chain
+=============================  ===========================  ===========  =====================
+``u_bank0`` to ``u_bank7``     bits 2b and 2b+1 of bank b   ``clk``      1,778 and 1,777
+top level                      bits 16, 17 and 18           ``clk``      813, 812 and 813
+top level, register port       bit 19                       ``reg_clk``  48
+=============================  ===========================  ===========  =====================
+
+That is 30,926 flops in all, and the longest chain takes 1,778 shift cycles,
+17.8 us at 100 MHz. Every ASAP7 scan flop inverts, so a chain of odd length
+(1,777 and 813) delivers its pattern inverted.
 
 What the L2 must do
 -------------------
 
 The filter is correct only if the L2 keeps the rules in the interface
-specification, section L2's side. The ones that most affect integration are
-these:
+specification (Centaury-SF interface), section L2's side, which lists them in
+full. These are the ones that most affect integration:
 
-* ``backinv_ready`` and ``decision_ready`` must never wait on the filter's
-  other interfaces or on the ring, or the ports can deadlock.
-* A back-invalidate may be accepted only once the line has left the L2 with its
-  dirty data written back.
-* A back-invalidate of a line with a decided miss cancels that miss, and the L2
-  repeats the lookup later.
-* Local operations on one region must be sent in program order.
+.. list-table::
+   :header-rows: 1
 
-The interface specification also lists a known limitation, an evict that
-crosses a back-invalidate of the same line, which the filter does not guard
-against yet.
+   * - Rule
+     - If it is broken
+   * - ``backinv_ready`` and ``decision_ready`` never wait on the filter's
+       other interfaces or on the ring
+     - the ports can deadlock
+   * - a back-invalidate is accepted only once the line has left the L2, its
+       dirty data written back
+     - the L2 keeps a line that the filter no longer counts, and a snoop to it
+       can be answered 0
+   * - a back-invalidate of a line with a decided miss cancels that miss, and
+       the lookup is repeated later
+     - the L2 keeps a line of a region that the filter has replaced
+   * - local operations on one region are sent in program order
+     - a region's count or state can end wrong
+   * - every miss lookup is followed by exactly one fill or one evict of that
+       line, unless a back-invalidate cancels it
+     - the region's count stays too high or too low
+
+Fills and evicts that the L2 sent before it accepted the last back-invalidate
+of their region are ignored by the filter, as the interface specification
+gives in section Stale fills and evicts.
