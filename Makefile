@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures \
-        route-bank route-top views-bank flat-timing clock-figures target-checks outline-check bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check bench four-state scan-shift equiv-bank early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -25,6 +25,11 @@ routed-pictures: runs/sf_bank_routed.png runs/sf_top_routed.png
 route-bank: $(BUILD)/sf_bank/final.def
 route-top: $(BUILD)/sf_top/final.def
 views-bank: $(BUILD)/sf_bank/views/sf_bank.lef
+
+# hand-off views of both final levels (GDS, LEF, Liberty, netlist, SPEF, SDC
+# and pin list); update-views copies the LEF, Liberty, SDC and pin lists into
+# views/ to be committed
+handoff: $(BUILD)/handoff/manifest.txt
 
 # flat timing across both levels, clock insertion delay and skew, and the
 # targets that sign-off does not measure, on both final layouts
@@ -80,21 +85,24 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
-# Full sign-off, bank first. Each level is rebuilt to its final layout before
-# its run; the top's run reads the bank's views. The project's own checks
-# follow on both final layouts.
+# Full sign-off, bank first. Each level is rebuilt to its final layout. With
+# a patch in eco/, the bank's layout is the ECO's base, the ECO stage edits it,
+# and both levels are signed off by their ECO configurations, the top on the
+# ECO bank's views. The hand-off views are built before the sign-off runs,
+# which compare the committed views with them. The project's own checks follow
+# on both final layouts.
 signoff:
 	@echo "signoff: bank layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-bank views-bank
-	@echo "signoff: bank sign-off from $$(date -u +%T)"
-	$(call signoff_full,sf_bank)
+	$(MAKE) --no-print-directory route-bank views-bank $(if $(ECO_PATCHES),eco)
 	@echo "signoff: top layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory route-top handoff
+	@echo "signoff: bank sign-off from $$(date -u +%T)"
+	$(call signoff_full,$(BANK_CONFIG))
 	@echo "signoff: top sign-off from $$(date -u +%T)"
-	$(call signoff_full,sf_top)
+	$(call signoff_full,$(TOP_CONFIG))
 	@echo "signoff: project checks from $$(date -u +%T)"
 	$(MAKE) --no-print-directory flat-timing clock-figures target-checks scan-shift four-state
 	@echo "signoff: done at $$(date -u +%T)"
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/eco_base $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/eco_base $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff

@@ -265,3 +265,6 @@ model_run = bash model/run.sh
 
 # ECO on the routed bank
 include tools/eco.mk
+
+# hand-off views
+include tools/handoff.mk
