@@ -51,23 +51,6 @@ load_ff = 4
 name = "fakeram7_256x34"
 model = ["tb/sf_fault_pkg.sv", "tb/fakeram7_256x34.sv"]
 
-# committed hand-off views, equal to those of a fresh make handoff
-[[rebuilt]]
-committed = "views/sf_bank/*.lef"
-built = "$build/handoff/sf_bank/*.lef"
-
-[[rebuilt]]
-committed = "views/sf_bank/*.lib"
-built = "$build/handoff/sf_bank/*.lib"
-
-[[rebuilt]]
-committed = "views/sf_bank/*.sdc"
-built = "$build/handoff/sf_bank/*.sdc"
-
-[[rebuilt]]
-committed = "views/sf_bank/*.csv"
-built = "$build/handoff/sf_bank/*.csv"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

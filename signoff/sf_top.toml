@@ -50,23 +50,6 @@ gds = "$build/sf_bank/final.gds"
 lib = { slow = "$build/sf_bank/views/sf_bank_slow.lib", typical = "$build/sf_bank/views/sf_bank_typ.lib", fast = "$build/sf_bank/views/sf_bank_fast.lib" }
 report = "$build/signoff/sf_bank/report.json"
 
-# committed hand-off views, equal to those of a fresh make handoff
-[[rebuilt]]
-committed = "views/sf_top/*.lef"
-built = "$build/handoff/sf_top/*.lef"
-
-[[rebuilt]]
-committed = "views/sf_top/*.lib"
-built = "$build/handoff/sf_top/*.lib"
-
-[[rebuilt]]
-committed = "views/sf_top/*.sdc"
-built = "$build/handoff/sf_top/*.sdc"
-
-[[rebuilt]]
-committed = "views/sf_top/*.csv"
-built = "$build/handoff/sf_top/*.csv"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -22,6 +22,12 @@ ifneq ($(ECO_PATCHES),)
 sf_bank_eco_RTL := $(sf_bank_RTL)
 sf_bank_RTL := $(addprefix $(BUILD)/eco_base/,$(sf_bank_eco_RTL))
 endif
+# the bank that the top's checks and hand-off take: the ECO bank where eco/
+# holds a patch, else the routed bank
+BANK_VARIANT := $(if $(ECO_PATCHES),eco,final)
+BANK_DIR := $(if $(ECO_PATCHES),$(BUILD)/sf_bank_eco,$(BUILD)/sf_bank)
+BANK_CONFIG := $(if $(ECO_PATCHES),sf_bank_eco,sf_bank)
+TOP_CONFIG := $(if $(ECO_PATCHES),sf_top_eco,sf_top)
 # The kit's later SIMPLE_RVT_FF release is left out, as the platform leaves it out.
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
@@ -121,11 +127,11 @@ $(BUILD)/sf_top/final.def: $(BUILD)/sf_bank/views/sf_bank.lef
 # flat timing of both final levels with their extracted wires, a session for
 # each mode and corner
 flat_timing = LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef" LIBS="$(call corner_libs,$(3)) $(SRAM_LIB)" \
-  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BUILD)/sf_bank/final.v \
-  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BUILD)/sf_bank/final.spef \
+  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
+  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
   SDC=constraints/sf_top_$(1).sdc MODE=$(1) CORNER=$(2) \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/flat/$(1)_$(2).txt scripts/flat_timing.tcl > /dev/null
-$(BUILD)/flat/summary.txt: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
+$(BUILD)/flat/summary.txt: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
 	mkdir -p $(BUILD)/flat
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
@@ -139,13 +145,13 @@ $(BUILD)/flat/summary.txt: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def 
 # The top alone takes the bank's LEF and timing views, and flat the bank stays
 # a module of its own.
 clock_figures = LEVEL=$(1) CORNER=$(2) \
-  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/views/sf_bank.lef)" \
-  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/views/sf_bank_$(3).lib)" \
-  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BUILD)/sf_bank/final.v \
-  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BUILD)/sf_bank/final.spef \
+  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank.lef)" \
+  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank_$(3).lib)" \
+  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
+  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
   SDC=constraints/$(if $(filter sf_bank,$(1)),sf_bank,sf_top)_func.sdc \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/clock/$(1)_$(2).txt scripts/clock_figures.tcl > /dev/null
-$(BUILD)/clock/summary.txt: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def $(BUILD)/sf_bank/views/sf_bank.lef \
+$(BUILD)/clock/summary.txt: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def $(BANK_DIR)/views/sf_bank.lef \
   scripts/clock_figures.tcl constraints/sf_top_func.sdc constraints/sf_bank_func.sdc
 	mkdir -p $(BUILD)/clock
 	@failed=0; \
@@ -186,7 +192,7 @@ floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1
 # The banks take scan_in[2k+1:2k], k the bank's number, and the top's own
 # chains keep their pin numbers.
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-$(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.def tests/sf_scan_shift_tb.sv
+$(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv
 	rm -rf $(BUILD)/scan_shift
 	mkdir -p $(BUILD)/scan_shift/models
 	awk '/^primitive/ { keep = !seen[$$2]++ } keep { print } /^endprimitive/ { keep = 0 }' $(CELL_MODELS) \
@@ -198,7 +204,7 @@ $(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.
 	  done; \
 	done
 	ls $(BUILD)/scan_shift/models/primitives.v $(BUILD)/scan_shift/models/[LRS]*.v > $(BUILD)/scan_shift/files.f
-	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BUILD)/sf_bank/final.v\n$(BUILD)/sf_top/final.v\ntests/sf_scan_shift_tb.sv" >> $(BUILD)/scan_shift/files.f
+	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_DIR)/final.v\n$(BUILD)/sf_top/final.v\ntests/sf_scan_shift_tb.sv" >> $(BUILD)/scan_shift/files.f
 	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
 	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank,final)/scan_chains.txt; \
 	  done) $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(call flow_results,sf_top,final)/scan_chains.txt)"; \
@@ -209,7 +215,7 @@ $(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BUILD)/sf_bank/final.
 	mv $@.run $@
 
 # floorplan, scan and Vt targets, held to each final layout
-final_check = ODB=$(call flow_results,$(1),final)/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),final))/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/final_check.log scripts/check_floorplan.tcl
 
 # equivalence of the placed bank with the RTL
