@@ -35,7 +35,7 @@ handoff: $(BUILD)/handoff/manifest.txt
 # targets that sign-off does not measure, on both final layouts
 flat-timing: $(BUILD)/flat/summary.txt
 clock-figures: $(BUILD)/clock/summary.txt
-target-checks: $(BUILD)/sf_bank/final.def $(BUILD)/sf_top/final.def outline-check
+target-checks: $(BANK_DIR)/final.def $(BUILD)/sf_top/final.def outline-check
 	$(call final_check,sf_bank)
 	$(call final_check,sf_top)
 
@@ -43,9 +43,9 @@ target-checks: $(BUILD)/sf_bank/final.def $(BUILD)/sf_top/final.def outline-chec
 # view in tests/cases refused
 PYTHON_EXE ?= python3
 outline_check = $(PYTHON_EXE) scripts/check_outline.py
-outline-check: $(BUILD)/sf_bank/views/sf_bank.lef
-	$(outline_check) $(BUILD)/sf_bank/views/sf_bank.lef
-	$(outline_check) $(BUILD)/sf_bank/final.def $(addprefix --lef ,$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef)
+outline-check: $(BANK_DIR)/views/sf_bank.lef
+	$(outline_check) $(BANK_DIR)/views/sf_bank.lef
+	$(outline_check) $(BANK_DIR)/final.def $(addprefix --lef ,$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef)
 	status=0; $(outline_check) tests/cases/outline_bad_block.lef > $(BUILD)/sf_bank/outline_bad.txt || status=$$?; \
 	  test $$status -eq 1 || { cat $(BUILD)/sf_bank/outline_bad.txt; echo "the bad view was not refused"; exit 1; }
 
@@ -70,7 +70,7 @@ model:
 CI_STEPS := bench-signoff place-bank equiv-bank early floorplan-check
 .PHONY: bench-signoff floorplan-check
 bench-signoff:
-	$(call signoff_only,sf_top,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	$(call signoff_only,$(TOP_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 floorplan-check: $(BUILD)/sf_bank/placed.def
 	$(call floorplan_check,sf_bank)
 

@@ -1,8 +1,8 @@
 Late change: victim selection prefers a valid way with good parity and a line count of zero before the pseudo-LRU way (patch -p1 at the repository root).
 
---- a/rtl/sf_victim_select.sv	2026-12-20 21:26:26.237148799 +0000
-+++ b/rtl/sf_victim_select.sv	2026-12-20 21:28:45.067142820 +0000
-@@ -4,22 +4,25 @@
+--- a/rtl/sf_victim_select.sv
++++ b/rtl/sf_victim_select.sv
+@@ -4,22 +4,25 @@ module sf_victim_select
  (
    input  logic [WAYS-1:0]                 way_valid,
    input  logic [WAYS-1:0]                 way_good,
@@ -31,7 +31,7 @@ Late change: victim selection prefers a valid way with good parity and a line co
    // way named by the pseudo-LRU bits
    assign plru_way[0] = !plru[0] && !plru[1];
    assign plru_way[1] = !plru[0] && plru[1];
-@@ -31,6 +34,8 @@
+@@ -31,6 +34,8 @@ module sf_victim_select
    always_comb begin
      if (free != '0) begin
        victim = free & (~free + 1'b1);

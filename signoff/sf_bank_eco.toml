@@ -64,3 +64,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# committed hand-off views, equal to those of a fresh make handoff
+[[rebuilt]]
+committed = "views/sf_bank/*.lef"
+built = "$build/handoff/sf_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/sf_bank/*.lib"
+built = "$build/handoff/sf_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/sf_bank/*.sdc"
+built = "$build/handoff/sf_bank/*.sdc"
+
+[[rebuilt]]
+committed = "views/sf_bank/*.csv"
+built = "$build/handoff/sf_bank/*.csv"
