@@ -9,7 +9,7 @@ space := $() $()
 # output folder, which a second build can move elsewhere
 BUILD ?= build
 THREADS := 4
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
