@@ -4,13 +4,15 @@
 # the RTL with the patches reversed. The ECO stage edits a copy of its routed
 # database, and the flow's last stages write the ECO bank's views from it.
 
-.PHONY: eco eco-base eco-synth eco-route eco-views eco-lef-check eco-lef-check-bad eco-equiv eco-signoff
+.PHONY: eco eco-base eco-synth eco-route eco-views eco-top-gds eco-lef-check eco-lef-check-bad eco-equiv eco-signoff
 
 ECO_OUT := $(BUILD)/sf_bank_eco
+TOP_ECO_OUT := $(BUILD)/sf_top_eco
 eco_base_results := $(call flow_results,sf_bank,final)
 eco_results := $(call flow_results,sf_bank,eco)
 
 eco: eco-route eco-views eco-lef-check eco-equiv
+eco-top-gds: $(TOP_ECO_OUT)/final.gds
 eco-base: $(BUILD)/sf_bank/final.def $(BUILD)/sf_bank/views/sf_bank.lef
 eco-synth: $(ECO_OUT)/synth.v
 eco-route: $(ECO_OUT)/final.def
@@ -107,6 +109,17 @@ $(ECO_OUT)/equiv/pass: $(ECO_OUT)/final.def tools/eqcheck_job.yaml $(sf_bank_eco
 	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
 	tail -n 5 $(ECO_OUT)/equiv/eqcheck.log
 	touch $@
+
+# the top's GDS again, with the ECO bank merged in place of the base
+# The top's layout stays as signed off. Only the bank cell in its GDS changes,
+# so the flow's merge runs again, as a variant of its own, on the final DEF.
+sf_top_eco_settings = BANK_VIEWS=$(CURDIR)/$(ECO_OUT)/views
+$(TOP_ECO_OUT)/final.gds: $(BUILD)/sf_top/final.def $(ECO_OUT)/views/sf_bank.lef
+	rm -rf $(foreach folder,results logs reports objects,$(BUILD)/sf_top/flow/$(folder)/asap7/sf_top/eco)
+	mkdir -p $(foreach folder,results logs reports objects,$(BUILD)/sf_top/flow/$(folder)/asap7/sf_top/eco) $(TOP_ECO_OUT)
+	cp $(call flow_results,sf_top,final)/6_final.def $(call flow_results,sf_top,final)/6_final.odb $(call flow_results,sf_top,eco)/
+	$(call flow_make,sf_top,eco) do-gds > $(TOP_ECO_OUT)/gds.log 2>&1 || { tail -n 30 $(TOP_ECO_OUT)/gds.log; exit 1; }
+	cp $(call flow_results,sf_top,eco)/6_final.gds $@
 
 endif
 

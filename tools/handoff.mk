@@ -59,8 +59,10 @@ $(BUILD)/%/handoff/abstract.done: $(BUILD)/%/handoff/constraints.done scripts/ha
 # the top's sessions read the bank's hand-off Liberty
 $(BUILD)/sf_top/handoff/constraints.done: $(BUILD)/sf_bank/handoff/liberty.done
 
-# the bank's views come from the ECO bank where there is one
+# the bank's views come from the ECO bank where there is one, and the top's
+# GDS holds that bank
 $(BUILD)/sf_bank/handoff/parasitics.done $(BUILD)/sf_bank/handoff/views.done: $(BANK_DIR)/final.def
+$(BUILD)/sf_top/handoff/views.done: $(TOP_GDS)
 
 # GDS and netlist as the final layout left them
 # The committed kinds name their generator first and never the writer, and the
@@ -69,7 +71,7 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef _pins.csv $(foreac
   $(foreach corner,$(HANDOFF_CORNER_NAMES),_$(corner).lib _$(corner).spef))
 $(BUILD)/%/handoff/views.done: $(BUILD)/%/handoff/liberty.done $(BUILD)/%/handoff/abstract.done $(BUILD)/%/final.def \
     scripts/check_views.tcl
-	cp $(call handoff_level_dir,$*)/final.gds $(HANDOFF)/$*/$*.gds
+	cp $(if $(filter sf_top,$*),$(TOP_GDS),$(call handoff_level_dir,$*)/final.gds) $(HANDOFF)/$*/$*.gds
 	cp $(call handoff_level_dir,$*)/final.v $(HANDOFF)/$*/$*.v
 	ls $(call handoff_files,$*) > /dev/null
 	tclsh scripts/check_views.tcl $(foreach kind,$(HANDOFF_COMMITTED),$(HANDOFF)/$*/*.$(kind))
