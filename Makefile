@@ -95,7 +95,7 @@ signoff:
 	@echo "signoff: bank layout from $$(date -u +%T)"
 	$(MAKE) --no-print-directory route-bank views-bank $(if $(ECO_PATCHES),eco)
 	@echo "signoff: top layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-top handoff
+	$(MAKE) --no-print-directory route-top $(if $(ECO_PATCHES),eco-top-gds) handoff
 	@echo "signoff: bank sign-off from $$(date -u +%T)"
 	$(call signoff_full,$(BANK_CONFIG))
 	@echo "signoff: top sign-off from $$(date -u +%T)"
@@ -105,4 +105,4 @@ signoff:
 	@echo "signoff: done at $$(date -u +%T)"
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/eco_base $(BUILD)/sf_top $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/eco_base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff

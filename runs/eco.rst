@@ -1,175 +1,165 @@
 Late ECO: zero-count victim preference on the routed bank
 ==========================================================
 
-Runs eco-base, eco-a and eco-b, on 2026-12-20, on the uncommitted tree over
-cad139e with the change in ``eco/zero_count_victim.patch`` applied to
-``rtl/``. The change replaces the gates of ``u_update.u_victim_select`` in the
-routed bank and leaves every other cell where it was.
+The architecture's one change after the RTL freeze makes victim selection take
+a valid way with good parity and a line count of zero before the pseudo-LRU
+way. The RTL in ``rtl/`` carries the change, and ``eco/zero_count_victim.patch``
+holds it as a patch. The bank's signed-off layout is not rebuilt for it: the
+ECO replaces the gates of ``u_update.u_victim_select`` in the routed bank and
+leaves every other cell where it was. One hardened bank serves all eight
+instances, so the top's netlist and layout stay as signed off.
+
+The figures below are from run eco-c, on the tree of commit 2009812 (the ECO
+merged over the closure commit adf0ee1), unless a run is named. The release
+run repeats them from a clean checkout.
 
 Base
 ----
 
-The base is the bank's normal layout, built by ``make eco-base`` from
-``build/eco_base/rtl/``, a copy of the RTL with the patch reversed. Its DEF is
-byte for byte the one that ``route-bank`` gave on the tree before the patch
-was applied, two builds out of two. It is not the freeze-d layout, which was
-made before synthesis kept the victim select as a module. The victim select
-came out of the flow as 32 cells under its instance name: 28 gates of
-synthesis, two output buffers and two cells that the flow's repair had
-rebuilt (``remap3767``, ``remap3768``).
+``make eco-base`` (the bank's ``route-bank`` and ``views-bank`` whenever
+``eco/`` holds a patch) builds the base from ``build/eco_base/rtl/``, a copy of
+the RTL with the patch reversed, through the same flow at four threads. Its
+final DEF is byte for byte the one of the closure run (SHA-256 995ebe0c...
+for both, and for the integration run int-a before them), so the ECO starts
+from the signed-off bank.
 
-Three things in that layout were not as the synthesized netlist has them, and
-the ECO script had to find them by query:
+Synthesis keeps the victim select as a module with the ports of the text, so
+its gates carry the instance's name in the routed bank and the nets on its
+border keep the names of the parent. In the base the module's count inputs are
+read by no gate, but their nets are driven, since the forwarded count also
+feeds the next-state logic.
 
-* The net of ``plru[0]`` (``_06207_``) is gone. Repair had taken out its
-  inverter and fed the loads from the flop's ``QN`` (``_02622_``). The script
-  follows the base netlist from the lost net to the first net that is still
-  there and, since the way leads through an inverter, gives the new gates an
-  inverter of their own (``eco_plru_0_``).
-* A parent gate, ``_13933_``, reads ``u_update.u_victim_select/_07_``, a net
-  inside the module. The first ECO run stopped there (``FLW-0814``). The
-  script now keeps every cell under the instance name that drives a parent
-  load, with its fan-in as far as the module's outputs. That keeps ``_32_``
-  and the two output buffers ``rebuffer441`` and ``rebuffer454``.
-* The count inputs are read by no old gate. Their nets are found by the names
-  of the instance's port list in the base netlist.
+The ECO stage
+-------------
 
-Timing
-------
+``scripts/eco_victim_select.tcl`` runs as a variant of the flow on the base's
+routed database:
 
-In eco-a the new gates came from the patched RTL synthesized as the base is,
-with the 60 ps margin on the SRAM loop. They routed clean, but the loop
-missed setup at SS by 33.5 ps, through five levels of the new priority logic
-(timed on the extracted wires of the flow, by ``scripts/eco_timing.tcl``):
+#. It reads the module ``sf_victim_select`` of the patched netlist
+   (``build/sf_bank_eco/synth.v``) and the base netlist's port list of the
+   instance.
+#. It finds the old gates by the instance name and the border nets by the
+   port list, and follows a net that repair has removed to the first net that
+   still stands. Every border net must be found, or the stage stops.
+#. It keeps an old cell that a parent gate reads (``_32_`` and one repair
+   buffer in eco-c), removes the other 29 and adds the 56 gates of the new
+   module, wired to the existing valid, parity, count, pseudo-LRU and output
+   nets. The parity trees, tag compares and SRAM read nets are not touched.
+#. Each new gate frees the filler sites of its own row around its place near
+   its fan-in. The new gates are placed with every other cell locked, and
+   fill is placed again.
+#. Only the nets whose pins changed are routed again, by incremental global
+   routing and detailed routing. No register is added, so the scan chains and
+   the clock tree stay as they are.
+#. The flow's last stages write the layout, netlist, parasitics and GDS of
+   the variant ``eco``, and ``make eco`` writes the ECO bank's views, compares
+   its LEF with the base's and proves its netlist equal to the patched RTL.
+
+The stage prints its summary (``build/sf_bank_eco/summary.txt``):
 
 .. code-block:: text
 
-   _13585_/Y (OR2x2_ASAP7_75t_SL)                               793.0 ^
-   u_update.u_victim_select/eco_063_/Y (AND3x1_ASAP7_75t_SL)    836.8 ^
-   u_update.u_victim_select/eco_064_/Y (NOR2x1_ASAP7_75t_L)     864.4 v
-   u_update.u_victim_select/eco_065_/Y (OA211x2_ASAP7_75t_SL)   913.6 v
-   u_update.u_victim_select/eco_067_/Y (AO32x1_ASAP7_75t_L)     959.5 v
-   u_update.u_victim_select/eco_077_/Y (AO331x1_ASAP7_75t_SL)  1012.3 v
-   ...
-   u_update.plru_write_bits[2]$_DFFE_PP_/D                     1282.9 v
-   slack (VIOLATED)                                             -33.5
+   ECO summary
+     cells removed: 29 (0 of them dead repeaters)
+     cells added: 56
+     cells resized: 0
+     fillers removed: 296
+     fillers added: 199
+     nets rerouted: 85 (51 of them new)
+     base: SRAM to update register setup at SS 157.3 ps, SRAM read setup at SS 147.1 ps
+     base: worst setup at SS 119.7 ps, worst hold at SS 26.9 ps, at FF 12.5 ps
+     ECO: SRAM to update register setup at SS 151.7 ps, SRAM read setup at SS 151.7 ps
+     ECO: worst setup at SS 119.7 ps, worst hold at SS 26.9 ps, at FF 12.4 ps
 
-Timing repair on the routed bank, with every other cell held by dont_touch
-and the sizes and threshold voltages of the new gates free, changed no cell
-(``RSZ-0062``). The cause is in synthesis: its estimate saw
-some 300 ps more spare in this loop than the routed bank has, so it built the
-victim select for area. In eco-b the ECO's synthesis takes a margin of 350 ps
-on the SRAM loop (``SRAM_LOOP_MARGIN``), and only the victim select's gates
-of that netlist go into the layout. A margin of 200 ps gave 35.5 ps on the
-loop. At 350 ps the module has 55 gates in place of 48, and the loop keeps
-its slack.
+No timing or hold repair was needed. The frozen check of sign-off counts 56
+cells added, 29 removed, none resized or moved and 112 nets rerouted, the
+script's 85 and the neighbours that the router moved to make way.
 
-Result
-------
+Before and after
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - eco-base
-     - eco-a
-     - eco-b
-   * - SRAM to update register setup at SS, flow's timing, ps
-     - +53.1
-     - -33.5
-     - +52.8
-   * - worst setup at SS, flow's timing, ps
-     - +49.0
-     - -39.9
-     - +42.5
-   * - worst hold at SS and at FF, flow's timing, ps
-     - +35.8, +13.4
-     -
-     - +35.8, +13.4
-   * - worst SRAM read path at SS, sign-off, ps
-     - +59.8
-     -
-     - +65.5
+     - Base (closure run)
+     - ECO (eco-c)
+   * - SRAM read to update register setup at SS, flow's extraction, ps
+     - +157.3
+     - +151.7
    * - worst setup at SS, sign-off, ps
-     - +59.8
-     -
-     - +58.1
-   * - worst hold, sign-off, ps
-     - +13.7
-     -
-     - +13.7
-   * - gates removed, added, resized
-     -
-     - 29, 49, 0
-     - 29, 56, 0
-   * - fillers removed, added
-     -
-     - 300, 244
-     - 341, 240
-   * - nets rerouted (ECO script, sign-off)
-     -
-     - 79
-     - 86, 113
-   * - router violations
-     - 0
-     - 0
-     - 0
+     - +129.0
+     - +129.9
+   * - worst hold at FF, sign-off, ps
+     - +12.7
+     - +12.7
+   * - synthesized cells of the bank
+     - 11,832
+     - 11,770 (the patched netlist)
+   * - placed cells (sign-off)
+     - 15,573
+     - 15,600
+   * - die, um
+     - 93.744 x 74.4
+     - 93.744 x 74.4, every pin in place
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+   * - IR drop
+     - 0.35%
+     - 0.35%
 
-The sign-off figures of eco-base are from ``--only slack`` on
-``signoff/sf_bank.toml``. In eco-b the worst setup path runs from
-``u_update.update_valid`` through the count adder to
-``u_update.update_word[0]``. It touches no new gate, but the forwarded count
-bits now also drive the zero-count detect. The frozen check counts 56 cells
-added, 29 removed, none resized or moved, and 113 nets rerouted, the 86 of
-the script and those that the router moved to make way. The ECO bank's LEF
-has the base's outline and all 174 pins in place (``make eco-lef-check``),
-and the ECO netlist is equivalent to the patched RTL (``make eco-equiv``).
+The SRAM loop keeps 151.7 ps after the change, above the 60 ps that the plan
+reserved for it.
 
-Sign-off
---------
-
-``signoff run signoff/sf_bank_eco.toml`` on eco-b passed every layout,
-timing, equivalence and frozen check, and failed the bench:
-
-.. code-block:: text
-
-   PASS  frozen       7 of 7 items passed, 58 s
-   PASS  equiv        6 of 6 items passed, 79 s
-   PASS  slack        36 of 36 items passed, 190 s
-   PASS  rtl          6 of 6 items passed, 811 s
-   FAIL  bench        10 of 15 items passed, 672 s
-           fail run/test=live_victim: BENCH FAIL at 1046.392 ns, edge 941 (live_victim): decision with tag 20 that no lookup waits for
-
-The bench and its reference model in this tree still follow the old rule, so
-the bench, coverage, mutant and gate-level checks failed with it. They change
-with the RTL in a change of their own. A second run on the same layout, in a
-copy of this tree with that change's reference model and bench as they stood
-then, passed the bench, coverage and gate-level checks and failed the mutants
-alone:
-
-.. code-block:: text
-
-   PASS  bench        15 of 15 items passed, 942 s
-   PASS  coverage     3 of 3 items passed, 1021 s
-   PASS  gatesim      24 of 24 items passed, 1124 s
-   FAIL  mutants      1 of 2 items passed, 1417 s
-           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
-
-Six of the survivors sit in ``rtl/sf_plru_array.sv``, whose bits now pick a
-victim less often. That run wrote the ECO bank's rows of ``signoff.csv``.
-
-Two things in the frozen check went otherwise than planned. The removed
-fillers are not cells to it, so listing them under its exceptions failed its
-item ``listed`` (300 names that match no change), and the exceptions now name
-the removed gates alone. The first window for the fillers held every new
-place at once and cleared 3,260 fillers; each new gate now clears its own
-row about its place, 341 in all.
-
-Not checked
+Equivalence
 -----------
 
-The top was not laid out or signed off again with the ECO bank's views, and
-flat timing was not rerun. The ECO bank is not signed off until the bench
-change lands and its mutant score is back at 85%. The base keeps 59.8 ps on the SRAM loop by
-sign-off, under the 60 ps that the plan keeps for the change, since the
-victim select has stood as a module.
+The project's own run (``make eco-equiv``) proves the ECO netlist equivalent
+to the patched RTL. Sign-off's ``equiv`` compares the ECO netlist with the
+resynthesized patched RTL and ``rtl`` with the RTL; both pass. The LEF of the
+ECO bank equals the base's in outline and all 174 pins (``make
+eco-lef-check``), and the comparison fails on the moved pin of
+``tests/cases/lef_pin_moved``.
+
+What failed on the way
+----------------------
+
+Runs eco-a and eco-b, on an earlier base made before the bank's repair kept
+60 ps of setup slack:
+
+* The net of ``plru[0]`` was gone: repair had removed its inverter and fed the
+  loads from the flop's ``QN``. The script follows the base netlist from a
+  lost net to the first net that stands, and gives the new gates an inverter
+  of their own where the way leads through one.
+* A parent gate read a net inside the module, and the first run stopped there
+  (``FLW-0814``). The script now keeps every old cell that drives a parent
+  load, with its fan-in up to the module's outputs.
+* With the new gates synthesized as the base is, the loop missed setup at SS
+  by 33.5 ps through five levels of the new priority logic, and timing repair
+  of the new gates alone changed nothing (``RSZ-0062``). Synthesis saw some
+  300 ps more spare in that loop than the routed bank has, so it built the
+  victim select for area. The ECO's synthesis now takes a margin of 350 ps on
+  the SRAM loop, and only the victim select's gates of that netlist go into
+  the layout.
+* Removed fillers are no cells to the frozen check, so listing them under its
+  exceptions failed its item ``listed``. The exceptions name the removed gates
+  alone, with the reason in ``signoff/sf_bank_eco.toml``.
+* One window for all new places cleared 3,260 fillers. Each new gate now
+  clears its own row about its place.
+
+Sign-off of eco-c
+-----------------
+
+``signoff run signoff/sf_bank_eco.toml`` passed 30 checks, ``frozen`` among
+them, and failed only ``record``, because ``runs/signoff.csv`` had no row of
+the ECO bank yet. The release run writes it.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 63 s
+           note: placement: frozen.except allows 29 changes
+   PASS  equiv        6 of 6 items passed, 70 s
+   PASS  slack        36 of 36 items passed, 133 s
+   PASS  rtl          7 of 7 items passed, 770 s
+   PASS  mutants      2 of 2 items passed, 1053 s

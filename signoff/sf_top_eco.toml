@@ -8,7 +8,7 @@ build = "build"
 [files]
 synth = "$build/sf_top/synth.v"
 def = "$build/sf_top/final.def"
-gds = "$build/sf_top/final.gds"
+gds = "$build/sf_top_eco/final.gds"
 
 [[mode]]
 name = "func"
