@@ -194,8 +194,9 @@ again under load.
      - The RTL in the tree takes the change. The top gets an ECO
        configuration that reads the patched RTL and the ECO bank's GDS, LEF,
        Liberty views and sign-off report.
-     - planned: sign-off of the top's ECO configuration, and flat timing run
-       again with the ECO bank's parasitics
+     - sign-off of the top's ECO configuration, and flat timing run again
+       with the ECO bank's netlist and parasitics, in the release run
+       (README, section Status)
    * - E3
      - The routed bank has no free site, and removed cells fail the frozen
        placement. The freeze layout holds about 77,000 fillers, so the first
@@ -208,8 +209,9 @@ again under load.
        are rerouted. The bank's ECO configuration keeps outline, pins, pin
        order, clock tree and placement in its frozen section, with the
        removed fillers and gates listed as exceptions with a reason.
-     - planned: sign-off of the bank's ECO configuration with its frozen
-       section
+     - sign-off of the bank's ECO configuration with its frozen section
+       (runs eco-c and the release run): 56 cells added, 29 removed, none
+       moved
    * - E4
      - Copying the fan-in cones of the changed registers duplicates the
        loop's parity and compare logic. Through the hit signal the cones of
@@ -221,12 +223,13 @@ again under load.
      - The patch is taken at the victim select's inputs. The existing valid,
        parity and forwarded count nets are reused and only the selection
        gates are replaced.
-     - planned: the ECO record, with cells added, removed and resized, nets
-       rerouted, and the SRAM loop's slack before and after
+     - the ECO record (Late ECO: zero-count victim preference on the routed
+       bank): 29 gates replaced by 56, none resized, 112 nets rerouted, the
+       SRAM loop at +157.3 ps before and +151.7 ps after
 
 The bench runs in the last column pass on the RTL (Centaury-SF
-verification, section Results). Rows E2 to E4 name runs of the ECO flow that
-have not been made yet. Row R8 rests on the bank's placement and
+verification, section Results). Rows E2 to E4 rest on the ECO runs,
+whose record is in ``runs/``. Row R8 rests on the bank's placement and
 routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
 R9 on the sign-off IR runs, which read 0.34% on the bank fed at the stack
 points (run freeze-d) and 1.91% on the top (run freeze-e).

@@ -278,34 +278,36 @@ Clock insertion delay and skew
 Each bank has its own clock tree from its ``clk`` pin, and the bank's
 insertion delay is what the top balances to. The top's tree brings ``clk`` to
 the eight bank pins that much earlier than to its own flops, so that a bank's
-registers and the top's flops see the same edge together. The SRAM clock pins
-are driven by a buffer of their own and see the edge after the registers
-around them. ``reg_clk`` reaches only the top's register port.
+registers and the top's flops see the same edge together. The bank's SRAM
+clock pins hang on buffers of their own beside the leaf buffers of the
+registers, so they see the edge with the registers and the bank's timing
+views give the top the registers' insertion delay. ``reg_clk`` reaches only
+the top's register port.
 
-The figures below are from run clock-a (``make clock-figures``) on the freeze
-layouts, with extracted wires and propagated clocks. Each is a sink's arrival
-from the block's clock pin, in ps, midway between the early and late arrival,
-given as the minimum, mean and maximum over the sinks.
+The figures below are from ``make clock-figures`` on the layouts of the ECO
+build (run eco-c, the same as the release run), with extracted wires and
+propagated clocks. Each is a sink's arrival from the block's clock pin, in ps,
+midway between the early and late arrival, given as the minimum, mean and
+maximum over the sinks.
 
 =================================  ======  =====================  =====================
 Sinks                              Count   SS                     FF
 =================================  ======  =====================  =====================
-``clk``, top registers             2,438   383.0, 392.8, 411.0    229.6, 237.3, 245.6
-``clk``, bank registers, flat      28,440  348.4, 358.4, 371.5    205.2, 213.4, 226.6
-``clk``, SRAMs, flat               32      395.5, 404.1, 416.7    233.3, 241.1, 252.8
-``clk``, bank clock pins           8       169.4, 174.5, 179.9    99.5, 104.2, 108.5
-``clk``, bank alone, registers     3,555   188.0, 192.8, 200.5    109.7, 113.1, 121.9
-``reg_clk``, top registers         48      298.2, 299.1, 299.7    187.8, 188.2, 190.1
+``clk``, top registers             2,438   386.5, 396.1, 400.5    230.1, 236.2, 239.1
+``clk``, bank registers, flat      28,440  376.1, 392.6, 414.0    222.5, 235.8, 253.1
+``clk``, SRAMs, flat               32      380.9, 394.8, 412.1    227.3, 239.2, 254.5
+``clk``, bank clock pins           8       190.3, 201.5, 216.3    113.3, 121.9, 134.1
+``clk``, bank alone, registers     3,555   195.0, 200.1, 206.5    113.1, 117.8, 122.7
+``clk``, bank alone, SRAMs         4       199.9, 202.4, 204.7    118.0, 121.2, 124.2
+``reg_clk``, top registers         48      293.3, 294.1, 295.9    184.4, 184.9, 187.5
 =================================  ======  =====================  =====================
 
-Across the whole block ``clk`` has 62.6 ps of skew at SS and 40.5 ps at FF
-over all registers. The port budgets of the bank allow 30 ps between the
-top's flop and the bank's register on a path across a bank pin. On the freeze
-layouts that skew is 47.2 ps at SS and 32.7 ps at FF, because the banks'
-registers are clocked 34.4 ps (SS) before the top's flops on average. Flat
-timing still meets setup and hold on those paths. The top's tree is to be
-rebalanced so that the bank pins arrive later, and the table will be
-refreshed from that layout.
+The bank alone has 11.6 ps of skew over its registers at SS and 9.6 ps at FF.
+The port budgets allow 30 ps between the top's flop and the bank's register on
+a path across a bank pin. Over the 33,780 such paths that skew is at most
+22.5 ps at SS and 19.3 ps at FF, and ``make clock-figures`` fails beyond
+30 ps. On the freeze layouts, where the SRAMs were clocked 45 ps after the
+bank's registers, it was 47.2 ps at SS (run clock-a).
 
 Power hookup
 ------------
