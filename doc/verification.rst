@@ -230,7 +230,8 @@ Test plan
        the update register, a count raised from 0 by a lookup still there, a
        zero-count way with a parity fault passed over for the next one, and
        all four ways at count 0, where way 0 is taken and then the lower of
-       the two zero-count ways left.
+       the two zero-count ways left. Last, a victim whose tag has bits 8 to 25
+       set must be walked and compared at issue with its whole tag.
      - R2, S2, S5, E1
    * - ``same_set``
      - Lookups, fills and evicts streamed to one set on consecutive cycles and
@@ -282,7 +283,9 @@ Test plan
        the first fault until cleared, ``STATUS`` bit 1 follows it and
        ``PARITY`` counts. Unknown snoop types among known ones answer 2 in
        order in every bank, with lookups of the same bank beside them so that
-       the snoops queue, and with responses held back and released.
+       the snoops queue, and with responses held back and released. Last, a
+       miss in a set whose only good way is way 0 must still take it and make
+       its region a live victim.
      - R7
    * - ``backpressure``
      - Random ``response_ready``, ``decision_ready`` and ``backinv_ready``, each
@@ -346,7 +349,7 @@ which passed every check it ran.
        back-invalidates, 4,385 edges
    * - ``live_victim``
      - pass
-     - 118 stale fills and evicts ignored, 1,552 back-invalidates, 13,972
+     - 118 stale fills and evicts ignored, 1,568 back-invalidates, 14,209
        edges
    * - ``same_set``
      - pass
@@ -379,6 +382,11 @@ after either reset.
    * - Mutants in control logic
      - 19 of 20 caught (95%, at least 70%), one more proved equivalent and one
        set aside
+
+With the cases for way 0 as the only good way and for a victim with the upper
+tag bits set, ``signoff run signoff/sf_top_eco.toml --only
+lock,design,bench,coverage,mutants`` gives the same coverage and mutant figures,
+with the three survivors listed below.
 
 With the runs as first brought up to date, nine mutants over all modules and
 six in control logic survived (21 of 30 and 14 of 20 caught). The runs then
@@ -443,6 +451,13 @@ it, made under ``build/`` only.
    * - the register port starting an access while ``reg_ack`` is high
      - ``backpressure``
      - ``reg_ack`` rose while ``reg_req`` was low
+   * - victim select reporting no way found when way 0 is the only good way
+     - ``errors``
+     - no back-invalidate of the victim in way 0, and the walk never ends
+   * - tag bit 18 written as 0 into the victim buffer
+     - ``live_victim``
+     - a decision for a lookup that must wait, and back-invalidates that no
+       live victim holds
 
 The late change (zero-count victim preference) reworked three parts of the
 bench. The stale cases of ``live_victim`` had brought the other ways of their

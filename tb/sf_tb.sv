@@ -1332,6 +1332,41 @@ module sf_tb;
     end
 
     zero_count_victims();
+
+    // Victim with the upper tag bits set. The tags above are all small, so
+    // here regions 3ffff01 to 3ffff04 (hex) hold a line each in set 125 of
+    // bank 6 and region 3ffff05 replaces one of them. The back-invalidates
+    // and the issue compare of a lookup of the victim's region must see the
+    // whole tag.
+    begin
+      logic [TAG_BITS-1:0] victim_tag;
+      int way;
+      for (int t = 26'h3ff_ff01; t <= 26'h3ff_ff04; t++) begin
+        fetch(at(6, 125, t, 0), 0, 2'd0, 1);
+      end
+      settle();
+      way = bench.model.choose_way(6, 125);
+      victim_tag = bench.model.way_tag[6][125][way];
+      hold_backinvs();
+      send_local(at(6, 125, 26'h3ff_ff05, 0), OP_READ_LOOKUP, 2'd0, 1);
+      send_local(at(6, 125, int'(victim_tag), 2), OP_READ_LOOKUP, 2'd0, 1);
+      wait_edges(60);
+      expect_live_victim(at(6, 125, int'(victim_tag), 0));
+      if (bench.lookups.size() != 1) begin
+        fail($sformatf("the lookup of victim region %h did not wait for its walk: %s", victim_tag, bench.owed_text()));
+      end
+      if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== {victim_tag, 8'd125, 3'd6}) begin
+        fail($sformatf("victim with upper tag bits: back-invalidate valid %b of line %h, expected line 0 of region %h",
+                       backinv_valid, backinv_addr, {victim_tag, 8'd125, 3'd6}));
+      end
+      receivers_ready();
+      wait_answered();
+      send_local(at(6, 125, int'(victim_tag), 2), OP_FILL, 2'd0);
+      send_local(at(6, 125, 26'h3ff_ff05, 0), OP_FILL, 2'd0);
+      settle();
+      send_snoop(at(6, 125, int'(victim_tag), 5), SNOOP_READ, 1);
+      wait_quiet();
+    end
   endtask
 
   // Victims chosen by their line count. Each case has a bank of its own, so
@@ -2125,6 +2160,28 @@ module sf_tb;
     response_percent = 60;
     wait_answered();
     response_percent = 100;
+
+    // Way 0 the only good way. In set 60 of bank 4 region 110 holds a line
+    // in way 0, and the free ways 1 to 3 take parity faults. A miss of
+    // region 111 must still take way 0 and make region 110 a live victim.
+    fetch(at(4, 60, 110, 0), 0, 2'd1, 1);
+    settle();
+    for (int way = 1; way <= 3; way++) begin
+      inject(4, 60, way, 4 + way);
+    end
+    wait_quiet();
+    hold_backinvs();
+    send_local(at(4, 60, 111, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(40);
+    expect_live_victim(at(4, 60, 110, 0));
+    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== {26'd110, 8'd60, 3'd4}) begin
+      fail($sformatf("way 0 the only good way: back-invalidate valid %b of line %h, expected line 0 of region %h",
+                     backinv_valid, backinv_addr, {26'd110, 8'd60, 3'd4}));
+    end
+    receivers_ready();
+    send_local(at(4, 60, 111, 0), OP_FILL, 2'd0);
+    wait_quiet();
   endtask
 
   bit registers_done = 1'b0;
