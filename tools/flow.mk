@@ -29,7 +29,9 @@ BANK_DIR := $(if $(ECO_PATCHES),$(BUILD)/sf_bank_eco,$(BUILD)/sf_bank)
 BANK_CONFIG := $(if $(ECO_PATCHES),sf_bank_eco,sf_bank)
 TOP_CONFIG := $(if $(ECO_PATCHES),sf_top_eco,sf_top)
 TOP_GDS := $(if $(ECO_PATCHES),$(BUILD)/sf_top_eco/final.gds,$(BUILD)/sf_top/final.gds)
-# The kit's later SIMPLE_RVT_FF release is left out, as the platform leaves it out.
+# The kit's SIMPLE_RVT_FF file under its first release's name is a link to
+# its later release. The timer warns about a timing group of its XOR and XNOR
+# cells (STA-1122), and every A to Y arc of those cells is still timed at FF.
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
 slow_libs = $(foreach vt,$(1),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
