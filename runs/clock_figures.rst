@@ -178,8 +178,21 @@ figure:
    * - the top's SPEF on the bank
      - ``CLOCK ERROR: the clock net at u_local_queue.g_entry[0].entry[0]$_DFF_P_/CLK has no extracted wires``
 
-The budget check itself failed on the freeze layouts above. No layout has
-passed it yet.
+The budget check itself failed on the freeze layouts above.
+
+The fix
+-------
+
+The banks' registers were clocked early because the SRAM clock pins hung one
+buffer below a leaf of the bank's tree and saw the edge 45 ps after the
+registers. The bank's timing view then gave the top that later arrival as
+the bank's insertion delay, and the top's tree balanced its flops to it. Each
+SRAM's clock buffer now hangs beside the leaf buffer, on the net that drives
+it. In run sram-a (a worktree over da3ee0a) the bank's SRAMs came at
+204.4 ps against 197.1 ps mean at the registers (SS), and flat the budget
+check passed with 24.2 ps at SS and 16.6 ps at FF. The closure run closure-a
+passed it with 22.5 ps at SS and 19.3 ps at FF, and its full table of figures
+is in the closure record.
 
 Not run
 -------

@@ -3,7 +3,8 @@ Runs
 
 Every run so far, on 2026-12-20, the placement runs on the uncommitted tree
 over c4e574a, the routing runs over 3c3c7e9, and the runs of the bank layout
-record and the ECO runs over cad139e. The placed figures are timed
+record and the first ECO runs over cad139e. Later rows name their commit or
+build. The placed figures are timed
 with ideal clocks and wires estimated from the placement. The routed figures
 are timed with the built tree and extracted wires, by sign-off where it ran,
 else by the flow's own report. The SRAM has a typical view only and the top
@@ -434,6 +435,59 @@ cells, taps and fillers apart.
      - 0
      - 6,950 (die)
      - 15,690 placed
+   * - sram-a
+     - both
+     - final layouts with the SRAM clock buffers beside the leaf buffers and
+       60 ps of setup margin in the bank's repair; clock figures only
+     - +98.2 (flow)
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - int-a
+     - both
+     - final layouts and project checks of adf0ee1, no sign-off
+     - +119.4 (flat)
+     - 0
+     - +12.5 (flat)
+     - bank 1 edge, top 0
+     -
+     -
+     -
+   * - closure-a
+     - both
+     - clean make signoff at adf0ee1; SIGNOFF PASS on both levels
+     - bank +129.0, top +121.2
+     - 0
+     - bank +12.7, top +13.5
+     - bank 1 edge, top 0
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 15,573 and 19,478 placed
+   * - eco-c
+     - both
+     - ECO of the zero-count victim rule on the closure bank, views, the
+       top's GDS merged again, project checks; the bank's sign-off
+     - bank +129.9
+     - 0
+     - bank +12.7
+     -
+     - 0
+     - 6,974.6 (die)
+     - 15,600 placed
+   * - release-pre
+     - both
+     - layouts of 059e758 from a clean checkout; the bank's whole sign-off and
+       the top's figure checks with --record
+     - bank +129.9, top +121.2
+     - 0
+     - bank +12.7, top +13.5
+     -
+     - 0
+     -
+     -
 
 Records
 -------
@@ -486,8 +540,12 @@ Records
      - the bank's core a row above the die's south edge, the SRAM row's
        height, the screens under and beside the SRAM row and the global
        routing reserve
+   * - ``closure.rst``
+     - int-a, closure-a
+     - the clean sign-off of both levels at the closure commit, with the
+       clock figures and the defects of the first pass
    * - ``eco.rst``
-     - eco-base, eco-a, eco-b
+     - eco-base, eco-a to eco-c, release-pre
      - the late zero-count victim ECO on the routed bank: its base, the
        border nets that repair had changed, and the synthesis margin of the
        new gates
