@@ -177,8 +177,10 @@ runs/%_placed.png: $(BUILD)/%/repaired.def flow/scripts/picture.tcl
 
 # pictures of the routed levels
 routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/views/sf_bank.lef)
-runs/%_routed.png: $(BUILD)/%/final.def flow/scripts/picture.tcl
-	LEFS="$(call routed_lefs,$*)" DEF=$(BUILD)/$*/final.def IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
+# The bank's picture is of the ECO bank where there is one.
+routed_def = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(BUILD)/$(1))/final.def
+runs/%_routed.png: $$(call routed_def,$$*) flow/scripts/picture.tcl
+	LEFS="$(call routed_lefs,$*)" DEF=$(call routed_def,$*) IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/routed_picture.log flow/scripts/picture.tcl
 	convert $(BUILD)/$*/routed_full.png -resize 900x900 -colors 64 $@
 	ls -l $@
