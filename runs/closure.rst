@@ -152,7 +152,12 @@ usage 17, among the nets of the local queue's clock gates and the parity
 trees). Detailed routing was clean. The lift of the SRAM row, the screens at
 the column mouths and the routing reserve took it from 20 edges to one, and
 the fixes tried after them in the bank layout record did not clear it. It is
-open.
+open. A count of the cells within 3 um of the edge points at the next fix: 34
+of them are BUFx2 hold buffers, and 32 of those drive a scan flop's ``SI``.
+The bank holds 2,763 hold buffers in all, and 2,522 of them lie on a way
+that ends at a scan flop's ``SI``, the scan path between neighbouring flops, so a chain order that keeps each flop's neighbour
+on its own clock leaf, or a hold margin for the shift paths of their own,
+would free that corner.
 
 .. code-block:: text
 
