@@ -231,5 +231,5 @@ The bench runs in the last column pass on the RTL (Centaury-SF
 verification, section Results). Rows E2 to E4 rest on the ECO runs,
 whose record is in ``runs/``. Row R8 rests on the bank's placement and
 routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
-R9 on the sign-off IR runs, which read 0.34% on the bank fed at the stack
-points (run freeze-d) and 1.91% on the top (run freeze-e).
+R9 on the sign-off IR runs, which read 0.35% on the bank fed at the stack
+points and 1.88% on the top (run release-a).

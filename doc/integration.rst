@@ -54,11 +54,11 @@ driving cells, and the top's models rest on the bank's model of the same
 corner. The models leave out path exceptions that use ``-through`` or ``-to``,
 so they can be tighter than the layout.
 
-The die is 410.454 x 205.35 um and routes M1 to M7, with power on M8 and M9.
-The bank is 93.636 x 74.4 um and routes M1 to M5. The late change to victim
-selection is made on the bank with its outline and pins unchanged, so the
-top's LEF and pin positions do not change with it. Its ECO script and record
-come with the bank once the change is made.
+The die is 410.994 x 205.62 um and routes M1 to M7, with power on M8 and M9.
+The bank is 93.744 x 74.4 um and routes M1 to M5, with no shape outside its
+outline. The late change to victim selection was made on the bank as an ECO
+with its outline and every pin unchanged, so the top's LEF and pin positions
+did not change with it (the ECO record in ``runs/``).
 
 Rebuilding the views
 --------------------
@@ -317,16 +317,16 @@ at 20 um pitch for each net, and the chip grid must connect to every one of
 them. The static IR target of 3% a rail covers the drop from those pins down
 to the cells, and the chip's own drop above them is not part of it. The drops
 of the two levels add, so the target is split between them as below. The 32
-SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 198.6 mW
-for the whole block at the typical corner, SRAMs included (run freeze-e).
+SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 196.1 mW
+for the whole block at the typical corner, SRAMs included (run release-a).
 
 ===========  ========  ===========================  ==============================================
 Level        Share     Static drop                  Fed at
 ===========  ========  ===========================  ==============================================
-``sf_top``   2%        1.91% (run freeze-e)         every M9 strap, the block's supply pins
-``sf_bank``  1%        0.34% (run freeze-d)         the 465 points where the top's M8 straps cross
+``sf_top``   2%        1.88% (run release-a)        every M9 strap, the block's supply pins
+``sf_bank``  1%        0.35% (run release-a)        the 465 points where the top's M8 straps cross
                                                     the bank's M5 straps (248 ``VDD``, 217 ``VSS``)
-sum          3%        2.25%
+sum          3%        2.23%
 ===========  ========  ===========================  ==============================================
 
 The top's M8 straps cross every bank at 9.6 um pitch for each net, ``VDD`` and
@@ -345,7 +345,7 @@ on ``scan_in`` and ``scan_out``. ``scan_en`` selects shift and is timed at
 100 MHz. ``test_mode`` must be high throughout test. It drives the internal
 resets straight from the reset pins and holds every clock gate open, so the
 tester controls every flop. The lengths below were counted in the chain lists
-of the final layouts of runs freeze-d (bank) and freeze-e (top).
+of the final layouts of run closure-a, which the ECO leaves as they are.
 
 =============================  ===========================  ===========  =====================
 Chains                         ``scan_in``, ``scan_out``    Clock        Flops in each chain

@@ -260,18 +260,18 @@ Floorplan
 
 The sizes below come from the cell estimates and the SRAM's abstract view.
 The measured column gives placed cells (clock tree, hold buffers and scan
-included, taps and fill left out) and outlines of the freeze runs freeze-d and
-freeze-e. The SRAM row, not the logic, sets the bank's width, and the 2:1
+included, taps and fill left out) and outlines of the release run release-a,
+with the ECO bank. The SRAM row, not the logic, sets the bank's width, and the 2:1
 outline sets the top's strip at about 45 um.
 
 ====================================================  ===================  ===============
 Item                                                  Estimate             Measured
 ====================================================  ===================  ===============
-bank standard cells, 24,000 at about 0.12 um2         2,900 um2            15,948, 2,595 um2
+bank standard cells, 24,000 at about 0.12 um2         2,900 um2            15,600, 2,551 um2
 four SRAMs, 8.93 x 42 um each                         1,500 um2            fixed by macro
-bank outline at 54% utilization                       about 100 x 84 um    93.6 x 74.4 um
-top cells, 15,000                                     1,800 um2            24,318, 2,929 um2
-top die                                               about 448 x 216 um   410.5 x 205.4 um
+bank outline at 54% utilization                       about 100 x 84 um    93.7 x 74.4 um
+top cells, 15,000                                     1,800 um2            19,478, 2,453 um2
+top die                                               about 448 x 216 um   411.0 x 205.6 um
 ====================================================  ===================  ===============
 
 The bank's 4,400 um2 at 54% need about 8,150 um2, counting the SRAMs as placed

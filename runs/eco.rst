@@ -11,7 +11,8 @@ instances, so the top's netlist and layout stay as signed off.
 
 The figures below are from run eco-c, on the tree of commit 2009812 (the ECO
 merged over the closure commit adf0ee1), unless a run is named. The release
-run repeats them from a clean checkout.
+run release-a (commit 970ed6f, a clean checkout with an empty build folder)
+gave the same DEF, netlist and figures.
 
 Base
 ----
@@ -148,12 +149,12 @@ Runs eco-a and eco-b, on an earlier base made before the bank's repair kept
 * One window for all new places cleared 3,260 fillers. Each new gate now
   clears its own row about its place.
 
-Sign-off of eco-c
------------------
+Sign-off
+--------
 
-``signoff run signoff/sf_bank_eco.toml`` passed 30 checks, ``frozen`` among
+In eco-c, ``signoff run signoff/sf_bank_eco.toml`` passed 30 checks, ``frozen`` among
 them, and failed only ``record``, because ``runs/signoff.csv`` had no row of
-the ECO bank yet. The release run writes it.
+the ECO bank yet.
 
 .. code-block:: text
 
@@ -163,3 +164,61 @@ the ECO bank yet. The release run writes it.
    PASS  slack        36 of 36 items passed, 133 s
    PASS  rtl          7 of 7 items passed, 770 s
    PASS  mutants      2 of 2 items passed, 1053 s
+
+Sign-off takes no ``--record`` beside ``--release``, so run
+release-pre (commit 059e758, a clean checkout) wrote those rows with a whole
+run of the bank and the top's figure checks, and release-a then ran both ECO
+configurations with ``--release``:
+
+.. code-block:: text
+
+   LEF MATCH: sf_bank, size 93.744 BY 74.4, 174 pins
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sf_bank_eco: 31 passed; not applicable: antenna, levels, faults
+
+In release-a the bank's mutants were all caught (100% and 100%), after the
+bench gained cases for the two survivors of eco-c (a set whose only good way
+is way 0, and a live victim whose tag has the upper bits set).
+
+The top
+-------
+
+The top's netlist and layout are those of the closure run. Its GDS held the
+base bank's drawing, so sign-off's ``lvs`` on the top's ECO configuration
+first failed with ``sf_bank is not drawn as in its library``. ``make
+eco-top-gds`` runs the flow's merge again on the top's final DEF with the ECO
+bank's GDS, and ``lvs`` then passed (7 of 7). In release-a the top's ECO
+configuration, on the ECO bank's GDS, LEF, Liberty views and report, gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 512 s
+   PASS  slack        36 of 36 items passed, 651 s
+   SIGNOFF PASS sf_top_eco: 31 passed; not applicable: frozen, antenna, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ps
+     - closure-a (base bank)
+     - release-a (ECO bank)
+   * - top, func setup at SS and hold at FF
+     - +121.2, +13.5
+     - +121.2, +13.5
+   * - flat, func setup and hold at SS
+     - +119.4, +26.9
+     - +119.4, +26.9
+   * - flat, func setup and hold at FF
+     - +311.8, +12.5
+     - +311.8, +12.4
+   * - flat, shift hold at FF
+     - +12.5
+     - +12.4
+   * - top flop to bank register skew, SS and FF
+     - 22.5, 19.3
+     - 22.5, 19.3
+
+Flat timing was run again on the ECO bank's netlist and parasitics, at SS and
+FF in both modes, and the scan shift through all 20 chains, the clock figures
+and the target checks passed on the ECO build.

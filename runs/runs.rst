@@ -488,6 +488,17 @@ cells, taps and fillers apart.
      - 0
      -
      -
+   * - release-a
+     - both
+     - clean make signoff with --release at 970ed6f: base bank, ECO bank, top,
+       hand-off views; SIGNOFF PASS on both ECO configurations
+     - bank +129.9, top +121.2, flat +119.4
+     - 0
+     - bank +12.7, top +13.5, flat +12.4
+     - bank 1 edge, top 0
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 15,600 and 19,478 placed
 
 Records
 -------
@@ -545,7 +556,7 @@ Records
      - the clean sign-off of both levels at the closure commit, with the
        clock figures and the defects of the first pass
    * - ``eco.rst``
-     - eco-base, eco-a to eco-c, release-pre
+     - eco-base, eco-a to eco-c, release-pre, release-a
      - the late zero-count victim ECO on the routed bank: its base, the
        border nets that repair had changed, and the synthesis margin of the
        new gates
