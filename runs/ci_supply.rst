@@ -24,7 +24,7 @@ In ci-b the layout check passed, and the three later steps stopped in
 synthesis, because the bank's RTL had gained ``sf_local_queue`` and neither
 file list named it. Both lists now do, and the bank's bench list also names
 the bench package. In ci-c the equivalence step looked for its folder under
-the wrong name (``build/sf_bank/eqcheck``, where it writes ``equiv``). From
+the wrong name, under the checker's own name where it writes ``equiv``. From
 ci-c on, the sign-off step also runs ``mutants``. In ci-d the bench's files
 changed while the run compiled them, and ``live_victim`` failed; run again
 alone, all 16 bench items passed. In ci-e every layout step passed, and the
