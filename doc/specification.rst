@@ -277,7 +277,7 @@ top die                                               about 448 x 216 um   411.0
 The bank's 4,400 um2 at 54% need about 8,150 um2, counting the SRAMs as placed
 area. We take a height of 84 um, which is the SRAM row (42 um) and about 40 um
 for the logic above it, and round the width of 97 um up to 100 um. The width
-also carries the bank's 174 signal pins on its north edge at about 0.57 um
+also carries the bank's 172 signal pins on its north edge at about 0.57 um
 spacing. The outline is resized from the first synthesis so that the measured
 utilization is 54%.
 
