@@ -119,8 +119,8 @@ Equivalence
 The project's own run (``make eco-equiv``) proves the ECO netlist equivalent
 to the patched RTL. Sign-off's ``equiv`` compares the ECO netlist with the
 resynthesized patched RTL and ``rtl`` with the RTL; both pass. The LEF of the
-ECO bank equals the base's in outline and all 174 pins (172 signal pins and the two supplies) (``make
-eco-lef-check``), and the comparison fails on the moved pin of
+ECO bank equals the base's in outline and all 174 pins, the 172 signal pins
+and the two supplies (``make eco-lef-check``), and the comparison fails on the moved pin of
 ``tests/cases/lef_pin_moved``.
 
 What failed on the way
