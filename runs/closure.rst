@@ -157,7 +157,11 @@ of them are BUFx2 hold buffers, and 32 of those drive a scan flop's ``SI``.
 The bank holds 2,763 hold buffers in all, and 2,522 of them lie on a way
 that ends at a scan flop's ``SI``, the scan path between neighbouring flops, so a chain order that keeps each flop's neighbour
 on its own clock leaf, or a hold margin for the shift paths of their own,
-would free that corner.
+would free that corner. A diagnostic run (diag-a, in a worktree of adf0ee1,
+not kept) held ``scan_en`` at 0 for the repair after the tree, so that no
+scan path got hold buffers, and its global route ended with no edge over
+capacity. Such a layout would fail hold in shift mode, so it only confirms
+the cause.
 
 .. code-block:: text
 
