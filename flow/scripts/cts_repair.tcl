@@ -1,6 +1,10 @@
 # Timing repair against the built tree
 
 source $::env(LAYOUT_SCRIPTS)/sram_clock.tcl
+# scan chains regrouped by clock leaf where the level asks for it
+if { [env_var_equals SCAN_REORDER 1] } {
+  source $::env(LAYOUT_SCRIPTS)/scan_reorder.tcl
+}
 
 # The port delays count from the mean clock arrival at the registers, which
 # only the built tree gives, so the constraints are read again here. The flow

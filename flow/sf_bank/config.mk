@@ -58,6 +58,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+# Scan chains are regrouped by clock leaf once the tree stands. Repair after
+# the tree then added 483 hold buffers in place of 2,609 (runs grt-w and
+# closure-a), most of which had stood on shift paths.
+export SCAN_REORDER = 1
 
 # timing repair
 # Repair keeps 60 ps of setup slack at the slow corner, which the zero-count
