@@ -53,7 +53,7 @@ $(ECO_OUT)/synth.v: tools/synth.tcl tools/cell_summary.tcl constraints/sf_bank_f
 # The stage writes the flow's filled database of its own variant, from which
 # the flow's final stages write the layout, netlist, parasitics and GDS.
 $(ECO_OUT)/final.def: $(BUILD)/sf_bank/final.def $(BUILD)/sf_bank/synth.v $(ECO_OUT)/synth.v \
-    scripts/eco_victim_select.tcl scripts/eco_timing.tcl tools/write_views.tcl
+    scripts/eco_victim_select.tcl scripts/eco_timing.tcl tools/write_views.tcl scripts/gds_prefix_vias.py
 	rm -rf $(foreach folder,results logs reports objects,$(BUILD)/sf_bank/flow/$(folder)/asap7/sf_bank/eco)
 	mkdir -p $(eco_results)
 	cp $(eco_base_results)/6_1_fill.sdc $(eco_results)/6_1_fill.sdc
@@ -65,7 +65,7 @@ $(ECO_OUT)/final.def: $(BUILD)/sf_bank/final.def $(BUILD)/sf_bank/synth.v $(ECO_
 	test -f $(eco_results)/6_1_fill.odb
 	sed -n '/^ECO summary/,$$p' $(ECO_OUT)/eco.log
 	$(call flow_make,sf_bank,eco) do-6_report do-gds > $(ECO_OUT)/final.log 2>&1 || { tail -n 30 $(ECO_OUT)/final.log; exit 1; }
-	cp $(eco_results)/6_final.gds $(ECO_OUT)/final.gds
+	$(call final_gds,sf_bank,$(eco_results)/6_final.gds,$(ECO_OUT)/final.gds)
 	cp $(eco_results)/6_final.spef $(ECO_OUT)/final.spef
 	ODB=$(eco_results)/6_final.odb OUT=$(ECO_OUT) STAGE=final \
 	  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_OUT)/final_views.log tools/write_views.tcl

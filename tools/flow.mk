@@ -102,10 +102,15 @@ placed_bank_view = ODB=$(call flow_results,sf_bank,place)/3_6_place_repair_timin
 sf_top_place_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank/placed_views
 $(BUILD)/sf_top/placed.def: $(BUILD)/sf_bank/placed_views/sf_bank.lef
 
-$(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*)
+# The bank's via cells get its name as a prefix in its GDS, since the top's
+# GDS merge joins cells of one name, and the two levels' vias of one name can
+# differ in their pads.
+final_gds = $(if $(filter sf_bank,$(1)),$(PYTHON_EXE) scripts/gds_prefix_vias.py $(2) $(3) sf_bank,cp $(2) $(3))
+$(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*) \
+    $$(if $$(filter sf_bank,$$*),scripts/gds_prefix_vias.py)
 	$(call flow_start,$*,final)
 	$(call flow_make,$*,final) $(call flow_results,$*,final)/6_final.gds
-	cp $(call flow_results,$*,final)/6_final.gds $(BUILD)/$*/final.gds
+	$(call final_gds,$*,$(call flow_results,$*,final)/6_final.gds,$(BUILD)/$*/final.gds)
 	cp $(call flow_results,$*,final)/6_final.spef $(BUILD)/$*/final.spef
 	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,final)/power_sources.toml $(BUILD)/$*/)
 	$(call write_views,$*,final,6_final,final)
