@@ -155,7 +155,10 @@ The other free orders are handled as follows.
      - Either decision is accepted. Once the write is acknowledged and eight
        edges have passed, only a broadcast is.
    * - Decisions of different banks, back-invalidates of different victims
-     - Matched by tag and by victim, in any order.
+     - Matched by tag and by victim, in any order. The end of
+       ``backinv_stall`` is the one exception. It holds the back-invalidate
+       merge to the round robin over the banks that the Centaury-SF
+       specification gives (section Units).
    * - ``PARITY`` for a request that meets several bad ways, or an unknown
        snoop or held lookup that may read its set
      - Counted once or once for each bad way.
@@ -189,7 +192,10 @@ Test plan
        receiver ready. The local stream is lookup, fill and evict of many
        regions, some of which keep a line and are later replaced. Prints
        ``snoop_throughput_permille`` and ``local_throughput_permille`` over
-       2,000 cycles and fails below 990. Gives the activity for power.
+       2,000 cycles and fails below 990. The stream then goes on until more
+       than 8,320 fills have been accepted, so that ``FILLS`` has carried
+       into bit 13 when the counters are read at the end. Gives the activity
+       for power.
      - R5 under load
    * - ``latency``
      - One request at a time to every bank, lookups, fills and snoops. Prints
@@ -202,7 +208,10 @@ Test plan
        another cluster's snoop leaves the region shared (read and write
        cases). In every bank, four victims in turn are chosen while the
        decisions of their bank, their own included, wait at
-       ``decision_ready``, and none is walked before those decisions. A fill
+       ``decision_ready``, and none is walked before those decisions. In
+       every bank, four times so that each victim slot takes a turn, a victim
+       whose own decision alone is accepted must be walked while the decision
+       of a later lookup of its bank waits at ``decision_ready``. A fill
        sent before the walk is ignored, and a miss cancelled by the walk is
        looked up again. The marking rule: a direct upgrade met by a read snoop
        is sent again and broadcasts, a direct read miss met by a write snoop
@@ -258,7 +267,10 @@ Test plan
        An evict of that bank needs no victim slot and is processed at once.
        Snoops flow at full rate and must be taken on at least 90% of cycles,
        snoops to the victims answer from them, the other banks keep deciding,
-       and two lookups of bank 0 wait until the walks go on.
+       and two lookups of bank 0 wait until the walks go on. Last, a victim
+       of every bank starts its walk with ``backinv_ready`` low. Once it
+       rises, the 64 back-invalidates must come from the banks in turn, each
+       from the bank after that of the one before.
      - R5
    * - ``core_reset``
      - Core reset alone in random traffic with force broadcast set. Readies
@@ -324,10 +336,10 @@ found) is a directed test.
 Results
 -------
 
-The figures below come from the final bench on the RTL as it stands, in
-Verilator, and from
-``signoff run signoff/sf_top.toml --only lock,design,bench,coverage,mutants``,
-which passed every check it ran.
+The figures below come from run mut-b, which is
+``signoff run signoff/sf_top_eco.toml --only lock,design,bench,coverage,mutants``
+on commit 2081527 with the bench as it stands. It passed every check it ran
+and took 10 minutes 18 seconds with four cores.
 
 .. list-table::
    :header-rows: 1
@@ -339,14 +351,14 @@ which passed every check it ran.
    * - ``workload``
      - pass
      - ``snoop_throughput_permille`` 1000, ``local_throughput_permille`` 1000,
-       2,907 edges
+       8,331 fills, 25,216 edges
    * - ``latency``
      - pass
      - ``snoop_latency_cycles`` 7, ``lookup_latency_cycles`` 7
    * - ``inflight_miss``
      - pass
-     - one marked miss abandoned and one marked upgrade repeated, 288
-       back-invalidates, 4,385 edges
+     - one marked miss abandoned and one marked upgrade repeated, 544
+       back-invalidates, 7,177 edges
    * - ``live_victim``
      - pass
      - 118 stale fills and evicts ignored, 1,568 back-invalidates, 14,209
@@ -354,17 +366,23 @@ which passed every check it ran.
    * - ``same_set``
      - pass
      - 15,375 lookups, 32,720 back-invalidates, 45,302 edges
+   * - ``backinv_stall``
+     - pass
+     - the 64 back-invalidates of the round robin in bank order 0 to 7, eight
+       times over, 104 back-invalidates in all, 3,436 edges
    * - ``backpressure``
      - pass
      - snoops stop with 66 responses owed
-   * - other six runs
+   * - other five runs
      - pass
-     - The random run also passes with seeds 2 to 13, each with a few stale
-       fills and evicts and some upgrades repeated as misses.
+     - The random run also passes with seeds 2 to 13, each with 2 to 18
+       stale fills and evicts, and with upgrades repeated as misses under
+       seeds 7 and 13.
 
-All twelve runs take 5.8 s in Verilator once the bench is built. They pass
-as well in the four-state simulator, with the unknown-output monitor of
-``tests/sf_x_monitor.sv`` bound in, which finds no unknown control output
+All twelve runs take 6.2 s in Verilator once the bench is built, of which
+the ``workload`` run's sustained stream past 8,192 fills adds about 1.3 s.
+They pass as well in the four-state simulator, with the unknown-output monitor
+of ``tests/sf_x_monitor.sv`` bound in, which finds no unknown control output
 after either reset.
 
 .. list-table::
@@ -375,18 +393,17 @@ after either reset.
      - Result
    * - Coverage
      - 100% of lines (622) and 100% of branches (321). The ``test_mode`` arm
-       of ``sf_reset_sync`` is excluded in ``signoff/sf_top.toml``, since the
-       functional bench holds ``test_mode`` at 0.
+       of ``sf_reset_sync`` is excluded in the sign-off configurations, since
+       the functional bench holds ``test_mode`` at 0.
    * - Mutants over all modules
-     - 28 of 30 caught (93%, at least 85%)
+     - 30 of 30 caught (100%, at least 85%)
    * - Mutants in control logic
-     - 19 of 20 caught (95%, at least 70%), one more proved equivalent and one
-       set aside
+     - 20 of 20 caught (100%, at least 70%), one more proved equivalent and
+       one set aside
 
-With the cases for way 0 as the only good way and for a victim with the upper
-tag bits set, ``signoff run signoff/sf_top_eco.toml --only
-lock,design,bench,coverage,mutants`` gives the same coverage and mutant figures,
-with the three survivors listed below.
+No mutant survives. The same command on the bench before the three checks
+described below, also on commit 2081527, drew the same mutants and caught 28
+of 30 over all modules and 19 of 20 in control logic, with the same coverage.
 
 With the runs as first brought up to date, nine mutants over all modules and
 six in control logic survived (21 of 30 and 14 of 20 caught). The runs then
@@ -401,17 +418,23 @@ new detect (a count compare held true), which the ``workload`` run catches,
 and three in the pseudo-LRU array of one set or group (a write compare
 inverted, a write compare held false, a group clock gate that never opens).
 All three survived while every set's pseudo-LRU check still ended on a
-zero-count way, and the rebuilt check in ``same_set`` catches them. Three
-mutants survive, and none changes what the specification lets a bench see:
+zero-count way, and the rebuilt check in ``same_set`` catches them.
 
-* ``sf_round_robin``, the back-invalidate merge's pick updated after an idle
-  cycle, changes only the order of back-invalidates of different banks,
-  which the filter chooses.
-* Bit 13 of the ``FILLS`` counter held at 0 shows only after 8,192 fills,
-  which no run of this length reaches.
-* Every victim slot of bank 0 taking a new decision count at each lookup
-  makes walks start later, never earlier, and the specification sets no
-  bound on when back-invalidates go out.
+Three mutants then survived, and each now has a check of its own:
+
+* In ``sf_round_robin`` the pick moved on only in cycles with no request, so
+  the back-invalidate merge became a fixed priority from bank 0 up. The
+  interface leaves the order of back-invalidates of different banks free, so
+  only the round robin of the Centaury-SF specification (section Units) is
+  broken. The end of ``backinv_stall`` now checks that order with every bank
+  walking.
+* Bit 13 of the ``FILLS`` counter held at 0 shows only after 8,192 fills. The
+  ``workload`` run now goes on past 8,320 fills before the counters are read.
+* Every victim slot of bank 0 took a new decision count at each lookup, so a
+  victim also waited for the decisions of lookups after it. The walk only
+  started later, which the earlier checks allowed, because they bounded the
+  start of a walk from below. ``inflight_miss`` now holds the decision of a
+  later lookup at the port and requires the walk to end first.
 
 Each new check was seen to fail on a copy of one RTL file with the fault in
 it, made under ``build/`` only.
@@ -458,6 +481,25 @@ it, made under ``build/`` only.
      - ``live_victim``
      - a decision for a lookup that must wait, and back-invalidates that no
        live victim holds
+   * - the back-invalidate merge's pick moved on only without a request
+     - ``backinv_stall``
+     - back-invalidate 1 of the round robin is of bank 0, after one of bank 0
+   * - ``FILLS`` bit 13 held at 0
+     - ``workload``
+     - ``FILLS`` reads 0x8B, expected 0x208B
+   * - every victim slot of bank 0 taking the decision count at each lookup
+     - ``inflight_miss``
+     - in each of sets 66 to 69 of bank 0, the victim still live and one
+       decision owed 300 edges after the victim's decision was accepted
+
+The last three faults were made as the sign-off command drew them, each in its
+one instance. The ``FILLS`` fault needed a parameter through
+``sf_event_counter`` and ``sf_counters``, and the bank 0 fault one through
+``sf_victim_buffer``, ``sf_bank`` and ``sf_top``. They are kept in
+``tests/cases`` as patches to apply to a copy of the RTL
+(``rtl_round_robin_fixed.patch``, ``rtl_fills_bit13.patch`` and
+``rtl_bank0_victim_waits.patch``). Each fault fails its own run and passes
+the other two, and all three runs pass on the RTL as it stands.
 
 The late change (zero-count victim preference) reworked three parts of the
 bench. The stale cases of ``live_victim`` had brought the other ways of their

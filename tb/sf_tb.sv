@@ -159,6 +159,14 @@ module sf_tb;
   int decision_percent = 100;
   int backinv_percent = 100;
 
+  // While decisions_to_take is 0 or more, decision_ready is high for exactly
+  // that many more transfers and then stays low.
+  int decisions_to_take = -1;
+
+  // banks of the back-invalidates accepted while backinv_order_on is set
+  bit backinv_order_on = 1'b0;
+  int backinv_order [$];
+
   // Transfers are scored only between resets. While drop is set they are
   // taken and forgotten, as the L2 does across a core reset.
   bit scoring = 1'b0;
@@ -244,7 +252,7 @@ module sf_tb;
     // is then held until pair_lead edges after the operation's transfer.
     // With no lead both transfer at one edge, at which local_ready is high.
     response_ready = chance(response_percent);
-    decision_ready = chance(decision_percent);
+    decision_ready = (decisions_to_take >= 0) ? (decisions_to_take > 0) : chance(decision_percent);
     backinv_ready = chance(backinv_percent);
     pair_now = 1'b0;
     if (local_directed.size() > 0 && local_directed[0].paired && seen_backinv_valid === 1'b1
@@ -277,6 +285,9 @@ module sf_tb;
     if (seen_decision_valid === 1'b1) begin
       if (decision_ready) begin
         decision_transfers++;
+        if (decisions_to_take > 0) begin
+          decisions_to_take--;
+        end
         if (trace) begin
           $display("edge %0d decision tag %0d broadcast %0d", edges + 1, seen_decision_tag, seen_decision_broadcast);
         end
@@ -291,6 +302,9 @@ module sf_tb;
     if (seen_backinv_valid === 1'b1) begin
       if (backinv_ready) begin
         backinv_transfers++;
+        if (backinv_order_on) begin
+          backinv_order.push_back(addr_bank({seen_backinv_addr, 6'd0}));
+        end
         if (trace) begin
           $display("edge %0d back-invalidate %h", edges + 1, seen_backinv_addr);
         end
@@ -837,6 +851,8 @@ module sf_tb;
 
   // runs
 
+  localparam int unsigned WORKLOAD_FILLS = 8320;
+
   task automatic run_workload();
     longint start;
     int unsigned snoops_before;
@@ -856,6 +872,18 @@ module sf_tb;
     $display("FIGURE local_throughput_permille %0d", local_permille);
     if (snoop_permille < 990 || local_permille < 990) begin
       fail($sformatf("throughput %0d and %0d per 1000 cycles, below one transfer a cycle", snoop_permille, local_permille));
+    end
+
+    // The stream goes on until FILLS has carried into bit 13, which only a
+    // count above 8,191 reaches. The counter check at the end of the run
+    // then reads every counter against the transfers seen.
+    start = edges;
+    while (bench.fills <= WORKLOAD_FILLS) begin
+      wait_edges(100);
+      if (edges - start > 40000) begin
+        fail($sformatf("only %0d fills after %0d edges of the workload", bench.fills, edges - start));
+        break;
+      end
     end
   endtask
 
@@ -971,6 +999,44 @@ module sf_tb;
         for (int t = 31; t <= 34; t++) begin
           send_local(at(b, set, t, 0), OP_FILL, 2'd1);
         end
+      end
+      settle();
+    end
+
+    // A victim waits for no decision given after it was chosen. In every
+    // bank, four times so that each victim slot takes a turn, a lookup of
+    // set 66 to 69 replaces a region and a lookup of set 74 to 77 follows
+    // it. Both decisions wait at the port, the first alone is accepted, and
+    // the victim must be walked while the second still waits.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+        for (int t = 30; t <= 33; t++) begin
+          fetch(at(b, 66 + k, t, 0), 0, 2'd1, 1);
+        end
+      end
+      settle();
+      for (int k = 0; k < VICTIM_ENTRIES; k++) begin
+        decisions_to_take = 0;
+        send_local(at(b, 66 + k, 34, 0), OP_READ_LOOKUP, 2'd0, 1);
+        send_local(at(b, 74 + k, 35, 0), OP_READ_LOOKUP, 2'd0, 1);
+        wait_decisions_offered(2);
+        if (bench.model.victims_in_bank(b) != 1) begin
+          fail($sformatf("bank %0d, set %0d: the lookup made %0d live victims, expected 1",
+                         b, 66 + k, bench.model.victims_in_bank(b)));
+        end
+        decisions_to_take = 1;
+        for (int wait_edge = 0; wait_edge < 300 && bench.model.victims_in_bank(b) != 0; wait_edge++) begin
+          @(posedge clk);
+        end
+        if (bench.model.victims_in_bank(b) != 0 || bench.lookups.size() != 1) begin
+          fail($sformatf("bank %0d, set %0d: %0d live victims and %0d decisions owed 300 edges after the victim's decision was accepted, expected 0 and 1",
+                         b, 66 + k, bench.model.victims_in_bank(b), bench.lookups.size()));
+        end
+        decisions_to_take = -1;
+        wait_answered();
+        wait_walks();
+        send_local(at(b, 66 + k, 34, 0), OP_FILL, 2'd1);
+        send_local(at(b, 74 + k, 35, 0), OP_FILL, 2'd1);
       end
       settle();
     end
@@ -1865,6 +1931,47 @@ module sf_tb;
     wait_quiet();
     for (int t = 64; t <= 69; t++) begin
       send_local(at(0, (t == 69) ? 31 : 30, t, 0), OP_FILL, 2'd1);
+    end
+    settle();
+
+    // Round robin over the banks. With backinv_ready low, a victim in set
+    // 241 of every bank starts its walk, so that every bank has
+    // back-invalidates waiting in the merge. Once backinv_ready rises, each
+    // back-invalidate must come from the bank after that of the one before.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 80; t <= 83; t++) begin
+        fetch(at(b, 241, t, 0), 0, 2'd1, 1);
+      end
+    end
+    settle();
+    hold_backinvs();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 241, 84, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_answered();
+    wait_edges(64);
+    for (int b = 0; b < BANKS; b++) begin
+      if (bench.model.victims_in_bank(b) != 1) begin
+        fail($sformatf("bank %0d has %0d live victims, expected 1", b, bench.model.victims_in_bank(b)));
+      end
+    end
+    backinv_order.delete();
+    backinv_order_on = 1'b1;
+    receivers_ready();
+    wait_walks();
+    backinv_order_on = 1'b0;
+    if (backinv_order.size() != BANKS * (1 << LINE_BITS)) begin
+      fail($sformatf("%0d back-invalidates in the round robin, expected %0d", backinv_order.size(), BANKS * (1 << LINE_BITS)));
+    end
+    for (int i = 1; i < backinv_order.size(); i++) begin
+      if (backinv_order[i] != (backinv_order[i - 1] + 1) % BANKS) begin
+        fail($sformatf("back-invalidate %0d of the round robin is of bank %0d, after one of bank %0d",
+                       i, backinv_order[i], backinv_order[i - 1]));
+        break;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 241, 84, 0), OP_FILL, 2'd1);
     end
     settle();
   endtask
