@@ -38,7 +38,7 @@ export NORTH_CENTRE_PIN = clk
 
 # power grid
 export PDN_TCL = $(LAYOUT_SCRIPTS)/bank_pdn.tcl
-export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/floorplan_done.tcl
+export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/bank_pdn_done.tcl
 export POWER_FEED_FILE = power_sources.toml
 
 # routing layers
