@@ -15,6 +15,22 @@ sf_bank,setup_slack_ns,0.129028
 sf_bank,synth_cells,11832
 sf_bank,timed_endpoints,18431
 sf_bank,wire_length_um,89902.9
+sf_bank_eco,bench_local_throughput_permille,1000
+sf_bank_eco,bench_lookup_latency_cycles,7
+sf_bank_eco,bench_snoop_latency_cycles,7
+sf_bank_eco,bench_snoop_throughput_permille,1000
+sf_bank_eco,cell_area_um2,2375.58
+sf_bank_eco,core_area_um2,6833.94
+sf_bank_eco,die_area_um2,6974.55
+sf_bank_eco,excepted_endpoints,0
+sf_bank_eco,exceptions,3
+sf_bank_eco,hold_slack_ns,0.011244
+sf_bank_eco,period_ns,1.111
+sf_bank_eco,power_mw,23.9753
+sf_bank_eco,setup_slack_ns,0.135831
+sf_bank_eco,synth_cells,11770
+sf_bank_eco,timed_endpoints,18431
+sf_bank_eco,wire_length_um,89191.3
 sf_top,bench_local_throughput_permille,1000
 sf_top,bench_lookup_latency_cycles,7
 sf_top,bench_snoop_latency_cycles,7
@@ -33,37 +49,21 @@ sf_top,setup_slack_ns,0.121243
 sf_top,synth_cells,10742
 sf_top,timed_endpoints,14228
 sf_top,wire_length_um,235985
-sf_bank_eco,bench_local_throughput_permille,1000
-sf_bank_eco,bench_lookup_latency_cycles,7
-sf_bank_eco,bench_snoop_latency_cycles,7
-sf_bank_eco,bench_snoop_throughput_permille,1000
-sf_bank_eco,cell_area_um2,2551.24
-sf_bank_eco,core_area_um2,6833.94
-sf_bank_eco,die_area_um2,6974.55
-sf_bank_eco,excepted_endpoints,0
-sf_bank_eco,exceptions,3
-sf_bank_eco,hold_slack_ns,0.012669
-sf_bank_eco,period_ns,1.111
-sf_bank_eco,power_mw,23.8834
-sf_bank_eco,setup_slack_ns,0.129879
-sf_bank_eco,synth_cells,11770
-sf_bank_eco,timed_endpoints,18431
-sf_bank_eco,wire_length_um,90171.4
 sf_top_eco,bench_local_throughput_permille,1000
 sf_top_eco,bench_lookup_latency_cycles,7
 sf_top_eco,bench_snoop_latency_cycles,7
 sf_top_eco,bench_snoop_throughput_permille,1000
-sf_top_eco,cell_area_um2,2452.6
+sf_top_eco,cell_area_um2,2583.61
 sf_top_eco,core_area_um2,83559.2
 sf_top_eco,die_area_um2,84508.6
 sf_top_eco,excepted_endpoints,7070
 sf_top_eco,exceptions,22
-sf_top_eco,hold_slack_ns,0.013535
+sf_top_eco,hold_slack_ns,0.013673
 sf_top_eco,max_delays_ns,15.111
 sf_top_eco,multicycles,17
 sf_top_eco,period_ns,1.111
-sf_top_eco,power_mw,196.052
-sf_top_eco,setup_slack_ns,0.121243
+sf_top_eco,power_mw,197.309
+sf_top_eco,setup_slack_ns,0.099233
 sf_top_eco,synth_cells,10742
 sf_top_eco,timed_endpoints,14228
-sf_top_eco,wire_length_um,235985
+sf_top_eco,wire_length_um,241150
