@@ -285,27 +285,26 @@ views give the top the registers' insertion delay. ``reg_clk`` reaches only
 the top's register port.
 
 The figures below are from ``make clock-figures`` on the layouts of the ECO
-build (run eco-c, the same as the release run), with extracted wires and
-propagated clocks. Each is a sink's arrival from the block's clock pin, in ps,
-midway between the early and late arrival, given as the minimum, mean and
-maximum over the sinks.
+build (run record-e), with extracted wires and propagated clocks. Each is a
+sink's arrival from the block's clock pin, in ps, midway between the early and
+late arrival, given as the minimum, mean and maximum over the sinks.
 
 =================================  ======  =====================  =====================
 Sinks                              Count   SS                     FF
 =================================  ======  =====================  =====================
-``clk``, top registers             2,438   386.5, 396.1, 400.5    230.1, 236.2, 239.1
-``clk``, bank registers, flat      28,440  376.1, 392.6, 414.0    222.5, 235.8, 253.1
-``clk``, SRAMs, flat               32      380.9, 394.8, 412.1    227.3, 239.2, 254.5
-``clk``, bank clock pins           8       190.3, 201.5, 216.3    113.3, 121.9, 134.1
-``clk``, bank alone, registers     3,555   195.0, 200.1, 206.5    113.1, 117.8, 122.7
-``clk``, bank alone, SRAMs         4       199.9, 202.4, 204.7    118.0, 121.2, 124.2
-``reg_clk``, top registers         48      293.3, 294.1, 295.9    184.4, 184.9, 187.5
+``clk``, top registers             2,438   375.6, 382.1, 387.9    223.9, 229.3, 235.1
+``clk``, bank registers, flat      28,440  361.3, 381.0, 397.6    215.3, 229.1, 240.7
+``clk``, SRAMs, flat               32      370.0, 384.5, 399.5    218.9, 231.3, 241.4
+``clk``, bank clock pins           8       182.8, 195.1, 205.8    109.5, 118.2, 124.4
+``clk``, bank alone, registers     3,555   188.6, 196.2, 202.2    110.2, 115.4, 120.8
+``clk``, bank alone, SRAMs         4       197.3, 199.7, 204.1    113.8, 117.6, 121.5
+``reg_clk``, top registers         48      297.4, 298.2, 300.0    186.5, 187.0, 190.2
 =================================  ======  =====================  =====================
 
-The bank alone has 11.6 ps of skew over its registers at SS and 9.6 ps at FF.
+The bank alone has 13.6 ps of skew over its registers at SS and 10.7 ps at FF.
 The port budgets allow 30 ps between the top's flop and the bank's register on
-a path across a bank pin. Over the 33,780 such paths that skew is at most
-22.5 ps at SS and 19.3 ps at FF, and ``make clock-figures`` fails beyond
+a path across a bank pin. Over the 33,796 such paths that skew is at most
+24.3 ps at SS and 17.9 ps at FF, and ``make clock-figures`` fails beyond
 30 ps. On the freeze layouts, where the SRAMs were clocked 45 ps after the
 bank's registers, it was 47.2 ps at SS (run clock-a).
 
@@ -345,7 +344,8 @@ on ``scan_in`` and ``scan_out``. ``scan_en`` selects shift and is timed at
 100 MHz. ``test_mode`` must be high throughout test. It drives the internal
 resets straight from the reset pins and holds every clock gate open, so the
 tester controls every flop. The lengths below were counted in the chain lists
-of the final layouts of run closure-a, which the ECO leaves as they are.
+of the final layouts of run record-e, which the ECO leaves as they are. In
+the bank the order within each chain follows the clock leaves.
 
 =============================  ===========================  ===========  =====================
 Chains                         ``scan_in``, ``scan_out``    Clock        Flops in each chain

@@ -260,17 +260,17 @@ Floorplan
 
 The sizes below come from the cell estimates and the SRAM's abstract view.
 The measured column gives placed cells (clock tree, hold buffers and scan
-included, taps and fill left out) and outlines of the release run release-a,
-with the ECO bank. The SRAM row, not the logic, sets the bank's width, and the 2:1
+included, taps and fill left out) and outlines of run record-e, with the
+ECO bank. The SRAM row, not the logic, sets the bank's width, and the 2:1
 outline sets the top's strip at about 45 um.
 
 ====================================================  ===================  ===============
 Item                                                  Estimate             Measured
 ====================================================  ===================  ===============
-bank standard cells, 24,000 at about 0.12 um2         2,900 um2            15,600, 2,551 um2
+bank standard cells, 24,000 at about 0.12 um2         2,900 um2            13,326, 2,376 um2
 four SRAMs, 8.93 x 42 um each                         1,500 um2            fixed by macro
 bank outline at 54% utilization                       about 100 x 84 um    93.7 x 74.4 um
-top cells, 15,000                                     1,800 um2            19,478, 2,453 um2
+top cells, 15,000                                     1,800 um2            21,033, 2,584 um2
 top die                                               about 448 x 216 um   411.0 x 205.6 um
 ====================================================  ===================  ===============
 
@@ -357,7 +357,10 @@ Scan
 ----
 
 Plain flops are replaced by scan flops after the floorplan, and the chains are
-stitched by location after global placement. Each bank has two chains on its
+stitched by location after global placement. In the bank each chain is then
+regrouped by clock leaf once the tree is built, keeping its flops and ends,
+because a shift path between two leaves carries their skew and needs a hold
+buffer. Each bank has two chains on its
 own scan ports, and the top has four, which gives 20 chains on ``scan_in`` and
 ``scan_out``. No chain crosses between clocks, so the top's register port has
 a chain of its own. The lengths below were counted on the final layouts.
@@ -383,7 +386,8 @@ Each level runs through the same stages, the bank first.
    query from the netlist.
 #. Power grid.
 #. Scan flop replacement, then global placement and chain stitching.
-#. Detailed placement, clock tree and timing repair.
+#. Detailed placement, clock tree, the bank's chains regrouped by clock leaf,
+   and timing repair.
 #. Global and detailed routing, then fill.
 #. Extraction, timing at both corners and the hand-off views.
 

@@ -222,3 +222,27 @@ configuration, on the ECO bank's GDS, LEF, Liberty views and report, gave:
 Flat timing was run again on the ECO bank's netlist and parasitics, at SS and
 FF in both modes, and the scan shift through all 20 chains, the clock figures
 and the target checks passed on the ECO build.
+
+On the bank of release 1.1
+--------------------------
+
+The bank's layout was built again for its global routing (bank routing
+record), so the ECO ran again on the new base, through the same scripts and
+with no change to them. In run record-e (commit 851335a, a clean checkout):
+
+.. code-block:: text
+
+   cells removed: 29 (0 of them dead repeaters)
+   cells added: 56
+   cells resized: 0
+   fillers removed: 283
+   fillers added: 187
+   nets rerouted: 86 (51 of them new)
+   base: SRAM to update register setup at SS 137.8 ps, SRAM read setup at SS 137.8 ps
+   ECO: SRAM to update register setup at SS 137.8 ps, SRAM read setup at SS 137.8 ps
+   LEF MATCH: sf_bank, size 93.744 BY 74.4, 174 pins
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...
+
+The SRAM loop keeps 137.8 ps at SS through the ECO, against the 60 ps that
+the late change was given. The top is laid out again on the new bank's views
+and merged with the ECO bank's GDS as before.

@@ -499,6 +499,95 @@ cells, taps and fillers apart.
      - 0
      - 6,974.6 and 84,508.6 (die)
      - 15,600 and 19,478 placed
+   * - scan-a
+     - bank
+     - hold slack at every scan flop's SI after the tree, before repair;
+       diagnostic, not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grt-n to grt-y
+     - bank
+     - global routing and its repair; scan order by clock leaf, outline,
+       placement, strap and via trials in worktrees of cd45f97
+     -
+     -
+     -
+     - 0 to 13 edges
+     -
+     - 6,974.6 or 6,949.2 (die)
+     - 11,832 synthesized
+   * - closure-b
+     - both
+     - clean make signoff with --record at 2081527; SIGNOFF PASS on the
+       bank, the top's lvs check failed on a short from via cells of one name
+     - bank +97.0
+     - 0
+     - bank +12.3
+     - 0 edges on both levels
+     - 0
+     - 6,974.6 (die)
+     - 13,500 placed
+   * - lvs-a
+     - both
+     - lvs check alone on the layouts of closure-b with the bank's via
+       cells renamed; pass on both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mut-b
+     - top
+     - sign-off's lock, design, bench, coverage and mutant checks with the
+       new bench checks; 30 of 30 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - closure-d
+     - both
+     - clean make signoff with --record at 1b48cb5; SIGNOFF PASS on the
+       bank, the top's drc check failed on the SRAM supply vias' pads
+     - bank +97.0, top +111.7
+     - 0
+     - bank +12.3, top +13.2
+     - bank 0 edges, top 0 at the end
+     - top 1,586 (M4.W.3)
+     - 6,974.6 and 84,508.6 (die)
+     - 13,500 and 19,918 placed
+   * - grt-z
+     - bank
+     - global routing and its repair with the SRAM supply vias replaced,
+       worktree of 1b48cb5
+     -
+     -
+     -
+     - 0 edges at every step
+     -
+     -
+     -
+   * - record-e
+     - both
+     - layouts, hand-off views and project checks of 851335a from a clean
+       checkout; the bank's whole sign-off and both levels' figure checks
+       with --record
+     - bank +135.8, top +99.2, flat +100.5
+     - 0
+     - bank +11.2, top +13.7, flat +11.2
+     - bank 0 edges, top 0 at the end
+     -
+     - 6,974.6 and 84,508.6 (die)
+     - 13,326 and 21,033 placed
 
 Records
 -------
@@ -555,6 +644,11 @@ Records
      - int-a, closure-a
      - the clean sign-off of both levels at the closure commit, with the
        clock figures and the defects of the first pass
+   * - ``bank_routing.rst``
+     - scan-a, grt-n to grt-z, closure-b, lvs-a, closure-d
+     - the bank's scan chains regrouped by clock leaf, its strap via pads on
+       the routing tracks, its via cells renamed in its GDS, and its SRAM
+       supply vias
    * - ``eco.rst``
      - eco-base, eco-a to eco-c, release-pre, release-a
      - the late zero-count victim ECO on the routed bank: its base, the
