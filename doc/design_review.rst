@@ -224,12 +224,13 @@ again under load.
        parity and forwarded count nets are reused and only the selection
        gates are replaced.
      - the ECO record (Late ECO: zero-count victim preference on the routed
-       bank): 29 gates replaced by 56, none resized, 112 nets rerouted, the
-       SRAM loop at +157.3 ps before and +151.7 ps after
+       bank): 29 gates replaced by 56, none resized, 115 nets rerouted, the
+       SRAM loop at +137.8 ps before and after (release 1.1; on the release
+       1.0 bank 112 nets, +157.3 ps and +151.7 ps)
 
 The bench runs in the last column pass on the RTL (Centaury-SF
 verification, section Results). Rows E2 to E4 rest on the ECO runs,
 whose record is in ``runs/``. Row R8 rests on the bank's placement and
 routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
 R9 on the sign-off IR runs, which read 0.35% on the bank fed at the stack
-points and 1.88% on the top (run release-a).
+points and 1.89% on the top (run release-b).

@@ -174,3 +174,120 @@ Before this run, run int-a built the same commit's layouts and project checks
 in a worktree (no sign-off runs), and gave the same DEF of the bank. The
 sign-off figures above are in ``runs/signoff.csv`` under ``sf_bank`` and
 ``sf_top``.
+
+Release 1.1: the clean sign-off repeated
+----------------------------------------
+
+The bank's routing fixes (bank routing record) changed its layout, so the
+clean sign-off was repeated. Runs closure-b (2081527) and closure-d
+(1b48cb5) each failed one check of the top on the merged GDS, whose causes
+are in that record. Run record-e (851335a) then built the layouts, the
+hand-off views and the project checks from a clean checkout and wrote
+``runs/signoff.csv``, and run release-b is one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of e746244 with an empty
+``build/``. Its bank, ECO bank and top DEF files are byte for byte those of
+record-e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sf_bank (ECO)
+     - sf_top (ECO)
+   * - verdict
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - func, setup and hold at SS
+     - +135.8, +30.0
+     - +99.2, +37.7
+   * - func, setup and hold at FF
+     - +321.1, +11.2
+     - +296.9, +13.7
+   * - shift, setup and hold at SS
+     - +7,583.8, +30.0
+     - +7,449.2, +37.7
+   * - shift, setup and hold at FF
+     - +7,765.1, +11.2
+     - +7,681.9, +13.7
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+   * - static IR drop
+     - 0.35% (2.43 mV)
+     - 1.89% (13.21 mV), 2.24% with the bank's
+   * - die
+     - 93.744 x 74.4 um, 6,974.6 um2 (goal at most 7,040)
+     - 410.994 x 205.62 um, 84,508.6 um2 (goal at most 85,200)
+   * - placed cells, utilization
+     - 13,326, 57.4%
+     - 21,033, 70.0%
+   * - power
+     - 24.0 mW
+     - 197.3 mW
+   * - coverage, mutants
+     - 100% and 100%, 100% and 100%
+     - 100% and 100%, 100% and 100%
+
+Slack is in ps from the sign-off reports, and every TNS is 0. The run took
+1 h 22 min: the bank's layout and ECO 2 min, the top's layout and the
+hand-off views 2 min, the bank's sign-off 18 min, the top's 58 min and the
+project checks 1 min.
+
+Global routing now ends with no gcell edge over capacity on both levels. The
+bank has none at any step. The top's first route has none, the repair of
+design leaves two, by one track each with free tracks, 4 to 4.6 um above
+bank 2's pin edge, and the repair of timing's reroute clears them:
+
+.. code-block:: text
+
+   bank: [INFO GRT-9011] Tightest area (36.5, 43.3) (38.8, 45.6) um: 113% of what detailed routing can fill; 0.8% of the die is above 100%.
+   top:  [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   top:  [WARNING GRT-1279] This global route stored no congestion markers. ...
+
+Flat timing across both levels: func at SS +100.5 ps setup and +34.9 ps
+hold, at FF +292.3 ps and +11.2 ps; shift at SS +7,434.5 and +34.9 ps, at FF
++7,683.8 and +11.2 ps. The scan shift passes all 20 chains, the four-state
+run passes, and the target checks pass on both layouts (SLVT 6.2% of the
+bank's cells and 10.5% of the top's).
+
+Clock figures, in ps as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - bank alone, 3,555 registers
+     - 188.6, 196.2, 202.2 (skew 13.6)
+     - 110.2, 115.4, 120.8 (skew 10.7)
+   * - bank alone, 4 SRAMs
+     - 197.3, 199.7, 204.1
+     - 113.8, 117.6, 121.5
+   * - top, 2,438 registers on ``clk``
+     - 375.6, 382.1, 387.9 (skew 12.3)
+     - 223.9, 229.3, 235.1 (skew 11.1)
+   * - top, 8 bank clock pins
+     - 182.8, 195.1, 205.8
+     - 109.5, 118.2, 124.4
+   * - top, 48 registers on ``reg_clk``
+     - 297.4, 298.2, 300.0 (skew 2.7)
+     - 186.5, 187.0, 190.2 (skew 3.7)
+   * - flat, all 30,878 registers on ``clk``
+     - 361.3, 381.1, 397.6 (skew 36.3)
+     - 215.3, 229.1, 240.7 (skew 25.4)
+   * - flat, top flop to bank register across a bank pin
+     - worst 24.3 (budget 30)
+     - worst 17.9 (budget 30)
+
+What stays as it was: the 15% routing reserve and placement seed 2 of the
+bank (with the platform's 25% the bank still leaves two edges, run grt-y),
+and the top's global route still passes through two edges over capacity
+before its last repair. The scan order by leaf lengthens each bank's shift
+wiring by about 2.6 mm. The ECO's synthesis keeps a 350 ps margin on the
+SRAM loop, sign-off's frozen check does not count removed fillers, the
+Liberty views leave out the ``-through`` and ``-to`` exceptions, and a GDS's
+SHA-256 differs from build to build (ECO record). The round-robin and
+victim-walk checks of the bench hold the design to the Centaury-SF
+specification where the interface specification leaves the order free
+(verification plan).

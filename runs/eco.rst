@@ -244,5 +244,11 @@ with no change to them. In run record-e (commit 851335a, a clean checkout):
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...
 
 The SRAM loop keeps 137.8 ps at SS through the ECO, against the 60 ps that
-the late change was given. The top is laid out again on the new bank's views
+the late change was given. Sign-off's frozen check counted 115 rerouted nets
+in the release run release-b, whose bank configuration ended:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sf_bank_eco: 31 passed; not applicable: antenna, levels, faults The top is laid out again on the new bank's views
 and merged with the ECO bank's GDS as before.

@@ -588,6 +588,17 @@ cells, taps and fillers apart.
      -
      - 6,974.6 and 84,508.6 (die)
      - 13,326 and 21,033 placed
+   * - release-b
+     - both
+     - clean make signoff with --release at e746244: base bank, ECO bank,
+       top, hand-off views; SIGNOFF PASS on both ECO configurations
+     - bank +135.8, top +99.2, flat +100.5
+     - 0
+     - bank +11.2, top +13.7, flat +11.2
+     - bank 0 edges, top 0 at the end
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 13,326 and 21,033 placed
 
 Records
 -------
@@ -641,7 +652,7 @@ Records
        height, the screens under and beside the SRAM row and the global
        routing reserve
    * - ``closure.rst``
-     - int-a, closure-a
+     - int-a, closure-a, record-e, release-b
      - the clean sign-off of both levels at the closure commit, with the
        clock figures and the defects of the first pass
    * - ``bank_routing.rst``
