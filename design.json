@@ -20,6 +20,7 @@
     "rtl/sf_request_queue.sv",
     "rtl/sf_reset_sync.sv",
     "rtl/sf_return_fifo.sv",
+    "rtl/sf_revision.sv",
     "rtl/sf_round_robin.sv",
     "rtl/sf_router.sv",
     "rtl/sf_sram.sv",

@@ -40,6 +40,7 @@
       "rtl/sf_reorder_buffer.sv",
       "rtl/sf_reset_sync.sv",
       "rtl/sf_return_fifo.sv",
+      "rtl/sf_revision.sv",
       "rtl/sf_round_robin.sv",
       "rtl/sf_router.sv",
       "rtl/sf_sync.sv",

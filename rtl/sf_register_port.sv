@@ -18,6 +18,9 @@ module sf_register_port (
   output logic        request_level,
   output logic        request_write,
   output logic [5:0]  request_address,
+  // Every write data bit is kept, though the core reads only bits 0, 1 and
+  // 31, so that a control bit added later finds its data registered here.
+  (* keep *)
   output logic [31:0] request_wdata,
   input  logic        done_level,
   input  logic [31:0] read_data

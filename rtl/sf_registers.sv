@@ -54,7 +54,7 @@ module sf_registers
   localparam logic [5:0] ADDRESS_UNKNOWN     = 6'h0B;
   localparam logic [5:0] ADDRESS_PARITY      = 6'h0C;
 
-  localparam logic [31:0] DESIGN_ID = 32'h5346_0001;
+  localparam logic [15:0] DESIGN_ID = 16'h5346;
 
   logic                 request;
   logic                 access;
@@ -68,6 +68,7 @@ module sf_registers
   logic [SET_BITS-1:0]  first_set;
   logic [1:0]           first_way;
   logic [31:0]          selected;
+  logic [15:0]          revision;
 
   // request crossing
   sf_sync #(
@@ -138,11 +139,18 @@ module sf_registers
     end
   end
 
+  // revision, in tie cells that a metal-only change can rewire
+  sf_revision #(
+    .VALUE (16'h0001)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read
   always_comb begin
     selected = '0;
     case (request_address)
-      ADDRESS_ID:          selected = DESIGN_ID;
+      ADDRESS_ID:          selected = {DESIGN_ID, revision};
       ADDRESS_CONTROL:     selected = {31'd0, force_broadcast};
       ADDRESS_STATUS:      selected = {30'd0, error_logged, banks_ready};
       ADDRESS_ERROR:       selected = {error_logged, 18'd0, error_log_bank, error_log_set, error_log_way};
