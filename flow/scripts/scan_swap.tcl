@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
     }
   }
   set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 
   set scan_flop [odb::dbInst_create $block $twin $inst_name]
@@ -48,3 +49,15 @@ if { $refused != {} } {
   utl::error FLW 731 "Flops without a scan twin: [join [lrange $refused 0 9] {, }]"
 }
 puts "Scan swap: $swapped flops"
+
+# Flops kept through the floorplan's clean-up are freed once swapped, since
+# the chains are stitched through them and the tree builder stops at a kept
+# flop.
+set freed 0
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] && [[$inst getMaster] isSequential] } {
+    $inst setDoNotTouch 0
+    incr freed
+  }
+}
+puts "Kept flops freed: $freed"

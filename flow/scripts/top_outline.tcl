@@ -1,5 +1,7 @@
 # Top outline from the bank's size
 
+source $::env(LAYOUT_SCRIPTS)/kept_cells.tcl
+
 set banks [find_macros]
 if { [llength $banks] != 8 } {
   utl::error FLW 750 "The top needs eight banks, found [llength $banks]."

@@ -52,9 +52,30 @@ export MAX_ROUTING_LAYER = M5
 # whose timing came out far worse (run closure-bank-a).
 export PLACE_DENSITY = 0.62
 export GLOBAL_PLACEMENT_ARGS = -random_seed 2
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
+
+# spare cells
+# A group stands in each 16 um tile that holds logic, and one more for each
+# 600 cells of it. Where a logic cell is still more than 16 um from every
+# group, a group is added by it, so that each has one within 20 um once the
+# cells are legalized and repair has added its own (at 18 um, 8 cells ended
+# up to 21.2 um away). Groups between two SRAMs stand in the southern
+# half of their column, away from the mouth where the SRAMs' nets leave.
+export SPARE_FUNCTIONS = 8
+export SPARE_PITCH = 16
+export SPARE_REACH = 16
+export SPARE_LOGIC_PER_GROUP = 600
+export SPARE_REGION = columns
+export SPARE_CLEARANCE = 1.08
+export SPARE_MOUTH_DEPTH = 6
+export SPARE_COLUMN_RISE = 20
+export SPARE_DENSE_MODULES =
+export SPARE_DENSE_FLOPS = 64
+export SPARE_REG_CLOCK_MODULE =
+export SPARE_REVISION_CELLS =
+export SPARE_REVISION_NEAR =
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl

@@ -48,9 +48,34 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
+
+# kept cells
+# The revision ties and the register port's write data stay through the
+# floorplan's clean-up (kept_cells.tcl, sourced by top_outline.tcl).
+export KEPT_CELLS = u_registers.u_revision/* u_register_port.request_wdata*
+
+# spare cells
+# Groups stand only in the strip north of the banks, one in each 36 um tile
+# with logic and one more for each 1,200 cells, and then where a logic cell or
+# pin of the strip is still more than 18 um from every group. The register
+# block, the counters and the router get a group more for each 96 of their
+# flops there, and the register port's group also holds a flop on reg_clk.
+export SPARE_FUNCTIONS = 8
+export SPARE_PITCH = 36
+export SPARE_REACH = 18
+export SPARE_LOGIC_PER_GROUP = 1200
+export SPARE_REGION = north
+export SPARE_CLEARANCE = 1.08
+export SPARE_MOUTH_DEPTH = 0
+export SPARE_COLUMN_RISE = 0
+export SPARE_DENSE_MODULES = u_registers u_register_port u_counters u_router
+export SPARE_DENSE_FLOPS = 96
+export SPARE_REG_CLOCK_MODULE = u_register_port
+export SPARE_REVISION_CELLS = u_registers.u_revision/*
+export SPARE_REVISION_NEAR = u_registers.read_data*
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
