@@ -150,6 +150,10 @@ proc is_repeater { master } {
   return [regexp {^(BUF|HB)} [$master getName]]
 }
 
+proc is_copy { master } {
+  return [regexp {^(BUF|HB|INV)} [$master getName]]
+}
+
 proc signal_input { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
@@ -303,13 +307,15 @@ dict for {name inst} $old {
     if { $driver != "NULL" && [is_old $driver] } {
       continue
     }
+    # Repair may copy an input through buffers, and through inverters where it
+    # has moved an inverter of the old gates out of the module, so both count.
     set source $net
     while { ![dict exists $accepted [$source getName]] } {
       set driver [driver_of $source]
       if { $driver != "NULL" && [dict exists $kept [[$driver getInst] getName]] } {
         break
       }
-      if { $driver == "NULL" || ![is_repeater [[$driver getInst] getMaster]] } {
+      if { $driver == "NULL" || ![is_copy [[$driver getInst] getMaster]] } {
         utl::error FLW 812 "Old gate $name reads net [$net getName], which is no input of $instance."
       }
       set source [[signal_input [$driver getInst]] getNet]
@@ -375,8 +381,8 @@ dict for {name net} $internal {
   odb::dbNet_destroy $net
 }
 
-# Repeaters that fed only the old gates are dead now, and go too. The
-# parent's input nets stay for the new gates.
+# Repeaters and inverters that fed only the old gates are dead now, and go
+# too. The parent's input nets stay for the new gates.
 set swept {}
 set queue [dict values $border_in]
 while { $queue != {} } {
@@ -386,7 +392,7 @@ while { $queue != {} } {
     continue
   }
   set driver [driver_of $net]
-  if { $driver == "NULL" || ![is_repeater [[$driver getInst] getMaster]] } {
+  if { $driver == "NULL" || ![is_copy [[$driver getInst] getMaster]] } {
     continue
   }
   set inst [$driver getInst]
