@@ -1,10 +1,12 @@
-# ECO on the routed bank, from the patches in eco/
+# ECOs on the routed levels, from the patches in eco/<level>/
 #
-# The base is the bank's normal layout (route-bank, views-bank), built from
-# the RTL with the patches reversed. The ECO stage edits a copy of its routed
-# database, and the flow's last stages write the ECO bank's views from it.
+# Each level's base is its normal layout, built from the RTL and bench with
+# that level's patches reversed. The bank's ECO stage edits a copy of its
+# routed database, and the top's metal-only ECO rewires spare cells on its
+# routed base. The flow's last stages write each ECO's views.
 
-.PHONY: eco eco-base eco-synth eco-route eco-views eco-top-gds eco-lef-check eco-lef-check-bad eco-equiv eco-signoff
+.PHONY: eco eco-base eco-synth eco-route eco-views eco-lef-check eco-lef-check-bad eco-equiv eco-signoff \
+        base-copies top-eco
 
 ECO_OUT := $(BUILD)/sf_bank_eco
 TOP_ECO_OUT := $(BUILD)/sf_top_eco
@@ -12,7 +14,6 @@ eco_base_results := $(call flow_results,sf_bank,final)
 eco_results := $(call flow_results,sf_bank,eco)
 
 eco: eco-route eco-views eco-lef-check eco-equiv
-eco-top-gds: $(TOP_ECO_OUT)/final.gds
 eco-base: $(BUILD)/sf_bank/final.def $(BUILD)/sf_bank/views/sf_bank.lef
 eco-synth: $(ECO_OUT)/synth.v
 eco-route: $(ECO_OUT)/final.def
@@ -21,25 +22,39 @@ eco-equiv: $(ECO_OUT)/equiv/pass
 eco-signoff: eco
 	$(call signoff_full,sf_bank_eco)
 
-ifneq ($(ECO_PATCHES),)
-
-# base RTL
-# The copy is rewritten file by file only where it changes, so that a new
-# patch does not resynthesize an unchanged base.
+# base copies of the RTL and bench
+# A level's copy holds the RTL and bench with that level's patches reversed,
+# and the design files of the sign-off configurations, which name them. The
+# copy is rewritten file by file only where it changes, so that a new patch
+# does not resynthesize an unchanged base.
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
-$(BUILD)/eco_base/stamp: $(ECO_PATCHES) $(wildcard rtl/*)
-	rm -rf $(BUILD)/eco_base/next
-	mkdir -p $(BUILD)/eco_base/next $(BUILD)/eco_base/rtl
-	cp -r rtl $(BUILD)/eco_base/next/
-	for patch in $(call reverse,$(ECO_PATCHES)); do \
-	  patch -R -p1 -s -d $(BUILD)/eco_base/next < $$patch; \
+patches_sf_bank := $(BANK_PATCHES)
+patches_sf_top := $(TOP_PATCHES)
+base-copies: $(BUILD)/base/sf_bank/stamp $(BUILD)/base/sf_top/stamp
+$(BUILD)/base/%/stamp: $$(patches_$$*) $(wildcard rtl/* tb/*) design.json designs/sf_bank.json
+	rm -rf $(BUILD)/base/$*/next
+	mkdir -p $(BUILD)/base/$*/next $(BUILD)/base/$*/rtl $(BUILD)/base/$*/tb $(BUILD)/base/$*/designs
+	cp -r rtl tb $(BUILD)/base/$*/next/
+	for patch in $(call reverse,$(patches_$*)); do \
+	  patch -R -p1 -s --no-backup-if-mismatch -d $(BUILD)/base/$*/next < $$patch; \
 	done
-	for file in $(BUILD)/eco_base/next/rtl/*; do \
-	  cmp -s $$file $(BUILD)/eco_base/rtl/$${file##*/} || cp $$file $(BUILD)/eco_base/rtl/; \
+	for file in $(BUILD)/base/$*/next/rtl/* $(BUILD)/base/$*/next/tb/*; do \
+	  copy=$(BUILD)/base/$*/$${file#$(BUILD)/base/$*/next/}; \
+	  cmp -s $$file $$copy || cp $$file $$copy; \
 	done
-	rm -rf $(BUILD)/eco_base/next
+	for design in design.json designs/sf_bank.json; do \
+	  sed -e 's#"rtl/#"$(BUILD)/base/$*/rtl/#' -e 's#"tb/#"$(BUILD)/base/$*/tb/#' $$design > $(BUILD)/base/$*/$$design; \
+	done
+	rm -rf $(BUILD)/base/$*/next
 	touch $@
-$(sf_bank_RTL): $(BUILD)/eco_base/stamp ;
+ifneq ($(BANK_PATCHES),)
+$(sf_bank_RTL): $(BUILD)/base/sf_bank/stamp ;
+endif
+ifneq ($(TOP_PATCHES),)
+$(sf_top_RTL): $(BUILD)/base/sf_top/stamp ;
+endif
+
+ifneq ($(BANK_PATCHES),)
 
 # patched RTL, synthesized as the bank with the SRAM loop built for speed
 $(ECO_OUT)/synth.v: tools/synth.tcl tools/cell_summary.tcl constraints/sf_bank_func.sdc $(sf_bank_eco_RTL)
@@ -110,18 +125,61 @@ $(ECO_OUT)/equiv/pass: $(ECO_OUT)/final.def tools/eqcheck_job.yaml $(sf_bank_eco
 	tail -n 5 $(ECO_OUT)/equiv/eqcheck.log
 	touch $@
 
-# the top's GDS again, with the ECO bank merged in place of the base
-# The top's layout stays as signed off. Only the bank cell in its GDS changes,
-# so the flow's merge runs again, as a variant of its own, on the final DEF.
-sf_top_eco_settings = BANK_VIEWS=$(CURDIR)/$(ECO_OUT)/views
-$(TOP_ECO_OUT)/final.gds: $(BUILD)/sf_top/final.def $(ECO_OUT)/views/sf_bank.lef
-	rm -rf $(foreach folder,results logs reports objects,$(BUILD)/sf_top/flow/$(folder)/asap7/sf_top/eco)
-	mkdir -p $(foreach folder,results logs reports objects,$(BUILD)/sf_top/flow/$(folder)/asap7/sf_top/eco) $(TOP_ECO_OUT)
-	cp $(call flow_results,sf_top,final)/6_final.def $(call flow_results,sf_top,final)/6_final.odb $(call flow_results,sf_top,eco)/
-	$(call flow_make,sf_top,eco) do-gds > $(TOP_ECO_OUT)/gds.log 2>&1 || { tail -n 30 $(TOP_ECO_OUT)/gds.log; exit 1; }
-	cp $(call flow_results,sf_top,eco)/6_final.gds $@
+endif
+
+ifneq ($(TOP_PATCHES),)
+
+# patched RTL, synthesized as the top, for the metal ECO's equivalence
+$(TOP_ECO_OUT)/synth.v: tools/synth.tcl tools/cell_summary.tcl constraints/sf_top_func.sdc $(sf_top_eco_RTL)
+	mkdir -p $(TOP_ECO_OUT)/synth
+	gatesyn tools/synth.tcl sf_top constraints/sf_top_func.sdc $(TOP_ECO_OUT) $(THREADS) $(sf_top_eco_RTL) \
+	  > $(TOP_ECO_OUT)/synth/synth.log 2>&1 || { tail -n 30 $(TOP_ECO_OUT)/synth/synth.log; exit 1; }
+	grep -h "FLOW-04[0-2]" $(TOP_ECO_OUT)/synth/synth.log
+	tclsh tools/cell_summary.tcl $(TOP_ECO_OUT)/synth/cells.txt | tee $(TOP_ECO_OUT)/synth/summary.txt
+
+# metal-only ECO on the routed top
+# The edit rewires spare cells and revision ties of the routed base and lists
+# the nets whose pins changed. Only those nets are routed, in a session that
+# holds every other net as special wiring, and their wiring is spliced into
+# the edited layout. The flow's last stages then write the ECO top's netlist,
+# parasitics and GDS from it, as a variant of its own.
+top_base_results := $(call flow_results,sf_top,final)
+top_eco_results := $(call flow_results,sf_top,eco)
+METAL := $(TOP_ECO_OUT)/metal
+# The changed nets are routed on M2 to M6, where their old wiring lies, so
+# that V6 and M7 stay as in the base.
+METAL_LAYERS ?= M2 M6
+METAL_LEFS = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(CURDIR)/$(BANK_DIR)/views/sf_bank.lef
+metal_session = ECO_LEFS="$(METAL_LEFS)" laypnr -no_init -no_splash -exit -threads $(THREADS)
+sf_top_eco_settings = BANK_VIEWS=$(CURDIR)/$(BANK_DIR)/views
+top-eco: $(TOP_ECO_OUT)/final.def
+
+$(TOP_ECO_OUT)/final.def: $(BUILD)/sf_top/final.def $(TOP_ECO_OUT)/synth.v scripts/eco_counter_freeze.tcl \
+    scripts/eco_route_nets.tcl scripts/eco_splice_nets.py scripts/def_nets.py scripts/compare_wires.py \
+    scripts/eco_write_db.tcl tools/write_views.tcl
+	rm -rf $(METAL) $(foreach folder,results logs reports objects,$(BUILD)/sf_top/flow/$(folder)/asap7/sf_top/eco)
+	mkdir -p $(METAL) $(top_eco_results)
+	ECO_BASE_DEF=$(top_base_results)/6_final.def ECO_PATCHED_DEF=$(METAL)/patched.def ECO_NETS=$(METAL)/nets.txt \
+	  ECO_ALLOWED_NETS=$(METAL)/allowed.txt $(metal_session) -log $(METAL)/edit.log scripts/eco_counter_freeze.tcl > /dev/null || { tail -n 30 $(METAL)/edit.log; exit 1; }
+	sed -n '/^ECO summary/,$$p' $(METAL)/edit.log
+	ECO_PATCHED_DEF=$(METAL)/patched.def ECO_NETS=$(METAL)/nets.txt ECO_ROUTED_DEF=$(METAL)/routed.def \
+	  ECO_DRC_REPORT=$(METAL)/route_drc.rpt ECO_MIN_LAYER=$(word 1,$(METAL_LAYERS)) ECO_MAX_LAYER=$(word 2,$(METAL_LAYERS)) \
+	  $(metal_session) -log $(METAL)/route.log scripts/eco_route_nets.tcl > /dev/null || { tail -n 30 $(METAL)/route.log; exit 1; }
+	sed -n '/^ECO route summary/,$$p' $(METAL)/route.log
+	$(PYTHON_EXE) scripts/eco_splice_nets.py $(METAL)/patched.def $(METAL)/routed.def $(METAL)/nets.txt $(METAL)/spliced.def
+	$(PYTHON_EXE) scripts/compare_wires.py $(top_base_results)/6_final.def $(METAL)/spliced.def $(addprefix --lef ,$(METAL_LEFS)) \
+	  --allow $(METAL)/allowed.txt --list-clocks $(METAL)/clock_nets.txt | tee $(METAL)/wires.txt
+	ECO_DEF=$(METAL)/spliced.def ECO_ODB=$(top_eco_results)/6_1_fill.odb \
+	  $(metal_session) -log $(METAL)/database.log scripts/eco_write_db.tcl > /dev/null || { tail -n 30 $(METAL)/database.log; exit 1; }
+	cp $(top_base_results)/6_1_fill.sdc $(top_eco_results)/6_1_fill.sdc
+	$(call flow_make,sf_top,eco) do-6_report do-gds > $(TOP_ECO_OUT)/final.log 2>&1 || { tail -n 30 $(TOP_ECO_OUT)/final.log; exit 1; }
+	cp $(top_eco_results)/6_final.gds $(TOP_ECO_OUT)/final.gds
+	cp $(top_eco_results)/6_final.spef $(TOP_ECO_OUT)/final.spef
+	ODB=$(top_eco_results)/6_final.odb OUT=$(TOP_ECO_OUT) STAGE=final \
+	  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(TOP_ECO_OUT)/final_views.log tools/write_views.tcl
 
 endif
+
 
 # outline and pins of the ECO bank against the base
 # LEF_BASE and LEF_ECO may name other files, such as the bad case in tests/cases.
@@ -133,3 +191,12 @@ eco-lef-check: $(LEF_BASE) $(LEF_ECO)
 # the same comparison must fail on a pin moved by one track
 eco-lef-check-bad:
 	! tclsh scripts/compare_lef.tcl tests/cases/lef_pin_moved/base.lef tests/cases/lef_pin_moved/eco.lef
+
+# the wire comparison must fail on a clock wire moved by one track
+.PHONY: metal-wire-check-bad
+metal-wire-check-bad:
+	mkdir -p $(BUILD)/tests
+	status=0; $(PYTHON_EXE) scripts/compare_wires.py tests/cases/wires_clock_moved/base.def tests/cases/wires_clock_moved/new.def \
+	  $(addprefix --lef ,$(TECH_LEFS)) --allow tests/cases/wires_clock_moved/allowed.txt > $(BUILD)/tests/wires_bad.txt || status=$$?; \
+	  cat $(BUILD)/tests/wires_bad.txt; \
+	  test $$status -eq 1 || { echo "the moved clock wire was not refused"; exit 1; }

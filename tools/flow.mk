@@ -14,21 +14,29 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
 sf_bank_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank.json)
-# With a patch in eco/, the bank's layout is built from a copy of the RTL with
-# the patch reversed, so that it stays the signed-off base of the ECO, and the
-# patched RTL is synthesized apart for the ECO's equivalence.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ifneq ($(ECO_PATCHES),)
+# Patches in eco/<level>/ hold the changes that each level took as an ECO
+# after its sign-off. A level's base layout is built from a copy of the RTL
+# and bench with its own patches reversed, so that it stays the signed-off
+# base of its ECO, and the patched RTL is synthesized apart for the ECO's
+# equivalence.
+BANK_PATCHES := $(sort $(wildcard eco/sf_bank/*.patch))
+TOP_PATCHES := $(sort $(wildcard eco/sf_top/*.patch))
 sf_bank_eco_RTL := $(sf_bank_RTL)
-sf_bank_RTL := $(addprefix $(BUILD)/eco_base/,$(sf_bank_eco_RTL))
+sf_top_eco_RTL := $(sf_top_RTL)
+ifneq ($(BANK_PATCHES),)
+sf_bank_RTL := $(addprefix $(BUILD)/base/sf_bank/,$(sf_bank_eco_RTL))
 endif
-# the bank that the top's checks and hand-off take: the ECO bank where eco/
-# holds a patch, else the routed bank
-BANK_VARIANT := $(if $(ECO_PATCHES),eco,final)
-BANK_DIR := $(if $(ECO_PATCHES),$(BUILD)/sf_bank_eco,$(BUILD)/sf_bank)
-BANK_CONFIG := $(if $(ECO_PATCHES),sf_bank_eco,sf_bank)
-TOP_CONFIG := $(if $(ECO_PATCHES),sf_top_eco,sf_top)
-TOP_GDS := $(if $(ECO_PATCHES),$(BUILD)/sf_top_eco/final.gds,$(BUILD)/sf_top/final.gds)
+ifneq ($(TOP_PATCHES),)
+sf_top_RTL := $(addprefix $(BUILD)/base/sf_top/,$(sf_top_eco_RTL))
+endif
+# the layouts that the checks and hand-off take: each level's ECO where its
+# folder in eco/ holds a patch, else its routed base
+BANK_VARIANT := $(if $(BANK_PATCHES),eco,final)
+BANK_DIR := $(if $(BANK_PATCHES),$(BUILD)/sf_bank_eco,$(BUILD)/sf_bank)
+BANK_CONFIG := $(if $(BANK_PATCHES),sf_bank_eco,sf_bank)
+TOP_VARIANT := $(if $(TOP_PATCHES),eco,final)
+TOP_DIR := $(if $(TOP_PATCHES),$(BUILD)/sf_top_eco,$(BUILD)/sf_top)
+TOP_CONFIG := $(if $(TOP_PATCHES),sf_top_eco,sf_top)
 # The kit's SIMPLE_RVT_FF file under its first release's name is a link to
 # its later release. The timer warns about a timing group of its XOR and XNOR
 # cells (STA-1122), and every A to Y arc of those cells is still timed at FF.
@@ -129,17 +137,19 @@ final_bank_view = ODB=$(call flow_results,sf_bank,final)/6_final.odb SPEF=$(call
   SDC=constraints/sf_bank_func.sdc LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/sf_bank/views CORNER=$(1) \
   PLATFORM_DIR=$(PLATFORM_DIR) laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/sf_bank/views/$(1).log \
   flow/scripts/bank_views.tcl
-sf_top_final_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank/views
-$(BUILD)/sf_top/final.def: $(BUILD)/sf_bank/views/sf_bank.lef
+# The top is laid out on the views of the bank that it holds, the ECO bank
+# where there is one.
+sf_top_final_settings = BANK_VIEWS=$(CURDIR)/$(BANK_DIR)/views
+$(BUILD)/sf_top/final.def: $(BANK_DIR)/views/sf_bank.lef
 
 # flat timing of both final levels with their extracted wires, a session for
 # each mode and corner
 flat_timing = LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef" LIBS="$(call corner_libs,$(3)) $(SRAM_LIB)" \
-  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
-  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
+  TOP_NETLIST=$(TOP_DIR)/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
+  TOP_SPEF=$(TOP_DIR)/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
   SDC=constraints/sf_top_$(1).sdc MODE=$(1) CORNER=$(2) \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/flat/$(1)_$(2).txt scripts/flat_timing.tcl > /dev/null
-$(BUILD)/flat/summary.txt: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
+$(BUILD)/flat/summary.txt: $(TOP_DIR)/final.def $(BANK_DIR)/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
 	mkdir -p $(BUILD)/flat
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
@@ -155,11 +165,11 @@ $(BUILD)/flat/summary.txt: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def scrip
 clock_figures = LEVEL=$(1) CORNER=$(2) \
   LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank.lef)" \
   LIBS="$(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank_$(3).lib)" \
-  TOP_NETLIST=$(BUILD)/sf_top/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
-  TOP_SPEF=$(BUILD)/sf_top/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
+  TOP_NETLIST=$(TOP_DIR)/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
+  TOP_SPEF=$(TOP_DIR)/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
   SDC=constraints/$(if $(filter sf_bank,$(1)),sf_bank,sf_top)_func.sdc \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/clock/$(1)_$(2).txt scripts/clock_figures.tcl > /dev/null
-$(BUILD)/clock/summary.txt: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def $(BANK_DIR)/views/sf_bank.lef \
+$(BUILD)/clock/summary.txt: $(TOP_DIR)/final.def $(BANK_DIR)/final.def $(BANK_DIR)/views/sf_bank.lef \
   scripts/clock_figures.tcl constraints/sf_top_func.sdc constraints/sf_bank_func.sdc
 	mkdir -p $(BUILD)/clock
 	@failed=0; \
@@ -181,9 +191,9 @@ runs/%_placed.png: $(BUILD)/%/repaired.def flow/scripts/picture.tcl
 	ls -l $@
 
 # pictures of the routed levels
-routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/views/sf_bank.lef)
-# The bank's picture is of the ECO bank where there is one.
-routed_def = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(BUILD)/$(1))/final.def
+routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank.lef)
+# Each picture is of the level's ECO where there is one.
+routed_def = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(TOP_DIR))/final.def
 runs/%_routed.png: $$(call routed_def,$$*) flow/scripts/picture.tcl
 	LEFS="$(call routed_lefs,$*)" DEF=$(call routed_def,$*) IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/routed_picture.log flow/scripts/picture.tcl
@@ -202,7 +212,7 @@ floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1
 # The banks take scan_in[2k+1:2k], k the bank's number, and the top's own
 # chains keep their pin numbers.
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-$(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv
+$(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv
 	rm -rf $(BUILD)/scan_shift
 	mkdir -p $(BUILD)/scan_shift/models
 	awk '/^primitive/ { keep = !seen[$$2]++ } keep { print } /^endprimitive/ { keep = 0 }' $(CELL_MODELS) \
@@ -214,7 +224,7 @@ $(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def t
 	  done; \
 	done
 	ls $(BUILD)/scan_shift/models/primitives.v $(BUILD)/scan_shift/models/[LRS]*.v > $(BUILD)/scan_shift/files.f
-	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_DIR)/final.v\n$(BUILD)/sf_top/final.v\ntests/sf_scan_shift_tb.sv" >> $(BUILD)/scan_shift/files.f
+	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_DIR)/final.v\n$(TOP_DIR)/final.v\ntests/sf_scan_shift_tb.sv" >> $(BUILD)/scan_shift/files.f
 	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
 	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank,final)/scan_chains.txt; \
 	  done) $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(call flow_results,sf_top,final)/scan_chains.txt)"; \
@@ -225,7 +235,7 @@ $(BUILD)/scan_shift/shift.log: $(BUILD)/sf_top/final.def $(BANK_DIR)/final.def t
 	mv $@.run $@
 
 # floorplan, scan and Vt targets, held to each final layout
-final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),final))/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),$(TOP_VARIANT)))/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/final_check.log scripts/check_floorplan.tcl
 
 # equivalence of the placed bank with the RTL
@@ -250,7 +260,7 @@ $(BUILD)/sf_bank/equiv/pass: $(BUILD)/sf_bank/placed.def tools/eqcheck_job.yaml 
 # bench on the RTL, every run that design.json lists
 # Sign-off adds the SRAM's model from the configuration and its own models of
 # kit cells in the RTL, so these runs add the same.
-SIM_MODELS := tb/sf_fault_pkg.sv tb/fakeram7_256x34.sv tb/ICGx1_ASAP7_75t_L.sv
+SIM_MODELS := tb/sf_fault_pkg.sv tb/fakeram7_256x34.sv tb/ICGx1_ASAP7_75t_L.sv tb/TIEHIx1_ASAP7_75t_L.sv tb/TIELOx1_ASAP7_75t_L.sv
 $(BUILD)/bench/summary.txt: design.json tools/bench.tcl $(sf_top_RTL) $(wildcard tb/*)
 	mkdir -p $(BUILD)/bench
 	tclsh tools/bench.tcl design.json $(BUILD)/bench $(THREADS) $(SIM_MODELS) | tee $(BUILD)/bench/summary.txt.run

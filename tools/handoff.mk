@@ -14,9 +14,9 @@ HANDOFF_COMMITTED := lef lib sdc csv
 HANDOFF_STEPS := parasitics constraints liberty abstract views
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach step,$(HANDOFF_STEPS),$(BUILD)/$(level)/handoff/$(step).done))
 
-handoff_odb = $(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),final))/6_final.odb
+handoff_odb = $(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),$(TOP_VARIANT)))/6_final.odb
 handoff_work = $(BUILD)/$(1)/handoff
-handoff_level_dir = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(BUILD)/$(1))
+handoff_level_dir = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(TOP_DIR))
 handoff_macro_libs = $(if $(filter sf_bank,$(1)),$(SRAM_LIB),$(HANDOFF)/sf_bank/sf_bank_$(2).lib)
 handoff_session = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(call handoff_work,$(1))/$(2).log
 
@@ -59,10 +59,9 @@ $(BUILD)/%/handoff/abstract.done: $(BUILD)/%/handoff/constraints.done scripts/ha
 # the top's sessions read the bank's hand-off Liberty
 $(BUILD)/sf_top/handoff/constraints.done: $(BUILD)/sf_bank/handoff/liberty.done
 
-# the bank's views come from the ECO bank where there is one, and the top's
-# GDS holds that bank
+# the views of each level come from its ECO where there is one
 $(BUILD)/sf_bank/handoff/parasitics.done $(BUILD)/sf_bank/handoff/views.done: $(BANK_DIR)/final.def
-$(BUILD)/sf_top/handoff/views.done: $(TOP_GDS)
+$(BUILD)/sf_top/handoff/parasitics.done $(BUILD)/sf_top/handoff/views.done: $(TOP_DIR)/final.def
 
 # GDS and netlist as the final layout left them
 # The committed kinds name their generator first and never the writer, and the
@@ -71,7 +70,7 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef _pins.csv $(foreac
   $(foreach corner,$(HANDOFF_CORNER_NAMES),_$(corner).lib _$(corner).spef))
 $(BUILD)/%/handoff/views.done: $(BUILD)/%/handoff/liberty.done $(BUILD)/%/handoff/abstract.done $(BUILD)/%/final.def \
     scripts/check_views.tcl
-	cp $(if $(filter sf_top,$*),$(TOP_GDS),$(call handoff_level_dir,$*)/final.gds) $(HANDOFF)/$*/$*.gds
+	cp $(call handoff_level_dir,$*)/final.gds $(HANDOFF)/$*/$*.gds
 	cp $(call handoff_level_dir,$*)/final.v $(HANDOFF)/$*/$*.v
 	ls $(call handoff_files,$*) > /dev/null
 	tclsh scripts/check_views.tcl $(foreach kind,$(HANDOFF_COMMITTED),$(HANDOFF)/$*/*.$(kind))

@@ -30,6 +30,10 @@ set_design_rules -same_polarity
 # design
 # The top takes each bank as a black box, hardened apart.
 if {$level eq "sf_top"} {
+  # The revision field stays a module, so that its tie cells keep driving the
+  # ID's read logic rather than constants, and a metal change of a tie
+  # changes what the ID reads.
+  set_keep_hierarchy -in_place sf_revision
   read_rtl -top sf_top -blackbox sf_bank {*}$sources
   set_reset_inputs {rst_n reg_rst_n}
 } else {
