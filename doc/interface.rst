@@ -576,6 +576,10 @@ Ordering
    * - ``backinv_ready`` low
      - walks stop; lookups stop once their bank's victim slots are full;
        snoops go on
+   * - a counted transfer and a ``CONTROL`` write that freezes, unfreezes or
+       clears the counters
+     - a transfer accepted at or after the edge at which the write takes
+       effect sees it (see `Counter freeze`_)
 
 Latency and throughput
 ----------------------
@@ -599,6 +603,12 @@ lowers ``reg_req``, and the filter then lowers ``reg_ack``. The master holds
 its fields until ``reg_ack`` rises. The access is made in the core domain, so it
 takes a few cycles of each clock.
 
+A request raised at least four ``reg_clk`` cycles after ``reg_ack`` fell is
+taken at the next rising edge of ``reg_clk``. The core domain makes the access
+at the third rising edge of ``clk`` after that edge, and a write takes effect
+there. In silicon the synchronizer may resolve late and add one ``clk`` edge,
+which simulation never shows.
+
 .. list-table::
    :header-rows: 1
 
@@ -609,12 +619,13 @@ takes a few cycles of each clock.
    * - 0x00
      - ID
      - RO
-     - 0x5346_0001
+     - 0x5346_0002, the design (0x5346) in bits 31 to 16 and its revision in
+       bits 15 to 0
    * - 0x04
      - CONTROL
      - RW
      - bit 0 force broadcast; bit 1 clear counters (reads 0, write 1 to clear
-       every counter)
+       every counter); bit 2 freeze counters
    * - 0x08
      - STATUS
      - RO
@@ -663,6 +674,53 @@ takes a few cycles of each clock.
 
 Counters are 32 bits and wrap. Other addresses read 0 and ignore writes.
 
+Counter freeze
+~~~~~~~~~~~~~~
+
+Software sets ``CONTROL`` bit 2 to hold the counters still, for example to
+read all nine as one snapshot under traffic. While the bit is 1 no counter
+changes on an event, but a clear still empties every counter. Once the bit is
+written 0 the counters count again. Bit 2 reads back as written.
+
+Every counter but ``PARITY`` counts transfers at the ports, at the edge that
+accepts them. We call the edge at which a ``CONTROL`` write takes effect E
+(see above). A transfer accepted at E or later sees the new bit 2, and one
+accepted before E sees the old one. A clear empties the counters of every
+transfer accepted up to and including E, and transfers from E + 1 on count as
+the new bit 2 says.
+
+.. list-table:: A counted transfer and a ``CONTROL`` write that takes effect at E
+   :header-rows: 1
+
+   * - Write
+     - Transfer at E - 1
+     - At E
+     - At E + 1
+   * - bit 2 from 0 to 1 (freeze)
+     - counted
+     - not counted
+     - not counted
+   * - bit 2 from 1 to 0
+     - not counted
+     - counted
+     - counted
+   * - bit 1 with bit 2 at 0
+     - cleared
+     - cleared
+     - counted
+   * - bit 1 with bit 2 at 1 (clear while frozen)
+     - cleared
+     - cleared
+     - not counted
+
+For example, with a snoop accepted at every edge, a freeze that takes effect
+at edge 1000 leaves ``SNOOPS`` with the snoops accepted up to edge 999. A
+clear while frozen leaves every counter at 0 until bit 2 is written 0.
+
+``PARITY`` counts an error when a bank reads the bad word, which is not seen
+at the ports. An error read while bit 2 is 1 is never counted, but the
+``ERROR`` register and ``STATUS`` bit 1 log it as usual.
+
 Resets
 ------
 
@@ -680,12 +738,14 @@ request accepted in the first cycle after that is processed normally. This is
 the end of the core reset. Requests that were accepted before it are dropped
 without an answer. A register access that meets a core reset completes once
 the reset synchronizer releases, which can be before the sweep ends. STATUS
-bit 0 reads 0 until the readies rise.
+bit 0 reads 0 until the readies rise. ``CONTROL`` reads 0 after the reset, so
+counters that were frozen count again.
 
 The register reset (``reg_rst_n``) clears the register port. An access in
 flight ends without an acknowledge, and the core side drops its half. The core
-domain, its counters and control register are unchanged. ``reg_ack`` is low
-during the reset and the port takes a new request in the first cycle after it.
+domain, its counters and control register are unchanged, so counters that
+were frozen stay frozen. ``reg_ack`` is low during the reset and the port
+takes a new request in the first cycle after it.
 
 L2's side
 ---------
@@ -739,3 +799,7 @@ Test mode
 
 ``test_mode`` high bypasses both reset synchronizers and holds every clock gate
 open. With ``scan_en`` high the flops shift from ``scan_in`` to ``scan_out``.
+
+The counter freeze works on the counters' clock gates, so it has no effect
+while ``test_mode`` is high. A counter then takes its events whatever
+``CONTROL`` bit 2 holds.

@@ -34,6 +34,8 @@ Testbench
      - Variables that set the hook: bank, way, set, bit and a rising enable
    * - ``tb/ICGx1_ASAP7_75t_L.sv``
      - Model of the kit's clock gate for the project's own simulations
+   * - ``tb/TIEHIx1_ASAP7_75t_L.sv``, ``tb/TIELOx1_ASAP7_75t_L.sv``
+     - Models of the kit's tie cells, which hold the revision field of ``ID``
 
 The bench runs from the project root, once for each run, in Verilator
 (``--binary --timing``) and in the project's four-state simulator. A run is
@@ -45,7 +47,7 @@ inputs and ``test_mode`` stay at 0. ``+trace`` prints every transfer.
 Every run starts with both resets low for sixteen core cycles, and no output is
 judged before the readies rise after the sweep. A watchdog ends any run that
 is still going after 60,000 core cycles. The longest run (``same_set``) takes
-about 45,000. All twelve runs take about six seconds in Verilator once the
+about 45,000. All twelve runs take about seven seconds in Verilator once the
 bench is built.
 
 Earlier the stale evict case had a bench of its own, kept as a known
@@ -80,6 +82,11 @@ that accepts it.
   transfers that the bench saw since the last reset or clear. ``PARITY`` must
   lie between the number of requests that read a set with a bad way and the
   number of bad ways that they read.
+* A ``CONTROL`` write that freezes, unfreezes or clears the counters is made
+  on an idle register port, so that the bench knows the edge at which it takes
+  effect from the interface specification's section Registers. From that edge
+  on the bench counts transfers as the new bit 2 says, and a clear empties its
+  counts of every transfer up to that edge.
 * Runs also compare the model with values typed in from the specification's
   tables, so a wrong model cannot pass unnoticed.
 
@@ -280,13 +287,17 @@ Test plan
        normally. A register access that meets the reset completes after
        ``rst_n`` is released, ``STATUS`` bit 0 reads 0 if it was read during
        the sweep, ``CONTROL`` reads 0, and register reads go on across the
-       reset.
+       reset. The counters are frozen in the traffic before the reset, so
+       ``CONTROL`` reading 0 and the counters matching the transfers after it
+       show that the reset freed them.
      - R6, R10, S6
    * - ``reg_reset``
      - Register reset alone in random traffic, in the middle of a read.
        ``reg_ack`` stays low, an access raised in the first cycle after the
        reset completes, ``CONTROL`` and the counters keep their values and
-       snoops go on being taken during the reset.
+       snoops go on being taken during the reset. The counters are frozen in
+       traffic before the reset, ``CONTROL`` reads 5 after it, they stay
+       frozen through it and count again from the unfreeze, also in traffic.
      - R6
    * - ``errors``
      - Parity faults in one way, in the way that the pseudo-LRU bits name and
@@ -305,7 +316,18 @@ Test plan
        broadcast on and off, ``ERROR``, ``STATUS``, unused addresses (0x40,
        0x84, 0x90), ``reg_req`` held 0 to 12 cycles after ``reg_ack`` and a
        counter clear at rest. With ``response_ready`` low, snoops must stop
-       with exactly 66 responses owed.
+       with exactly 66 responses owed. Then the counter freeze. Two freezes,
+       a clear while frozen and two unfreezes are each written while snoops
+       and local operations are accepted on every edge, responses and
+       decisions flow and four walks send back-invalidates. At the edge at
+       which each write takes effect there must be a transfer of the kinds it
+       tests, and every counter is then read at rest against the bench's
+       counts. Those edges together see snoops, responses with no lines,
+       lookups, direct decisions, fills, evicts, unknown snoop types and
+       back-invalidates. While frozen, events of all nine counters leave them
+       as they were, a parity error included, and the error counts once the
+       counters are free again. ``CONTROL`` reads 4 while frozen, after the
+       clear too, and 0 after an unfreeze.
      - R5
    * - ``random``
      - Mixed legal traffic with a few unknown snoop types, random back-pressure
@@ -537,6 +559,82 @@ the run.
 The whole ``live_victim`` run on that copy fails at its first zero-count case.
 The rebuilt stale cases before it pass there, as they should, because no way
 of their sets has a count of 0 when the victim is chosen.
+
+Counter freeze
+~~~~~~~~~~~~~~
+
+The counter freeze (``CONTROL`` bit 2) and ``ID`` 0x5346_0002 came after
+release 1.1, and ``eco/counter_freeze.patch`` holds their RTL and bench
+changes. The zero-count patch now holds the reference model's zero-count rule
+and the ``zero_count_victims`` cases of ``live_victim`` too. The rebuilt stale
+cases and the pseudo-LRU check of ``same_set`` are not in it, since they pass
+under both rules. Each patch reversed on its own, and both, give an RTL and a
+bench that pass together, while the bench as it stands fails on the RTL
+without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL and bench
+     - Runs
+   * - both as they stand
+     - 12 of 12 pass
+   * - counter freeze patch reversed
+     - 12 of 12 pass
+   * - zero-count patch reversed
+     - 12 of 12 pass
+   * - both patches reversed
+     - 12 of 12 pass
+   * - bench as it stands, RTL with the counter freeze reversed
+     - none pass. Every run reads ``ID`` 0x5346_0001, ``backpressure`` reads
+       ``CONTROL`` 0 where 4 is expected and ``SNOOPS`` 0x30 where 0x15, and
+       ``reg_reset`` reads ``CONTROL`` 1 where 5 is expected
+   * - bench as it stands, RTL with the zero-count change reversed
+     - 7 of 12 pass. ``live_victim`` fails at its first zero-count case (a
+       back-invalidate is offered), and ``core_reset``, ``reg_reset``,
+       ``backpressure`` and ``random`` on victims and decisions that the model
+       gives by the rule
+
+The freeze checks were seen to fail on these bad inputs, each a copy made
+under ``build/`` only. The first is kept in ``tests/cases`` as
+``rtl_freeze_late.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Run
+     - Reported
+   * - the counters take bit 2 one ``clk`` edge late
+     - ``backpressure``, ``reg_reset``
+     - ``SNOOPS`` reads 0x16, expected 0x15, and ``SNOOPS_NONE``,
+       ``LOOKUPS``, ``DIRECT`` and ``BACKINVS`` one above the bench's counts
+       as well
+   * - the bench taking the access two ``clk`` edges after the ``reg_clk``
+       edge instead of three
+     - ``backpressure``, ``reg_reset``
+     - the same counters one below
+   * - ``PARITY`` not frozen
+     - ``backpressure``
+     - ``PARITY`` reads 1, expected 0 to 0, after the error read while frozen
+   * - ``FILLS`` not frozen
+     - ``backpressure``, ``reg_reset``
+     - ``FILLS`` reads 0x4E, expected 0x18
+   * - the freeze bit without the core reset
+     - ``core_reset``
+     - ``CONTROL`` reads 4 after the core reset, and every counter stays at 0
+
+``signoff run signoff/sf_top_eco.toml --only lock,design,bench,coverage,mutants``
+on the RTL and bench as they stand passed every check it ran, in 18 minutes 29
+seconds with four cores and other builds beside it on the machine. Coverage is
+100% of lines (625) and of branches (323), with the same ``test_mode``
+exclusion as before. Mutants: 30 of 30 caught over all modules and 20 of 20 in
+control logic, one more proved equivalent and one set aside. The draw took one
+mutant in the new logic, the freeze bit's reset value inverted, and the
+``latency`` run catches it because no counter then counts. The twelve runs take
+7.3 s in Verilator once the bench is built.
 
 One disagreement between the specification and the design is open. The
 specification makes every lookup wait for a free victim slot (section

@@ -7,6 +7,7 @@ module sf_counters
   input  logic             rst_n,
   input  logic             test_mode,
   input  logic             clear,
+  input  logic             freeze,
 
   // events
   input  logic             snoop_accepted,
@@ -82,6 +83,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (snoop_event),
     .count     (snoops)
   );
@@ -91,6 +93,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (none_event),
     .count     (snoops_none)
   );
@@ -100,6 +103,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (lookup_event),
     .count     (lookups)
   );
@@ -109,6 +113,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (direct_event),
     .count     (direct)
   );
@@ -118,6 +123,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (fill_event),
     .count     (fills)
   );
@@ -127,6 +133,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (evict_event),
     .count     (evicts)
   );
@@ -136,6 +143,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (backinv_event),
     .count     (backinvs)
   );
@@ -145,6 +153,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (unknown_event),
     .count     (unknown)
   );
@@ -156,6 +165,7 @@ module sf_counters
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .clear     (clear),
+    .freeze    (freeze),
     .step      (error_event),
     .count     (parity)
   );

@@ -6,6 +6,7 @@ module sf_event_counter #(
   input  logic                 rst_n,
   input  logic                 test_mode,
   input  logic                 clear,
+  input  logic                 freeze,
   input  logic [STEP_BITS-1:0] step,
   output logic [31:0]          count
 );
@@ -14,8 +15,9 @@ module sf_event_counter #(
   logic gated_clk;
 
   // The gate also opens in reset, so that the synchronous reset reaches the
-  // counter.
-  assign enable = step != '0 || clear || !rst_n;
+  // counter. A freeze holds the gate closed against steps alone, so a clear
+  // and the reset still get through.
+  assign enable = (step != '0 && !freeze) || clear || !rst_n;
 
   sf_clock_gate u_gate (
     .clk       (clk),

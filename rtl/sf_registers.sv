@@ -36,7 +36,8 @@ module sf_registers
 
   // control
   output logic                force_broadcast,
-  output logic                clear_counters
+  output logic                clear_counters,
+  output logic                freeze_counters
 );
 
   // word addresses
@@ -97,9 +98,12 @@ module sf_registers
     if (!rst_n) begin
       force_broadcast <= 1'b0;
       clear_counters <= 1'b0;
+      freeze_counters <= 1'b0;
     end else begin
       if (write_control)
         force_broadcast <= request_wdata[0];
+      if (write_control)
+        freeze_counters <= request_wdata[2];
       clear_counters <= write_control && request_wdata[1];
     end
   end
@@ -141,7 +145,7 @@ module sf_registers
 
   // revision, in tie cells that a metal-only change can rewire
   sf_revision #(
-    .VALUE (16'h0001)
+    .VALUE (16'h0002)
   ) u_revision (
     .revision (revision)
   );
@@ -151,7 +155,7 @@ module sf_registers
     selected = '0;
     case (request_address)
       ADDRESS_ID:          selected = {DESIGN_ID, revision};
-      ADDRESS_CONTROL:     selected = {31'd0, force_broadcast};
+      ADDRESS_CONTROL:     selected = {29'd0, freeze_counters, 1'b0, force_broadcast};
       ADDRESS_STATUS:      selected = {30'd0, error_logged, banks_ready};
       ADDRESS_ERROR:       selected = {error_logged, 18'd0, error_log_bank, error_log_set, error_log_way};
       ADDRESS_SNOOPS:      selected = snoops;

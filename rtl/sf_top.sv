@@ -126,6 +126,7 @@ module sf_top
   logic [31:0]                  read_data;
   logic                         force_broadcast;
   logic                         clear_counters;
+  logic                         freeze_counters;
 
   // counters
   logic [31:0]                  count_snoops;
@@ -572,6 +573,7 @@ module sf_top
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .clear            (clear_counters),
+    .freeze           (freeze_counters),
     .snoop_accepted   (snoop_valid && snoop_ready),
     .unknown_accepted (snoop_valid && snoop_ready && snoop_type > SNOOP_INVALIDATE),
     .none_responded   (response_valid && response_ready && response_region == RESPONSE_NONE),
@@ -616,7 +618,8 @@ module sf_top
     .unknown         (count_unknown),
     .parity          (count_parity),
     .force_broadcast (force_broadcast),
-    .clear_counters  (clear_counters)
+    .clear_counters  (clear_counters),
+    .freeze_counters (freeze_counters)
   );
 
   // registers, register clock side

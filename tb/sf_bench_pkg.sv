@@ -16,6 +16,16 @@ package sf_bench_pkg;
   localparam int FORCE_CHANGING = 1;
   localparam int FORCE_ON = 2;
 
+  // counted transfers, as bits of a mask
+  localparam int EVENT_SNOOP = 1;
+  localparam int EVENT_NONE = 2;
+  localparam int EVENT_LOOKUP = 4;
+  localparam int EVENT_DIRECT = 8;
+  localparam int EVENT_FILL = 16;
+  localparam int EVENT_EVICT = 32;
+  localparam int EVENT_BACKINV = 64;
+  localparam int EVENT_UNKNOWN = 128;
+
   typedef struct {
     logic [ADDR_BITS-1:0] addr;
     logic [3:0] kind;
@@ -139,6 +149,15 @@ package sf_bench_pkg;
     int unsigned unknown;
     int force_state;
 
+    // The last CONTROL write whose edge is known: from control_edge on the
+    // counters take its bit 2, and its clear empties them of every transfer
+    // up to that edge. Kinds of the transfers accepted at that edge.
+    longint control_edge;
+    bit freeze_pending;
+    bit freeze_next;
+    bit clear_pending;
+    int control_edge_events;
+
     // worst latencies, in edges
     int snoop_latency;
     int lookup_latency;
@@ -195,6 +214,11 @@ package sf_bench_pkg;
       wire_local_key = -1;
       clear_counts();
       force_state = FORCE_OFF;
+      control_edge = -1;
+      freeze_pending = 1'b0;
+      freeze_next = 1'b0;
+      clear_pending = 1'b0;
+      control_edge_events = 0;
       snoop_latency = 0;
       lookup_latency = 0;
     endfunction
@@ -214,6 +238,30 @@ package sf_bench_pkg;
     function void set_now(longint edge_number);
       now = edge_number;
       model.now = edge_number;
+      if (freeze_pending && now >= control_edge) begin
+        model.counters_frozen = freeze_next;
+        freeze_pending = 1'b0;
+      end
+      if (clear_pending && now > control_edge) begin
+        clear_counts();
+        clear_pending = 1'b0;
+      end
+    endfunction
+
+    function void control_written(longint edge_number, bit freeze, bit clear);
+      control_edge = edge_number;
+      freeze_pending = 1'b1;
+      freeze_next = freeze;
+      clear_pending = clear;
+      control_edge_events = 0;
+    endfunction
+
+    // A transfer counts unless the counters are frozen at this edge.
+    function bit counted(int kind);
+      if (now == control_edge) begin
+        control_edge_events |= kind;
+      end
+      return !model.counters_frozen;
     endfunction
 
     // lookup tags
@@ -240,7 +288,9 @@ package sf_bench_pkg;
     function void snoop_accepted(logic [ADDR_BITS-1:0] addr, logic [3:0] kind);
       response_info_t info;
       logic [39:0] line;
-      snoops++;
+      if (counted(EVENT_SNOOP)) begin
+        snoops++;
+      end
       info.response = model.snoop(addr, kind, info.alternative);
       info.expected = -1;
       info.addr = addr;
@@ -248,7 +298,9 @@ package sf_bench_pkg;
       info.accepted = now;
       info.set_key = -1;
       if (kind > SNOOP_INVALIDATE) begin
-        unknown++;
+        if (counted(EVENT_UNKNOWN)) begin
+          unknown++;
+        end
       end else begin
         info.set_key = addr_set_key(addr);
         snoops_waiting[info.set_key] = snoops_waiting.exists(info.set_key) ? snoops_waiting[info.set_key] + 1 : 1;
@@ -285,7 +337,7 @@ package sf_bench_pkg;
         return;
       end
       info = responses.pop_front();
-      if (region == 0) begin
+      if (region == 0 && counted(EVENT_NONE)) begin
         snoops_none++;
       end
       if (info.set_key >= 0) begin
@@ -339,7 +391,9 @@ package sf_bench_pkg;
       // on the wire brings data that the L2 discards.
       case (item.op)
         OP_FILL: begin
-          fills++;
+          if (counted(EVENT_FILL)) begin
+            fills++;
+          end
           if (lines.exists(line) && lines[line] == LINE_DECIDED) begin
             lines[line] = LINE_HELD;
             if (miss_write.exists(line) && miss_write[line]) begin
@@ -348,12 +402,16 @@ package sf_bench_pkg;
           end
         end
         OP_EVICT: begin
-          evicts++;
+          if (counted(EVENT_EVICT)) begin
+            evicts++;
+          end
           lines.delete(line);
           modifiable.delete(line);
         end
         default: begin
-          lookups_accepted++;
+          if (counted(EVENT_LOOKUP)) begin
+            lookups_accepted++;
+          end
           info.addr = item.addr;
           info.write = (item.op == OP_WRITE_LOOKUP);
           info.upgrade = (item.op == OP_WRITE_LOOKUP) && item.region[0];
@@ -390,7 +448,7 @@ package sf_bench_pkg;
       int key;
       bit force_allowed;
       bit force_required;
-      if (!broadcast) begin
+      if (!broadcast && counted(EVENT_DIRECT)) begin
         direct++;
       end
       if (!lookups.exists(lookup_tag)) begin
@@ -461,7 +519,9 @@ package sf_bench_pkg;
     // The L2 removes a line that it holds and drops the fill or evict that it
     // has not sent. A decided miss is cancelled and looked up again later.
     function void backinv(logic [BACKINV_ADDR_BITS-1:0] line);
-      backinvs++;
+      if (counted(EVENT_BACKINV)) begin
+        backinvs++;
+      end
       if (!model.backinv(line)) begin
         fail(model.failure);
         model.failure = "";

@@ -172,6 +172,9 @@ package sf_model_pkg;
     bit walks_may_end;
 
     // parity errors that the PARITY counter may show, and the first one
+    // While CONTROL bit 2 is set no error is counted, but the first is
+    // still logged.
+    bit counters_frozen;
     int unsigned parity_low;
     int unsigned parity_high;
     bit error_logged;
@@ -209,6 +212,7 @@ package sf_model_pkg;
       victim_ended_at.delete();
       parity_low = 0;
       parity_high = 0;
+      counters_frozen = 1'b0;
       failure = "";
       walks_may_end = 1'b1;
       victim_ended_response.delete();
@@ -298,11 +302,13 @@ package sf_model_pkg;
       if (n == 0) begin
         return;
       end
-      parity_high += n;
+      if (!counters_frozen) begin
+        parity_high += n;
+        parity_low += certain;
+      end
       if (!certain) begin
         return;
       end
-      parity_low += 1;
       if (!error_logged) begin
         error_logged = 1'b1;
         error_bank = bank;

@@ -21,7 +21,13 @@ module sf_tb;
   localparam logic [7:0] REG_BACKINVS = 8'h28;
   localparam logic [7:0] REG_UNKNOWN = 8'h2C;
   localparam logic [7:0] REG_PARITY = 8'h30;
-  localparam logic [31:0] ID_VALUE = 32'h5346_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5346_0002;
+
+  // A register request raised this many reg_clk cycles after the last
+  // reg_ack fell is taken at the next rising edge of reg_clk, and the core
+  // domain makes the access this many clk edges after that.
+  localparam int IDLE_CYCLES = 4;
+  localparam int ACCESS_EDGES = 3;
 
   // ports
   logic                         clk = 1'b0;
@@ -482,18 +488,27 @@ module sf_tb;
     ack_at_edge = reg_ack;
   end
 
+  // A timed access starts on an idle port and tells the bench the edge at
+  // which the core domain makes it.
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata);
+                            output logic [31:0] rdata, input bit timed = 1'b0);
     int waited;
     while (reg_busy) begin
       @(negedge reg_clk);
     end
     reg_busy = 1'b1;
+    if (timed) begin
+      repeat (IDLE_CYCLES) @(negedge reg_clk);
+    end
     @(negedge reg_clk);
     reg_write = write;
     reg_addr = address[7:2];
     reg_wdata = wdata;
     reg_req = 1'b1;
+    if (timed) begin
+      @(posedge reg_clk);
+      bench.control_written(edges + ACCESS_EDGES, wdata[2], wdata[1]);
+    end
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -542,6 +557,19 @@ module sf_tb;
     reg_write_word(REG_CONTROL, {control[31:2], 1'b0, on});
     repeat (8) @(posedge clk);
     bench.force_state = on ? FORCE_ON : FORCE_OFF;
+  endtask
+
+  // CONTROL writes whose edge the bench knows, so that it counts every
+  // transfer as the counters must
+  task automatic control_write(input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, REG_CONTROL, data, unused, 1'b1);
+  endtask
+
+  task automatic set_freeze(input bit on);
+    logic [31:0] control;
+    reg_read(REG_CONTROL, control);
+    control_write({control[31:3], on, 1'b0, control[0]});
   endtask
 
   // common run steps
@@ -2027,6 +2055,10 @@ module sf_tb;
     register_loop = 1'b0;
     wait (!reg_busy);
 
+    // the counters frozen, so that the reset must free them
+    set_freeze(1'b1);
+    wait_edges(100);
+
     // A register access meets the reset and completes once the reset is
     // released, and a snoop and a lookup wait on the wires for the first
     // edge at which the readies are high.
@@ -2089,6 +2121,8 @@ module sf_tb;
     snoop_percent = 70;
     local_percent = 70;
     wait_edges(300);
+    set_freeze(1'b1);
+    wait_edges(100);
 
     // a read in flight when the register reset comes, and the master reset with it
     reg_busy = 1'b1;
@@ -2131,9 +2165,11 @@ module sf_tb;
       fail("no snoop was accepted during the register reset");
     end
 
-    // the core domain kept its control register and counters
-    reg_expect(REG_CONTROL, 32'h1, "CONTROL after the register reset");
+    // The core domain kept its control register and counters, which stay
+    // frozen until bit 2 is written 0.
+    reg_expect(REG_CONTROL, 32'h5, "CONTROL after the register reset");
     wait_edges(300);
+    set_freeze(1'b0);
     set_force_broadcast(1'b0);
     wait_edges(300);
   endtask
@@ -2379,9 +2415,162 @@ module sf_tb;
     for (logic [7:0] address = REG_SNOOPS; address <= REG_PARITY; address += 4) begin
       reg_expect(address, 32'h0, "a counter after clearing");
     end
+    counter_freeze();
     snoop_source = SOURCE_RANDOM;
     local_source = SOURCE_RANDOM;
     wait_edges(300);
+  endtask
+
+  // Counter freeze. Each write of CONTROL bit 2, and a clear while frozen,
+  // is made while requests, responses, decisions and back-invalidates stream
+  // through the ports. The bench counts the transfers from the edge at which
+  // the write takes effect with the new bit, so reading every counter at rest
+  // checks that edge exactly.
+  task automatic counter_freeze();
+
+    // regions dirty here with no other holder, whose other lines then go direct
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(at(b, 211, 70, 0), 1, 2'd0, 1);
+    end
+    settle();
+
+    // freeze in read snoops answered 0, direct lookups and walks
+    make_walks(212, 110);
+    for (int i = 0; i < 48; i++) begin
+      send_snoop(at(i % BANKS, 240 + i / BANKS, 200, 0), SNOOP_READ, 0);
+      send_local(at(i % BANKS, 211, 70, 1 + i / BANKS), OP_READ_LOOKUP, 2'd0, 0);
+    end
+    control_in_streams(32'h4, EVENT_SNOOP | EVENT_NONE | EVENT_LOOKUP | EVENT_DIRECT | EVENT_BACKINV, "the freeze");
+    reg_expect(REG_CONTROL, 32'h4, "CONTROL with the counters frozen");
+    check_counters();
+
+    // Frozen, every counter keeps its value: the streams above after the
+    // freeze, then fills, evicts, unknown snoops and a parity error.
+    fill_walks(212, 110);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 1; l <= 6; l++) begin
+        send_local(at(b, 211, 70, l), OP_FILL, 2'd0);
+      end
+      send_local(at(b, 211, 70, 1), OP_EVICT);
+      send_snoop(at(b, 246, 200, 0), 4'(3 + b), 2);
+    end
+    fetch(at(3, 216, 90, 0), 0, 2'd0, 1);
+    settle();
+    inject(3, 216, 0, 9);
+    send_snoop(at(3, 216, 91, 0), SNOOP_READ, 2);
+    settle();
+    check_counters();
+
+    // a clear while frozen, in unknown snoops, evicts and walks
+    make_walks(213, 120);
+    for (int i = 0; i < 48; i++) begin
+      send_snoop(at(i % BANKS, 247 + i / BANKS, 200, 0), 4'(3 + i % 13), 2);
+    end
+    for (int l = 2; l <= 6; l++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        send_local(at(b, 211, 70, l), OP_EVICT);
+      end
+    end
+    control_in_streams(32'h6, EVENT_SNOOP | EVENT_UNKNOWN | EVENT_EVICT | EVENT_BACKINV, "the clear while frozen");
+    reg_expect(REG_CONTROL, 32'h4, "CONTROL after a clear while frozen");
+    check_counters();
+    fill_walks(213, 120);
+
+    // unfreeze in unknown snoops, fills and walks
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < 6; l++) begin
+        send_local(at(b, 215, 72, l), OP_READ_LOOKUP, 2'd0, 1);
+      end
+    end
+    wait_answered();
+    make_walks(214, 130);
+    for (int i = 0; i < 48; i++) begin
+      send_snoop(at(i % BANKS, 240 + i / BANKS, 201, 0), 4'(3 + i % 13), 2);
+      send_local(at(i % BANKS, 215, 72, i / BANKS), OP_FILL, 2'd1);
+    end
+    control_in_streams(32'h0, EVENT_SNOOP | EVENT_UNKNOWN | EVENT_FILL | EVENT_BACKINV, "the unfreeze");
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after the unfreeze");
+    check_counters();
+    fill_walks(214, 130);
+
+    // freeze again in read snoops and evicts
+    for (int i = 0; i < 48; i++) begin
+      send_snoop(at(i % BANKS, 240 + i / BANKS, 202, 0), SNOOP_READ, 0);
+      send_local(at(i % BANKS, 215, 72, i / BANKS), OP_EVICT);
+    end
+    control_in_streams(32'h4, EVENT_SNOOP | EVENT_NONE | EVENT_EVICT, "the second freeze");
+    check_counters();
+
+    // Unfreeze in read snoops, direct lookups and walks. The set with the
+    // parity fault is then read again, and that error counts.
+    make_walks(217, 140);
+    for (int i = 0; i < 48; i++) begin
+      send_snoop(at(i % BANKS, 240 + i / BANKS, 203, 0), SNOOP_READ, 0);
+      send_local(at(i % BANKS, 211, 70, 1 + i / BANKS), OP_READ_LOOKUP, 2'd0, 0);
+    end
+    control_in_streams(32'h0, EVENT_SNOOP | EVENT_NONE | EVENT_LOOKUP | EVENT_DIRECT | EVENT_BACKINV, "the second unfreeze");
+    check_counters();
+    fill_walks(217, 140);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 1; l <= 6; l++) begin
+        send_local(at(b, 211, 70, l), OP_FILL, 2'd0);
+      end
+    end
+    send_snoop(at(3, 216, 91, 0), SNOOP_READ, 2);
+    settle();
+    check_counters();
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+  endtask
+
+  // A CONTROL write in the middle of the listed requests. Walks that wait
+  // with backinv_ready low go on once the request is raised, so that their
+  // back-invalidates pass the edge at which the write takes effect. Transfers
+  // of every kind in required must be accepted at that edge.
+  task automatic control_in_streams(logic [31:0] data, int required, string what);
+    fork
+      begin
+        @(posedge reg_req);
+        receivers_ready();
+      end
+    join_none
+    control_write(data);
+    wait_quiet();
+    $display("%s took effect at edge %0d, with transfers of kinds %b there", what, bench.control_edge, bench.control_edge_events);
+    if ((bench.control_edge_events & required) != required) begin
+      fail($sformatf("%s took effect at edge %0d with transfers %b there, the case needs %b",
+                     what, bench.control_edge, bench.control_edge_events, required));
+    end
+  endtask
+
+  // One live victim in each of banks 4 to 7, waiting for backinv_ready.
+  // Regions tag to tag + 3 hold a line each in the set, and region tag + 4
+  // replaces one of them.
+  task automatic make_walks(int set, int tag);
+    for (int b = 4; b < BANKS; b++) begin
+      for (int t = tag; t < tag + 4; t++) begin
+        fetch(at(b, set, t, 0), 0, 2'd1, 1);
+      end
+    end
+    settle();
+    hold_backinvs();
+    for (int b = 4; b < BANKS; b++) begin
+      send_local(at(b, set, tag + 4, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_answered();
+    wait_edges(40);
+    for (int b = 4; b < BANKS; b++) begin
+      if (bench.model.victims_in_bank(b) != 1) begin
+        fail($sformatf("bank %0d has %0d live victims before a CONTROL write, expected 1", b, bench.model.victims_in_bank(b)));
+      end
+    end
+  endtask
+
+  task automatic fill_walks(int set, int tag);
+    for (int b = 4; b < BANKS; b++) begin
+      send_local(at(b, set, tag + 4, 0), OP_FILL, 2'd1);
+    end
+    settle();
   endtask
 
   task automatic run_random();
