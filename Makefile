@@ -49,6 +49,19 @@ outline-check: $(BANK_DIR)/views/sf_bank.lef
 	status=0; $(outline_check) tests/cases/outline_bad_block.lef > $(BUILD)/sf_bank/outline_bad.txt || status=$$?; \
 	  test $$status -eq 1 || { cat $(BUILD)/sf_bank/outline_bad.txt; echo "the bad view was not refused"; exit 1; }
 
+# spare cells of both final layouts: their share of the placed cells, their
+# groups and their distance to the logic, and the check refusing the layout in
+# tests/cases whose eastern cells have no group near them
+.PHONY: spare-checks
+spare_check = $(PYTHON_EXE) scripts/check_spares.py $(addprefix --lef ,$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef)
+spare-checks: $(BANK_DIR)/final.def $(TOP_DIR)/final.def
+	$(spare_check) $(BANK_DIR)/final.def --max-distance 20
+	$(spare_check) --lef $(BANK_DIR)/views/sf_bank.lef $(TOP_DIR)/final.def --max-distance 20 --region north
+	mkdir -p $(BUILD)/tests
+	status=0; $(spare_check) tests/cases/spares_far.def --max-distance 20 --max-percent 100 > $(BUILD)/tests/spares_bad.txt || status=$$?; \
+	  cat $(BUILD)/tests/spares_bad.txt; \
+	  test $$status -eq 1 && grep -q "beyond 20.0 um of every group" $(BUILD)/tests/spares_bad.txt || { echo "the bad layout was not refused"; exit 1; }
+
 # simulation
 bench: $(BUILD)/bench/summary.txt
 four-state: $(BUILD)/four_state/x.log
@@ -85,24 +98,38 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
-# Full sign-off, bank first. Each level is rebuilt to its final layout. With
-# a patch in eco/, the bank's layout is the ECO's base, the ECO stage edits it,
-# and both levels are signed off by their ECO configurations, the top on the
-# ECO bank's views. The hand-off views are built before the sign-off runs,
-# which compare the committed views with them. The project's own checks follow
-# on both final layouts.
+# Full sign-off, bank first. Each level is rebuilt to its final layout, ECOs
+# included: with a patch in eco/<level>/, the level's layout is the ECO's
+# base, the ECO stage edits it, and the level is signed off by its ECO
+# configuration. The top is laid out on the views of the bank that it holds.
+# The hand-off views are built before the sign-off runs, which compare the
+# committed views with them. The project's own checks follow on both final
+# layouts.
 signoff:
 	@echo "signoff: bank layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-bank views-bank $(if $(ECO_PATCHES),eco)
+	$(MAKE) --no-print-directory route-bank views-bank $(if $(BANK_PATCHES),eco)
 	@echo "signoff: top layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-top $(if $(ECO_PATCHES),eco-top-gds) handoff
+	$(MAKE) --no-print-directory route-top $(if $(TOP_PATCHES),top-eco) handoff
 	@echo "signoff: bank sign-off from $$(date -u +%T)"
 	$(call signoff_full,$(BANK_CONFIG))
 	@echo "signoff: top sign-off from $$(date -u +%T)"
 	$(call signoff_full,$(TOP_CONFIG))
 	@echo "signoff: project checks from $$(date -u +%T)"
-	$(MAKE) --no-print-directory flat-timing clock-figures target-checks scan-shift four-state
+	$(MAKE) --no-print-directory flat-timing clock-figures target-checks spare-checks scan-shift four-state
 	@echo "signoff: done at $$(date -u +%T)"
 
+# Sign-off of the bases that the ECOs start from: the bank's base and ECO,
+# and the top's base on the ECO bank.
+.PHONY: signoff-base
+signoff-base:
+	@echo "signoff-base: layouts from $$(date -u +%T)"
+	$(MAKE) --no-print-directory route-bank views-bank eco $(BUILD)/sf_bank/handoff/views.done route-top
+	@echo "signoff-base: bank sign-off from $$(date -u +%T)"
+	$(call signoff_full,sf_bank)
+	$(call signoff_full,sf_bank_eco)
+	@echo "signoff-base: top sign-off from $$(date -u +%T)"
+	$(call signoff_full,sf_top)
+	@echo "signoff-base: done at $$(date -u +%T)"
+
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/eco_base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff

@@ -1,7 +1,9 @@
 # Centaury-SF bank partition
 # The flow writes the power sources, at the points below the top's M8 straps.
 include = ["signoff/sf_bank.limits.toml", "$build/sf_bank/power_sources.toml"]
-design = "designs/sf_bank.json"
+# The base is built from the RTL and bench with the bank's patches in eco/
+# reversed, and its design file names that copy.
+design = "$build/base/sf_bank/designs/sf_bank.json"
 
 [vars]
 build = "build"

@@ -1,6 +1,8 @@
-# Centaury-SF top level
+# Centaury-SF top level, base of the metal-only ECO, with the ECO bank
 include = "signoff/sf_top.limits.toml"
-design = "design.json"
+# The base is built from the RTL and bench with the top's patches in eco/
+# reversed, and its design file names that copy.
+design = "$build/base/sf_top/design.json"
 
 [vars]
 build = "build"
@@ -45,10 +47,10 @@ model = ["tb/sf_fault_pkg.sv", "tb/fakeram7_256x34.sv"]
 # the hardened bank, from its own build
 [[macro]]
 name = "sf_bank"
-lef = "$build/sf_bank/views/sf_bank.lef"
-gds = "$build/sf_bank/final.gds"
-lib = { slow = "$build/sf_bank/views/sf_bank_slow.lib", typical = "$build/sf_bank/views/sf_bank_typ.lib", fast = "$build/sf_bank/views/sf_bank_fast.lib" }
-report = "$build/signoff/sf_bank/report.json"
+lef = "$build/sf_bank_eco/views/sf_bank.lef"
+gds = "$build/sf_bank_eco/final.gds"
+lib = { slow = "$build/sf_bank_eco/views/sf_bank_slow.lib", typical = "$build/sf_bank_eco/views/sf_bank_typ.lib", fast = "$build/sf_bank_eco/views/sf_bank_fast.lib" }
+report = "$build/signoff/sf_bank_eco/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -72,10 +74,6 @@ what = "unread_input"
 names = ["snoop_tag"]
 reason = "the ring transaction tag travels with the snoop but is not used by the filter, as the interface specification gives it"
 
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
-reason = "only CONTROL bits 1 and 0 and ERROR bit 31 can be written; the other write data bits are ignored"
 
 # resets
 [[crossing]]

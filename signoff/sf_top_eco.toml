@@ -1,4 +1,5 @@
-# Centaury-SF top level, with the ECO bank
+# Centaury-SF top level after the counter freeze, a metal-only ECO, with the
+# ECO bank
 include = "signoff/sf_top.limits.toml"
 design = "design.json"
 
@@ -6,9 +7,18 @@ design = "design.json"
 build = "build"
 
 [files]
-synth = "$build/sf_top/synth.v"
-def = "$build/sf_top/final.def"
+synth = "$build/sf_top_eco/synth.v"
+def = "$build/sf_top_eco/final.def"
 gds = "$build/sf_top_eco/final.gds"
+
+# Spare cells and revision ties are rewired, and only the nets whose pins
+# changed are routed again, on M2 to M6, so cells, fill, the clock tree, M1
+# and the layers from V6 up stand as in the signed-off base.
+[frozen]
+start = "$build/sf_top/final.def"
+keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "base_layers"]
+layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the counter freeze is taken by spare gates and revision ties of the base, whose nets alone are routed again"
 
 [[mode]]
 name = "func"
@@ -89,10 +99,6 @@ what = "unread_input"
 names = ["snoop_tag"]
 reason = "the ring transaction tag travels with the snoop but is not used by the filter, as the interface specification gives it"
 
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
-reason = "only CONTROL bits 1 and 0 and ERROR bit 31 can be written; the other write data bits are ignored"
 
 # resets
 [[crossing]]
