@@ -6,7 +6,8 @@ it. They worked concrete cases through it and reported only faults that they
 could show. Rows R1 to R10 come from that review. The later changes to the
 protocol and resets were reviewed in the same way, which gave rows S1 to S6,
 and so was the late change (zero-count victim preference), which gave rows E1
-to E4. A case is rated serious when it gives a wrong response or decision,
+to E4. The plan for the spare cells and the metal-only counter freeze after
+release 1.1 gave rows C1 to C4. A case is rated serious when it gives a wrong response or decision,
 loses a transfer, deadlocks the ports or keeps the layout from closing, and
 moderate when it costs cells, wiring or slack without breaking the function.
 
@@ -227,6 +228,61 @@ again under load.
        bank): 29 gates replaced by 56, none resized, 115 nets rerouted, the
        SRAM loop at +137.8 ps before and after (release 1.1; on the release
        1.0 bank 112 nets, +157.3 ps and +151.7 ps)
+
+   * - C1
+     - The freeze bit's write data has no register in the base, and no spare
+       can supply one. Synthesis removed bits 2 to 30 of the register port's
+       write data register because nothing read them, and every spare flop
+       was planned on ``clk``. Wiring the ``reg_wdata[2]`` pin into ``clk``
+       logic leaves the patched RTL's register unmatched and makes a crossing
+       with no entry.
+     - serious
+     - The base keeps every write data bit (a keep attribute in
+       ``sf_register_port``, with its reason), and the register port's spare
+       group holds a ``reg_clk`` flop in that clock's chain. The freeze
+       register reads the kept ``request_wdata[2]``, which the existing
+       qualified crossing entry covers.
+     - base synthesis (32 write data registers) and the ``reg_clk`` chain's
+       length in the scan shift run; the ECO's equivalence and crossing
+       checks in the top's ECO sign-off
+   * - C2
+     - The RTL and the metal change can apply the freeze differently. With
+       ``test_mode`` high, bit 2 set and a snoop event, a gate-enable-only
+       change still counts (the clock gate is held open), while an RTL that
+       holds the count in the data path does not, so ``equiv`` and ``rtl``
+       fail with ``test_mode`` free.
+     - moderate
+     - The freeze acts on the clock-gate enables alone, the data path is
+       unchanged, and the interface specification says that the freeze has
+       no effect while ``test_mode`` is high.
+     - ECO equivalence in the top's ECO sign-off; bench cases of freeze,
+       clear while frozen, unfreeze, and a freeze write in the same cycle as
+       events (``backpressure``, ``core_reset``, ``reg_reset``)
+   * - C3
+     - Bank spares placed in the SRAM columns take routing that has no
+       margin. The column mouths and the corners above the inner SRAMs sit
+       at 100 to 113% of what detailed routing can fill, and a script that
+       sets cell locations ignores the soft blockages.
+     - moderate
+     - Groups stay out of the soft blockages and the column mouths, and the
+       column groups stand in the southern part of their column. Global
+       routing must end with no overflow at the pinned seed, with two other
+       seeds' overflow recorded as margin.
+     - the base bank's global route and the seed runs in the spare cell
+       record (``runs/spare_cells.rst``)
+   * - C4
+     - An incremental reroute moves wires that the metal-only change
+       freezes. The bank ECO's incremental route changed 115 nets where its
+       script rerouted 86, and the router moves clock trunks whatever their
+       wire type, so a frozen layer fails and a moved trunk shifts the
+       latency at the bank clock pins.
+     - moderate
+     - Only the changed nets are routed, with every other net held as special
+       wiring, and their wiring is spliced into the base layout. Only the
+       layers so held are named unchanged, and every clock net's wiring is
+       compared with the base.
+     - the top's ECO sign-off with its frozen section; the wire comparison
+       in the metal ECO record (``runs/metal_eco.rst``)
 
 The bench runs in the last column pass on the RTL (Centaury-SF
 verification, section Results). Rows E2 to E4 rest on the ECO runs,

@@ -59,10 +59,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 # spare cells
 # A group stands in each 16 um tile that holds logic, and one more for each
 # 600 cells of it. Where a logic cell is still more than 16 um from every
-# group, a group is added by it, so that each has one within 20 um once the
-# cells are legalized and repair has added its own (at 18 um, 8 cells ended
-# up to 21.2 um away). Groups between two SRAMs stand in the southern
-# half of their column, away from the mouth where the SRAMs' nets leave.
+# group, a group is added by it, which leaves room for legalization and for
+# the cells that repair adds later, so that each logic cell has a group within
+# 20 um. Groups between two SRAMs stand at most 16 um above the south end of
+# their column, away from the mouth where the SRAMs' nets leave. At 20 um up,
+# eight cells at the column's south end were 21.2 um from them.
 export SPARE_FUNCTIONS = 8
 export SPARE_PITCH = 16
 export SPARE_REACH = 16
@@ -70,7 +71,7 @@ export SPARE_LOGIC_PER_GROUP = 600
 export SPARE_REGION = columns
 export SPARE_CLEARANCE = 1.08
 export SPARE_MOUTH_DEPTH = 6
-export SPARE_COLUMN_RISE = 20
+export SPARE_COLUMN_RISE = 16
 export SPARE_DENSE_MODULES =
 export SPARE_DENSE_FLOPS = 64
 export SPARE_REG_CLOCK_MODULE =
