@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures \
+.PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures spare-pictures \
         route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check bench four-state scan-shift equiv-bank early model ci signoff clean
 
 # synthesis
@@ -20,6 +20,7 @@ place-repair-top: $(BUILD)/sf_top/repaired.def
 views-placed-bank: $(BUILD)/sf_bank/placed_views/sf_bank.lef
 pictures: runs/sf_bank_placed.png runs/sf_top_placed.png
 routed-pictures: runs/sf_bank_routed.png runs/sf_top_routed.png
+spare-pictures: runs/sf_bank_spares.png runs/sf_top_spares.png
 
 # flow, to the final layout, and the bank's views for the top
 route-bank: $(BUILD)/sf_bank/final.def

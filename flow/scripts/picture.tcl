@@ -13,6 +13,12 @@ proc save_picture { } {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  # Cells named by HIGHLIGHT, such as the spare groups, stand out over the
+  # rest, with the signal nets hidden.
+  if { [info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne "" } {
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+  }
   set die [[ord::get_db_block] getDieArea]
   save_image -resolution [expr { [ord::dbu_to_microns [$die dx]] / $::env(IMAGE_WIDTH) }] $::env(IMAGE)
 }
