@@ -156,7 +156,7 @@ top-eco: $(TOP_ECO_OUT)/final.def
 
 $(TOP_ECO_OUT)/final.def: $(BUILD)/sf_top/final.def $(TOP_ECO_OUT)/synth.v scripts/eco_counter_freeze.tcl \
     scripts/eco_route_nets.tcl scripts/eco_splice_nets.py scripts/def_nets.py scripts/compare_wires.py \
-    scripts/eco_write_db.tcl tools/write_views.tcl
+    scripts/eco_write_db.tcl scripts/metal_eco_paths.tcl tools/write_views.tcl
 	rm -rf $(METAL) $(foreach folder,results logs reports objects,$(BUILD)/sf_top/flow/$(folder)/asap7/sf_top/eco)
 	mkdir -p $(METAL) $(top_eco_results)
 	ECO_BASE_DEF=$(top_base_results)/6_final.def ECO_PATCHED_DEF=$(METAL)/patched.def ECO_NETS=$(METAL)/nets.txt \
@@ -177,6 +177,15 @@ $(TOP_ECO_OUT)/final.def: $(BUILD)/sf_top/final.def $(TOP_ECO_OUT)/synth.v scrip
 	cp $(top_eco_results)/6_final.spef $(TOP_ECO_OUT)/final.spef
 	ODB=$(top_eco_results)/6_final.odb OUT=$(TOP_ECO_OUT) STAGE=final \
 	  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(TOP_ECO_OUT)/final_views.log tools/write_views.tcl
+	$(foreach mode,func shift,$(foreach corner,SS:slow FF:fast,\
+	  $(call metal_paths,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) &&)) true
+	grep -h "^eco paths" $(METAL)/paths_*.log | tee $(METAL)/paths.txt
+	test $$(grep -c "^eco paths" $(METAL)/paths.txt) -eq 8
+
+# slack of the paths through the ECO's nets, a session for each mode and corner
+metal_paths = ODB=$(top_eco_results)/6_final.odb SPEF=$(top_eco_results)/6_final.spef SDC=constraints/sf_top_$(1).sdc \
+  MODE=$(1) CORNER=$(2) LIBS="$(call corner_libs,$(2)) $(SRAM_LIB) $(BANK_DIR)/views/sf_bank_$(3).lib" \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(METAL)/paths_$(1)_$(2).log scripts/metal_eco_paths.tcl > /dev/null
 
 endif
 

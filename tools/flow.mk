@@ -200,12 +200,14 @@ runs/%_routed.png: $$(call routed_def,$$*) flow/scripts/picture.tcl
 	convert $(BUILD)/$*/routed_full.png -resize 900x900 -colors 64 $@
 	ls -l $@
 
-# pictures of the routed levels with their spare groups marked
+# pictures of the routed levels with their spare groups marked, the top's
+# cut to its north strip, where they stand
 runs/%_spares.png: $$(call routed_def,$$*) flow/scripts/picture.tcl
 	LEFS="$(call routed_lefs,$*)" DEF=$(call routed_def,$*) IMAGE=$(BUILD)/$*/spares_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
 	  HIGHLIGHT="spare_*" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  -log $(BUILD)/$*/spares_picture.log flow/scripts/picture.tcl
-	convert $(BUILD)/$*/spares_full.png -resize 900x900 -colors 64 $@
+	convert $(BUILD)/$*/spares_full.png $(if $(filter sf_top,$*),-gravity North -crop 100%x24%+0+0 +repage -resize 1400x,-resize 900x900) \
+	  -colors 64 $@
 	ls -l $@
 
 # floorplan and scan targets, held by the flow's own check
