@@ -86,7 +86,8 @@ proc centre_of { inst } {
 # area open to the groups
 # At the top the groups stand in the strip north of the banks, beyond the
 # rows kept clear along their pin edges. In the bank they keep clear of the
-# SRAMs, the soft blockages and the mouths of the columns between SRAMs.
+# SRAMs, the soft blockages and the mouths of the columns between SRAMs with
+# the SRAM corners beside them, where global routing is fullest.
 set keepouts {}
 set columns {}
 set strip_bottom [$core yMin]
@@ -126,8 +127,8 @@ if { $::env(SPARE_REGION) eq "columns" } {
       continue
     }
     lappend columns [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
-    lappend keepouts [list [$west_box xMax] [expr { [$west_box yMax] - $mouth }] \
-      [$east_box xMin] [expr { [$west_box yMax] + $mouth }]]
+    lappend keepouts [list [expr { [$west_box xMax] - $mouth }] [expr { [$west_box yMax] - $mouth }] \
+      [expr { [$east_box xMin] + $mouth }] [expr { [$west_box yMax] + $mouth }]]
   }
 }
 

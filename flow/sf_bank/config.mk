@@ -63,14 +63,17 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 # the cells that repair adds later, so that each logic cell has a group within
 # 20 um. Groups between two SRAMs stand at most 16 um above the south end of
 # their column, away from the mouth where the SRAMs' nets leave. At 20 um up,
-# eight cells at the column's south end were 21.2 um from them.
+# eight cells at the column's south end were 21.2 um from them. No group
+# stands within 8 um of a mouth or of the SRAM corners beside it: with 6 um
+# over the mouth alone, a group 6 um from the inner corner of way 1 left one
+# gcell edge over capacity there after repair.
 export SPARE_FUNCTIONS = 8
 export SPARE_PITCH = 16
 export SPARE_REACH = 16
 export SPARE_LOGIC_PER_GROUP = 600
 export SPARE_REGION = columns
 export SPARE_CLEARANCE = 1.08
-export SPARE_MOUTH_DEPTH = 6
+export SPARE_MOUTH_DEPTH = 8
 export SPARE_COLUMN_RISE = 16
 export SPARE_DENSE_MODULES =
 export SPARE_DENSE_FLOPS = 64
