@@ -101,7 +101,11 @@ foreach {west east} $boxes {
     [$east xMin] [expr { $top + $depth / 2 }]]
   $blockage setSoft
 }
+# The corner blockages reach 5.7 um (ten gcells) up, since with the spare
+# groups one gcell edge at 2.3 to 5 um above the corner of way 1 stayed over
+# capacity after repair.
+set height [ord::microns_to_dbu 5.7]
 foreach x [list [[lindex $boxes 1] xMin] [[lindex $boxes 2] xMax]] {
-  set blockage [odb::dbBlockage_create $block [expr { $x - $reach }] $top [expr { $x + $reach }] [expr { $top + $reach }]]
+  set blockage [odb::dbBlockage_create $block [expr { $x - $reach }] $top [expr { $x + $reach }] [expr { $top + $height }]]
   $blockage setSoft
 }

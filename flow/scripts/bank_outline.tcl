@@ -1,5 +1,7 @@
 # Bank outline from the synthesized area
 
+source $::env(LAYOUT_SCRIPTS)/kept_cells.tcl
+
 # frozen outline
 if { [env_var_exists_and_non_empty DIE_AREA] } {
   puts "Bank outline kept: die $::env(DIE_AREA), core $::env(CORE_AREA)"

@@ -7,7 +7,7 @@
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
-global core columns keepouts strip_bottom row_height
+global core columns keepouts strip_bottom row_height block gap site_width taken
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -319,13 +319,89 @@ proc connect_flop { flop clock_net scan_enable tie_net } {
   [$flop findITerm D] connect $tie_net
 }
 
+# legal places in a row
+# Spare cells are placed legally and held FIRM, with SPARE_GAP_SITES free
+# sites beside each, so that once an ECO rewires one its output and its
+# neighbours' inputs each have room to be reached. Abutted, a rewired AND2's
+# output and the tie net at its neighbour's input left the router an end-of-
+# line conflict that it could not clear. A run of cells takes the row nearest
+# its centre, and the nearest span there that no fixed cell, macro or earlier
+# group covers.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gap [expr { $::env(SPARE_GAP_SITES) * $site_width }]
+set taken {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER} } {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc overlaps { x_low y_low x_high y_high boxes } {
+  foreach box $boxes {
+    lassign $box box_x_low box_y_low box_x_high box_y_high
+    if { $x_low < $box_x_high && $x_high > $box_x_low && $y_low < $box_y_high && $y_high > $box_y_low } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_in_row { cells x y } {
+  global block gap site_width taken
+  set width $gap
+  foreach inst $cells {
+    incr width [expr { [[$inst getMaster] getWidth] + $gap }]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr { abs([$box yMin] - $y) }] $row]
+  }
+  foreach item [lrange [lsort -integer -index 0 $rows] 0 11] {
+    set row [lindex $item 1]
+    set box [$row getBBox]
+    set start [expr { [$box xMin] + ($x - $width / 2 - [$box xMin]) / $site_width * $site_width }]
+    set near {}
+    foreach area $taken {
+      if { [lindex $area 1] < [$box yMax] && [lindex $area 3] > [$box yMin] } {
+        lappend near $area
+      }
+    }
+    for { set step 0 } { $step < 400 } { incr step } {
+      set shift [expr { ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width }]
+      set x_low [expr { $start + $shift }]
+      set x_high [expr { $x_low + $width }]
+      if { $x_low < [$box xMin] || $x_high > [$box xMax] } {
+        continue
+      }
+      if { ![overlaps $x_low [$box yMin] $x_high [$box yMax] $near] } {
+        set cell_x [expr { $x_low + $gap }]
+        foreach inst $cells {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $cell_x [$box yMin]
+          $inst setPlacementStatus FIRM
+          incr cell_x [expr { [[$inst getMaster] getWidth] + $gap }]
+        }
+        lappend taken [list $x_low [$box yMin] $x_high [$box yMax]]
+        return
+      }
+    }
+  }
+  utl::error FLW 765 "No free span in the rows near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for [llength $cells] spare cells."
+}
+
 # groups
-# The cells of a group stand in one row, west to east from its centre.
 set k 0
 set spare_cells 0
 foreach centre $centres {
   lassign $centre x y
-  set y [expr { [$core yMin] + ($y - [$core yMin]) / $row_height * $row_height }]
 
   set tie [odb::dbInst_create $block $tie_master "spare_${k}_tie"]
   set tie_net [odb::dbNet_create $block "spare_${k}_low"]
@@ -351,24 +427,15 @@ foreach centre $centres {
     lappend cells $reg_flop
   }
 
-  set width 0
-  foreach inst $cells {
-    incr width [[$inst getMaster] getWidth]
-  }
-  set cell_x [expr { $x - $width / 2 }]
-  foreach inst $cells {
-    $inst setLocation $cell_x $y
-    $inst setPlacementStatus PLACED
-    incr cell_x [[$inst getMaster] getWidth]
-    incr spare_cells
-  }
+  place_in_row $cells $x $y
+  incr spare_cells [llength $cells]
   incr k
 }
 puts "Spare cells: $spare_cells in $k groups"
 
 # revision ties
 # The ID's revision ties stand by the read data registers, where the read
-# multiplexer takes their bits.
+# multiplexer takes their bits, in two runs with room beside each.
 if { $::env(SPARE_REVISION_CELLS) ne "" } {
   set points {}
   foreach inst [$block getInsts] {
@@ -378,7 +445,6 @@ if { $::env(SPARE_REVISION_CELLS) ne "" } {
   }
   lassign [lindex [slice_centres $points 1] 0] x y
   lassign [open_point $x $y] x y
-  set y [expr { [$core yMin] + ($y - [$core yMin]) / $row_height * $row_height }]
   set ties {}
   foreach inst [$block getInsts] {
     if { [string match $::env(SPARE_REVISION_CELLS) [$inst getName]] } {
@@ -388,16 +454,9 @@ if { $::env(SPARE_REVISION_CELLS) ne "" } {
   if { [llength $ties] != 32 } {
     utl::error FLW 764 "[llength $ties] revision ties match $::env(SPARE_REVISION_CELLS), 32 were expected."
   }
-  set cell_x [expr { $x - [llength $ties] * [[[lindex $ties 0] getMaster] getWidth] / 4 }]
-  set line 0
-  foreach inst $ties {
-    $inst setLocation $cell_x [expr { $y + ($line % 2) * $row_height }]
-    $inst setPlacementStatus PLACED
-    if { $line % 2 } {
-      incr cell_x [[$inst getMaster] getWidth]
-    }
-    incr line
-  }
+  set ties [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ties]
+  place_in_row [lrange $ties 0 15] $x $y
+  place_in_row [lrange $ties 16 end] $x [expr { $y + $row_height }]
   puts "Revision ties: [llength $ties] by the read data registers"
 }
 

@@ -56,6 +56,11 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/placement_done.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 
+# kept nets
+# The nets at the victim select's ports stay through repair (kept_cells.tcl,
+# sourced by bank_outline.tcl), for the late ECO that replaces its gates.
+export KEPT_PORTS_OF = u_update.u_victim_select
+
 # spare cells
 # A group stands in each 16 um tile that holds logic, and one more for each
 # 600 cells of it. Where a logic cell is still more than 16 um from every
@@ -73,6 +78,7 @@ export SPARE_REACH = 16
 export SPARE_LOGIC_PER_GROUP = 600
 export SPARE_REGION = columns
 export SPARE_CLEARANCE = 1.08
+export SPARE_GAP_SITES = 2
 export SPARE_MOUTH_DEPTH = 8
 export SPARE_COLUMN_RISE = 16
 export SPARE_DENSE_MODULES =

@@ -69,6 +69,7 @@ export SPARE_REACH = 18
 export SPARE_LOGIC_PER_GROUP = 1200
 export SPARE_REGION = north
 export SPARE_CLEARANCE = 1.08
+export SPARE_GAP_SITES = 2
 export SPARE_MOUTH_DEPTH = 0
 export SPARE_COLUMN_RISE = 0
 export SPARE_DENSE_MODULES = u_registers u_register_port u_counters u_router
