@@ -152,29 +152,42 @@ set layers $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
 set_global_routing_layer_adjustment $layers 0.25
 set_routing_layers -signal $layers -clock $layers
 global_route -verbose
-detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
-  -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 
-# result
 # Only violations that touch a changed net count. The others lie between
 # held nets, mostly at grown boxes, and are gone once the splice puts the
-# held nets back as they were.
-set channel [open $::env(ECO_DRC_REPORT)]
-set report [read $channel]
-close $channel
-set violations 0
-set held_violations 0
-foreach marker [lrange [split [regsub -all {violation type:} $report "\x01"] "\x01"] 1 end] {
-  set touches 0
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $marker] {
-    if { [dict exists $changed $name] } {
-      set touches 1
+# held nets back as they were. They keep the router from closing, so it may
+# stop with a few of the changed nets' own left, and a further call goes on
+# from its wires.
+proc count_violations { report_file changed } {
+  set channel [open $report_file]
+  set report [read $channel]
+  close $channel
+  set violations 0
+  set held_violations 0
+  foreach marker [lrange [split [regsub -all {violation type:} $report "\x01"] "\x01"] 1 end] {
+    set touches 0
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $marker] {
+      if { [dict exists $changed $name] } {
+        set touches 1
+      }
+    }
+    if { $touches } {
+      incr violations
+    } else {
+      incr held_violations
     }
   }
-  if { $touches } {
-    incr violations
-  } else {
-    incr held_violations
+  return [list $violations $held_violations]
+}
+
+set calls 0
+while { 1 } {
+  detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
+    -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+  incr calls
+  lassign [count_violations $::env(ECO_DRC_REPORT) $changed] violations held_violations
+  if { $violations == 0 || $calls == 3 } {
+    break
   }
 }
 set unrouted {}
@@ -189,6 +202,7 @@ puts "ECO route summary"
 puts "  changed nets routed: [expr { [dict size $changed] - [llength $unrouted] }] of [dict size $changed]"
 puts "  held nets: $held"
 puts "  layers: $layers"
+puts "  router calls: $calls"
 puts "  router violations on changed nets: $violations"
 puts "  violations between held nets in this session: $held_violations"
 puts [format "  time: %.1f s" $seconds]

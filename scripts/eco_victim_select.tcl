@@ -93,6 +93,7 @@ set base_text [read_text $::env(ECO_BASE_NETLIST)]
 set eco_text [read_text $::env(ECO_NETLIST)]
 lassign [parse_module [module_body $eco_text $module]] ports new_cells
 set base_ports [lindex [parse_module [module_body $base_text $module]] 0]
+set parent_text [module_body $base_text sf_bank]
 if { [dict keys $ports] ne [dict keys $base_ports] } {
   utl::error FLW 803 "The patched $module has ports [dict keys $ports], the base [dict keys $base_ports]."
 }
@@ -197,7 +198,21 @@ set input_nets {}
 dict for {bit net_name} $parent_net {
   set direction [lindex [dict get $ports [regsub {\[\d+\]$} $bit ""]] 0]
   if { $direction eq "output" } {
+    # Where repair has taken out the parent's net, for instance with a buffer
+    # that read it, the output is found again at the module's own driver.
+    # Where repair has taken out the parent's net or remapped the module's
+    # driver, the output is found again at a parent cell that read the net in
+    # the base netlist and still stands.
     set net [$block findNet $net_name]
+    if { $net == "NULL" } {
+      foreach {-> reader pin} [regexp -all -inline "\n\\s*\\S+\\s+(\\S+)\\s*\\(\[^;\]*?\\.(\\w+)\\([quote $net_name]\\)" $parent_text] {
+        set inst [$block findInst [string trimleft $reader "\\"]]
+        if { $inst != "NULL" && [$inst findITerm $pin] != "NULL" && [[$inst findITerm $pin] getNet] != "NULL" } {
+          set net [[$inst findITerm $pin] getNet]
+          break
+        }
+      }
+    }
     if { $net == "NULL" } {
       utl::error FLW 809 "Output $bit: net $net_name is not in the routed bank."
     }
@@ -261,6 +276,17 @@ foreach inst [$block getInsts] {
 }
 if { [dict size $old] == 0 } {
   utl::error FLW 810 "No cell of $instance found in the routed bank."
+}
+
+# The module's output nets were kept from repair for this change, which
+# rewires them.
+dict for {name inst} $old {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+    }
+  }
 }
 
 # border nets of the old gates
