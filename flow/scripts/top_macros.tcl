@@ -45,9 +45,9 @@ foreach bank $banks {
   }
   set pins_y [lsort -integer $pins_y]
   if { [lindex $pins_y end] == [$outline yMax] } {
-    lappend bands [list [$outline xMin] [$outline yMax] [$outline xMax] [expr { [$outline yMax] + $keepout }]]
+    lappend bands [list [$outline xMin] [$outline yMax] [$outline xMax] [expr { [$outline yMax] + $keepout }] north]
   } elseif { [lindex $pins_y 0] == [$outline yMin] } {
-    lappend bands [list [$outline xMin] [expr { [$outline yMin] - $keepout }] [$outline xMax] [$outline yMin]]
+    lappend bands [list [$outline xMin] [expr { [$outline yMin] - $keepout }] [$outline xMax] [$outline yMin] south]
   } else {
     utl::error FLW 751 "[$bank getName] has no pins on its north or south edge."
   }
@@ -67,3 +67,20 @@ foreach row [$block getRows] {
   }
 }
 puts [format "Rows removed along the bank pin edges: %d, in bands of %.2f um" $removed $::env(BANK_PIN_KEEPOUT)]
+
+# Beyond the removed rows a soft blockage keeps placed logic out of a further
+# band, whose rows stay, so that the supply rails and with them the block's
+# supply pins stand as before. With the removed rows alone, one gcell edge
+# 3.4 to 4 um above bank 2's pin edge stayed over capacity after repair, with
+# or without the spare groups (runs top-nospare and spare-h).
+set soft [ord::microns_to_dbu $::env(BANK_PIN_SOFT_BAND)]
+foreach band $bands {
+  lassign $band x_low y_low x_high y_high side
+  if { $side eq "north" } {
+    set blockage [odb::dbBlockage_create $block $x_low $y_high $x_high [expr { $y_high + $soft }]]
+  } else {
+    set blockage [odb::dbBlockage_create $block $x_low [expr { $y_low - $soft }] $x_high $y_low]
+  }
+  $blockage setSoft
+}
+

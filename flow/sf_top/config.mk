@@ -20,6 +20,8 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/top_macros.tcl
 # Rows within 2.16 um of a bank's pin edge are removed, to leave the tracks
 # there to the broadcast buses that run along the pins (run closure-top-c).
 export BANK_PIN_KEEPOUT = 2.16
+# A soft blockage keeps placed logic out of the next 1.08 um as well.
+export BANK_PIN_SOFT_BAND = 1.08
 
 # pins
 # The L2 interfaces stand on the north edge in the L2 controller's order,
