@@ -46,9 +46,18 @@ every corner.
 
 The SDC files are written after the clock tree from the project's constraints,
 with every value explicit. Clocks are propagated, and each port delay is a
-number counted from a register clock pin near the mean clock arrival
-(``-reference_pin``), so the budget keeps its meaning at every corner. The files
-source nothing and define no procedures. Each Liberty model is written in a
+number counted from the clock pin of one register (``-reference_pin``), so the
+budget keeps its meaning at every corner. The reference register is chosen
+by a rule that holds from one synthesis to the next: for each clock, the
+register that drives the functional output port first in name order through
+buffers alone. That is ``u_victims.backinv_line[0]`` in the bank, and
+``u_backinv_merge.backinv_addr[0]`` for ``clk`` and ``u_register_port.reg_ack``
+for ``reg_clk`` at the top. The project's constraints count the budgets from
+the mean clock arrival over the registers, so each written delay is the
+budget plus the difference between the mean-nearest register's arrival and
+the reference's at the slow corner (7.1 ps in the bank at release 1.2); the
+pin lists give the same numbers. The files source nothing and define no
+procedures. Each Liberty model is written in a
 session of its own corner, from the functional constraints without their
 driving cells, and the top's models rest on the bank's model of the same
 corner. The models leave out path exceptions that use ``-through`` or ``-to``,
@@ -284,29 +293,31 @@ registers, so they see the edge with the registers and the bank's timing
 views give the top the registers' insertion delay. ``reg_clk`` reaches only
 the top's register port.
 
-The figures below are from ``make clock-figures`` on the layouts of the ECO
-build (run record-e), with extracted wires and propagated clocks. Each is a
-sink's arrival from the block's clock pin, in ps, midway between the early and
-late arrival, given as the minimum, mean and maximum over the sinks.
+The figures below are from ``make clock-figures`` on the layouts of release
+1.2 (run spare-k, the layouts of the release run), with extracted wires and
+propagated clocks. Each is a sink's arrival from the block's clock pin, in
+ps, midway between the early and late arrival, given as the minimum, mean
+and maximum over the sinks. The spare flops are sinks like any register.
 
 =================================  ======  =====================  =====================
 Sinks                              Count   SS                     FF
 =================================  ======  =====================  =====================
-``clk``, top registers             2,438   375.6, 382.1, 387.9    223.9, 229.3, 235.1
-``clk``, bank registers, flat      28,440  361.3, 381.0, 397.6    215.3, 229.1, 240.7
-``clk``, SRAMs, flat               32      370.0, 384.5, 399.5    218.9, 231.3, 241.4
-``clk``, bank clock pins           8       182.8, 195.1, 205.8    109.5, 118.2, 124.4
-``clk``, bank alone, registers     3,555   188.6, 196.2, 202.2    110.2, 115.4, 120.8
-``clk``, bank alone, SRAMs         4       197.3, 199.7, 204.1    113.8, 117.6, 121.5
-``reg_clk``, top registers         48      297.4, 298.2, 300.0    186.5, 187.0, 190.2
+``clk``, top registers             2,487   352.2, 365.5, 371.3    205.3, 214.8, 220.5
+``clk``, bank registers, flat      28,664  348.7, 364.4, 380.7    209.6, 217.6, 227.7
+``clk``, SRAMs, flat               32      358.4, 372.3, 382.8    214.5, 224.0, 230.3
+``clk``, bank clock pins           8       174.9, 179.6, 184.7    103.8, 107.2, 109.8
+``clk``, bank alone, registers     3,583   183.8, 194.7, 205.5    110.1, 114.6, 121.9
+``clk``, bank alone, SRAMs         4       193.5, 202.6, 207.6    115.0, 121.1, 124.5
+``reg_clk``, top registers         78      285.3, 286.2, 287.3    181.6, 182.3, 184.9
 =================================  ======  =====================  =====================
 
-The bank alone has 13.6 ps of skew over its registers at SS and 10.7 ps at FF.
-The port budgets allow 30 ps between the top's flop and the bank's register on
-a path across a bank pin. Over the 33,796 such paths that skew is at most
-24.3 ps at SS and 17.9 ps at FF, and ``make clock-figures`` fails beyond
-30 ps. On the freeze layouts, where the SRAMs were clocked 45 ps after the
-bank's registers, it was 47.2 ps at SS (run clock-a).
+The bank alone has 21.7 ps of skew over its registers at SS and 11.8 ps at FF
+(13.6 and 10.7 in release 1.1; the spare cell record gives the cause). The
+port budgets allow 30 ps between the top's flop and the bank's register on a
+path across a bank pin. Over the 34,719 such paths that skew is at most
+16.8 ps at SS and 18.5 ps at FF, and ``make clock-figures`` fails beyond
+30 ps. On the freeze layouts of release 1.0's time, where the SRAMs were
+clocked 45 ps after the bank's registers, it was 47.2 ps at SS (run clock-a).
 
 Power hookup
 ------------
@@ -336,6 +347,39 @@ its M5 straps counts in its 1%. The points are written by the bank's floorplan
 step into ``build/sf_bank/power_sources.toml``, which the bank's sign-off
 configuration reads.
 
+Spare cells and the revision field
+----------------------------------
+
+Both levels hold groups of spare cells for metal-only changes. A group holds
+one cell of each of the eight functions that the level's netlist uses most,
+a second inverter, a tie-low cell for every input and a scan flop, all LVT.
+Gates have open outputs and tied inputs; the flop is a sink of the clock
+tree and a link of a scan chain with its D tied low. Cells are named
+``spare_<group>_<function>`` (``spare_<group>_tie``, ``spare_<group>_flop``),
+so a script finds them by name.
+
+=========  =======  ============  ===================================================
+Level      Groups   Spare cells   Where
+=========  =======  ============  ===================================================
+bank       @BG@     @BC@          over the logic, every logic cell within 20 um of a
+                                  group; clear of the column mouths and the SRAM
+                                  corners beside them
+top        @TG@     @TC@          the strip north of the banks, denser at the register
+                                  block, counters and router; the register port's
+                                  group also has a flop on ``reg_clk``
+=========  =======  ============  ===================================================
+
+The ID's low 16 bits are the revision. Each bit comes from a tie-high and a
+tie-low cell in ``u_registers.u_revision`` (``g_bit[i].u_high`` and
+``g_bit[i].u_low``), placed by the read data registers, and is wired to one
+of the two. To change the revision in the metals, move each changed bit's
+loads to its other tie. Release 1.2 reads 0x5346_0002, bits 0 and 1 moved
+from the base's 0x0001.
+
+CONTROL bit 2 freezes the event counters (the interface specification,
+section Registers). It was taken as a metal-only change of the top from the
+spare cells above, and nothing at the ports changed with it.
+
 Scan
 ----
 
@@ -344,20 +388,20 @@ on ``scan_in`` and ``scan_out``. ``scan_en`` selects shift and is timed at
 100 MHz. ``test_mode`` must be high throughout test. It drives the internal
 resets straight from the reset pins and holds every clock gate open, so the
 tester controls every flop. The lengths below were counted in the chain lists
-of the final layouts of run record-e, which the ECO leaves as they are. In
-the bank the order within each chain follows the clock leaves.
+of the final layouts of release 1.2, which neither ECO changes. In the bank
+the order within each chain follows the clock leaves.
 
 =============================  ===========================  ===========  =====================
 Chains                         ``scan_in``, ``scan_out``    Clock        Flops in each chain
 =============================  ===========================  ===========  =====================
-``u_bank0`` to ``u_bank7``     bits 2b and 2b+1 of bank b   ``clk``      1,778 and 1,777
-top level                      bits 16, 17 and 18           ``clk``      813, 812 and 813
-top level, register port       bit 19                       ``reg_clk``  48
+``u_bank0`` to ``u_bank7``     bits 2b and 2b+1 of bank b   ``clk``      1,792 and 1,791
+top level                      bits 16, 17 and 18           ``clk``      829 each
+top level, register port       bit 19                       ``reg_clk``  78
 =============================  ===========================  ===========  =====================
 
-That is 30,926 flops in all, and the longest chain takes 1,778 shift cycles,
-17.8 us at 100 MHz. Every ASAP7 scan flop inverts, so a chain of odd length
-(1,777 and 813) delivers its pattern inverted. The tester drives
+That is 31,229 flops in all, the spare flops included, and the longest chain
+takes 1,792 shift cycles, 17.9 us at 100 MHz. Every ASAP7 scan flop inverts,
+so a chain of odd length (1,791 and 829) delivers its pattern inverted. The tester drives
 ``scan_in[19]`` and strobes ``scan_out[19]`` against ``reg_clk``, and every
 other scan pin against ``clk``.
 

@@ -368,13 +368,15 @@ a chain of its own. The lengths below were counted on the final layouts.
 =====================  ======  ===================  ===========
 Level                  Chains  Flops in each chain  Clock
 =====================  ======  ===================  ===========
-``sf_bank``, each      2       1,778 and 1,777      ``clk``
-``sf_top``             3       813, 812 and 813     ``clk``
-``sf_top``             1       48                   ``reg_clk``
+``sf_bank``, each      2       1,792 and 1,791      ``clk``
+``sf_top``             3       829 each             ``clk``
+``sf_top``             1       78                   ``reg_clk``
 =====================  ======  ===================  ===========
 
-The longest chain takes 1,778 shift cycles, 17.8 us at 100 MHz. A scan shift
-simulation runs through every chain.
+The counts include the spare flops (28 in a bank, 48 on ``clk`` and one on
+``reg_clk`` at the top) and, on ``reg_clk``, the 29 write data registers
+that the base keeps. The longest chain takes 1,792 shift cycles, 17.9 us at
+100 MHz. A scan shift simulation runs through every chain.
 
 Flow
 ----
@@ -447,6 +449,66 @@ follow it. The change is an ECO on the frozen bank database, taken by all
 eight instances, with the outline and every pin in place, and the ECO
 netlist must be equivalent to the patched RTL.
 
+Spare cells and the counter freeze
+----------------------------------
+
+A block whose base layers are made takes its next functional change in the
+metal layers alone, from spare cells that the base already holds. From
+release 1.2 on both levels carry groups of unused LVT cells. A group holds one
+cell of each of the eight functions that the level's synthesized netlist uses
+most, counted by ``flow/scripts/spare_cells.tcl`` from that netlist, a second
+inverter, a tie-low cell for all their inputs and one scan flop. The gates'
+outputs are open and they are kept from repair. The flop is left free, so it
+is a sink of the clock tree and a link of a scan chain with its D input tied
+low, and an ECO that takes it changes neither.
+
+================  ==============================================================
+Level             Group
+================  ==============================================================
+``sf_bank``       INVx1 (two), AO32x1, OA332x1, XOR2x2, OR2x2, OA22x2, AO221x1,
+                  AND2x2, TIELOx1, SDFHx1
+``sf_top``        INVx1 (two), AO32x1, OA332x1, AND2x2, OR2x2, AO21x1, OA211x2,
+                  OR3x1, TIELOx1, SDFHx1; the register port's group also an
+                  SDFHx1 on ``reg_clk``
+================  ==============================================================
+
+The groups are placed after global placement by where the logic stands, at a
+pitch that puts a group within 20 um of every logic cell. In the bank they keep
+8 um clear of the column mouths and the SRAM corners beside them, where global
+routing is fullest, and groups between two SRAMs stand in the column's
+southern part. At the top they stand only in the strip north of the banks,
+with more at the register block, the counters and the router, and none in the
+channels. Spare cells make 1.5 to 3% of a level's placed cells and never count
+toward the planned size; every cell count states them apart.
+
+The ID register's low 16 bits are the revision, 0x0001 in the base. Each bit
+comes from ``sf_revision``, a wrapper of one tie-high and one tie-low cell per
+bit, and is wired to one of them, so a metal change moves it to the other.
+Synthesis keeps the wrapper as a module, so that its ties drive the read
+logic, and the floorplan keeps the unused ones. The register port keeps every
+bit of its write data register, which synthesis would drop for bits 2 to 30
+because nothing reads them, so that a new control bit finds its data
+registered in the core domain.
+
+The change taken on this base is the counter freeze (CONTROL bit 2, the
+interface specification gives it). It acts on the counters' clock-gate enables
+alone, enable = (step and not frozen) or clear or reset, with the counter's
+data path unchanged, so the RTL and the metal change are one logic. While
+``test_mode`` holds the gates open the freeze has no effect. The ID reads
+0x5346_0002. The RTL in the tree takes the change and
+``eco/sf_top/counter_freeze.patch`` holds it, and the top's base is built with
+that patch reversed.
+
+On the routed base top, ``scripts/eco_counter_freeze.tcl`` rewires spare
+cells and ties only: the freeze register and its next state beside
+``force_broadcast``, CONTROL bit 2 into the read data, one AND2 on each of the
+nine counter clock-gate enables, and revision bits 0 and 1 to their other
+ties. No cell is added, removed, resized or moved. Only the nets whose pins
+changed are routed, on M2 to M6, in a session that holds every other net as
+special wiring, and their wiring is spliced into the base layout, so the
+router moves no neighbour and no clock trunk. The ECO record in ``runs/``
+gives the cells, nets, layers and slack.
+
 Decisions
 ---------
 
@@ -475,6 +537,7 @@ and in the interface specification.
 Status
 ------
 
-The RTL, the testbench, the protocol models and the flow scripts are being
-written. No synthesis, placement, model or bench run exists yet, so every size
-and timing figure in this document is an estimate.
+Release 1.2 holds both levels with spare cells and the revision field, the
+bank's zero-count ECO made again on its new base, and the counter freeze as
+a metal-only ECO of the top. The README gives the sign-off figures and the
+runs that made them; every run is in ``runs/``.

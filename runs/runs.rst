@@ -600,6 +600,118 @@ cells, taps and fillers apart.
      - 6,974.6 and 84,508.6 (die)
      - 13,326 and 21,033 placed
 
+   * - rel11-a
+     - both
+     - release 1.1 layouts rebuilt at 65a46e7 on 2026-12-21, the reference of the spare cell record
+     - bank +118.1, top +98.0 (flow)
+     - 0
+     - bank +11.2, top +13.9 (flow)
+     - bank 0 edges; top 0 after the first route, 2 edges after each repair
+       (its rebuild's congestion reports)
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 13,299 and 21,033 placed
+   * - spare-a to spare-e
+     - both
+     - spare groups placed and refined, routed, with both ECOs (spare cell record); from 46933a5 on the tree
+     - bank +92.6 to +119.5, top +84.4 to +93.8 (flow)
+     - 0
+     -
+     - bank up to 3 edges after repair (spare-c, spare-e), top 1 (spare-h)
+     - 0
+     - as release 1.1
+     - bank 308 to 319 spare cells, top 529 to 650
+   * - spare-f to spare-j
+     - both
+     - victim select port nets kept, taller corner blockages, top keep-out trials
+     - bank +115.7, top +93.8 to +110.5 (flow)
+     - 0
+     -
+     - bank 0; top 1 edge (spare-h), 0 (spare-i, spare-j)
+     - 0
+     - as release 1.1
+     - bank 308, top 518 to 595 spare cells
+   * - spare-k
+     - both
+     - layouts of ad1cc91 with both ECOs: the release 1.2 layouts
+     - bank +115.7, top +95.9 (flow)
+     - 0
+     - bank +7.4, top +13.9 (flow)
+     - 0 edges at every step, both levels
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 13,540 and 19,986 placed, with 308 and 540 spare cells
+   * - seed-s1, seed-s3
+     - bank
+     - the final bank scripts at placement seeds 1 and 3
+     - +111.6, +105.9 (flow)
+     - 0
+     - +14.6, +5.8 (flow)
+     - 0 edges at every step
+     - 0
+     - 6,974.6 (die)
+     - 352 and 330 spare cells
+   * - seed-n1, seed-n3
+     - bank
+     - release 1.1's bank scripts at seeds 1 and 3, no spare cells
+     - +115.1, +82.0 (flow)
+     - 0
+     - +10.4, +13.9 (flow)
+     - 1 edge; 17 to 47 edges after repair
+     - 0
+     - 6,974.6 (die)
+     -
+   * - top-nospare
+     - top
+     - the new RTL without spare groups (earlier top scripts)
+     - +99.6 (flow)
+     - 0
+     - +13.4 (flow)
+     - 2 edges after each repair
+     - 0
+     - 84,508.6 (die)
+     -
+   * - top-seed2, top-seed3
+     - top
+     - spare groups at placement seeds 2 and 3 (earlier top scripts)
+     - +50.1, +110.9 (flow)
+     - 0
+     - +12.8, +14.3 (flow)
+     - 2 edges after each repair; 0
+     - 0
+     - 84,508.6 (die)
+     -
+   * - top-skew12
+     - top
+     - tree skew bound 12 ps in place of 20
+     - +77.2 (flow)
+     - 0
+     - +12.9 (flow)
+     - 0
+     - 0
+     - 84,508.6 (die)
+     - register skew 28.1 ps SS, unchanged
+   * - top-fseed2, top-fseed3
+     - top
+     - the final top scripts at placement seeds 2 and 3
+     - +94.5, +43.0 (flow)
+     - 0
+     - +12.9, +10.5 (flow)
+     - 0 edges at every step
+     - 0
+     - 84,508.6 (die)
+     -
+   * - metal-a
+     - top
+     - first metal-only ECO trial on a spare base (20 spares, 49 nets routed, M2 to M7 and M2 to M6)
+     -
+     -
+     -
+     -
+     - 0 on the changed nets
+     -
+     -
+
 Records
 -------
 
@@ -680,10 +792,11 @@ which carry the lower row's wires. Most of the strip stays empty, because
 the 2:1 outline, not the logic, sets its height. The pins stand close along
 the north edge and sparse along the south edge, with ``clk`` at its centre.
 
-The pictures ``sf_bank_routed.png`` and ``sf_top_routed.png`` show freeze-d
-and freeze-e. The bank's routing is densest in the two logic columns between
-the SRAM pairs and above them, where the compare and update loop meets the
-queues, and the wires to the north pins fan out over the band above the
-SRAMs. In the top the wires between the strip and the banks run over the
-banks on M6 and M7, and the top's cells stay at the foot of the strip and in
-the channels.
+The pictures ``sf_bank_routed.png`` and ``sf_top_routed.png`` show the
+release 1.2 layouts, the ECO bank and the metal ECO top (run spare-k), and
+``sf_bank_spares.png`` and ``sf_top_spares.png`` mark their spare cells. The
+bank's routing is densest in the two logic columns between the SRAM pairs and
+above them, where the compare and update loop meets the queues, and the wires
+to the north pins fan out over the band above the SRAMs. In the top the wires
+between the strip and the banks run over the banks on M6 and M7, and the
+top's cells stay at the foot of the strip and in the channels.
