@@ -12,12 +12,13 @@ def = "$build/sf_top_eco/final.def"
 gds = "$build/sf_top_eco/final.gds"
 
 # Spare cells and revision ties are rewired, and only the nets whose pins
-# changed are routed again, on M2 to M6, so cells, fill, the clock tree, M1
-# and the layers from V6 up stand as in the signed-off base.
+# changed are routed again, on M2 to M6, so cells, fill, the clock tree and
+# the layers from V6 up stand as in the signed-off base. M1 is not held: the
+# new vias to the rewired pins have their pads on it.
 [frozen]
 start = "$build/sf_top/final.def"
 keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "base_layers"]
-layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the counter freeze is taken by spare gates and revision ties of the base, whose nets alone are routed again"
 
 [[mode]]
