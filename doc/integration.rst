@@ -316,7 +316,7 @@ The bank alone has 21.7 ps of skew over its registers at SS and 11.8 ps at FF
 port budgets allow 30 ps between the top's flop and the bank's register on a
 path across a bank pin. Over the 34,719 such paths that skew is at most
 16.8 ps at SS and 18.5 ps at FF, and ``make clock-figures`` fails beyond
-30 ps. On the freeze layouts of release 1.0's time, where the SRAMs were
+30 ps. On the freeze layouts before release 1.0, where the SRAMs were
 clocked 45 ps after the bank's registers, it was 47.2 ps at SS (run clock-a).
 
 Power hookup

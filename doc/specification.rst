@@ -506,7 +506,8 @@ nine counter clock-gate enables, and revision bits 0 and 1 to their other
 ties. No cell is added, removed, resized or moved. Only the nets whose pins
 changed are routed, on M2 to M6, in a session that holds every other net as
 special wiring, and their wiring is spliced into the base layout, so the
-router moves no neighbour and no clock trunk. The ECO record in ``runs/``
+router moves no neighbour and no clock trunk. V6 and the layers above it
+stay as in the base; M1 takes the new vias' pads at the rewired pins. The ECO record in ``runs/``
 gives the cells, nets, layers and slack.
 
 Decisions

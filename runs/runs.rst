@@ -712,6 +712,54 @@ cells, taps and fillers apart.
      -
      -
 
+   * - base-b
+     - both
+     - make signoff-base --record on a clean checkout of ad1cc91: SIGNOFF PASS
+       on the bank's base (28 checks); the bank ECO's run was then stopped by
+       mistake, so the top's base was signed off on rel-c's build (rel-c-topbase)
+     - bank +118.4
+     - 0
+     - bank +9.4
+     - 0 edges
+     - 0
+     - 6,974.6 (die)
+     - 13,540 placed, 308 spare cells
+   * - rel-c
+     - both
+     - make signoff --record on a clean checkout of 800ad8a: all layouts, both
+       ECOs and the views in 10 min; SIGNOFF PASS on the bank's ECO (30
+       checks); the top's ECO failed frozen layer/M1 (50 new VIA12)
+     - bank +118.4, top +90.1; flat +88.3
+     - 0
+     - bank +9.6, top +13.9; flat +13.5
+     - 0 edges at every step, both levels
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 13,565 and 19,986 placed, with 308 and 540 spare cells
+   * - rel-c-top2
+     - top
+     - the top's ECO configuration of 29a94eb (M1 off the frozen layers) on
+       rel-c's build
+     - setup +90.1, hold +13.9 (slack check); frozen 12 of 12, equiv and rtl
+       pass; DRC and mutants still running when this row was written
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rel-c-topbase
+     - top
+     - the top's base configuration on the ECO bank, on rel-c's build
+     - 28 checks passed; DRC and mutants still running when this row was
+       written
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records
 -------
 
