@@ -361,10 +361,10 @@ so a script finds them by name.
 =========  =======  ============  ===================================================
 Level      Groups   Spare cells   Where
 =========  =======  ============  ===================================================
-bank       @BG@     @BC@          over the logic, every logic cell within 20 um of a
+bank       28       308           over the logic, every logic cell within 17.3 um of a
                                   group; clear of the column mouths and the SRAM
                                   corners beside them
-top        @TG@     @TC@          the strip north of the banks, denser at the register
+top        49       540           the strip north of the banks, denser at the register
                                   block, counters and router; the register port's
                                   group also has a flop on ``reg_clk``
 =========  =======  ============  ===================================================
