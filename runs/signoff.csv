@@ -3,34 +3,34 @@ sf_bank,bench_local_throughput_permille,1000
 sf_bank,bench_lookup_latency_cycles,7
 sf_bank,bench_snoop_latency_cycles,7
 sf_bank,bench_snoop_throughput_permille,1000
-sf_bank,cell_area_um2,2548.31
+sf_bank,cell_area_um2,2434.09
 sf_bank,core_area_um2,6833.94
 sf_bank,die_area_um2,6974.55
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,3
-sf_bank,hold_slack_ns,0.012672
+sf_bank,hold_slack_ns,0.00942
 sf_bank,period_ns,1.111
-sf_bank,power_mw,23.8756
-sf_bank,setup_slack_ns,0.129028
+sf_bank,power_mw,24.1114
+sf_bank,setup_slack_ns,0.118348
 sf_bank,synth_cells,11832
-sf_bank,timed_endpoints,18431
-sf_bank,wire_length_um,89902.9
+sf_bank,timed_endpoints,18515
+sf_bank,wire_length_um,90853
 sf_bank_eco,bench_local_throughput_permille,1000
 sf_bank_eco,bench_lookup_latency_cycles,7
 sf_bank_eco,bench_snoop_latency_cycles,7
 sf_bank_eco,bench_snoop_throughput_permille,1000
-sf_bank_eco,cell_area_um2,2375.58
+sf_bank_eco,cell_area_um2,2436.93
 sf_bank_eco,core_area_um2,6833.94
 sf_bank_eco,die_area_um2,6974.55
 sf_bank_eco,excepted_endpoints,0
 sf_bank_eco,exceptions,3
-sf_bank_eco,hold_slack_ns,0.011244
+sf_bank_eco,hold_slack_ns,0.009584
 sf_bank_eco,period_ns,1.111
-sf_bank_eco,power_mw,23.9753
-sf_bank_eco,setup_slack_ns,0.135831
+sf_bank_eco,power_mw,24.119
+sf_bank_eco,setup_slack_ns,0.118435
 sf_bank_eco,synth_cells,11770
-sf_bank_eco,timed_endpoints,18431
-sf_bank_eco,wire_length_um,89191.3
+sf_bank_eco,timed_endpoints,18515
+sf_bank_eco,wire_length_um,91192.4
 sf_top,bench_local_throughput_permille,1000
 sf_top,bench_lookup_latency_cycles,7
 sf_top,bench_snoop_latency_cycles,7
