@@ -289,7 +289,9 @@ $(BUILD)/four_state/x.log: design.json tests/sf_x_monitor.sv $(sf_top_RTL) $(wil
 
 # sign-off runs
 # The configurations find the build through their variable build.
-signoff_args = signoff/$(1).toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/$(1)
+# The sign-off's cores, apart from THREADS, which the layouts follow
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_args = signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(1)
 signoff_early = signoff run $(call signoff_args,$(1)) --early $(2)
 signoff_only = signoff run $(call signoff_args,$(1)) --only $(2)
 # SIGNOFF_FLAGS=--record writes a whole run's figures to runs/signoff.csv
