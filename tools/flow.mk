@@ -180,6 +180,20 @@ $(BUILD)/clock/summary.txt: $(TOP_DIR)/final.def $(BANK_DIR)/final.def $(BANK_DI
 	test $$failed -eq 0
 	mv $@.run $@
 
+# where a bank layout's register skew comes from (a diagnostic, no check):
+# the earliest and latest sinks and the tree above them, at SS, for the bank
+# in TRACE_DIR, by default the bank's base
+TRACE_DIR ?= $(BUILD)/sf_bank
+TRACE_OUT ?= $(BUILD)/clock/trace_sf_bank_SS.txt
+.PHONY: clock-trace
+clock-trace:
+	mkdir -p $(dir $(TRACE_OUT))
+	LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef" LIBS="$(call corner_libs,SS) $(SRAM_LIB)" \
+	  DEF=$(TRACE_DIR)/final.def SPEF=$(TRACE_DIR)/final.spef SDC=constraints/sf_bank_func.sdc CLOCK=clk COUNT=4 \
+	  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(TRACE_OUT).log scripts/clock_trace.tcl > /dev/null
+	grep "^TRACE DONE" $(TRACE_OUT).log > /dev/null || { grep "^TRACE\|ERROR" $(TRACE_OUT).log; exit 1; }
+	grep "^trace " $(TRACE_OUT).log | tee $(TRACE_OUT)
+
 # pictures of the placed levels
 # The picture is drawn wide, so that cells show, and then reduced.
 TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
