@@ -250,7 +250,27 @@ latest the pseudo-LRU bits of group 6 beside the corner of way 3 (205.5 ps),
 while the 28 spare flops lie between 186.0 and 203.0 ps. So the spare
 flops do not set the skew themselves; the groups, held FIRM with free sites
 beside them, move the logic around them, and with it the tree's clusters.
-Which leaf of the tree makes the difference was not traced further. At the
+
+``make clock-trace`` (``scripts/clock_trace.tcl``, the base bank at SS) shows
+which part of the tree makes the difference. On the release 1.1 bank (run
+rel11-a) the root buffer stands at (38.3, 45.4) um with two branches; the
+earliest sinks, 32 update registers on one leaf buffer, see 188.5 ps, and the
+latest, the pseudo-LRU bits of group 7 behind their clock gate and its
+buffer, 202.1 ps (skew 13.6). On the base bank with the spare groups (run
+rel-c, the layout of base-b) the root stands at (51.4, 43.5) with three
+branches; the earliest sinks, 30 victim and issue registers on one leaf
+buffer, see 183.5 ps (5.0 earlier), and the latest four leaves are all
+pseudo-LRU groups behind their clock gates, 201.5 to 205.5 ps (3.4 later;
+skew 21.9 on the base, 21.7 on the ECO bank). Both ends hang five buffers
+below the port, as before. The late end rose because the gate of group 6,
+at (80.2, 43.5), hangs below a buffer beside it that a fourth-level buffer
+at (37.7, 45.1) drives, a 42 um hop from 111.0 to 149.7 ps; in release 1.1
+the buffer above group 7's gate was driven from 9 um away (102.4 to
+139.5 ps). A gated branch adds its clock gate and a buffer below a
+leaf of the tree and is balanced against the free leaves only coarsely, so
+where the builder's clusters fall decides the late end. The spare groups
+moved those clusters; no single leaf is wrong, and the bank's registers
+have no skew limit of their own beyond the budget below. At the
 top the skew moved
 between 17.2 and 28.0 ps over the draws of the new RTL, without the groups
 20.7. The budget that the skew feeds, 30 ps from a top flop to a bank
