@@ -741,7 +741,8 @@ cells, taps and fillers apart.
      - the top's ECO configuration of 29a94eb (M1 off the frozen layers) on
        rel-c's build
      - setup +90.1, hold +13.9 (slack check); frozen 12 of 12, equiv and rtl
-       pass; DRC and mutants still running when this row was written
+       pass, mutants pass; stopped with the session during DRC (143 of 177
+       windows done), so no verdict
      -
      -
      -
@@ -751,14 +752,32 @@ cells, taps and fillers apart.
    * - rel-c-topbase
      - top
      - the top's base configuration on the ECO bank, on rel-c's build
-     - 28 checks passed; DRC and mutants still running when this row was
-       written
+     - 29 checks passed, mutants among them; stopped with the session during
+       DRC, so no verdict
      -
      -
      -
      -
      -
      -
+   * - rel-d
+     - both
+     - clean checkout of 1fc8893 (the inputs of 800ad8a and 29a94eb), empty
+       build: layouts, both ECOs and views in 8 min, equal to rel-c's (same
+       SPEF sums); the top's ECO and base configurations with --record, side
+       by side at 7 cores each, failed power, ir and levels only, since the
+       bank ECO's report did not exist yet (every other check passed, DRC
+       included, 74 min); the bank's ECO then SIGNOFF PASS (31 checks,
+       18 min at 10 cores, figures equal to rel-c's), and the top ECO's
+       power, ir and levels checks passed again with --record (power
+       198.5 mW, IR 1.90%), which completed its recorded figures
+     - top +90.1 (ECO), +90.8 (base)
+     - 0
+     - top +13.9 (ECO and base)
+     - 0 edges at every step, both levels
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 13,565 and 19,986 placed, with 308 and 540 spare cells
 
 Records
 -------

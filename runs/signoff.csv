@@ -53,17 +53,17 @@ sf_top_eco,bench_local_throughput_permille,1000
 sf_top_eco,bench_lookup_latency_cycles,7
 sf_top_eco,bench_snoop_latency_cycles,7
 sf_top_eco,bench_snoop_throughput_permille,1000
-sf_top_eco,cell_area_um2,2583.61
+sf_top_eco,cell_area_um2,2562.83
 sf_top_eco,core_area_um2,83559.2
 sf_top_eco,die_area_um2,84508.6
-sf_top_eco,excepted_endpoints,7070
+sf_top_eco,excepted_endpoints,7324
 sf_top_eco,exceptions,22
-sf_top_eco,hold_slack_ns,0.013673
+sf_top_eco,hold_slack_ns,0.013851
 sf_top_eco,max_delays_ns,15.111
 sf_top_eco,multicycles,17
 sf_top_eco,period_ns,1.111
-sf_top_eco,power_mw,197.309
-sf_top_eco,setup_slack_ns,0.099233
-sf_top_eco,synth_cells,10742
-sf_top_eco,timed_endpoints,14228
-sf_top_eco,wire_length_um,241150
+sf_top_eco,power_mw,198.549
+sf_top_eco,setup_slack_ns,0.090144
+sf_top_eco,synth_cells,11043
+sf_top_eco,timed_endpoints,14525
+sf_top_eco,wire_length_um,238992
