@@ -219,3 +219,17 @@ properties and global connection rules, and the flow's final report warns
 that global connections are not set up (ODB-0378); the supplies are in the
 DEF's special nets. The wire comparison and the frozen check judge the
 final DEF, not the database.
+
+Weaknesses
+----------
+
+- The ECO script checks the shape of the logic that it reads (the
+  broadcast-force state as one AO33, the address decode as an OR); a base
+  whose synthesis maps that logic otherwise stops the script with an error,
+  and the script must then be adapted to it.
+- The ECO database lacks the flow's stored properties (above), so a later
+  flow step on it would need them set again.
+- Carried over from release 1.1: the bank ECO's synthesis keeps a 350 ps
+  SRAM-loop margin; the Liberty views leave out -through/-to exceptions; a
+  GDS's SHA-256 differs from build to build; sign-off's frozen check does not
+  count removed fillers.

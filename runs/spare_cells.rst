@@ -305,3 +305,15 @@ Not checked
 The spare cells are not simulated, since their outputs are open and their
 flops shift only a tied-low bit; the scan shift run goes through the spare
 flops in every chain. No ECO beyond the counter freeze was tried on them.
+
+Weaknesses
+----------
+
+- The spare check allows 22 um from a logic cell to a group, where the plan
+  asks for about 20 um: repair's slew buffers land up to 21.4 um from a group
+  at the top, where no logic stood when the groups were placed.
+- The bank's register skew rose from 13.6 to 21.9 ps at SS with the groups,
+  beyond the spread between placement draws; it is traced above to where the
+  tree's clusters fall, and is not bounded by a limit of the bank's own.
+- The spare gates are not simulated, and no change beyond the counter freeze
+  was made with them.
