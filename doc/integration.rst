@@ -327,16 +327,17 @@ at 20 um pitch for each net, and the chip grid must connect to every one of
 them. The static IR target of 3% a rail covers the drop from those pins down
 to the cells, and the chip's own drop above them is not part of it. The drops
 of the two levels add, so the target is split between them as below. The 32
-SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 197.3 mW
-for the whole block at the typical corner, SRAMs included (run release-b).
+SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 198.5 mW
+for the whole block at the typical corner, SRAMs included (release 1.2, run
+rel-f).
 
 ===========  ========  ===========================  ==============================================
 Level        Share     Static drop                  Fed at
 ===========  ========  ===========================  ==============================================
-``sf_top``   2%        1.89% (run release-b)        every M9 strap, the block's supply pins
-``sf_bank``  1%        0.35% (run release-b)        the 465 points where the top's M8 straps cross
+``sf_top``   2%        1.90% (run rel-f)            every M9 strap, the block's supply pins
+``sf_bank``  1%        0.35% (run rel-f)            the 465 points where the top's M8 straps cross
                                                     the bank's M5 straps (248 ``VDD``, 217 ``VSS``)
-sum          3%        2.24%
+sum          3%        2.25%
 ===========  ========  ===========================  ==============================================
 
 The top's M8 straps cross every bank at 9.6 um pitch for each net, ``VDD`` and

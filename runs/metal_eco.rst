@@ -201,8 +201,22 @@ the frozen check on M1 alone; on the same build with 29a94eb's configuration
 changes; clock tree 0 changes; base layers 0 changes; V6, M7, V7, M8, V8 and
 M9 0 changes; figures cells added 0, resized 0, moved 0, nets rerouted 51),
 equiv and rtl pass, crossings pass, slack +90.1 ps setup and +13.9 ps hold,
-IR 1.90%. Its DRC and mutant checks were still running when this record was
-written, so the configuration's verdict is not given here.
+IR 1.90%. That run stopped during DRC, with no verdict. The release run
+rel-f (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+af01109) gave SIGNOFF PASS on the configuration: 32 checks passed, frozen
+12 of 12 (each item 0 changes; figures cells added 0, removed 2, resized 0,
+moved 0, nets rerouted 51), equiv 6 of 6, rtl 6 of 6, DRC 0 violations
+in the 177 windows that the deck ran, mutants 30 of 30 and 20 of 20, and its
+record check equal to ``runs/signoff.csv``.
+
+The frozen check's figure of 2 removed cells stands beside 0 changes in base
+layers. The base's and the ECO's final DEFs of run rel-f hold the same
+783,123 components at the same places and orientations, and their netlists
+the same 20,535 instances. In the ECO netlist two cells have no connection
+left: the tie-high of revision bit 0 and the tie-low of bit 1
+(``u_registers.u_revision/g_bit[0].u_high`` and ``g_bit[1].u_low``), whose
+loads moved to the other tie of their bit. They stand placed in the layout,
+and the figure is read here as those two cells.
 
 A first trial of the method on a base of the same scripts routed 49 nets in
 7.4 s with none of them in violation. A later base left three end-of-line

@@ -778,6 +778,34 @@ cells, taps and fillers apart.
      - 0
      - 6,974.6 and 84,508.6 (die)
      - 13,565 and 19,986 placed, with 308 and 540 spare cells
+   * - rel-e
+     - both
+     - make signoff --release on a clean checkout of 2fe8143: SIGNOFF PASS on
+       the bank's ECO (31 checks, record 18 of 18); the machine stopped during
+       the top's sign-off, so no verdict for the top and no release
+     - bank +118.4
+     - 0
+     - bank +9.6
+     - 0 edges at every step, both levels
+     - 0
+     - 6,974.6 (die)
+     - 13,565 placed, with 308 spare cells
+   * - rel-f
+     - both
+     - the release run of release 1.2: make signoff --release on a clean
+       checkout of af01109 with an empty build, 42 min at 10 sign-off cores;
+       SIGNOFF PASS on the bank's ECO (31 checks) and the top's metal ECO
+       (32 checks), record checks equal to runs/signoff.csv; flat timing,
+       clock figures, outline, target, spare, scan shift (20 chains) and
+       four-state checks pass; hand-off files equal to rel-c's but for the
+       GDS dates
+     - bank +118.4, top +90.1; flat +88.3
+     - 0
+     - bank +9.6, top +13.9; flat +13.5
+     - 0 edges at every step, both levels
+     - 0
+     - 6,974.6 and 84,508.6 (die)
+     - 13,565 and 19,986 placed, with 308 and 540 spare cells
 
 Records
 -------
