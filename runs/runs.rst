@@ -806,6 +806,20 @@ cells, taps and fillers apart.
      - 0
      - 6,974.6 and 84,508.6 (die)
      - 13,565 and 19,986 placed, with 308 and 540 spare cells
+   * - base-f
+     - both
+     - the recorded sign-off of the top's base: a clean checkout of af01109
+       with an empty build, its layouts (the same netlists and parasitics
+       as rel-f's), SIGNOFF PASS on the bank's ECO (31 checks) and, with
+       --record, on the top's base configuration on the ECO bank (29 checks,
+       DRC and mutants included), 1 h 4 min at 5 sign-off cores beside rel-f
+     - top +90.8
+     - 0
+     - top +13.9
+     - 0 edges at every step, both levels
+     - 0
+     - 84,508.6 (die)
+     - 19,986 placed, with 540 spare cells
 
 Records
 -------

@@ -35,20 +35,20 @@ sf_top,bench_local_throughput_permille,1000
 sf_top,bench_lookup_latency_cycles,7
 sf_top,bench_snoop_latency_cycles,7
 sf_top,bench_snoop_throughput_permille,1000
-sf_top,cell_area_um2,2452.6
+sf_top,cell_area_um2,2562.83
 sf_top,core_area_um2,83559.2
 sf_top,die_area_um2,84508.6
-sf_top,excepted_endpoints,7070
+sf_top,excepted_endpoints,7318
 sf_top,exceptions,22
-sf_top,hold_slack_ns,0.013535
+sf_top,hold_slack_ns,0.013871
 sf_top,max_delays_ns,15.111
 sf_top,multicycles,17
 sf_top,period_ns,1.111
-sf_top,power_mw,195.99
-sf_top,setup_slack_ns,0.121243
-sf_top,synth_cells,10742
-sf_top,timed_endpoints,14228
-sf_top,wire_length_um,235985
+sf_top,power_mw,198.546
+sf_top,setup_slack_ns,0.090828
+sf_top,synth_cells,10918
+sf_top,timed_endpoints,14523
+sf_top,wire_length_um,238329
 sf_top_eco,bench_local_throughput_permille,1000
 sf_top_eco,bench_lookup_latency_cycles,7
 sf_top_eco,bench_snoop_latency_cycles,7
