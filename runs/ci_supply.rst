@@ -1,7 +1,8 @@
 CI: supply pins of the scan output buffers
 ==========================================
 
-Runs ci-a to ci-f, on 2026-12-20, uncommitted (on c4e574a).
+Runs ci-a to ci-f, on 2026-12-20, uncommitted (on c4e574a); run ci-g is
+described at the end.
 
 In ci-a the bank's placement step stopped at the layout check that follows
 global placement:
@@ -76,8 +77,21 @@ With the row removed, ci-f passed every step.
      - 5 of 5
      -
      - 11.7
+   * - ci-g
+     - 0
+     - 5 of 5
+     -
+     - 6.5
 
 In ci-f the mutants took 578 s on four cores, the bench 65 s, and the whole
 run 11.7 minutes, against the 20 minutes that CI aims at. The top's bench
 catches 2 of 2 mutant sets there. The bank's own mutants, which CI does not
 run, stay open (signoff/pending).
+
+Run ci-g, on 2026-12-22, ran ``.ci/run`` on a clean checkout of 8967538
+(release 1.2 declared) with an empty build, on the otherwise idle machine,
+where the sign-off steps take every core (15). Every step passed, in 6.5
+minutes: the top's bench 120 s, coverage 130 s and mutants 302 s, where ci-f
+had taken 578 s for the mutants on four cores. The bank's mutants, which ci-f
+left open, are now run by the bank's sign-off (30 of 30 in run rel-f), and the
+pending list is empty.
