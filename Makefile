@@ -52,7 +52,9 @@ outline-check: $(BANK_DIR)/views/sf_bank.lef
 
 # spare cells of both final layouts: their share of the placed cells, their
 # groups and their distance to the logic, and the check refusing the layout in
-# tests/cases whose eastern cells have no group near them
+# tests/cases whose eastern cells have no group near them, and whose spare
+# cells are 20% of the placed cells (refused again with the distance limit
+# lifted, for the count alone)
 # A group must stand within about 20 um of every logic cell. The groups are
 # placed for 16 to 18 um, and the limit of 22 um takes in the slew buffers
 # that repair adds later where no logic stood (21.4 um at the top's east edge
@@ -67,6 +69,9 @@ spare-checks: $(BANK_DIR)/final.def $(TOP_DIR)/final.def
 	status=0; $(spare_check) tests/cases/spares_far.def --max-distance $(SPARE_REACH_LIMIT) --max-percent 100 > $(BUILD)/tests/spares_bad.txt || status=$$?; \
 	  cat $(BUILD)/tests/spares_bad.txt; \
 	  test $$status -eq 1 && grep -q "um of every group" $(BUILD)/tests/spares_bad.txt || { echo "the bad layout was not refused"; exit 1; }
+	status=0; $(spare_check) tests/cases/spares_far.def --max-distance 100 > $(BUILD)/tests/spares_bad_count.txt || status=$$?; \
+	  cat $(BUILD)/tests/spares_bad_count.txt; \
+	  test $$status -eq 1 && grep -q "outside 1.5 to 3.0%" $(BUILD)/tests/spares_bad_count.txt || { echo "the bad count was not refused"; exit 1; }
 
 # simulation
 bench: $(BUILD)/bench/summary.txt

@@ -77,6 +77,11 @@ spare cells count apart and never toward the planned size.
 The check fails beyond 22 um or outside 1.5 to 3%, and it refuses
 ``tests/cases/spares_far.def``, whose eastern cells stand 48 um from the one
 group (``SPARES FAIL: 6 logic cells lie beyond 22.0 um of every group``).
+With the distance limit lifted to 100 um it refuses the same layout for its
+count alone, three spare cells in 15 placed (``SPARES FAIL: spare cells are
+20.00% of the placed cells, outside 1.5 to 3.0%``); ``make spare-checks``
+runs both cases, and its guard fails (``the bad count was not refused``)
+when the upper percentage is raised to 100 (run by hand on 2026-12-22).
 The groups are placed for 16 um (bank) and 18 um (top), and the 22 um limit
 takes in the slew buffers that repair adds later where no logic stood: the
 top's worst is such a buffer by its east edge.
