@@ -14,11 +14,11 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram7_256x34 = 3.0     # counted for each SRAM
 
-# core clock, 900 MHz
+# core clock, 1 GHz grade
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.035]
 
 # scan shift, 100 MHz

@@ -11,11 +11,11 @@ ir_drop_pct = 2.0                  # the top's share of the 3% per rail
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# core clock, 900 MHz
+# core clock, 1 GHz grade
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.035]
 
 # register clock, 250 MHz, asynchronous to clk
@@ -32,26 +32,26 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
-# snoop and region response, through the ring stop
+# snoop and region response, through the ring stop: half the cycle
 [[timing.port]]
 name = ["snoop_*", "response_*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
-# local requests and decisions
+# local requests and decisions: 40% of the cycle
 [[timing.port]]
 name = ["local_*", "decision_*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
-# back-invalidate
+# back-invalidate: 40% of the cycle
 [[timing.port]]
 name = ["backinv_*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 # register port, on reg_clk
 [[timing.port]]
