@@ -290,13 +290,16 @@ $(BUILD)/bench/summary.txt: design.json tools/bench.tcl $(sf_top_RTL) $(wildcard
 	tclsh tools/bench.tcl design.json $(BUILD)/bench $(THREADS) $(SIM_MODELS) | tee $(BUILD)/bench/summary.txt.run
 	mv $(BUILD)/bench/summary.txt.run $(BUILD)/bench/summary.txt
 
-# four-state run in the simulator with the unknown-output monitor bound in
+# four-state run in the simulator with the unknown-output monitor bound in, at
+# the core period of the design file
+CORE_PERIOD_NS = $(shell echo 'package require json; puts [dict get [lindex [dict get [json::json2dict [read [open design.json]]] clocks] 0] period_ns]' | tclsh)
 $(BUILD)/four_state/x.log: design.json tests/sf_x_monitor.sv $(sf_top_RTL) $(wildcard tb/*)
+	test -n "$(CORE_PERIOD_NS)" || { echo "design.json gives no core period"; exit 1; }
 	mkdir -p $(BUILD)/four_state
 	tclsh tools/bench.tcl --files design.json $(SIM_MODELS) > $(BUILD)/four_state/files.f
 	echo tests/sf_x_monitor.sv >> $(BUILD)/four_state/files.f
 	poppy sim -f $(BUILD)/four_state/files.f --top sf_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
-	  +test=latency +period_ns=1.111 > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
+	  +test=latency +period_ns=$(CORE_PERIOD_NS) > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
 	grep -q "^BENCH PASS" $@.run || { tail -n 30 $@.run; echo "the run did not pass"; exit 1; }
 	grep "^X-CHECK PASS" $@.run || { tail -n 30 $@.run; echo "the unknown-output monitor did not pass"; exit 1; }
 	mv $@.run $@
