@@ -68,7 +68,7 @@ $(ECO_OUT)/synth.v: tools/synth.tcl tools/cell_summary.tcl constraints/sf_bank_f
 # The stage writes the flow's filled database of its own variant, from which
 # the flow's final stages write the layout, netlist, parasitics and GDS.
 $(ECO_OUT)/final.def: $(BUILD)/sf_bank/final.def $(BUILD)/sf_bank/synth.v $(ECO_OUT)/synth.v \
-    scripts/eco_victim_select.tcl scripts/eco_timing.tcl tools/write_views.tcl scripts/gds_prefix_vias.py
+    scripts/eco_victim_select.tcl scripts/eco_timing.tcl tools/write_views.tcl scripts/gds_prefix_vias.py scripts/gds_fixed_date.py
 	rm -rf $(foreach folder,results logs reports objects,$(BUILD)/sf_bank/flow/$(folder)/asap7/sf_bank/eco)
 	mkdir -p $(eco_results)
 	cp $(eco_base_results)/6_1_fill.sdc $(eco_results)/6_1_fill.sdc
@@ -156,7 +156,7 @@ top-eco: $(TOP_ECO_OUT)/final.def
 
 $(TOP_ECO_OUT)/final.def: $(BUILD)/sf_top/final.def $(TOP_ECO_OUT)/synth.v scripts/eco_counter_freeze.tcl \
     scripts/eco_route_nets.tcl scripts/eco_splice_nets.py scripts/def_nets.py scripts/compare_wires.py \
-    scripts/eco_write_db.tcl scripts/metal_eco_paths.tcl tools/write_views.tcl
+    scripts/eco_write_db.tcl scripts/metal_eco_paths.tcl tools/write_views.tcl scripts/gds_fixed_date.py
 	rm -rf $(METAL) $(foreach folder,results logs reports objects,$(BUILD)/sf_top/flow/$(folder)/asap7/sf_top/eco)
 	mkdir -p $(METAL) $(top_eco_results)
 	ECO_BASE_DEF=$(top_base_results)/6_final.def ECO_PATCHED_DEF=$(METAL)/patched.def ECO_NETS=$(METAL)/nets.txt \
@@ -173,7 +173,7 @@ $(TOP_ECO_OUT)/final.def: $(BUILD)/sf_top/final.def $(TOP_ECO_OUT)/synth.v scrip
 	  $(metal_session) -log $(METAL)/database.log scripts/eco_write_db.tcl > /dev/null || { tail -n 30 $(METAL)/database.log; exit 1; }
 	cp $(top_base_results)/6_1_fill.sdc $(top_eco_results)/6_1_fill.sdc
 	$(call flow_make,sf_top,eco) do-6_report do-gds > $(TOP_ECO_OUT)/final.log 2>&1 || { tail -n 30 $(TOP_ECO_OUT)/final.log; exit 1; }
-	cp $(top_eco_results)/6_final.gds $(TOP_ECO_OUT)/final.gds
+	$(PYTHON_EXE) scripts/gds_fixed_date.py $(top_eco_results)/6_final.gds $(TOP_ECO_OUT)/final.gds
 	cp $(top_eco_results)/6_final.spef $(TOP_ECO_OUT)/final.spef
 	ODB=$(top_eco_results)/6_final.odb OUT=$(TOP_ECO_OUT) STAGE=final \
 	  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(TOP_ECO_OUT)/final_views.log tools/write_views.tcl

@@ -112,10 +112,12 @@ $(BUILD)/sf_top/placed.def: $(BUILD)/sf_bank/placed_views/sf_bank.lef
 
 # The bank's via cells get its name as a prefix in its GDS, since the top's
 # GDS merge joins cells of one name, and the two levels' vias of one name can
-# differ in their pads.
-final_gds = $(if $(filter sf_bank,$(1)),$(PYTHON_EXE) scripts/gds_prefix_vias.py $(2) $(3) sf_bank,cp $(2) $(3))
+# differ in their pads. Every GDS date is then fixed, so that a file's sum
+# follows its content alone.
+final_gds = $(if $(filter sf_bank,$(1)),$(PYTHON_EXE) scripts/gds_prefix_vias.py $(2) $(3) sf_bank && \
+  $(PYTHON_EXE) scripts/gds_fixed_date.py $(3) $(3),$(PYTHON_EXE) scripts/gds_fixed_date.py $(2) $(3))
 $(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*) \
-    $$(if $$(filter sf_bank,$$*),scripts/gds_prefix_vias.py)
+    scripts/gds_fixed_date.py $$(if $$(filter sf_bank,$$*),scripts/gds_prefix_vias.py)
 	$(call flow_start,$*,final)
 	$(call flow_make,$*,final) $(call flow_results,$*,final)/6_final.gds
 	$(call final_gds,$*,$(call flow_results,$*,final)/6_final.gds,$(BUILD)/$*/final.gds)
