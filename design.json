@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "reg_clk",
@@ -74,7 +74,7 @@
       "+test=write_then_read",
       "+test=backinv_stall",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset +period_ns=0.994",
       "+test=errors",
       "+test=backpressure",
       "+test=random +seed=1"

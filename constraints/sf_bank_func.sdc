@@ -1,7 +1,7 @@
 # sf_bank, functional mode (times in ps, capacitance in fF)
 
 # clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -29,17 +29,17 @@ set core [at_mean_arrival clk]
 
 # router requests and returns, from top flops up to 550 um away
 set requests [get_ports {rst_n snoop_in_* local_in_* decision_done backinv_done}]
-set_input_delay {*}$core -max 555 $requests
+set_input_delay {*}$core -max 500 $requests
 set_input_delay {*}$core -min 0 $requests
 
 # responses, decisions, back-invalidates, credits and errors, to top flops up to 550 um away
 set results [get_ports {snoop_credit local_credit response_out_* decision_out_* backinv_out_* error_*}]
-set_output_delay {*}$core -max 555 $results
+set_output_delay {*}$core -max 500 $results
 set_output_delay {*}$core -min 0 $results
 
 # test pins
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -max 555 $test_inputs
+set_input_delay {*}$core -max 500 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 555 [get_ports scan_out*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

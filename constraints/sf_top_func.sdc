@@ -1,7 +1,7 @@
 # sf_top, functional mode (times in ps, capacitance in fF)
 
 # clocks
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -29,23 +29,23 @@ set register [at_mean_arrival reg_clk]
 # snoop in and region response out, through the ring stop
 set snoop_inputs [get_ports {snoop_valid snoop_addr* snoop_type* snoop_tag* response_ready}]
 set snoop_outputs [get_ports {snoop_ready response_valid response_region*}]
-set_input_delay {*}$core -max 555 $snoop_inputs
+set_input_delay {*}$core -max 500 $snoop_inputs
 set_input_delay {*}$core -min 0 $snoop_inputs
-set_output_delay {*}$core -max 555 $snoop_outputs
+set_output_delay {*}$core -max 500 $snoop_outputs
 set_output_delay {*}$core -min 0 $snoop_outputs
 
 # local operations in and decisions out
 set local_inputs [get_ports {local_valid local_addr* local_op* local_region* local_tag* decision_ready}]
 set local_outputs [get_ports {local_ready decision_valid decision_broadcast decision_tag*}]
-set_input_delay {*}$core -max 445 $local_inputs
+set_input_delay {*}$core -max 400 $local_inputs
 set_input_delay {*}$core -min 0 $local_inputs
-set_output_delay {*}$core -max 445 $local_outputs
+set_output_delay {*}$core -max 400 $local_outputs
 set_output_delay {*}$core -min 0 $local_outputs
 
 # back-invalidates out
-set_input_delay {*}$core -max 445 [get_ports backinv_ready]
+set_input_delay {*}$core -max 400 [get_ports backinv_ready]
 set_input_delay {*}$core -min 0 [get_ports backinv_ready]
-set_output_delay {*}$core -max 445 [get_ports {backinv_valid backinv_addr*}]
+set_output_delay {*}$core -max 400 [get_ports {backinv_valid backinv_addr*}]
 set_output_delay {*}$core -min 0 [get_ports {backinv_valid backinv_addr*}]
 
 # register port on reg_clk
@@ -66,21 +66,21 @@ for { set chain 0 } { $chain < 19 } { incr chain } {
 }
 set test_inputs [get_ports [concat scan_en test_mode [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
 set test_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$core -max 445 $test_inputs
+set_input_delay {*}$core -max 400 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 445 $test_outputs
+set_output_delay {*}$core -max 400 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
-set_input_delay {*}$register -max 445 [get_ports {scan_in[19]}]
+set_input_delay {*}$register -max 400 [get_ports {scan_in[19]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register -max 445 [get_ports {scan_out[19]}]
+set_output_delay {*}$register -max 400 [get_ports {scan_out[19]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[19]}]
 
 # scan_en is timed at the shift rate of 100 MHz, as the integration notes
 # (section Scan) give it, because it changes only between shift and capture.
-# Its paths therefore get nine core periods, one shift period, and keep their
+# Its paths therefore get ten core periods, one shift period, and keep their
 # hold check at the launching edge.
-set_multicycle_path -setup 9 -from [get_ports scan_en]
-set_multicycle_path -hold 8 -from [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
 
 # scan_en also reaches the register port's flops on reg_clk, where the bound
 # between the two clocks below would give it one core period. It gets the
@@ -90,7 +90,7 @@ set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks re
 # The resets are asynchronous and only enter two-stage synchronizers. Each is
 # bounded to one period of its own clock so that both stages see it in the same
 # cycle, and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 4000
 set_false_path -hold -from [get_ports reg_rst_n]
@@ -99,7 +99,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # through two-stage synchronizers. Its fields and read data are held from before
 # the level changes until after the other side has seen it, so one core period
 # keeps them ahead of the synchronized level. Hold is not checked across.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1111
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

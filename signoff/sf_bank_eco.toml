@@ -32,15 +32,15 @@ sdc = ["constraints/sf_bank_shift.sdc"]
 name = ["rst_n", "snoop_in_*", "local_in_*", "decision_done", "backinv_done",
         "snoop_credit", "local_credit", "response_out_*", "decision_out_*", "backinv_out_*", "error_*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 # test pins in functional mode
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 # scan shift, every port at a fifth of the period
 [[timing.port]]

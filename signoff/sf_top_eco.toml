@@ -33,8 +33,8 @@ sdc = ["constraints/sf_top_shift.sdc"]
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 # scan shift, every port at a fifth of the period
 [[timing.port]]
