@@ -1,12 +1,6 @@
-# Bank outline from the synthesized area
+# Bank outline, given or from the synthesized area
 
 source $::env(LAYOUT_SCRIPTS)/kept_cells.tcl
-
-# frozen outline
-if { [env_var_exists_and_non_empty DIE_AREA] } {
-  puts "Bank outline kept: die $::env(DIE_AREA), core $::env(CORE_AREA)"
-  return
-}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -41,6 +35,16 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr { $cell_area + $area }]
   }
+}
+
+# given outline
+# The utilization on it is printed for the floorplan check.
+if { [env_var_exists_and_non_empty DIE_AREA] } {
+  lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
+  puts [format "Bank outline given: cells %.1f um2, SRAMs %.1f um2, core %s, die %s, %.1f%% used" \
+    $cell_area $macro_area $::env(CORE_AREA) $::env(DIE_AREA) [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
+  return
 }
 
 # SRAM row across the south edge

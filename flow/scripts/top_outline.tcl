@@ -1,4 +1,4 @@
-# Top outline from the bank's size
+# Top outline, given or from the bank's size
 
 source $::env(LAYOUT_SCRIPTS)/kept_cells.tcl
 
@@ -6,6 +6,13 @@ set banks [find_macros]
 if { [llength $banks] != 8 } {
   utl::error FLW 750 "The top needs eight banks, found [llength $banks]."
 }
+
+# given outline
+if { [env_var_exists_and_non_empty DIE_AREA] } {
+  puts "Top outline given: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+  return
+}
+
 set master [[lindex $banks 0] getMaster]
 set bank_width [ord::dbu_to_microns [$master getWidth]]
 set bank_height [ord::dbu_to_microns [$master getHeight]]

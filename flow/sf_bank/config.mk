@@ -10,7 +10,12 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
-# floorplan, cells and SRAMs at 54% of the core
+# floorplan
+# The outline is release 1.2's, given so that a netlist that grows moves no
+# pin. Cells and SRAMs filled 54.0% of its core then. The utilization and
+# aspect below size the outline only where none is given.
+export DIE_AREA = 0 0 93.744 74.400
+export CORE_AREA = 0 0.270 93.744 73.170
 export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT = 0.84
 export SRAM_COLUMN = 12
