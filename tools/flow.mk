@@ -306,6 +306,30 @@ $(BUILD)/four_state/x.log: design.json tests/sf_x_monitor.sv $(sf_top_RTL) $(wil
 	grep "^X-CHECK PASS" $@.run || { tail -n 30 $@.run; echo "the unknown-output monitor did not pass"; exit 1; }
 	mv $@.run $@
 
+# work list of the 1 GHz grade from release 1.2's layouts
+# WORK_LIST_BUILD is the build folder of a checkout of release 1.2 with its
+# layouts made (route-bank, eco, route-top, top-eco). Each layout is timed at
+# SS under release 1.2's constraints, read from its commit, and under the
+# tree's.
+WORK_LIST_RELEASE := af01109
+WORK_LIST_OUT := $(BUILD)/work_list
+endpoint_slack = LEVEL=$(1) LABEL=$(2) SDC=$(3) OUT=$(WORK_LIST_OUT)/$(2)_$(4).csv SLACK_MAX=$(5) \
+  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(WORK_LIST_BUILD)/sf_bank_eco/views/sf_bank.lef)" \
+  LIBS="$(call corner_libs,SS) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(WORK_LIST_BUILD)/sf_bank_eco/views/sf_bank_slow.lib)" \
+  BANK_NETLIST=$(WORK_LIST_BUILD)/$(6)/final.v BANK_SPEF=$(WORK_LIST_BUILD)/$(6)/final.spef \
+  TOP_NETLIST=$(WORK_LIST_BUILD)/sf_top_eco/final.v TOP_SPEF=$(WORK_LIST_BUILD)/sf_top_eco/final.spef \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(WORK_LIST_OUT)/$(2)_$(4).log scripts/endpoint_slack.tcl > /dev/null
+.PHONY: work-list
+work-list: scripts/endpoint_slack.tcl scripts/work_list.py
+	test -n "$(WORK_LIST_BUILD)" || { echo "WORK_LIST_BUILD names no release 1.2 build"; exit 1; }
+	rm -rf $(WORK_LIST_OUT) && mkdir -p $(WORK_LIST_OUT)
+	$(foreach level,sf_bank sf_bank_eco sf_top_eco flat,$(foreach grade,900 1000,\
+	  git show $(WORK_LIST_RELEASE):constraints/$(if $(filter sf_bank%,$(level)),sf_bank,sf_top)_func.sdc > $(WORK_LIST_OUT)/$(level)_900.sdc; \
+	  $(call endpoint_slack,$(if $(filter sf_bank%,$(level)),sf_bank,$(if $(filter flat,$(level)),flat,sf_top)),$(level),$(if $(filter 900,$(grade)),$(WORK_LIST_OUT)/$(level)_900.sdc,constraints/$(if $(filter sf_bank%,$(level)),sf_bank,sf_top)_func.sdc),$(grade),$(if $(filter 900,$(grade)),350,200),$(if $(filter sf_bank,$(level)),sf_bank,sf_bank_eco)) || exit 1;))
+	$(PYTHON_EXE) scripts/work_list.py --old $(WORK_LIST_OUT)/*_900.csv --new $(WORK_LIST_OUT)/*_1000.csv \
+	  --csv $(WORK_LIST_OUT)/work_list.csv > $(WORK_LIST_OUT)/work_list.rst
+	grep -h "^endpoints" $(WORK_LIST_OUT)/*.log
+
 # sign-off runs
 # The configurations find the build through their variable build.
 # The sign-off's cores, apart from THREADS, which the layouts follow
