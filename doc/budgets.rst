@@ -1,10 +1,12 @@
 Port budgets
 ============
 
-The top's port budgets are the specification's: 555 ps for the snoop and
-response interfaces, 445 ps for the local, decision and back-invalidate
-interfaces and 1.8 ns for the register port on ``reg_clk``, each counted from
-the mean clock arrival at the registers. This document derives the budgets of
+The top's port budgets are the specification's: 500 ps for the snoop and
+response interfaces, 400 ps for the local, decision and back-invalidate
+interfaces and the test pins, and 1.8 ns for the register port on ``reg_clk``,
+each counted from the mean clock arrival at the registers. At the 1 GHz
+(1.000 ns) grade these are 50% and 40% of the cycle, the same shares as the
+555 ps and 445 ps of the 900 MHz grade. This document derives the budgets of
 the bank partition, whose ports face the top's own registers.
 
 Bank ports
@@ -16,11 +18,12 @@ and every bank output goes to a top register (the reorder buffer, the decision
 and back-invalidate merges, the credit counters, the error log). The farthest
 bank sits about 550 um from the top's logic strip, so each such path is a top
 flop, up to 550 um of repeated wire on M6 and M7, and the bank's own logic at
-its port. The period, less the 35 ps setup uncertainty, leaves 1076 ps for the
+its port. The period, less the 35 ps setup uncertainty, leaves 965 ps for the
 two sides together.
 
 We estimate the top's side at the slow corner from the kit's Liberty tables and
-the platform's wire values:
+the platform's wire values. The estimate depends on wires and cells only, not
+on the period:
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +44,7 @@ the platform's wire values:
      - 5% of the two lines above
    * - clock skew between the top's flop and the bank's register
      - 30
-     - the most that sign-off allows a register on a port path from the mean
-       arrival on ASAP7
+     - the project's own budget (see below)
    * - top's side, inputs
      - 403
      - sum
@@ -50,15 +52,21 @@ the platform's wire values:
      - 330
      - wire 284 with derate, 15 ps setup of the capturing flop, 30 ps skew
 
+Sign-off allows a register on a port path to sit within the larger of 5% of
+the period and 30 ps of the mean clock arrival, which is 50 ps at 1 GHz. We
+keep 30 ps as our own, tighter budget between the top's flop and the bank's
+register, because the top's side of every bank port path in the estimate
+above carries it.
+
 The bank keeps part of the logic at its ports. The worst bank input path in
 the first synthesis runs from ``backinv_done`` through the victim walk's
 control into its registers, about 460 ps with ideal clocks and wires estimated
 by fan-out, so a registered boundary alone does not describe the bank.
 
 We therefore split the period at the bank's pins in the middle. Each input and
-output of the bank gets half the period as its budget, which leaves the top
-about 150 ps (inputs) and 225 ps (outputs) over its estimate, and the bank
-521 ps for its own logic on each port path.
+output of the bank gets half the period, 500 ps, as its budget. That leaves
+the top 97 ps (inputs) and 170 ps (outputs) over its estimate, and the bank
+465 ps for its own logic on each port path.
 
 .. list-table::
    :header-rows: 1
@@ -68,15 +76,15 @@ about 150 ps (inputs) and 225 ps (outputs) over its estimate, and the bank
      - Output delay, ps
    * - ``rst_n``, ``snoop_in_*``, ``local_in_*``, ``decision_done``,
        ``backinv_done``
-     - 0 to 555
+     - 0 to 500
      -
    * - ``snoop_credit``, ``local_credit``, ``response_out_*``,
        ``decision_out_*``, ``backinv_out_*``, ``error_*``
      -
-     - 0 to 555
+     - 0 to 500
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (functional mode)
-     - 0 to 555
-     - 0 to 555
+     - 0 to 500
+     - 0 to 500
    * - every port in scan shift mode (10 ns period)
      - 0 to 2000
      - 0 to 2000
@@ -89,14 +97,17 @@ these budgets are revised from its first run.
 Scan enable
 -----------
 
-``scan_en`` keeps the test pins' budget at the top's port, 445 ps, but it
+``scan_en`` keeps the test pins' budget at the top's port, 400 ps, but it
 changes only between shift and capture and is timed at the shift rate of
 100 MHz, as the integration notes give it in section Scan. The top's functional
-constraints therefore give paths from ``scan_en`` nine core periods (10 ns) and
-keep their hold check at the launching edge. Within one period the pin could
-not be met, because the enable runs from the south edge to every bank's north
-edge and then through the bank's own enable tree. In run place-b (see the
-run records) the farthest bank missed by 35 ps:
+constraints therefore give paths from ``scan_en`` ten core periods (10 ns), with
+a setup multicycle of 10 and a hold multicycle of 9, which keeps their hold
+check at the launching edge. Within one period the pin could not be met,
+because the enable runs from the south edge to every bank's north edge and
+then through the bank's own enable tree. In run place-b (see the run records)
+the farthest bank missed by 35 ps at 900 MHz. The table adds that run's
+release 1.2 measurements to the 1 GHz budget, against which the path would
+miss one period by 101 ps:
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +115,7 @@ run records) the farthest bank missed by 35 ps:
    * - Item
      - ps
    * - input delay at the top's ``scan_en`` pin
-     - 445
+     - 400
    * - port driver and repeated wire to ``u_bank3``, from the south edge to
        its north edge
      - 339
@@ -112,8 +123,8 @@ run records) the farthest bank missed by 35 ps:
      - 327
    * - setup uncertainty
      - 35
-   * - total, against a period of 1111
-     - 1146
+   * - total, against a period of 1000
+     - 1101
 
 Drivers and loads
 -----------------
