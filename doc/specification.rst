@@ -28,7 +28,7 @@ Item                          Name
 top level                     ``sf_top``, sign-off configuration ``sf_top``
 bank partition                ``sf_bank``, instances ``u_bank0`` to ``u_bank7``
 SRAM                          ``fakeram7_256x34``, four a bank, behind ``sf_sram``
-core clock and reset          ``clk`` (900 MHz), ``rst_n`` (active low)
+core clock and reset          ``clk`` (1 GHz), ``rst_n`` (active low)
 register clock and reset      ``reg_clk`` (250 MHz), ``reg_rst_n`` (active low)
 modes                         ``func`` and ``shift``
 queue depth                   ``QUEUE_DEPTH`` in ``sf_pkg``, 24
@@ -50,7 +50,7 @@ Targets
 ========================================  ==========================================
 Target                                    Value
 ========================================  ==========================================
-core clock                                900 MHz (1.111 ns) at SS, 0.63 V, 100 C
+core clock                                1 GHz (1.000 ns) at SS, 0.63 V, 100 C
 setup and hold                            SS with 5% OCV, hold also at FF
 clock uncertainty                         35 ps setup, 8 ps hold
 register clock                            250 MHz, asynchronous to ``clk``
@@ -58,10 +58,11 @@ scan shift                                100 MHz on both clocks
 port budgets                              given in the integration notes
 Vt mix                                    SLVT at most 32% of cells
 static IR drop                            3% a rail, 1% in the bank, 2% at the top
-bank                                      one outline, 54% utilization, ports north,
+bank                                      one outline, 93.744 x 74.4 um, 54%
+                                          starting utilization, ports north,
                                           M1 to M5
-top                                       about 2:1, M1 to M7, power on M8 and M9,
-                                          channels at most 12 um
+top                                       410.994 x 205.62 um (about 2:1), M1 to M7,
+                                          power on M8 and M9, channels at most 12 um
 latency                                   7 cycles for a snoop and a lookup, any bank
 throughput                                one snoop and one local operation a cycle
 ========================================  ==========================================
@@ -74,12 +75,21 @@ Clocks and modes
 direction as a request/acknowledge pair through ``sf_sync``, and the address,
 write data and read data are held steady by the handshake while they are
 sampled on the other side, so they need no synchronizer. The constraints bound
-those held buses with a maximum delay of one ``clk`` period rather than a false
-path, so a long route still settles before it is sampled.
+those held buses with a maximum delay of one ``clk`` period (1000 ps) rather
+than a false path, so a long route still settles before it is sampled.
 
 In ``func`` mode both clocks run at speed. In ``shift`` mode ``scan_en`` is high
 and both clocks run at 100 MHz, so shift timing is met easily and only hold
 needs care. There is no divided clock.
+
+Every run of the testbench takes its core period from the design file,
+1.000 ns, except the register reset run (``reg_reset``), which has its own
+period of 0.994 ns there. The testbench starts ``reg_clk`` at 0.37 ns and
+toggles it every 2.0 ns so that its edges drift against ``clk``. At exactly
+1.000 ns every ``reg_clk`` edge would fall 0.87 ns after a ``clk`` edge, and
+the register reset would be tested at that phase alone. At 0.994 ns the phase
+still drifts within the run. The four-state simulation also takes its period
+from the design file.
 
 Resets
 ------
@@ -194,19 +204,20 @@ forward is needed, because local operations issue one at a time.
 =====================================================  ===========
 Loop budget at SS                                      ps
 =====================================================  ===========
-period                                                 1111
+period                                                 1000
 setup uncertainty                                      35
 SRAM clock to read data (218 typical, derated 10%)     240
 flop setup and clock skew                              60
-left for the loop, after 5% OCV (776 / 1.05)           about 740
+left for the loop, after 5% OCV (665 / 1.05)           about 633
 kept as slack for the late zero-count detect           60
 =====================================================  ===========
 
 The SRAM figure rests on the typical-only abstract view of the macro, so the
 budget is an estimate until extracted timing at SS replaces it. The two logic
 columns of the loop stand about 30 um apart, which costs about 25 ps of wire.
-The loop must close at freeze with at least 60 ps of slack, so the zero-count
-detect can be added beside the compare without moving anything.
+In the base, before the zero-count change, the loop must keep at least 60 ps
+of setup slack at SS, now at 1 GHz, so the detect can be added beside the
+compare without moving anything.
 
 Requests are compared with the live victims at issue, off the loop. Only the
 victim made in the same cycle is compared at the read stage, because it is not
@@ -248,20 +259,22 @@ allow.
 Bank port budgets
 -----------------
 
-Every bank port has a flop beside its pin. Inside the bank a port path may take
-at most 150 ps, from the pin to the flop with its setup or from the clock to the
-pin. That leaves the top 926 ps of the 1076 ps after uncertainty for the channel
-wire, its repeaters and the top's own flop. The budgets assume that the top's
-tree makes up the bank's insertion delay, so that bank and strip flops see the
-clock together, and flat timing checks both the budgets and that skew.
+A path from a top flop to a bank register, or back, has the period less the
+setup uncertainty, 965 ps, for the top's flop, the channel wire and its
+repeaters, and the bank's own logic. The budgets document (section Bank ports)
+splits the period in the middle at the bank's pins, so every functional port of
+the bank, the test pins included, gets half of it as its budget. The budgets
+assume that the top's tree makes up the bank's insertion delay, so that bank
+and strip flops see the clock together, and flat timing checks both the
+budgets and that skew.
 
 Floorplan
 ---------
 
 The sizes below come from the cell estimates and the SRAM's abstract view.
 The measured column gives placed cells (clock tree, hold buffers and scan
-included, taps and fill left out) and outlines of run record-e, with the
-ECO bank. The SRAM row, not the logic, sets the bank's width, and the 2:1
+included, taps and fill left out) and outlines of run record-e, at 900 MHz with
+the ECO bank. The SRAM row, not the logic, sets the bank's width, and the 2:1
 outline sets the top's strip at about 45 um.
 
 ====================================================  ===================  ===============
@@ -278,8 +291,18 @@ The bank's 4,400 um2 at 54% need about 8,150 um2, counting the SRAMs as placed
 area. We take a height of 84 um, which is the SRAM row (42 um) and about 40 um
 for the logic above it, and round the width of 97 um up to 100 um. The width
 also carries the bank's 172 signal pins on its north edge at about 0.57 um
-spacing. The outline is resized from the first synthesis so that the measured
-utilization is 54%.
+spacing.
+
+Up to release 1.2 the bank's outline was computed from its synthesized cell
+area at 54% utilization, and the top's outline from the bank's width. From
+release 1.3 both are given values, those of release 1.2. The bank is
+93.744 x 74.4 um with its core from y = 0.27 um to 73.17 um over the full
+width, and the top is 410.994 x 205.62 um. We fixed them because a computed
+outline moves every pin when the netlist grows, and can take the dies past
+their area goals of 7,040 um2 (bank) and 85,200 um2 (top). The bank's starting
+utilization is now measured on the fixed outline, and the floorplan check
+holds it within 54 +/- 1.5%. That leaves the synthesized cells about 100 um2
+(4.7%) of growth.
 
 In the bank the four SRAMs stand in one row against the south edge, as two
 mirrored pairs. In each pair the pin edges (M4, on the macro's left side) face a
@@ -351,7 +374,7 @@ ungated leaf near it through a BUFx12 of its own. Directly on a leaf, an SRAM
 clock pin (25 fF) took that leaf's slew to 73 to 95 ps at the typical corner,
 over the kit's 60 ps. A BUFx4 cured the slew but clocked the SRAM 66 ps late and
 left the loop 52 ps of slack. The BUFx12 gives 78 ps (runs freeze-a to freeze-c
-in ``runs/``).
+in ``runs/``, at 900 MHz).
 
 Scan
 ----
@@ -363,7 +386,8 @@ because a shift path between two leaves carries their skew and needs a hold
 buffer. Each bank has two chains on its
 own scan ports, and the top has four, which gives 20 chains on ``scan_in`` and
 ``scan_out``. No chain crosses between clocks, so the top's register port has
-a chain of its own. The lengths below were counted on the final layouts.
+a chain of its own. The lengths below are release 1.2's, counted on its final
+layouts.
 
 =====================  ======  ===================  ===========
 Level                  Chains  Flops in each chain  Clock
@@ -510,6 +534,22 @@ router moves no neighbour and no clock trunk. V6 and the layers above it
 stay as in the base; M1 takes the new vias' pads at the rewired pins. The ECO record in ``runs/``
 gives the cells, nets, layers and slack.
 
+The 1 GHz grade
+---------------
+
+Release 1.3 runs ``clk`` at 1 GHz, where release 1.2 ran it at 900 MHz. The
+register clock, the shift rate, the function, both latencies in cycles, the
+throughput, both outlines, every pin and the pin order are those of release
+1.2. The top's port budgets keep their share of the cycle (the integration
+notes, section Budgets), and the bank's are derived from them as before.
+
+A layout that signs off at 1 GHz with these budgets also meets every 900 MHz
+target. A port path has the period less its budget inside the block, and
+1.000 - 0.500 ns is less than 1.111 - 0.555 ns, as 1.000 - 0.400 ns is less
+than 1.111 - 0.445 ns. Hold does not depend on the period, since the minimum
+delays are 0. Release 1.2 can still be rebuilt from its own commit, where it
+signs off against the 900 MHz limits that it carries.
+
 Decisions
 ---------
 
@@ -542,3 +582,6 @@ Release 1.2 holds both levels with spare cells and the revision field, the
 bank's zero-count ECO made again on its new base, and the counter freeze as
 a metal-only ECO of the top. The README gives the sign-off figures and the
 runs that made them; every run is in ``runs/``.
+
+Release 1.3 is the 1 GHz grade, whose figures are not measured yet. The
+measured figures in this document come from runs at 900 MHz, each named.
