@@ -35,7 +35,7 @@ Ports
      - 1
      - in
      - 
-     - core clock, 900 MHz
+     - core clock, 1 GHz
    * - ``rst_n``
      - 1
      - in
