@@ -65,9 +65,11 @@ so they can be tighter than the layout.
 
 The die is 410.994 x 205.62 um and routes M1 to M7, with power on M8 and M9.
 The bank is 93.744 x 74.4 um and routes M1 to M5, with no shape outside its
-outline. The late change to victim selection was made on the bank as an ECO
-with its outline and every pin unchanged, so the top's LEF and pin positions
-did not change with it (the ECO record in ``runs/``).
+outline. Both outlines are given values, the same as in release 1.2, so a
+new synthesis of either level moves neither the outline nor any pin. The late
+change to victim selection was made on the bank as an ECO with its outline and
+every pin unchanged, so the top's LEF and pin positions did not change with it
+(the ECO record in ``runs/``).
 
 Rebuilding the views
 --------------------
@@ -134,34 +136,36 @@ is 24 nm wide and 480 nm deep on M5 at the edge. The budgets are the port
 delays of each mode, minimum to maximum, against the clock given. The clock
 pins have none, nor have the top's reset pins, which are bounded as given under
 `Clocks and resets`_. The bank's ``rst_n`` comes from a top register and has a
-budget like the bank's other inputs.
+budget like the bank's other inputs. The budgets are those of the 1 GHz
+grade. The committed pin lists are still release 1.2's, with its 900 MHz
+budgets, until the views of release 1.3 replace them.
 
 .. Rows written by tclsh scripts/pin_table.tcl views/sf_top/sf_top_pins.csv
 
 ======================  ========  =========  =====  ==========  =====  ==================  ===========  =========  =========
 Port                    Bits      Direction  Edge   Order       Layer  Position, um        Clock        func, ps   shift, ps
 ======================  ========  =========  =====  ==========  =====  ==================  ===========  =========  =========
-``snoop_valid``         1         in         north  0           M5     6.444               ``clk``      0 to 555   0 to 2000
-``snoop_ready``         1         out        north  1           M5     8.028               ``clk``      0 to 555   0 to 2000
-``snoop_addr``          0 to 45   in         north  2 to 47     M5     9.612 to 80.892     ``clk``      0 to 555   0 to 2000
-``snoop_type``          0 to 3    in         north  48 to 51    M5     82.476 to 87.228    ``clk``      0 to 555   0 to 2000
-``snoop_tag``           0 to 9    in         north  52 to 61    M5     88.812 to 103.068   ``clk``      0 to 555   0 to 2000
-``response_valid``      1         out        north  62          M5     104.652             ``clk``      0 to 555   0 to 2000
-``response_ready``      1         in         north  63          M5     106.236             ``clk``      0 to 555   0 to 2000
-``response_region``     0 to 1    out        north  64 to 65    M5     107.820 to 109.404  ``clk``      0 to 555   0 to 2000
-``local_valid``         1         in         north  66          M5     110.988             ``clk``      0 to 445   0 to 2000
-``local_ready``         1         out        north  67          M5     112.572             ``clk``      0 to 445   0 to 2000
-``local_addr``          0 to 45   in         north  68 to 113   M5     114.156 to 185.436  ``clk``      0 to 445   0 to 2000
-``local_op``            0 to 1    in         north  114 to 115  M5     187.020 to 188.604  ``clk``      0 to 445   0 to 2000
-``local_region``        0 to 1    in         north  116 to 117  M5     190.188 to 191.772  ``clk``      0 to 445   0 to 2000
-``local_tag``           0 to 7    in         north  118 to 125  M5     193.356 to 204.444  ``clk``      0 to 445   0 to 2000
-``decision_valid``      1         out        north  126         M5     206.028             ``clk``      0 to 445   0 to 2000
-``decision_ready``      1         in         north  127         M5     207.612             ``clk``      0 to 445   0 to 2000
-``decision_broadcast``  1         out        north  128         M5     209.196             ``clk``      0 to 445   0 to 2000
-``decision_tag``        0 to 7    out        north  129 to 136  M5     210.780 to 221.868  ``clk``      0 to 445   0 to 2000
-``backinv_valid``       1         out        north  137         M5     223.452             ``clk``      0 to 445   0 to 2000
-``backinv_ready``       1         in         north  138         M5     225.036             ``clk``      0 to 445   0 to 2000
-``backinv_addr``        0 to 39   out        north  139 to 178  M5     226.620 to 288.396  ``clk``      0 to 445   0 to 2000
+``snoop_valid``         1         in         north  0           M5     6.444               ``clk``      0 to 500   0 to 2000
+``snoop_ready``         1         out        north  1           M5     8.028               ``clk``      0 to 500   0 to 2000
+``snoop_addr``          0 to 45   in         north  2 to 47     M5     9.612 to 80.892     ``clk``      0 to 500   0 to 2000
+``snoop_type``          0 to 3    in         north  48 to 51    M5     82.476 to 87.228    ``clk``      0 to 500   0 to 2000
+``snoop_tag``           0 to 9    in         north  52 to 61    M5     88.812 to 103.068   ``clk``      0 to 500   0 to 2000
+``response_valid``      1         out        north  62          M5     104.652             ``clk``      0 to 500   0 to 2000
+``response_ready``      1         in         north  63          M5     106.236             ``clk``      0 to 500   0 to 2000
+``response_region``     0 to 1    out        north  64 to 65    M5     107.820 to 109.404  ``clk``      0 to 500   0 to 2000
+``local_valid``         1         in         north  66          M5     110.988             ``clk``      0 to 400   0 to 2000
+``local_ready``         1         out        north  67          M5     112.572             ``clk``      0 to 400   0 to 2000
+``local_addr``          0 to 45   in         north  68 to 113   M5     114.156 to 185.436  ``clk``      0 to 400   0 to 2000
+``local_op``            0 to 1    in         north  114 to 115  M5     187.020 to 188.604  ``clk``      0 to 400   0 to 2000
+``local_region``        0 to 1    in         north  116 to 117  M5     190.188 to 191.772  ``clk``      0 to 400   0 to 2000
+``local_tag``           0 to 7    in         north  118 to 125  M5     193.356 to 204.444  ``clk``      0 to 400   0 to 2000
+``decision_valid``      1         out        north  126         M5     206.028             ``clk``      0 to 400   0 to 2000
+``decision_ready``      1         in         north  127         M5     207.612             ``clk``      0 to 400   0 to 2000
+``decision_broadcast``  1         out        north  128         M5     209.196             ``clk``      0 to 400   0 to 2000
+``decision_tag``        0 to 7    out        north  129 to 136  M5     210.780 to 221.868  ``clk``      0 to 400   0 to 2000
+``backinv_valid``       1         out        north  137         M5     223.452             ``clk``      0 to 400   0 to 2000
+``backinv_ready``       1         in         north  138         M5     225.036             ``clk``      0 to 400   0 to 2000
+``backinv_addr``        0 to 39   out        north  139 to 178  M5     226.620 to 288.396  ``clk``      0 to 400   0 to 2000
 ``reg_req``             1         in         north  179         M5     289.980             ``reg_clk``  0 to 1800  0 to 2000
 ``reg_ack``             1         out        north  180         M5     291.564             ``reg_clk``  0 to 1800  0 to 2000
 ``reg_write``           1         in         north  181         M5     293.148             ``reg_clk``  0 to 1800  0 to 2000
@@ -171,12 +175,12 @@ Port                    Bits      Direction  Edge   Order       Layer  Position,
 ``rst_n``               1         in         south  0           M5     10.908                           none       none
 ``reg_clk``             1         in         south  1           M5     19.740                           none       none
 ``reg_rst_n``           1         in         south  2           M5     28.572                           none       none
-``test_mode``           1         in         south  3           M5     37.404              ``clk``      0 to 445   0 to 2000
-``scan_en``             1         in         south  4           M5     46.236              ``clk``      0 to 445   0 to 2000
-``scan_in``             0 to 16   in         south  5 to 21     M5     55.068 to 196.380   ``clk``      0 to 445   0 to 2000
+``test_mode``           1         in         south  3           M5     37.404              ``clk``      0 to 400   0 to 2000
+``scan_en``             1         in         south  4           M5     46.236              ``clk``      0 to 400   0 to 2000
+``scan_in``             0 to 16   in         south  5 to 21     M5     55.068 to 196.380   ``clk``      0 to 400   0 to 2000
 ``clk``                 1         in         south  22          M5     205.212                          none       none
-``scan_in``             17 to 19  in         south  23 to 25    M5     214.044 to 231.708  ``clk``      0 to 445   0 to 2000
-``scan_out``            0 to 19   out        south  26 to 45    M5     240.540 to 408.348  ``clk``      0 to 445   0 to 2000
+``scan_in``             17 to 19  in         south  23 to 25    M5     214.044 to 231.708  ``clk``      0 to 400   0 to 2000
+``scan_out``            0 to 19   out        south  26 to 45    M5     240.540 to 408.348  ``clk``      0 to 400   0 to 2000
 ======================  ========  =========  =====  ==========  =====  ==================  ===========  =========  =========
 
 The bank's 172 pins all stand on its north edge, with ``clk`` in the middle.
@@ -188,56 +192,65 @@ the north.
 ===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
 Port                         Bits     Direction  Edge   Order       Layer  Position, um      Clock    func, ps  shift, ps
 ===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
-``snoop_in_valid``           1        in         north  0           M5     6.012             ``clk``  0 to 555  0 to 2000
-``snoop_credit``             1        out        north  1           M5     6.492             ``clk``  0 to 555  0 to 2000
-``snoop_in_tag``             0 to 25  in         north  2 to 27     M5     6.972 to 18.972   ``clk``  0 to 555  0 to 2000
-``snoop_in_set``             0 to 7   in         north  28 to 35    M5     19.452 to 22.812  ``clk``  0 to 555  0 to 2000
-``snoop_in_type``            0 to 3   in         north  36 to 39    M5     23.292 to 24.732  ``clk``  0 to 555  0 to 2000
-``snoop_in_seq``             0 to 5   in         north  40 to 45    M5     25.212 to 27.612  ``clk``  0 to 555  0 to 2000
-``response_out_valid``       1        out        north  46          M5     28.092            ``clk``  0 to 555  0 to 2000
-``response_out_seq``         0 to 5   out        north  47 to 52    M5     28.572 to 30.972  ``clk``  0 to 555  0 to 2000
-``response_out_region``      0 to 1   out        north  53 to 54    M5     31.452 to 31.932  ``clk``  0 to 555  0 to 2000
-``local_in_valid``           1        in         north  55          M5     32.412            ``clk``  0 to 555  0 to 2000
-``local_credit``             1        out        north  56          M5     32.892            ``clk``  0 to 555  0 to 2000
-``local_in_tag``             0 to 25  in         north  57 to 82    M5     33.372 to 45.372  ``clk``  0 to 555  0 to 2000
-``local_in_set``             0 to 1   in         north  83 to 84    M5     45.852 to 46.332  ``clk``  0 to 555  0 to 2000
+``snoop_in_valid``           1        in         north  0           M5     6.012             ``clk``  0 to 500  0 to 2000
+``snoop_credit``             1        out        north  1           M5     6.492             ``clk``  0 to 500  0 to 2000
+``snoop_in_tag``             0 to 25  in         north  2 to 27     M5     6.972 to 18.972   ``clk``  0 to 500  0 to 2000
+``snoop_in_set``             0 to 7   in         north  28 to 35    M5     19.452 to 22.812  ``clk``  0 to 500  0 to 2000
+``snoop_in_type``            0 to 3   in         north  36 to 39    M5     23.292 to 24.732  ``clk``  0 to 500  0 to 2000
+``snoop_in_seq``             0 to 5   in         north  40 to 45    M5     25.212 to 27.612  ``clk``  0 to 500  0 to 2000
+``response_out_valid``       1        out        north  46          M5     28.092            ``clk``  0 to 500  0 to 2000
+``response_out_seq``         0 to 5   out        north  47 to 52    M5     28.572 to 30.972  ``clk``  0 to 500  0 to 2000
+``response_out_region``      0 to 1   out        north  53 to 54    M5     31.452 to 31.932  ``clk``  0 to 500  0 to 2000
+``local_in_valid``           1        in         north  55          M5     32.412            ``clk``  0 to 500  0 to 2000
+``local_credit``             1        out        north  56          M5     32.892            ``clk``  0 to 500  0 to 2000
+``local_in_tag``             0 to 25  in         north  57 to 82    M5     33.372 to 45.372  ``clk``  0 to 500  0 to 2000
+``local_in_set``             0 to 1   in         north  83 to 84    M5     45.852 to 46.332  ``clk``  0 to 500  0 to 2000
 ``clk``                      1        in         north  85          M5     46.812                     none      none
-``local_in_set``             2 to 7   in         north  86 to 91    M5     47.292 to 49.692  ``clk``  0 to 555  0 to 2000
-``local_in_op``              0 to 1   in         north  92 to 93    M5     50.172 to 50.652  ``clk``  0 to 555  0 to 2000
-``local_in_region``          0 to 1   in         north  94 to 95    M5     51.132 to 51.612  ``clk``  0 to 555  0 to 2000
-``local_in_lookup_tag``      0 to 7   in         north  96 to 103   M5     52.092 to 55.452  ``clk``  0 to 555  0 to 2000
-``decision_out_valid``       1        out        north  104         M5     55.932            ``clk``  0 to 555  0 to 2000
-``decision_done``            1        in         north  105         M5     56.412            ``clk``  0 to 555  0 to 2000
-``decision_out_broadcast``   1        out        north  106         M5     56.892            ``clk``  0 to 555  0 to 2000
-``decision_out_lookup_tag``  0 to 7   out        north  107 to 114  M5     57.372 to 60.732  ``clk``  0 to 555  0 to 2000
-``backinv_out_valid``        1        out        north  115         M5     61.212            ``clk``  0 to 555  0 to 2000
-``backinv_done``             1        in         north  116         M5     61.692            ``clk``  0 to 555  0 to 2000
-``backinv_out_line``         0 to 36  out        north  117 to 153  M5     62.172 to 79.452  ``clk``  0 to 555  0 to 2000
-``error_valid``              1        out        north  154         M5     79.932            ``clk``  0 to 555  0 to 2000
-``error_set``                0 to 7   out        north  155 to 162  M5     80.412 to 83.772  ``clk``  0 to 555  0 to 2000
-``error_way``                0 to 1   out        north  163 to 164  M5     84.252 to 84.732  ``clk``  0 to 555  0 to 2000
-``rst_n``                    1        in         north  165         M5     85.212            ``clk``  0 to 555  0 to 2000
-``scan_en``                  1        in         north  166         M5     85.692            ``clk``  0 to 555  0 to 2000
-``test_mode``                1        in         north  167         M5     86.172            ``clk``  0 to 555  0 to 2000
-``scan_in``                  0 to 1   in         north  168 to 169  M5     86.652 to 87.132  ``clk``  0 to 555  0 to 2000
-``scan_out``                 0 to 1   out        north  170 to 171  M5     87.612 to 88.092  ``clk``  0 to 555  0 to 2000
+``local_in_set``             2 to 7   in         north  86 to 91    M5     47.292 to 49.692  ``clk``  0 to 500  0 to 2000
+``local_in_op``              0 to 1   in         north  92 to 93    M5     50.172 to 50.652  ``clk``  0 to 500  0 to 2000
+``local_in_region``          0 to 1   in         north  94 to 95    M5     51.132 to 51.612  ``clk``  0 to 500  0 to 2000
+``local_in_lookup_tag``      0 to 7   in         north  96 to 103   M5     52.092 to 55.452  ``clk``  0 to 500  0 to 2000
+``decision_out_valid``       1        out        north  104         M5     55.932            ``clk``  0 to 500  0 to 2000
+``decision_done``            1        in         north  105         M5     56.412            ``clk``  0 to 500  0 to 2000
+``decision_out_broadcast``   1        out        north  106         M5     56.892            ``clk``  0 to 500  0 to 2000
+``decision_out_lookup_tag``  0 to 7   out        north  107 to 114  M5     57.372 to 60.732  ``clk``  0 to 500  0 to 2000
+``backinv_out_valid``        1        out        north  115         M5     61.212            ``clk``  0 to 500  0 to 2000
+``backinv_done``             1        in         north  116         M5     61.692            ``clk``  0 to 500  0 to 2000
+``backinv_out_line``         0 to 36  out        north  117 to 153  M5     62.172 to 79.452  ``clk``  0 to 500  0 to 2000
+``error_valid``              1        out        north  154         M5     79.932            ``clk``  0 to 500  0 to 2000
+``error_set``                0 to 7   out        north  155 to 162  M5     80.412 to 83.772  ``clk``  0 to 500  0 to 2000
+``error_way``                0 to 1   out        north  163 to 164  M5     84.252 to 84.732  ``clk``  0 to 500  0 to 2000
+``rst_n``                    1        in         north  165         M5     85.212            ``clk``  0 to 500  0 to 2000
+``scan_en``                  1        in         north  166         M5     85.692            ``clk``  0 to 500  0 to 2000
+``test_mode``                1        in         north  167         M5     86.172            ``clk``  0 to 500  0 to 2000
+``scan_in``                  0 to 1   in         north  168 to 169  M5     86.652 to 87.132  ``clk``  0 to 500  0 to 2000
+``scan_out``                 0 to 1   out        north  170 to 171  M5     87.612 to 88.092  ``clk``  0 to 500  0 to 2000
 ===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
 
 Budgets
 -------
 
 The block is timed with the following external delays, with a minimum of 0 for
-hold. Each budget is the share of the cycle taken outside the block, so the L2
-side must deliver inputs and capture outputs within it.
+hold, each counted from the mean clock arrival at the block's registers. Each
+budget is the share of the cycle taken outside the block, so the L2 side must
+deliver inputs and capture outputs within it.
 
 ==========================================  ===========  ===============  ================
 Interface                                   Clock        Input delay, ns  Output delay, ns
 ==========================================  ===========  ===============  ================
-snoop and response (through the ring stop)  ``clk``      0.555            0.555
-local and decision                          ``clk``      0.445            0.445
-back-invalidate                             ``clk``      0.445            0.445
+snoop and response (through the ring stop)  ``clk``      0.500            0.500
+local and decision                          ``clk``      0.400            0.400
+back-invalidate                             ``clk``      0.400            0.400
 registers                                   ``reg_clk``  1.8              1.8
+test pins, functional mode                  ``clk``      0.400            0.400
 ==========================================  ===========  ===============  ================
+
+The test pins go with the local interface. ``scan_in[19]`` and
+``scan_out[19]`` belong to the register port's chain and are timed against
+``reg_clk``, with the same 0.400 ns. The budgets on ``clk`` are 50% and 40% of
+the 1.000 ns cycle, the shares that release 1.2 had at 900 MHz (0.555 and
+0.445 ns). A layout that signs off at 1 GHz also meets the 900 MHz budgets
+(the specification, section The 1 GHz grade).
 
 Every ready and valid that the block drives comes straight from a flop, and no
 output depends combinationally on an input.
@@ -245,7 +258,7 @@ output depends combinationally on an input.
 Clocks and resets
 -----------------
 
-``clk`` runs at 900 MHz and ``reg_clk`` at 250 MHz. The two are asynchronous,
+``clk`` runs at 1 GHz and ``reg_clk`` at 250 MHz. The two are asynchronous,
 and the block crosses between them internally. In scan shift both run at
 100 MHz. Timing is closed at SS (0.63 V, 100 C) with 5% OCV and at FF for hold,
 with 35 ps setup and 8 ps hold uncertainty.
@@ -264,7 +277,7 @@ every accepted request.
 =============  ===========  ===============================  ======================================  ================================
 Pin            Clock        Clears                           Ports during and after                  Timing
 =============  ===========  ===============================  ======================================  ================================
-``rst_n``      ``clk``      every region, queue, victim,     ``snoop_ready``, ``local_ready`` and    ``func``: 1111 ps to the
+``rst_n``      ``clk``      every region, queue, victim,     ``snoop_ready``, ``local_ready`` and    ``func``: 1000 ps to the
                             counter and register but the     every output valid low by the third     synchronizers, no hold check;
                             register port                    ``clk`` edge; readies rise once every   ``shift``: 10 ns, straight to
                                                              bank has swept its 256 sets (about 260  the registers
@@ -293,11 +306,11 @@ registers, so they see the edge with the registers and the bank's timing
 views give the top the registers' insertion delay. ``reg_clk`` reaches only
 the top's register port.
 
-The figures below are from ``make clock-figures`` on the layouts of release
-1.2 (run spare-k, the layouts of the release run), with extracted wires and
-propagated clocks. Each is a sink's arrival from the block's clock pin, in
-ps, midway between the early and late arrival, given as the minimum, mean
-and maximum over the sinks. The spare flops are sinks like any register.
+The figures below are release 1.2's at 900 MHz, from ``make clock-figures``
+on its layouts (run spare-k, the layouts of the release run), with extracted
+wires and propagated clocks. Each is a sink's arrival from the block's clock
+pin, in ps, midway between the early and late arrival, given as the minimum,
+mean and maximum over the sinks. The spare flops are sinks like any register.
 
 =================================  ======  =====================  =====================
 Sinks                              Count   SS                     FF
@@ -311,12 +324,13 @@ Sinks                              Count   SS                     FF
 ``reg_clk``, top registers         78      285.3, 286.2, 287.3    181.6, 182.3, 184.9
 =================================  ======  =====================  =====================
 
-The bank alone has 21.7 ps of skew over its registers at SS and 11.8 ps at FF
-(13.6 and 10.7 in release 1.1; the spare cell record gives the cause). The
-port budgets allow 30 ps between the top's flop and the bank's register on a
-path across a bank pin. Over the 34,719 such paths that skew is at most
-16.8 ps at SS and 18.5 ps at FF, and ``make clock-figures`` fails beyond
-30 ps. On the freeze layouts before release 1.0, where the SRAMs were
+In release 1.2 the bank alone has 21.7 ps of skew over its registers at SS
+and 11.8 ps at FF (13.6 and 10.7 in release 1.1; the spare cell record gives
+the cause). The port budgets allow 30 ps between the top's flop and the bank's
+register on a path across a bank pin, tighter than sign-off's own limit (the
+budgets document, section Bank ports). Over the 34,719 such paths of release
+1.2 that skew is at most 16.8 ps at SS and 18.5 ps at FF, and
+``make clock-figures`` fails beyond 30 ps. On the freeze layouts before release 1.0, where the SRAMs were
 clocked 45 ps after the bank's registers, it was 47.2 ps at SS (run clock-a).
 
 Power hookup
@@ -328,11 +342,11 @@ them. The static IR target of 3% a rail covers the drop from those pins down
 to the cells, and the chip's own drop above them is not part of it. The drops
 of the two levels add, so the target is split between them as below. The 32
 SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 198.5 mW
-for the whole block at the typical corner, SRAMs included (release 1.2, run
-rel-f).
+for the whole block at the typical corner, SRAMs included (release 1.2 at
+900 MHz, run rel-f). Power and drop at 1 GHz are not measured yet.
 
 ===========  ========  ===========================  ==============================================
-Level        Share     Static drop                  Fed at
+Level        Share     Static drop, release 1.2     Fed at
 ===========  ========  ===========================  ==============================================
 ``sf_top``   2%        1.90% (run rel-f)            every M9 strap, the block's supply pins
 ``sf_bank``  1%        0.35% (run rel-f)            the 465 points where the top's M8 straps cross
@@ -357,7 +371,7 @@ a second inverter, a tie-low cell for every input and a scan flop, all LVT.
 Gates have open outputs and tied inputs; the flop is a sink of the clock
 tree and a link of a scan chain with its D tied low. Cells are named
 ``spare_<group>_<function>`` (``spare_<group>_tie``, ``spare_<group>_flop``),
-so a script finds them by name.
+so a script finds them by name. The counts below are release 1.2's.
 
 =========  =======  ============  ===================================================
 Level      Groups   Spare cells   Where
