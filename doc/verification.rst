@@ -40,13 +40,16 @@ Testbench
 The bench runs from the project root, once for each run, in Verilator
 (``--binary --timing``) and in the project's four-state simulator. A run is
 chosen by ``+test=NAME``, the random run also takes ``+seed=N``, and
-``+period_ns`` sets the core clock's period (1.111 ns by default). The register
-clock runs at 4.0 ns with a phase that drifts against the core clock. Scan
+``+period_ns`` sets the core clock's period. The bench's own default is
+release 1.2's 1.111 ns, and every run of the design file's list is given the
+design file's 1.000 ns, except the register reset run, which names 0.994 ns
+itself. The register clock runs at 4.0 ns with a phase that drifts against the
+core clock, and at exactly 1.000 ns that drift would stop. Scan
 inputs and ``test_mode`` stay at 0. ``+trace`` prints every transfer.
 
 Every run starts with both resets low for sixteen core cycles, and no output is
 judged before the readies rise after the sweep. A watchdog ends any run that
-is still going after 60,000 core cycles. The longest run (``same_set``) takes
+is still going after 66.7 us (60,000 cycles at 1.111 ns). The longest run (``same_set``) takes
 about 45,000. All twelve runs take about seven seconds in Verilator once the
 bench is built.
 
