@@ -133,6 +133,15 @@ proc take_spare { kind near purpose } {
   return $best
 }
 
+proc spare_kind_exists { kind } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp "^spare_\\d+_${kind}\$" [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc output_of { inst name } {
   set iterm [$inst getFirstOutput]
   if { [$iterm getNet] != "NULL" } {
@@ -261,10 +270,21 @@ if { [llength $access_terms] == 1 } {
 set invert_access [take_spare inv|inv_second $read_register "CONTROL access"]
 connect $invert_access A $access_n
 set access [output_of $invert_access eco_control_access]
-set read_or [take_spare ao21 $read_register "CONTROL bit 2 into the read data"]
+# An AO21 is taken where the groups hold one. Where synthesis used AO21 too
+# little for the groups to carry it, an AO32 serves, with its third AND input
+# on the freeze and both of its second AND's inputs on the old data.
+set read_data [pin_net $read_register D]
+if { [spare_kind_exists ao21] } {
+  set read_or [take_spare ao21 $read_register "CONTROL bit 2 into the read data"]
+  connect $read_or B $read_data
+} else {
+  set read_or [take_spare ao32 $read_register "CONTROL bit 2 into the read data"]
+  connect $read_or A3 $freeze
+  connect $read_or B1 $read_data
+  connect $read_or B2 $read_data
+}
 connect $read_or A1 $access
 connect $read_or A2 $freeze
-connect $read_or B [pin_net $read_register D]
 connect $read_register D [output_of $read_or eco_read_data2]
 
 # counter clock-gate enables
