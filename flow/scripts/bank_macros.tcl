@@ -46,10 +46,10 @@ foreach mterm [[[lindex $srams 0] getMaster] getMTerms] {
 if { $centres eq {} } {
   utl::error FLW 711 "No M4 signal pin on fakeram7_256x34."
 }
-set pin_centre [tcl::mathfunc::min {*}$centres]
+set sram_height [[[lindex $srams 0] getMaster] getHeight]
+set pin_centre [expr { $sram_height - [tcl::mathfunc::max {*}$centres] }]
 set y [$core yMin]
 set y [expr { $y + ($track_origin - $y - $pin_centre) % $track_step }]
-set sram_height [[[lindex $srams 0] getMaster] getHeight]
 set gcell [ord::microns_to_dbu $::env(GLOBAL_ROUTE_GCELL)]
 while { ($y + $sram_height) % $gcell > $track_step / 2 } {
   incr y $track_step
@@ -60,12 +60,18 @@ puts "SRAM row at y [ord::dbu_to_microns $y], top edge [ord::dbu_to_microns [exp
 # The SRAM's pins are on its left edge, so the western SRAM of each pair is
 # mirrored to face the logic column. The pairs stand back to back at the
 # centre, which keeps the two columns about 30 um apart.
-foreach inst $srams orient {MY R0 MY R0} {
+# Every SRAM stands upside down, so that its read data pins, on the lower 17 um
+# of the edge as drawn, face the column's mouth. The victim choice joins the
+# read data of both columns, and no route crosses the SRAM row below M5, so a
+# net between the columns runs round the row's top. Upright, the compare logic
+# gathered at the columns' foot, and the worst loop path of run g1 crossed
+# between them four times, on about 120 um of wire each.
+foreach inst $srams orient {R180 MX R180 MX} {
   place_macro -macro_name [$inst getName] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -orientation $orient
   $inst setPlacementStatus FIRM
-  if { $orient eq "MY" } {
+  if { $orient eq "R180" } {
     set x [expr { $x + $sram_width + $column }]
   } else {
     set x [expr { $x + $sram_width }]

@@ -81,11 +81,13 @@ dict for {sram_name root_name} $sram_clock_nets {
 
   # A buffer of its own at the pin, since an SRAM clock pin on a leaf net
   # took that leaf's slew over the kit's limit at the typical corner. It
-  # hangs beside the leaf's buffer, on the net that drives it, so that the
-  # SRAM sees the clock with the flops. One level lower, it came 45 ps after
-  # them, and the bank's timing model then gave the top that later arrival
-  # as the bank's insertion delay.
-  set parent [leaf_parent $leaf]
+  # hangs SRAM_CLOCK_LEVEL levels above the leaf. One level lower than beside
+  # the leaf's buffer, it came 45 ps after the flops, and the bank's timing
+  # model then gave the top that later arrival as the bank's insertion delay.
+  set parent $leaf
+  for { set level 0 } { $level < $::env(SRAM_CLOCK_LEVEL) } { incr level } {
+    set parent [leaf_parent $parent]
+  }
   set index [llength $taken_leaves]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
   set branch [odb::dbNet_create $block sram_clock_$index]
@@ -95,6 +97,6 @@ dict for {sram_name root_name} $sram_clock_nets {
   $pin connect $branch
   $buffer setLocation [expr { int($x) }] [expr { int($y) }]
   $buffer setPlacementStatus PLACED
-  puts "SRAM $sram_name clocked from [$leaf getName] through [$buffer getName]"
+  puts "SRAM $sram_name clocked from [$parent getName], $::env(SRAM_CLOCK_LEVEL) levels above [$leaf getName], through [$buffer getName]"
 }
 global_connect

@@ -94,6 +94,11 @@ export SPARE_REVISION_NEAR =
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+# Each SRAM's clock buffer hangs two levels above the leaf of the nearest
+# flop, beside the buffer that drives the leaf's parent net. Beside the leaf's
+# own buffer, the SRAMs took the clock about 27 ps after the flops that
+# capture their read data (run g1), which the loop paid one for one.
+export SRAM_CLOCK_LEVEL = 2
 # Scan chains are regrouped by clock leaf once the tree stands. Repair after
 # the tree then added 483 hold buffers in place of 2,609 (runs grt-w and
 # closure-a), most of which had stood on shift paths.
