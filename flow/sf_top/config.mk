@@ -86,11 +86,14 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 # Flat timing counts the port budgets from the mean clock arrival over the
 # banks' registers as well, earlier at FF than over the top's own, which took
 # 7 ps of hold from the top's inputs on clk (run flat-b). Those inputs get their
-# hold repaired 25 ps early, 40 ps in all with the common margin. The other
-# paths keep the common margin, since a margin of 40 ps everywhere padded
-# every scan hop and ran hold repair into its buffer limit (runs freeze-e and
-# closure-top-b).
-export HOLD_EARLY_BY = 25
+# hold repaired 10 ps early, 25 ps in all with the common margin. At 1 GHz the
+# banks' registers came 1.7 ps before the top's at FF (run g2), and 25 ps early
+# had put about 180 ps of hold buffers at SS on snoop inputs whose stage
+# registers see the clock before the reference register at SS and after it at
+# FF. The other paths keep the common margin, since a margin of 40 ps
+# everywhere padded every scan hop and ran hold repair into its buffer limit
+# (runs freeze-e and closure-top-b).
+export HOLD_EARLY_BY = 10
 export HOLD_EARLY_INPUTS = snoop_valid snoop_addr* snoop_type* snoop_tag* response_ready \
   local_valid local_addr* local_op* local_region* local_tag* decision_ready backinv_ready \
   scan_en test_mode $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18,scan_in[$(chain)])
