@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures spare-pictures \
-        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check lef-release-check bench four-state scan-shift equiv-bank early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -49,6 +49,15 @@ outline-check: $(BANK_DIR)/views/sf_bank.lef
 	$(outline_check) $(BANK_DIR)/final.def $(addprefix --lef ,$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef)
 	status=0; $(outline_check) tests/cases/outline_bad_block.lef > $(BUILD)/sf_bank/outline_bad.txt || status=$$?; \
 	  test $$status -eq 1 || { cat $(BUILD)/sf_bank/outline_bad.txt; echo "the bad view was not refused"; exit 1; }
+
+# both levels' hand-off LEFs against release 1.2's, whose outlines, pins and
+# pin order the 1 GHz grade keeps, supply pins included
+LEF_RELEASE := af01109
+.PHONY: lef-release-check
+lef-release-check: $(BUILD)/handoff/manifest.txt
+	mkdir -p $(BUILD)/lef_release
+	$(foreach level,sf_bank sf_top,git show $(LEF_RELEASE):views/$(level)/$(level).lef > $(BUILD)/lef_release/$(level).lef && \
+	  tclsh scripts/compare_lef.tcl $(BUILD)/lef_release/$(level).lef $(BUILD)/handoff/$(level)/$(level).lef &&) true
 
 # spare cells of both final layouts: their share of the placed cells, their
 # groups and their distance to the logic, and the check refusing the layout in
@@ -126,7 +135,7 @@ signoff:
 	@echo "signoff: top sign-off from $$(date -u +%T)"
 	$(call signoff_full,$(TOP_CONFIG))
 	@echo "signoff: project checks from $$(date -u +%T)"
-	$(MAKE) --no-print-directory flat-timing clock-figures target-checks spare-checks scan-shift four-state
+	$(MAKE) --no-print-directory flat-timing clock-figures target-checks spare-checks lef-release-check scan-shift four-state
 	@echo "signoff: done at $$(date -u +%T)"
 
 # Sign-off of the bases that the ECOs start from: the bank's base and ECO,
