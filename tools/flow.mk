@@ -149,14 +149,29 @@ $(BUILD)/sf_top/final.def: $(BANK_DIR)/views/sf_bank.lef
 flat_timing = LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef" LIBS="$(call corner_libs,$(3)) $(SRAM_LIB)" \
   TOP_NETLIST=$(TOP_DIR)/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
   TOP_SPEF=$(TOP_DIR)/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
-  SDC=constraints/sf_top_$(1).sdc MODE=$(1) CORNER=$(2) \
-  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/flat/$(1)_$(2).txt scripts/flat_timing.tcl > /dev/null
+  SDC=$(or $(4),constraints)/sf_top_$(1).sdc MODE=$(1) CORNER=$(2) \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(or $(5),flat)/$(1)_$(2).txt scripts/flat_timing.tcl > /dev/null
 $(BUILD)/flat/summary.txt: $(TOP_DIR)/final.def $(BANK_DIR)/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
 	mkdir -p $(BUILD)/flat
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
 	  $(call flat_timing,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) || failed=1;)) \
 	grep -h "^flat \|^FLAT" $(BUILD)/flat/*_*.txt | tee $@.run; \
+	test $$failed -eq 0
+	mv $@.run $@
+
+# flat timing of the final layouts under release 1.2's constraints, read from
+# its commit: the 900 MHz figures, a project figure beside the sign-off
+FLAT_900_RELEASE := af01109
+.PHONY: flat-timing-900
+flat-timing-900: $(BUILD)/flat_900/summary.txt
+$(BUILD)/flat_900/summary.txt: $(TOP_DIR)/final.def $(BANK_DIR)/final.def scripts/flat_timing.tcl
+	mkdir -p $(BUILD)/flat_900
+	$(foreach mode,func shift,git show $(FLAT_900_RELEASE):constraints/sf_top_$(mode).sdc > $(BUILD)/flat_900/sf_top_$(mode).sdc &&) true
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
+	  $(call flat_timing,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(BUILD)/flat_900,flat_900) || failed=1;)) \
+	grep -h "^flat \|^FLAT" $(BUILD)/flat_900/*_*.txt | tee $@.run; \
 	test $$failed -eq 0
 	mv $@.run $@
 
