@@ -135,7 +135,7 @@ signoff:
 	@echo "signoff: top sign-off from $$(date -u +%T)"
 	$(call signoff_full,$(TOP_CONFIG))
 	@echo "signoff: project checks from $$(date -u +%T)"
-	$(MAKE) --no-print-directory flat-timing clock-figures target-checks spare-checks lef-release-check scan-shift four-state
+	$(MAKE) --no-print-directory flat-timing flat-timing-900 clock-figures target-checks spare-checks lef-release-check scan-shift four-state
 	@echo "signoff: done at $$(date -u +%T)"
 
 # Sign-off of the bases that the ECOs start from: the bank's base and ECO,
