@@ -126,6 +126,10 @@ miss one period by 101 ps:
    * - total, against a period of 1000
      - 1101
 
+The premise that ``scan_en`` changes only at the shift rate is checked by a
+monitor in the scan shift simulation (Centaury-SF verification, section Checks
+on the netlists and layouts).
+
 Drivers and loads
 -----------------
 

@@ -692,3 +692,17 @@ final layouts. Each was seen to fail once on a bad input.
      - the view in ``tests/cases`` with an M1 rail and an M4 obstruction
        across its south edge; freeze-d's view (77 shapes) and final DEF
        (1,704 shapes)
+
+The scan shift run also checks the premise of the multicycle that the
+functional constraints give ``scan_en``. A monitor bound into ``sf_top``
+requires every change of ``scan_en`` to come at least 9.6 ns before the next
+rising edge of ``clk``, one 10 ns shift period less the test pins' 400 ps input
+delay, and the run passes only with its ``SCAN-EN PASS`` line. The value given
+at time 0 and changes while ``rst_n`` is low are not checked. The bench used to
+set ``scan_en`` once at time 0 and never change it, which left the monitor
+nothing to check. It now raises ``scan_en`` 400 ps after the first rising
+edge, exactly at the bound, and lowers it in the same way for one capture edge
+after the shift, so the monitor checks those two changes. ``make scan-shift``
+first runs ``make scan-en-check``, in which the monitor must refuse a bench
+that toggles ``scan_en`` every 3 ns against a 1 GHz ``clk``. It reports all ten
+changes there.

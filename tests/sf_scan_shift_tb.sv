@@ -1,6 +1,7 @@
 // Scan shift through every chain of the final netlists
 //
-// Both clocks run at the shift rate with scan_en and test_mode high. Every
+// Both clocks run at the shift rate with test_mode high. scan_en rises just
+// after the first rising edge and falls for one capture edge at the end. Every
 // chain takes a random stream on its scan input, and its scan output must give
 // the stream back after exactly the chain's length in cycles, inverted where
 // that length is odd, because each of the kit's scan flops shifts through its
@@ -70,7 +71,7 @@ module sf_scan_shift_tb;
   initial begin
     errors = 0;
     test_mode = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     scan_in = '0;
@@ -78,6 +79,12 @@ module sf_scan_shift_tb;
       checked[chain] = 0;
     end
     #1;
+
+    // scan_en rises 400 ps after the first rising edge, the test pins' input
+    // delay, so that the first shift edge comes at the multicycle's 9.6 ns bound.
+    @(posedge clk);
+    #0.4;
+    scan_en = 1'b1;
 
     for (int edge_index = 1; edge_index <= 2 * longest + 64; edge_index++) begin
       @(negedge clk);
@@ -101,6 +108,12 @@ module sf_scan_shift_tb;
       scan_in = CHAINS'($urandom());
       sent.push_back(scan_in);
     end
+
+    // back to capture
+    @(posedge clk);
+    #0.4;
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: %0d flops, %0d bits checked", chain, length[chain], checked[chain]);
