@@ -253,7 +253,8 @@ floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1
 # The banks take scan_in[2k+1:2k], k the bank's number, and the top's own
 # chains keep their pin numbers.
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-$(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv
+$(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv tests/sf_scan_en_monitor.sv \
+  $(BUILD)/scan_en_check/refused.log
 	rm -rf $(BUILD)/scan_shift
 	mkdir -p $(BUILD)/scan_shift/models
 	awk '/^primitive/ { keep = !seen[$$2]++ } keep { print } /^endprimitive/ { keep = 0 }' $(CELL_MODELS) \
@@ -265,14 +266,28 @@ $(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/
 	  done; \
 	done
 	ls $(BUILD)/scan_shift/models/primitives.v $(BUILD)/scan_shift/models/[LRS]*.v > $(BUILD)/scan_shift/files.f
-	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_DIR)/final.v\n$(TOP_DIR)/final.v\ntests/sf_scan_shift_tb.sv" >> $(BUILD)/scan_shift/files.f
+	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_DIR)/final.v\n$(TOP_DIR)/final.v\ntests/sf_scan_shift_tb.sv\ntests/sf_scan_en_monitor.sv" >> $(BUILD)/scan_shift/files.f
 	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
 	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank,final)/scan_chains.txt; \
 	  done) $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(call flow_results,sf_top,final)/scan_chains.txt)"; \
 	poppy sim -f $(BUILD)/scan_shift/files.f --top sf_scan_shift_tb --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1 \
 	  $$lengths > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
 	grep -q "^SCAN PASS" $@.run || { tail -n 30 $@.run; echo "the shift did not pass"; exit 1; }
+	grep -q "^SCAN-EN PASS" $@.run || { tail -n 30 $@.run; echo "the scan_en monitor did not pass"; exit 1; }
 	grep "^chain\|^SCAN" $@.run
+	mv $@.run $@
+
+# the scan_en monitor on a bench that changes scan_en every 3 ns against a
+# 1 GHz clk, which it must refuse
+.PHONY: scan-en-check
+scan-en-check: $(BUILD)/scan_en_check/refused.log
+$(BUILD)/scan_en_check/refused.log: tests/sf_scan_en_monitor.sv tests/cases/scan_en_fast_tb.sv
+	rm -rf $(BUILD)/scan_en_check
+	mkdir -p $(BUILD)/scan_en_check
+	status=0; poppy sim tests/sf_scan_en_monitor.sv tests/cases/scan_en_fast_tb.sv --top scan_en_fast_tb \
+	  --timescale 1ns/1ps --threads $(THREADS) --seed 1 > $@.run 2>&1 || status=$$?; \
+	  grep "^SCAN-EN" $@.run || true; \
+	  test $$status -ne 0 && grep -q "^SCAN-EN FAIL [1-9]" $@.run || { tail -n 30 $@.run; echo "the scan_en monitor did not refuse the bad bench"; exit 1; }
 	mv $@.run $@
 
 # floorplan, scan and Vt targets, held to each final layout
