@@ -107,6 +107,14 @@ foreach {west east} $boxes {
     [$east xMin] [expr { $top + $depth / 2 }]]
   $blockage setSoft
 }
+# With the SRAMs upside down, the nets between the columns cross above the
+# inner pair, and the gcell edges there ran one track over capacity after
+# repair (run g3, 3.4 um above way 1). A band of soft blockage over the pair
+# keeps the cells there thin, so that their pins leave the tracks to the
+# crossing.
+set band [ord::microns_to_dbu $::env(BANK_CROSSING_BAND)]
+set blockage [odb::dbBlockage_create $block [[lindex $boxes 1] xMin] $top [[lindex $boxes 2] xMax] [expr { $top + $band }]]
+$blockage setSoft
 # The corner blockages reach 5.7 um (ten gcells) up, since with the spare
 # groups one gcell edge at 2.3 to 5 um above the corner of way 1 stayed over
 # capacity after repair.

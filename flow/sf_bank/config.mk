@@ -23,6 +23,9 @@ export SRAM_SIDE_MIN = 14
 # The global router's gcells on this platform's tracks are 0.57 um square,
 # from the die's corner, as its congestion reports give them.
 export GLOBAL_ROUTE_GCELL = 0.57
+# soft blockage over the inner SRAM pair's top edge, where the nets between
+# the columns cross
+export BANK_CROSSING_BAND = 4.32
 export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/bank_outline.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/bank_macros.tcl
