@@ -314,12 +314,24 @@ stacked SRAMs (84 um) take nearly the bank's whole height. That walls the logic
 column in and leaves no room for its roughly 120 nets and 880 hold buffers to
 get out.
 
+From release 1.3 every SRAM stands upside down, so that its read data pins,
+drawn on the lower 17 um of the pin edge, lie at the top of the column, next to
+its mouth. The victim choice joins the read data of both columns, and no route
+crosses the SRAM row below M5, so a net from one column to the other runs
+round the row's top. With the SRAMs upright, the compare logic gathered at the
+foot of the columns, and at 1 GHz the worst loop path crossed between them
+four times, on about 120 um of wire each, and missed by 19 ps (run g1). Turned
+over, the base loop kept +92.1 ps by the flow's report (run g2). The crossing
+nets then pass over the inner pair's top edge, where a 4.32 um band of soft
+blockage keeps the cells thin (runs cb1 to cb3 in the speed grade record).
+
 The bank's core starts one row (0.27 um) above the die's south edge, because
 the bottom row's followpin rails and their vias reach up to 23 nm beyond the
 core and the bank's view must keep all its metal inside its outline. The SRAM
 row stands at the lowest height that puts the SRAMs' M4 pins on M4 tracks and
-their top edge on a gcell boundary of the global router, 0.768 um, and M1 to
-M4 are closed beneath it (run closure-bank-a in ``runs/``).
+their top edge on a gcell boundary of the global router (0.768 um upright,
+1.32 um upside down), and M1 to M4 are closed beneath it (run closure-bank-a
+in ``runs/``).
 
 The top places the banks in two rows of four, all with ports north, inside a
 6 um margin and with 12 um channels between them. A 24 um strip along the north
@@ -374,7 +386,12 @@ ungated leaf near it through a BUFx12 of its own. Directly on a leaf, an SRAM
 clock pin (25 fF) took that leaf's slew to 73 to 95 ps at the typical corner,
 over the kit's 60 ps. A BUFx4 cured the slew but clocked the SRAM 66 ps late and
 left the loop 52 ps of slack. The BUFx12 gives 78 ps (runs freeze-a to freeze-c
-in ``runs/``, at 900 MHz).
+in ``runs/``, at 900 MHz). Up to release 1.2 the BUFx12 hung beside the leaf's
+own buffer, and the SRAMs then took the clock after the registers that capture
+their read data. From release 1.3 it hangs one level higher, beside the buffer
+that drives the leaf's parent net, which brings the SRAM clock before the
+registers' mean arrival. The SRAM clock may move earlier, never later, since a
+later SRAM clock takes slack from the loop one for one.
 
 Scan
 ----
