@@ -20,8 +20,12 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/top_macros.tcl
 # Rows within 2.16 um of a bank's pin edge are removed, to leave the tracks
 # there to the broadcast buses that run along the pins (run closure-top-c).
 export BANK_PIN_KEEPOUT = 2.16
-# A soft blockage keeps placed logic out of the next 1.08 um as well.
-export BANK_PIN_SOFT_BAND = 1.08
+# A soft blockage keeps placed logic out of the next 2.7 um as well. At
+# 1.08 um, one gcell edge 3.9 to 4.5 um above bank 2's pin edge stayed a track
+# over capacity from the repair of design to the end of global routing at
+# 1 GHz (run g4); at 2.7 um the flow's default seed and seeds 2 and 3 route
+# with no edge over at any step (runs tb1 to tb3).
+export BANK_PIN_SOFT_BAND = 2.7
 
 # pins
 # The L2 interfaces stand on the north edge in the L2 controller's order,
