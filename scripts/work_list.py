@@ -28,6 +28,13 @@ def read(paths):
     return slacks
 
 
+def slack_text(measured, level, end):
+    # An endpoint that the new netlist no longer has, or whose slack lies
+    # above the bound of the measuring run, is said so, not given a number.
+    row = measured.get((level, end))
+    return f"{float(row['slack_ps']):.1f}" if row else "absent or above bound"
+
+
 def partition(pin):
     match = BANK.match(pin)
     if match:
@@ -63,10 +70,13 @@ def main():
     parser.add_argument("--new", nargs="+", required=True, help="endpoint slacks under the 1 GHz constraints")
     parser.add_argument("--projected-below", type=float, default=60.0)
     parser.add_argument("--loop-below", type=float, default=171.0)
+    parser.add_argument("--measured", nargs="*", default=[],
+                        help="endpoint slacks of the 1 GHz layouts under the 1 GHz constraints")
     parser.add_argument("--csv", required=True, help="every listed endpoint")
     args = parser.parse_args()
 
     old, new = read(args.old), read(args.new)
+    measured = read(args.measured) if args.measured else {}
     listed = []
     for key, row in new.items():
         level, end = key
@@ -88,9 +98,13 @@ def main():
 
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["class", "level", "startpoint", "endpoint", "slack_900_ps", "projected_1000_ps"])
+        header = ["class", "level", "startpoint", "endpoint", "slack_900_ps", "projected_1000_ps"]
+        writer.writerow(header + (["measured_1000_ps"] if measured else []))
         for projected, before, kind, level, start, end in listed:
-            writer.writerow([kind, level, start, end, f"{before:.1f}", f"{projected:.1f}"])
+            row = [kind, level, start, end, f"{before:.1f}", f"{projected:.1f}"]
+            if measured:
+                row.append(slack_text(measured, level, end))
+            writer.writerow(row)
 
     # groups of bits and instances, worst first
     groups = defaultdict(list)
@@ -101,9 +115,19 @@ def main():
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    for cells in (["Projected, ps", "At 900 MHz, ps", "Class", "Level", "From", "To", "Ends"],) + tuple(
-            [f"{min(items)[0]:+.1f}", f"{min(items)[1]:+.1f}", kind, level, f"``{start}``", f"``{end}``",
-             str(len(items))] for (kind, level, start, end), items in rows):
+    def measured_cell(items):
+        values = [measured[(item[3], item[5])] for item in items if (item[3], item[5]) in measured]
+        if not values:
+            return "absent or above bound"
+        worst = min(float(row["slack_ps"]) for row in values)
+        return f"{worst:+.1f}" + ("" if len(values) == len(items) else f" ({len(values)} of {len(items)})")
+
+    head = ["Projected, ps", "At 900 MHz, ps"] + (["Measured, ps"] if measured else []) + \
+        ["Class", "Level", "From", "To", "Ends"]
+    for cells in (head,) + tuple(
+            [f"{min(items)[0]:+.1f}", f"{min(items)[1]:+.1f}"] + ([measured_cell(items)] if measured else []) +
+            [kind, level, f"``{start}``", f"``{end}``", str(len(items))]
+            for (kind, level, start, end), items in rows):
         print(f"   * - {cells[0]}")
         for cell in cells[1:]:
             print(f"     - {cell}")
