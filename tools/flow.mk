@@ -344,21 +344,33 @@ $(BUILD)/four_state/x.log: design.json tests/sf_x_monitor.sv $(sf_top_RTL) $(wil
 WORK_LIST_RELEASE := af01109
 WORK_LIST_OUT := $(BUILD)/work_list
 endpoint_slack = LEVEL=$(1) LABEL=$(2) SDC=$(3) OUT=$(WORK_LIST_OUT)/$(2)_$(4).csv SLACK_MAX=$(5) \
-  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(WORK_LIST_BUILD)/sf_bank_eco/views/sf_bank.lef)" \
-  LIBS="$(call corner_libs,SS) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(WORK_LIST_BUILD)/sf_bank_eco/views/sf_bank_slow.lib)" \
-  BANK_NETLIST=$(WORK_LIST_BUILD)/$(6)/final.v BANK_SPEF=$(WORK_LIST_BUILD)/$(6)/final.spef \
-  TOP_NETLIST=$(WORK_LIST_BUILD)/sf_top_eco/final.v TOP_SPEF=$(WORK_LIST_BUILD)/sf_top_eco/final.spef \
+  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(7)/sf_bank_eco/views/sf_bank.lef)" \
+  LIBS="$(call corner_libs,SS) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(7)/sf_bank_eco/views/sf_bank_slow.lib)" \
+  BANK_NETLIST=$(7)/$(6)/final.v BANK_SPEF=$(7)/$(6)/final.spef \
+  TOP_NETLIST=$(7)/sf_top_eco/final.v TOP_SPEF=$(7)/sf_top_eco/final.spef \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(WORK_LIST_OUT)/$(2)_$(4).log scripts/endpoint_slack.tcl > /dev/null
-.PHONY: work-list
+work_list_level = $(if $(filter sf_bank%,$(1)),sf_bank,$(if $(filter flat,$(1)),flat,sf_top))
+work_list_sdc = constraints/$(if $(filter sf_bank%,$(1)),sf_bank,sf_top)_func.sdc
+work_list_bank = $(if $(filter sf_bank,$(1)),sf_bank,sf_bank_eco)
+.PHONY: work-list work-list-measured
 work-list: scripts/endpoint_slack.tcl scripts/work_list.py
 	test -n "$(WORK_LIST_BUILD)" || { echo "WORK_LIST_BUILD names no release 1.2 build"; exit 1; }
 	rm -rf $(WORK_LIST_OUT) && mkdir -p $(WORK_LIST_OUT)
-	$(foreach level,sf_bank sf_bank_eco sf_top_eco flat,$(foreach grade,900 1000,\
-	  git show $(WORK_LIST_RELEASE):constraints/$(if $(filter sf_bank%,$(level)),sf_bank,sf_top)_func.sdc > $(WORK_LIST_OUT)/$(level)_900.sdc; \
-	  $(call endpoint_slack,$(if $(filter sf_bank%,$(level)),sf_bank,$(if $(filter flat,$(level)),flat,sf_top)),$(level),$(if $(filter 900,$(grade)),$(WORK_LIST_OUT)/$(level)_900.sdc,constraints/$(if $(filter sf_bank%,$(level)),sf_bank,sf_top)_func.sdc),$(grade),$(if $(filter 900,$(grade)),350,200),$(if $(filter sf_bank,$(level)),sf_bank,sf_bank_eco)) || exit 1;))
+	$(foreach level,sf_bank sf_bank_eco sf_top_eco flat,\
+	  git show $(WORK_LIST_RELEASE):$(call work_list_sdc,$(level)) > $(WORK_LIST_OUT)/$(level)_900.sdc && \
+	  $(call endpoint_slack,$(call work_list_level,$(level)),$(level),$(WORK_LIST_OUT)/$(level)_900.sdc,900,350,$(call work_list_bank,$(level)),$(WORK_LIST_BUILD)) && \
+	  $(call endpoint_slack,$(call work_list_level,$(level)),$(level),$(call work_list_sdc,$(level)),1000,200,$(call work_list_bank,$(level)),$(WORK_LIST_BUILD)) &&) true
 	$(PYTHON_EXE) scripts/work_list.py --old $(WORK_LIST_OUT)/*_900.csv --new $(WORK_LIST_OUT)/*_1000.csv \
 	  --csv $(WORK_LIST_OUT)/work_list.csv > $(WORK_LIST_OUT)/work_list.rst
 	grep -h "^endpoints" $(WORK_LIST_OUT)/*.log
+
+# the same list with each endpoint's slack on this build's final layouts
+work-list-measured: work-list $(BANK_DIR)/final.def $(TOP_DIR)/final.def
+	$(foreach level,sf_bank sf_bank_eco sf_top_eco flat,\
+	  $(call endpoint_slack,$(call work_list_level,$(level)),$(level),$(call work_list_sdc,$(level)),measured,1000,$(call work_list_bank,$(level)),$(BUILD)) &&) true
+	$(PYTHON_EXE) scripts/work_list.py --old $(WORK_LIST_OUT)/*_900.csv --new $(WORK_LIST_OUT)/*_1000.csv \
+	  --measured $(WORK_LIST_OUT)/*_measured.csv --csv $(WORK_LIST_OUT)/work_list.csv > $(WORK_LIST_OUT)/work_list.rst
+	grep -h "^endpoints" $(WORK_LIST_OUT)/*_measured.log
 
 # sign-off runs
 # The configurations find the build through their variable build.
