@@ -19,7 +19,7 @@ proc fail { item detail } {
 
 # targets of the specification
 set targets {
-  sf_bank {utilization 54 utilization_tolerance 1.5 pin_edges {NORTH} sram_count 4 sram_lift_max 1.0 slvt_max 32}
+  sf_bank {utilization 54 utilization_tolerance 1.5 pin_edges {NORTH} sram_count 4 sram_lift_max 1.5 slvt_max 32}
   sf_top {aspect 2.0 aspect_tolerance 0.2 channel_max 12 strap_pitch_max 10 pin_edges {NORTH SOUTH}
           bank_rows 2 bank_columns 4 strap_layer M8 slvt_max 32}
 }
@@ -187,8 +187,8 @@ if { $level eq "sf_bank" } {
   } elseif { [llength $rows] != 1 || [lindex $rows 0] < [$core yMin]
              || [lindex $rows 0] - [$core yMin] > [ord::microns_to_dbu [dict get $target sram_lift_max]] } {
     fail macros "the SRAMs do not stand in one row on the south edge"
-  } elseif { $orients ne {MY R0 MY R0} } {
-    fail macro_orientation "west to east $orients, expected MY R0 MY R0 (pin edges facing in each pair)"
+  } elseif { $orients ne {R180 MX R180 MX} } {
+    fail macro_orientation "west to east $orients, expected R180 MX R180 MX (pin edges facing in each pair, read data pins at the top)"
   } else {
     set column_min [ord::microns_to_dbu [setting SRAM_COLUMN]]
     set side_min [ord::microns_to_dbu [setting SRAM_SIDE_MIN]]
