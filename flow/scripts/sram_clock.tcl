@@ -95,6 +95,15 @@ dict for {sram_name root_name} $sram_clock_nets {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $branch
   $pin connect $branch
+  # The buffer stands by the parent net's driver, so that its own long wire
+  # to the SRAM loads the buffer and not a net that drives half the tree.
+  # Placed at the SRAM's pin, it put that wire on the upper net and made the
+  # leaves below it the bank's latest (run g11).
+  foreach iterm [$parent getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+    }
+  }
   $buffer setLocation [expr { int($x) }] [expr { int($y) }]
   $buffer setPlacementStatus PLACED
   puts "SRAM $sram_name clocked from [$parent getName], $::env(SRAM_CLOCK_LEVEL) levels above [$leaf getName], through [$buffer getName]"
