@@ -23,6 +23,13 @@ if { [env_var_exists_and_non_empty HOLD_EARLY_INPUTS] } {
 }
 
 set_propagated_clock [all_clocks]
+if { [env_var_equals CLOCK_CROSSINGS 1] } {
+  estimate_parasitics -placement
+  source $::env(LAYOUT_SCRIPTS)/clock_crossings.tcl
+}
+if { [env_var_exists_and_non_empty BANK_CLOCK_STEP] } {
+  source $::env(LAYOUT_SCRIPTS)/bank_clock_balance.tcl
+}
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

@@ -102,6 +102,11 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 # own buffer, the SRAMs took the clock about 27 ps after the flops that
 # capture their read data (run g1), which the loop paid one for one.
 export SRAM_CLOCK_LEVEL = 2
+# Clock loads whose wire from their driver would cross an SRAM below its top
+# edge move to a driver on their own side (clock_crossings.tcl).
+export CLOCK_CROSSINGS = 1
+export CLOCK_CROSSING_REACH = 60
+export CLOCK_CROSSING_PS_PER_UM = 0.4
 # Scan chains are regrouped by clock leaf once the tree stands. Repair after
 # the tree then added 483 hold buffers in place of 2,609 (runs grt-w and
 # closure-a), most of which had stood on shift paths.
