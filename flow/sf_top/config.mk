@@ -86,6 +86,11 @@ export SPARE_REVISION_NEAR = u_registers.read_data*
 
 # clock tree
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
+# Once the tree stands, each bank whose clock pin is more than
+# BANK_CLOCK_STEP ps early against the latest bank's gets a buffer of one of
+# these cells ahead of it (bank_clock_balance.tcl).
+export BANK_CLOCK_STEP = 10
+export BANK_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 
 # Flat timing counts the port budgets from the mean clock arrival over the
 # banks' registers as well, earlier at FF than over the top's own, which took
