@@ -124,7 +124,8 @@ ci:
 # configuration. The top is laid out on the views of the bank that it holds.
 # The hand-off views are built before the sign-off runs, which compare the
 # committed views with them. The project's own checks follow on both final
-# layouts.
+# layouts, each run even where one before it fails, and the target fails if
+# any of them does.
 signoff:
 	@echo "signoff: bank layout from $$(date -u +%T)"
 	$(MAKE) --no-print-directory route-bank views-bank $(if $(BANK_PATCHES),eco)
@@ -135,7 +136,7 @@ signoff:
 	@echo "signoff: top sign-off from $$(date -u +%T)"
 	$(call signoff_full,$(TOP_CONFIG))
 	@echo "signoff: project checks from $$(date -u +%T)"
-	$(MAKE) --no-print-directory flat-timing flat-timing-900 clock-figures target-checks spare-checks lef-release-check scan-shift four-state
+	$(MAKE) -k --no-print-directory flat-timing flat-timing-900 clock-figures target-checks spare-checks lef-release-check scan-shift four-state
 	@echo "signoff: done at $$(date -u +%T)"
 
 # Sign-off of the bases that the ECOs start from: the bank's base and ECO,
