@@ -7,7 +7,8 @@ could show. Rows R1 to R10 come from that review. The later changes to the
 protocol and resets were reviewed in the same way, which gave rows S1 to S6,
 and so was the late change (zero-count victim preference), which gave rows E1
 to E4. The plan for the spare cells and the metal-only counter freeze after
-release 1.1 gave rows C1 to C4. A case is rated serious when it gives a wrong response or decision,
+release 1.1 gave rows C1 to C4, and the plan for the 1 GHz speed grade after
+release 1.2 rows G1 to G5. A case is rated serious when it gives a wrong response or decision,
 loses a transfer, deadlocks the ports or keeps the layout from closing, and
 moderate when it costs cells, wiring or slack without breaking the function.
 
@@ -283,6 +284,50 @@ again under load.
        compared with the base.
      - the top's ECO sign-off with its frozen section; the wire comparison
        in the metal ECO record (``runs/metal_eco.rst``)
+   * - G1
+     - Rebuilding for 1 GHz moves both outlines. The bank's outline was
+       computed from its synthesized cell area at 54% and the top's from the
+       bank's width, so a netlist that grows moves every pin and can take
+       the dies past their area goals.
+     - serious
+     - Release 1.2's outlines are given values. The bank's starting
+       utilization is measured on its outline and held within 54 +/- 1.5%.
+     - ``make lef-release-check`` (both LEFs against release 1.2's, supply
+       pins included), the die-area goals in sign-off and the floorplan
+       check, in the release run (the speed grade record)
+   * - G2
+     - The SRAM loop has the least margin and was left off the work list,
+       and a later SRAM clock would take the loop's slack one for one.
+     - serious
+     - Every loop end below 171 ps at 900 MHz is on the work list. Paths
+       into the SRAM are fixed in placement, and the SRAM clock moves only
+       earlier.
+     - the base bank's loop slack at SS and the bank's clock figures in the
+       speed grade record
+   * - G3
+     - The IR fix would change the top's supply pins, and the power rise was
+       overstated.
+     - moderate
+     - The M9 straps stay. Extra M8 straps go in over the banks only, with
+       twice the stacks to the banks' M5, and the estimate is the measured
+       power at 1 GHz.
+     - the top's ``ir`` check at 1 GHz in sign-off, and the top's LEF
+       against release 1.2's
+   * - G4
+     - A work list sorted by 900 MHz slack puts the wrong paths first, and
+       the test pins kept 445 ps.
+     - serious
+     - Paths are projected by their own change and sorted by projected
+       slack. The test pins take 400 ps with the local interface.
+     - the work list in the speed grade record, and flat timing at 1 GHz
+   * - G5
+     - At exactly 1.000 ns the register clock's phase stops moving in the
+       bench, so the register crossing and reset are tested at one phase.
+     - moderate
+     - The register reset run has a period of its own, 0.994 ns, in the
+       design file, and the four-state run takes its period from the
+       design file.
+     - the bench runs at both periods (design file) and the four-state run
 
 The bench runs in the last column pass on the RTL (Centaury-SF
 verification, section Results). Rows E2 to E4 rest on the ECO runs,
