@@ -91,6 +91,12 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 # these cells ahead of it (bank_clock_balance.tcl).
 export BANK_CLOCK_STEP = 10
 export BANK_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# The top's registers then take BANK_CLOCK_REGISTER_DELAY ps more, the offset
+# of the banks' registers after the top's that the extracted layout of run
+# g18 showed at SS (17.3 ps); the estimates here run 14.6% over the extracted
+# arrivals (run g10: 475.4 against 414.7 ps at the top's registers).
+export BANK_CLOCK_REGISTER_DELAY = 17
+export BANK_CLOCK_ESTIMATE_RATIO = 1.146
 
 # Flat timing counts the port budgets from the mean clock arrival over the
 # banks' registers as well, earlier at FF than over the top's own, which took
