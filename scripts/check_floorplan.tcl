@@ -211,7 +211,7 @@ if { $level eq "sf_bank" } {
       }
     }
     if { $problems == {} } {
-      pass macro_orientation "MY R0 MY R0 on the south edge, columns [um [lindex $columns 0]] and [um [lindex $columns 1]] um"
+      pass macro_orientation "$orients on the south edge, columns [um [lindex $columns 0]] and [um [lindex $columns 1]] um"
     } else {
       fail macro_orientation [join $problems "; "]
     }
