@@ -886,26 +886,25 @@ Records
      - the late zero-count victim ECO on the routed bank: its base, the
        border nets that repair had changed, and the synthesis margin of the
        new gates
+   * - ``speed_grade.rst``
+     - wl-a, g1 to g20, g1b, cb1 to cb3, bs1, bs3, ts2, ts3, tb1 to tb3,
+       rec-a, rec-b
+     - the 1 GHz grade: the work list from release 1.2's layouts, what was
+       done for each class of path, the recorded sign-off run of the
+       result, and what is still open
 
-The pictures ``sf_bank_placed.png`` and ``sf_top_placed.png`` show place-e.
-In the bank the four SRAMs stand in one row along the south edge, the west
-one alone, the middle two back to back and the east one alone, and the logic
-fills the band above them up to the pins along the north edge. The logic
-column between the eastern pair is filled down to the south edge, while the
-western column and the west side are empty below about a third of the SRAM
-height. No region is packed tight: the placement keeps to its target density
-of 62%. In the top the eight banks stand in two rows of four under the
-68 um strip. The top's cells gather at the foot of the strip, along the
-banks' pins, and in the middle channel and the channel between the rows,
-which carry the lower row's wires. Most of the strip stays empty, because
-the 2:1 outline, not the logic, sets its height. The pins stand close along
-the north edge and sparse along the south edge, with ``clk`` at its centre.
-
-The pictures ``sf_bank_routed.png`` and ``sf_top_routed.png`` show the
-release 1.2 layouts, the ECO bank and the metal ECO top (run spare-k), and
-``sf_bank_spares.png`` and ``sf_top_spares.png`` mark their spare cells. The
-bank's routing is densest in the two logic columns between the SRAM pairs and
-above them, where the compare and update loop meets the queues, and the wires
-to the north pins fan out over the band above the SRAMs. In the top the wires
-between the strip and the banks run over the banks on M6 and M7, and the
-top's cells stay at the foot of the strip and in the channels.
+The pictures ``sf_bank_placed.png``, ``sf_top_placed.png``,
+``sf_bank_routed.png``, ``sf_top_routed.png``, ``sf_bank_spares.png`` and
+``sf_top_spares.png`` show the 1 GHz layouts of run g20, which run rec-a
+builds again: the bank's base placed, the ECO bank and the metal ECO top
+routed, and the spare cells marked. In the bank the four SRAMs stand in one
+row along the south edge, upside down, the west one alone, the middle two
+back to back and the east one alone. The logic fills the band above them up
+to the pins along the north edge and the upper part of the two columns
+between the pairs, next to the SRAMs' read data pins, while the columns'
+lower part holds little beyond the cells at the SRAMs' address and write
+data pins. Over the inner pair's top edge a band stays thin, where the nets
+between the columns cross. In the top the eight banks stand in two rows of
+four under the strip; the top's cells gather at the foot of the strip,
+along the banks' pins and in the channels, and the wires between the strip
+and the banks run over the banks on M6 and M7.
