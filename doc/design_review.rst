@@ -308,11 +308,12 @@ again under load.
      - The IR fix would change the top's supply pins, and the power rise was
        overstated.
      - moderate
-     - The M9 straps stay. Extra M8 straps go in over the banks only, with
-       twice the stacks to the banks' M5, and the estimate is the measured
-       power at 1 GHz.
+     - The M9 straps stay, and the estimate is the measured power at 1 GHz
+       (210.2 mW). More M8 over the banks is the fix. In every form tried it
+       changed the M8 shapes at the block's edge, which its LEF gives as
+       supply pins, so the drop (2.007%) stays open on the pending list.
      - the top's ``ir`` check at 1 GHz in sign-off, and the top's LEF
-       against release 1.2's
+       against release 1.2's (the speed grade record)
    * - G4
      - A work list sorted by 900 MHz slack puts the wrong paths first, and
        the test pins kept 445 ps.

@@ -55,7 +55,8 @@ buffers alone. That is ``u_victims.backinv_line[0]`` in the bank, and
 for ``reg_clk`` at the top. The project's constraints count the budgets from
 the mean clock arrival over the registers, so each written delay is the
 budget plus the difference between the mean-nearest register's arrival and
-the reference's at the slow corner (7.1 ps in the bank at release 1.2); the
+the reference's at the slow corner (-0.6 ps in the bank and -1.4 ps for
+``clk`` at the top in run rec-a); the
 pin lists give the same numbers. The files source nothing and define no
 procedures. Each Liberty model is written in a
 session of its own corner, from the functional constraints without their
@@ -137,8 +138,7 @@ delays of each mode, minimum to maximum, against the clock given. The clock
 pins have none, nor have the top's reset pins, which are bounded as given under
 `Clocks and resets`_. The bank's ``rst_n`` comes from a top register and has a
 budget like the bank's other inputs. The budgets are those of the 1 GHz
-grade. The committed pin lists are still release 1.2's, with its 900 MHz
-budgets, until the views of release 1.3 replace them.
+grade, and the committed pin lists are those of run rec-a.
 
 .. Rows written by tclsh scripts/pin_table.tcl views/sf_top/sf_top_pins.csv
 
@@ -300,14 +300,17 @@ Clock insertion delay and skew
 Each bank has its own clock tree from its ``clk`` pin, and the bank's
 insertion delay is what the top balances to. The top's tree brings ``clk`` to
 the eight bank pins that much earlier than to its own flops, so that a bank's
-registers and the top's flops see the same edge together. The bank's SRAM
-clock pins hang on buffers of their own beside the leaf buffers of the
-registers, so they see the edge with the registers and the bank's timing
-views give the top the registers' insertion delay. ``reg_clk`` reaches only
-the top's register port.
+registers and the top's flops see the same edge together. After the tree is
+built, a bank whose pin comes early against the others gets a buffer ahead
+of it, and the top's register branches one buffer more, so that the banks'
+registers meet the top's (the speed grade record). The bank's SRAM clock
+pins hang on buffers of their own, one level above the leaf buffers of the
+registers, so they see the edge a little before the registers, and the
+bank's timing views give the top the registers' insertion delay. ``reg_clk``
+reaches only the top's register port.
 
-The figures below are release 1.2's at 900 MHz, from ``make clock-figures``
-on its layouts (run spare-k, the layouts of the release run), with extracted
+The figures below are from ``make clock-figures`` on the layouts of run
+rec-a, with extracted
 wires and propagated clocks. Each is a sink's arrival from the block's clock
 pin, in ps, midway between the early and late arrival, given as the minimum,
 mean and maximum over the sinks. The spare flops are sinks like any register.
@@ -315,22 +318,22 @@ mean and maximum over the sinks. The spare flops are sinks like any register.
 =================================  ======  =====================  =====================
 Sinks                              Count   SS                     FF
 =================================  ======  =====================  =====================
-``clk``, top registers             2,487   352.2, 365.5, 371.3    205.3, 214.8, 220.5
-``clk``, bank registers, flat      28,664  348.7, 364.4, 380.7    209.6, 217.6, 227.7
-``clk``, SRAMs, flat               32      358.4, 372.3, 382.8    214.5, 224.0, 230.3
-``clk``, bank clock pins           8       174.9, 179.6, 184.7    103.8, 107.2, 109.8
-``clk``, bank alone, registers     3,583   183.8, 194.7, 205.5    110.1, 114.6, 121.9
-``clk``, bank alone, SRAMs         4       193.5, 202.6, 207.6    115.0, 121.1, 124.5
-``reg_clk``, top registers         78      285.3, 286.2, 287.3    181.6, 182.3, 184.9
+``clk``, top registers             2,487   437.1, 446.9, 451.7    262.5, 266.5, 271.2
+``clk``, bank registers, flat      28,688  414.0, 442.2, 465.7    254.1, 268.2, 278.2
+``clk``, SRAMs, flat               32      413.0, 433.4, 456.5    259.3, 270.3, 281.8
+``clk``, bank clock pins           8       220.6, 231.5, 244.0    136.5, 142.1, 146.2
+``clk``, bank alone, registers     3,586   203.3, 220.5, 231.5    121.7, 130.4, 136.6
+``clk``, bank alone, SRAMs         4       202.3, 211.7, 222.3    126.9, 132.6, 140.2
+``reg_clk``, top registers         78      271.3, 272.5, 273.4    171.1, 171.9, 173.1
 =================================  ======  =====================  =====================
 
-In release 1.2 the bank alone has 21.7 ps of skew over its registers at SS
-and 11.8 ps at FF (13.6 and 10.7 in release 1.1; the spare cell record gives
-the cause). The port budgets allow 30 ps between the top's flop and the bank's
-register on a path across a bank pin, tighter than sign-off's own limit (the
-budgets document, section Bank ports). Over the 34,719 such paths of release
-1.2 that skew is at most 16.8 ps at SS and 18.5 ps at FF, and
-``make clock-figures`` fails beyond 30 ps. On the freeze layouts before release 1.0, where the SRAMs were
+The bank alone has 28.2 ps of skew over its registers at SS and 14.9 ps at
+FF (21.7 and 11.8 in release 1.2). The port budgets allow 30 ps between the
+top's flop and the bank's register on a path across a bank pin, tighter than
+sign-off's own limit (the budgets document, section Bank ports). Over the
+37,262 such paths of run rec-a that skew is at most 31.4 ps at SS, on 8
+paths at banks 3 and 7, and 11.7 ps at FF; ``make clock-figures`` fails beyond
+30 ps, and this miss is an open item (16.8 and 18.5 ps in release 1.2). On the freeze layouts before release 1.0, where the SRAMs were
 clocked 45 ps after the bank's registers, it was 47.2 ps at SS (run clock-a).
 
 Power hookup
@@ -341,17 +344,17 @@ at 20 um pitch for each net, and the chip grid must connect to every one of
 them. The static IR target of 3% a rail covers the drop from those pins down
 to the cells, and the chip's own drop above them is not part of it. The drops
 of the two levels add, so the target is split between them as below. The 32
-SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 198.5 mW
-for the whole block at the typical corner, SRAMs included (release 1.2 at
-900 MHz, run rel-f). Power and drop at 1 GHz are not measured yet.
+SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 210.2 mW
+for the whole block at the typical corner at 1 GHz, SRAMs included (run
+rec-a; 198.5 mW at 900 MHz in release 1.2).
 
 ===========  ========  ===========================  ==============================================
-Level        Share     Static drop, release 1.2     Fed at
+Level        Share     Static drop, run rec-a       Fed at
 ===========  ========  ===========================  ==============================================
-``sf_top``   2%        1.90% (run rel-f)            every M9 strap, the block's supply pins
-``sf_bank``  1%        0.35% (run rel-f)            the 465 points where the top's M8 straps cross
+``sf_top``   2%        2.007%, over its share       every M9 strap, the block's supply pins
+``sf_bank``  1%        0.35%                        the 465 points where the top's M8 straps cross
                                                     the bank's M5 straps (248 ``VDD``, 217 ``VSS``)
-sum          3%        2.25%
+sum          3%        2.36%
 ===========  ========  ===========================  ==============================================
 
 The top's M8 straps cross every bank at 9.6 um pitch for each net, ``VDD`` and
@@ -371,12 +374,13 @@ a second inverter, a tie-low cell for every input and a scan flop, all LVT.
 Gates have open outputs and tied inputs; the flop is a sink of the clock
 tree and a link of a scan chain with its D tied low. Cells are named
 ``spare_<group>_<function>`` (``spare_<group>_tie``, ``spare_<group>_flop``),
-so a script finds them by name. The counts below are release 1.2's.
+so a script finds them by name. The counts below are release 1.3's (run
+rec-a).
 
 =========  =======  ============  ===================================================
 Level      Groups   Spare cells   Where
 =========  =======  ============  ===================================================
-bank       28       308           over the logic, every logic cell within 17.3 um of a
+bank       31       341           over the logic, every logic cell within 17.1 um of a
                                   group; clear of the column mouths and the SRAM
                                   corners beside them
 top        49       540           the strip north of the banks, denser at the register
@@ -403,20 +407,20 @@ on ``scan_in`` and ``scan_out``. ``scan_en`` selects shift and is timed at
 100 MHz. ``test_mode`` must be high throughout test. It drives the internal
 resets straight from the reset pins and holds every clock gate open, so the
 tester controls every flop. The lengths below were counted in the chain lists
-of the final layouts of release 1.2, which neither ECO changes. In the bank
-the order within each chain follows the clock leaves.
+of the final layouts of release 1.3 (run rec-a), which neither ECO changes. In
+the bank the order within each chain follows the clock leaves.
 
 =============================  ===========================  ===========  =====================
 Chains                         ``scan_in``, ``scan_out``    Clock        Flops in each chain
 =============================  ===========================  ===========  =====================
-``u_bank0`` to ``u_bank7``     bits 2b and 2b+1 of bank b   ``clk``      1,792 and 1,791
+``u_bank0`` to ``u_bank7``     bits 2b and 2b+1 of bank b   ``clk``      1,793 each
 top level                      bits 16, 17 and 18           ``clk``      829 each
 top level, register port       bit 19                       ``reg_clk``  78
 =============================  ===========================  ===========  =====================
 
-That is 31,229 flops in all, the spare flops included, and the longest chain
-takes 1,792 shift cycles, 17.9 us at 100 MHz. Every ASAP7 scan flop inverts,
-so a chain of odd length (1,791 and 829) delivers its pattern inverted. The tester drives
+That is 31,253 flops in all, the spare flops included, and the longest chain
+takes 1,793 shift cycles, 17.9 us at 100 MHz. Every ASAP7 scan flop inverts,
+so a chain of odd length (1,793 and 829) delivers its pattern inverted. The tester drives
 ``scan_in[19]`` and strobes ``scan_out[19]`` against ``reg_clk``, and every
 other scan pin against ``clk``.
 
