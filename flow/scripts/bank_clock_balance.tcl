@@ -69,8 +69,8 @@ puts "Bank clock pins delayed: $delayed"
 # registers take here, BANK_CLOCK_REGISTER_DELAY ps, is the offset that the
 # extracted layout of the run before it showed. Every load that leads away
 # from the banks, on every net between the port and a bank, gets a buffer of
-# the one cell whose estimated delay, scaled by BANK_CLOCK_ESTIMATE_RATIO,
-# comes nearest.
+# the one cell of BANK_CLOCK_REGISTER_BUFFERS (else BANK_CLOCK_BUFFERS) whose
+# estimated delay, scaled by BANK_CLOCK_ESTIMATE_RATIO, comes nearest.
 if { [env_var_exists_and_non_empty BANK_CLOCK_REGISTER_DELAY] } {
   proc top_register_mean { } {
     set arrivals {}
@@ -134,8 +134,12 @@ if { [env_var_exists_and_non_empty BANK_CLOCK_REGISTER_DELAY] } {
   if { $inserted eq {} } {
     utl::error FLW 773 "No clock load leads away from the banks above them."
   }
+  set register_cells $::env(BANK_CLOCK_BUFFERS)
+  if { [env_var_exists_and_non_empty BANK_CLOCK_REGISTER_BUFFERS] } {
+    set register_cells $::env(BANK_CLOCK_REGISTER_BUFFERS)
+  }
   set best ""
-  foreach cell $::env(BANK_CLOCK_BUFFERS) {
+  foreach cell $register_cells {
     foreach instance $inserted {
       $instance swapMaster [[ord::get_db] findMaster $cell]
     }

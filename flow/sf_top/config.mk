@@ -91,11 +91,18 @@ export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 # these cells ahead of it (bank_clock_balance.tcl).
 export BANK_CLOCK_STEP = 10
 export BANK_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
-# The top's registers then take BANK_CLOCK_REGISTER_DELAY ps more, the offset
-# of the banks' registers after the top's that the extracted layout of run
-# g18 showed at SS (17.3 ps); the estimates here run 14.6% over the extracted
-# arrivals (run g10: 475.4 against 414.7 ps at the top's registers).
-export BANK_CLOCK_REGISTER_DELAY = 17
+# The top's registers then take BANK_CLOCK_REGISTER_DELAY ps more, by one of
+# the cells of BANK_CLOCK_REGISTER_BUFFERS; the estimates here run 14.6% over
+# the extracted arrivals (run g10: 475.4 against 414.7 ps at the top's
+# registers). The delay centres the registers that the top's flops talk to
+# across the bank pins, not the banks' registers as a whole: on the extracted
+# layout of run g21, which asked 17 ps (BUFx6f, 18.7 ps by the estimates),
+# the bank registers of those paths stood between 31.4 ps before and 17.5 ps
+# after the top's flops at their ends, 9.2 ps early on the mean of the eight
+# banks' midpoints. 17 - 9.2 ps asks for about 9.5 ps, for which BUFx12f
+# (13.5 ps by the estimates) comes nearest.
+export BANK_CLOCK_REGISTER_DELAY = 9.5
+export BANK_CLOCK_REGISTER_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export BANK_CLOCK_ESTIMATE_RATIO = 1.146
 
 # Flat timing counts the port budgets from the mean clock arrival over the
