@@ -45,7 +45,12 @@ export SOUTH_CENTRE_PIN = clk
 
 # power grid
 export PDN_TCL = $(LAYOUT_SCRIPTS)/top_pdn.tcl
-export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/floorplan_done.tcl
+# Inner VDD straps over the banks (top_pdn_done.tcl): 1.12 um leaves 1.04 um
+# to the pairs' 1.6 um straps on both sides, over the 1 um that the rules ask
+# beside a wide strap, and they stop 1 um short of the die's edges.
+export INNER_STRAP_WIDTH = 1.12
+export INNER_STRAP_INSET = 1.0
+export POST_PDN_TCL = $(LAYOUT_SCRIPTS)/top_pdn_done.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
