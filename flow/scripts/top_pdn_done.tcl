@@ -81,6 +81,30 @@ foreach name {VIA56_8_1_78_78 via6_7_120_704_8_1_78_78 via7_8_120_704_8_1_78_78}
   }
   lappend stack_vias $via
 }
+# Where two vias of the stack meet on a layer with boxes of different shapes,
+# their union bends, which the rules forbid (M6.AUX.3), so a fill box of the
+# union's bounds joins them, as pdngen's own stacks carry.
+set fills {}
+foreach via $stack_vias {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if { [$layer getType] ne "ROUTING" } {
+      continue
+    }
+    dict lappend fills [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set fill_boxes {}
+dict for {name boxes} $fills {
+  set bounds [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+  if { [lsearch -exact $boxes $bounds] < 0 } {
+    lappend fill_boxes [list [$tech findLayer $name] {*}$bounds]
+  }
+}
+
 set pair_via [$block findVia via8_9_1600_1600_14_14_114_114]
 if { $pair_via eq "NULL" } {
   fail "the grid has no via via8_9_1600_1600_14_14_114_114"
@@ -147,6 +171,11 @@ foreach strap [dict get $straps VSS] {
       foreach via $stack_vias {
         odb::dbSBox_create $swire $via $x $middle $shape
       }
+      foreach fill $fill_boxes {
+        lassign $fill layer x_low y_low x_high y_high
+        odb::dbSBox_create $swire $layer [expr { $x + $x_low }] [expr { $middle + $y_low }] \
+          [expr { $x + $x_high }] [expr { $middle + $y_high }] DRCFILL
+      }
       incr stacked
     }
   }
@@ -154,6 +183,7 @@ foreach strap [dict get $straps VSS] {
 if { $drawn == 0 || $stacked == 0 || $fed == 0 } {
   fail "$drawn straps, $stacked stacks, $fed M9 arrays drawn"
 }
-puts "Inner VDD straps over the banks: $drawn, with $stacked stacks to the banks' pins and $fed M9 arrays"
+puts "Inner VDD straps over the banks: $drawn, with $stacked stacks to the banks' pins and $fed M9 arrays;\
+  fill joins the stack's vias on [llength $fill_boxes] layers"
 
 source $::env(LAYOUT_SCRIPTS)/floorplan_done.tcl
