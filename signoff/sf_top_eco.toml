@@ -18,8 +18,11 @@ gds = "$build/sf_top_eco/final.gds"
 [frozen]
 start = "$build/sf_top/final.def"
 keep = ["outline", "ports", "pins", "pin_order", "clock_tree", "base_layers"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the counter freeze is taken by spare gates and revision ties of the base, whose nets alone are routed again"
+# The changed nets are routed on M2 to M6 alone. A changed net of the base
+# may have wiring on V6 and M7, which goes with the rest of its old wiring,
+# so only the supply layers above are named unchanged.
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the counter freeze is taken by spare gates and revision ties of the base, whose nets alone are routed again, on M2 to M6"
 
 [[mode]]
 name = "func"
