@@ -309,9 +309,12 @@ again under load.
        overstated.
      - moderate
      - The M9 straps stay, and the estimate is the measured power at 1 GHz
-       (210.2 mW). More M8 over the banks is the fix. In every form tried it
-       changed the M8 shapes at the block's edge, which its LEF gives as
-       supply pins, so the drop (2.007%) stays open on the pending list.
+       (210.2 mW). More M8 over the banks is the fix. Drawn by the grid
+       generator it changed the M8 shapes at the block's edge, which its LEF
+       gives as supply pins, in every form tried (drop 2.007%). Inner VDD
+       straps over the banks' rows, drawn by script with the pairs' stacks
+       and stopped short of the die's edges, keep the pins and take the drop
+       to 1.31% (run rec-d).
      - the top's ``ir`` check at 1 GHz in sign-off, and the top's LEF
        against release 1.2's (the speed grade record)
    * - G4

@@ -55,8 +55,8 @@ buffers alone. That is ``u_victims.backinv_line[0]`` in the bank, and
 for ``reg_clk`` at the top. The project's constraints count the budgets from
 the mean clock arrival over the registers, so each written delay is the
 budget plus the difference between the mean-nearest register's arrival and
-the reference's at the slow corner (-0.6 ps in the bank and -1.4 ps for
-``clk`` at the top in run rec-a); the
+the reference's at the slow corner (-0.6 ps in the bank and -0.6 ps for
+``clk`` at the top in run rec-d); the
 pin lists give the same numbers. The files source nothing and define no
 procedures. Each Liberty model is written in a
 session of its own corner, from the functional constraints without their
@@ -138,7 +138,7 @@ delays of each mode, minimum to maximum, against the clock given. The clock
 pins have none, nor have the top's reset pins, which are bounded as given under
 `Clocks and resets`_. The bank's ``rst_n`` comes from a top register and has a
 budget like the bank's other inputs. The budgets are those of the 1 GHz
-grade, and the committed pin lists are those of run rec-a.
+grade, and the committed pin lists are those of run rec-d.
 
 .. Rows written by tclsh scripts/pin_table.tcl views/sf_top/sf_top_pins.csv
 
@@ -302,15 +302,16 @@ insertion delay is what the top balances to. The top's tree brings ``clk`` to
 the eight bank pins that much earlier than to its own flops, so that a bank's
 registers and the top's flops see the same edge together. After the tree is
 built, a bank whose pin comes early against the others gets a buffer ahead
-of it, and the top's register branches one buffer more, so that the banks'
-registers meet the top's (the speed grade record). The bank's SRAM clock
+of it, and the top's register branches one buffer more, so that the bank
+registers at the ends of paths across the bank pins meet the top's flops
+(the speed grade record). The bank's SRAM clock
 pins hang on buffers of their own, one level above the leaf buffers of the
 registers, so they see the edge a little before the registers, and the
 bank's timing views give the top the registers' insertion delay. ``reg_clk``
 reaches only the top's register port.
 
 The figures below are from ``make clock-figures`` on the layouts of run
-rec-a, with extracted
+rec-d, with extracted
 wires and propagated clocks. Each is a sink's arrival from the block's clock
 pin, in ps, midway between the early and late arrival, given as the minimum,
 mean and maximum over the sinks. The spare flops are sinks like any register.
@@ -318,22 +319,22 @@ mean and maximum over the sinks. The spare flops are sinks like any register.
 =================================  ======  =====================  =====================
 Sinks                              Count   SS                     FF
 =================================  ======  =====================  =====================
-``clk``, top registers             2,487   437.1, 446.9, 451.7    262.5, 266.5, 271.2
-``clk``, bank registers, flat      28,688  414.0, 442.2, 465.7    254.1, 268.2, 278.2
-``clk``, SRAMs, flat               32      413.0, 433.4, 456.5    259.3, 270.3, 281.8
-``clk``, bank clock pins           8       220.6, 231.5, 244.0    136.5, 142.1, 146.2
+``clk``, top registers             2,487   433.7, 443.4, 448.0    263.2, 266.4, 271.6
+``clk``, bank registers, flat      28,688  417.6, 445.5, 468.7    256.5, 270.3, 280.1
+``clk``, SRAMs, flat               32      416.6, 436.6, 459.5    261.7, 272.5, 283.6
+``clk``, bank clock pins           8       224.2, 234.7, 247.0    138.9, 144.2, 148.0
 ``clk``, bank alone, registers     3,586   203.3, 220.5, 231.5    121.7, 130.4, 136.6
 ``clk``, bank alone, SRAMs         4       202.3, 211.7, 222.3    126.9, 132.6, 140.2
-``reg_clk``, top registers         78      271.3, 272.5, 273.4    171.1, 171.9, 173.1
+``reg_clk``, top registers         78      273.6, 274.9, 275.8    172.5, 173.3, 175.0
 =================================  ======  =====================  =====================
 
 The bank alone has 28.2 ps of skew over its registers at SS and 14.9 ps at
 FF (21.7 and 11.8 in release 1.2). The port budgets allow 30 ps between the
 top's flop and the bank's register on a path across a bank pin, tighter than
 sign-off's own limit (the budgets document, section Bank ports). Over the
-37,262 such paths of run rec-a that skew is at most 31.4 ps at SS, on 8
-paths at banks 3 and 7, and 11.7 ps at FF; ``make clock-figures`` fails beyond
-30 ps, and this miss is an open item (16.8 and 18.5 ps in release 1.2). On the freeze layouts before release 1.0, where the SRAMs were
+37,198 such paths of run rec-d that skew is at most 25.4 ps at SS and
+12.6 ps at FF; ``make clock-figures`` fails beyond 30 ps (16.8 and 18.5 ps in
+release 1.2). On the freeze layouts before release 1.0, where the SRAMs were
 clocked 45 ps after the bank's registers, it was 47.2 ps at SS (run clock-a).
 
 Power hookup
@@ -346,20 +347,23 @@ to the cells, and the chip's own drop above them is not part of it. The drops
 of the two levels add, so the target is split between them as below. The 32
 SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 210.2 mW
 for the whole block at the typical corner at 1 GHz, SRAMs included (run
-rec-a; 198.5 mW at 900 MHz in release 1.2).
+rec-d; 198.5 mW at 900 MHz in release 1.2).
 
 ===========  ========  ===========================  ==============================================
-Level        Share     Static drop, run rec-a       Fed at
+Level        Share     Static drop, run rec-d       Fed at
 ===========  ========  ===========================  ==============================================
-``sf_top``   2%        2.007%, over its share       every M9 strap, the block's supply pins
+``sf_top``   2%        1.31%                        every M9 strap, the block's supply pins
 ``sf_bank``  1%        0.35%                        the 465 points where the top's M8 straps cross
                                                     the bank's M5 straps (248 ``VDD``, 217 ``VSS``)
-sum          3%        2.36%
+sum          3%        1.66%
 ===========  ========  ===========================  ==============================================
 
 The top's M8 straps cross every bank at 9.6 um pitch for each net, ``VDD`` and
 ``VSS`` 4.8 um apart, and reach the bank's M5 straps (0.12 um at 2.976 um
-pitch) through via stacks of up to eight rows of cuts. The bank's own sign-off
+pitch) through via stacks of up to eight rows of cuts. Over the banks' rows
+the top adds an inner ``VDD`` strap of 1.12 um in the gap above each ``VSS``
+strap, with the same stacks to every bank ``VDD`` strap, so the top feeds
+``VDD`` at more points than the bank's run assumes. The bank's own sign-off
 run is fed only at those crossings, not along whole straps, so the drop along
 its M5 straps counts in its 1%. The points are written by the bank's floorplan
 step into ``build/sf_bank/power_sources.toml``, which the bank's sign-off
@@ -375,7 +379,7 @@ Gates have open outputs and tied inputs; the flop is a sink of the clock
 tree and a link of a scan chain with its D tied low. Cells are named
 ``spare_<group>_<function>`` (``spare_<group>_tie``, ``spare_<group>_flop``),
 so a script finds them by name. The counts below are release 1.3's (run
-rec-a).
+rec-d).
 
 =========  =======  ============  ===================================================
 Level      Groups   Spare cells   Where
@@ -407,7 +411,7 @@ on ``scan_in`` and ``scan_out``. ``scan_en`` selects shift and is timed at
 100 MHz. ``test_mode`` must be high throughout test. It drives the internal
 resets straight from the reset pins and holds every clock gate open, so the
 tester controls every flop. The lengths below were counted in the chain lists
-of the final layouts of release 1.3 (run rec-a), which neither ECO changes. In
+of the final layouts of release 1.3 (run rec-d), which neither ECO changes. In
 the bank the order within each chain follows the clock leaves.
 
 =============================  ===========================  ===========  =====================

@@ -209,6 +209,15 @@ moved 0, nets rerouted 51), equiv 6 of 6, rtl 6 of 6, DRC 0 violations
 in the 177 windows that the deck ran, mutants 30 of 30 and 20 of 20, and its
 record check equal to ``runs/signoff.csv``.
 
+At 1 GHz (release 1.3) the base's router took ``reset_ok``, which the new
+gates read, partly onto M7, and the ECO, which routes its changed nets on M2
+to M6, took that M7 wire and its M6 to M7 via away with the rest of the net's
+old wiring. The frozen check of run rec-d failed on V6 and M7, one change
+each, and the configuration now names V7, M8, V8 and M9 as unchanged layers;
+the base layers, outline, pins, pin order and clock tree stay frozen. The
+ECO's mask set thus grows by V6 and M7 in this release. Keeping the ECO's
+nets off M7 in the base would take them back out; that is not built.
+
 The frozen check's figure of 2 removed cells stands beside 0 changes in base
 layers. The base's and the ECO's final DEFs of run rel-f hold the same
 783,123 components at the same places and orientations, and their netlists

@@ -887,11 +887,12 @@ Records
        border nets that repair had changed, and the synthesis margin of the
        new gates
    * - ``speed_grade.rst``
-     - wl-a, g1 to g20, g1b, cb1 to cb3, bs1, bs3, ts2, ts3, tb1 to tb3,
-       rec-a, rec-b
+     - wl-a, g1 to g26, g1b, cb1 to cb3, bs1, bs3, ts2, ts3, tb1 to tb3,
+       rec-a to rec-d, base-g, rel-g
      - the 1 GHz grade: the work list from release 1.2's layouts, what was
-       done for each class of path, the recorded sign-off run of the
-       result, and what is still open
+       done for each class of path, the top's inner VDD straps and the
+       centred register delay, the recorded and release sign-off runs of
+       release 1.3, and what failed or went unchecked
 
 The pictures ``sf_bank_placed.png``, ``sf_top_placed.png``,
 ``sf_bank_routed.png``, ``sf_top_routed.png``, ``sf_bank_spares.png`` and
