@@ -1,4 +1,20 @@
 name,figure,value
+sf_bank,bench_local_throughput_permille,1000
+sf_bank,bench_lookup_latency_cycles,7
+sf_bank,bench_snoop_latency_cycles,7
+sf_bank,bench_snoop_throughput_permille,1000
+sf_bank,cell_area_um2,2442.3
+sf_bank,core_area_um2,6833.94
+sf_bank,die_area_um2,6974.55
+sf_bank,excepted_endpoints,0
+sf_bank,exceptions,3
+sf_bank,hold_slack_ns,0.013139
+sf_bank,period_ns,1
+sf_bank,power_mw,25.4883
+sf_bank,setup_slack_ns,0.085582
+sf_bank,synth_cells,11940
+sf_bank,timed_endpoints,18524
+sf_bank,wire_length_um,89990.3
 sf_bank_eco,bench_local_throughput_permille,1000
 sf_bank_eco,bench_lookup_latency_cycles,7
 sf_bank_eco,bench_snoop_latency_cycles,7
@@ -15,6 +31,24 @@ sf_bank_eco,setup_slack_ns,0.0934
 sf_bank_eco,synth_cells,12069
 sf_bank_eco,timed_endpoints,18524
 sf_bank_eco,wire_length_um,90217.7
+sf_top,bench_local_throughput_permille,1000
+sf_top,bench_lookup_latency_cycles,7
+sf_top,bench_snoop_latency_cycles,7
+sf_top,bench_snoop_throughput_permille,1000
+sf_top,cell_area_um2,2582.16
+sf_top,core_area_um2,83559.2
+sf_top,die_area_um2,84508.6
+sf_top,excepted_endpoints,7318
+sf_top,exceptions,22
+sf_top,hold_slack_ns,0.012557
+sf_top,max_delays_ns,15
+sf_top,multicycles,19
+sf_top,period_ns,1
+sf_top,power_mw,210.209
+sf_top,setup_slack_ns,0.058321
+sf_top,synth_cells,10969
+sf_top,timed_endpoints,14523
+sf_top,wire_length_um,241444
 sf_top_eco,bench_local_throughput_permille,1000
 sf_top_eco,bench_lookup_latency_cycles,7
 sf_top_eco,bench_snoop_latency_cycles,7
