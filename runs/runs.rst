@@ -896,8 +896,8 @@ Records
 
 The pictures ``sf_bank_placed.png``, ``sf_top_placed.png``,
 ``sf_bank_routed.png``, ``sf_top_routed.png``, ``sf_bank_spares.png`` and
-``sf_top_spares.png`` show the 1 GHz layouts of run g20, which run rec-a
-builds again: the bank's base placed, the ECO bank and the metal ECO top
+``sf_top_spares.png`` show the 1 GHz layouts of run rec-d, whose
+layouts run rel-g built again from the same inputs (release 1.3): the bank's base placed, the ECO bank and the metal ECO top
 routed, and the spare cells marked. In the bank the four SRAMs stand in one
 row along the south edge, upside down, the west one alone, the middle two
 back to back and the east one alone. The logic fills the band above them up
