@@ -59,6 +59,19 @@ lef-release-check: $(BUILD)/handoff/manifest.txt
 	$(foreach level,sf_bank sf_top,git show $(LEF_RELEASE):views/$(level)/$(level).lef > $(BUILD)/lef_release/$(level).lef && \
 	  tclsh scripts/compare_lef.tcl $(BUILD)/lef_release/$(level).lef $(BUILD)/handoff/$(level)/$(level).lef &&) true
 
+# the product's hand-off files against release 1.3's table of sizes and
+# SHA-256 sums, read from the README of its records commit, and the manifest
+# in tests/cases with one moved sum refused
+SUMS_RELEASE := 3421b27
+.PHONY: sums-release-check
+sums-release-check: $(BUILD)/handoff/manifest.txt scripts/compare_sums.py
+	mkdir -p $(BUILD)/sums
+	git show $(SUMS_RELEASE):README.rst > $(BUILD)/sums/release_readme.rst
+	$(PYTHON_EXE) scripts/compare_sums.py $(BUILD)/sums/release_readme.rst $(BUILD)/handoff/manifest.txt | tee $(BUILD)/sums/compared.txt
+	status=0; $(PYTHON_EXE) scripts/compare_sums.py $(BUILD)/sums/release_readme.rst tests/cases/manifest_moved_sum.txt \
+	  > $(BUILD)/sums/moved.txt || status=$$?; \
+	  test $$status -eq 1 && grep -q "^moved sf_bank/sf_bank.gds" $(BUILD)/sums/moved.txt || { cat $(BUILD)/sums/moved.txt; echo "the moved sum was not refused"; exit 1; }
+
 # spare cells of both final layouts: their share of the placed cells, their
 # groups and their distance to the logic, and the check refusing the layout in
 # tests/cases whose eastern cells have no group near them, and whose spare
