@@ -234,14 +234,26 @@ neighbour's input, abutted in their group; the spare cells now stand with two
 free sites beside each (run spare-e), and the router called again on its own
 wires did not clear them before that.
 
-Not checked
------------
+Database and GDS
+----------------
 
 The spliced database is written from DEF, so it lacks the base's stored flow
-properties and global connection rules, and the flow's final report warns
-that global connections are not set up (ODB-0378); the supplies are in the
-DEF's special nets. The wire comparison and the frozen check judge the
-final DEF, not the database.
+properties. Up to release 1.2 it lacked the global connection rules as well,
+and the flow's final report warned that global connections were not set up
+(ODB-0378). From release 1.3 ``scripts/eco_write_db.tcl`` adds the
+floorplan's supply connection rules (``VDD`` and ``VSS`` by pin name) before
+it saves the database (8bb7bde), and ODB-0378 is absent from the logs of
+the release run rel-g. The supplies are in the DEF's special nets either
+way, and the wire comparison and the frozen check judge the final DEF, not
+the database.
+
+A GDS used to carry the dates of its writing, so its SHA-256 differed from
+build to build even for the same layout. From release 1.3 the final GDS of
+both levels and the metal ECO's GDS pass through
+``scripts/gds_fixed_date.py``, which sets every date record to one fixed
+date (c0bb309). A file's sum then follows its content alone. The README's
+release 1.3 file table gives the GDS sums of run rel-g, and the bank's files
+built again in run base-g, beside it, have the same sums.
 
 Weaknesses
 ----------
@@ -250,9 +262,8 @@ Weaknesses
   broadcast-force state as one AO33, the address decode as an OR); a base
   whose synthesis maps that logic otherwise stops the script with an error,
   and the script must then be adapted to it.
-- The ECO database lacks the flow's stored properties (above), so a later
-  flow step on it would need them set again.
+- The ECO database lacks the flow's stored properties (section Database
+  and GDS), so a later flow step on it would need them set again.
 - Carried over from release 1.1: the bank ECO's synthesis keeps a 350 ps
-  SRAM-loop margin; the Liberty views leave out -through/-to exceptions; a
-  GDS's SHA-256 differs from build to build; sign-off's frozen check does not
-  count removed fillers.
+  SRAM-loop margin; the Liberty views leave out -through/-to exceptions;
+  sign-off's frozen check does not count removed fillers.
