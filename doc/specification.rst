@@ -602,3 +602,368 @@ runs that made them; every run is in ``runs/``.
 
 Release 1.3 is the 1 GHz grade, whose figures are not measured yet. The
 measured figures in this document come from runs at 900 MHz, each named.
+
+The 512-set derivative
+----------------------
+
+The processor's part with a 4 MB L2 in each cluster needs a filter that
+tracks twice as many regions. The 512-set derivative is that filter. Each
+bank holds four ways of 512 sets, so the eight banks track 16,384 regions,
+where the product (the 256-set design of releases 1.0 to 1.3) tracks 8,192.
+Everything else is kept: the function, the top's ports and pin order, the
+1 GHz grade and its budgets, both latencies of seven cycles at the farthest
+bank, the throughput, the zero-count victim rule, the counter freeze and the
+spare cells. The product stays as released, and release 1.4 will hold both.
+What the sections above say holds for the derivative unless this section
+says otherwise.
+
+The derivative has not been synthesized or laid out yet. Its sizes below
+are estimates, and its measured figures will be recorded with its runs.
+
+Levels and names
+~~~~~~~~~~~~~~~~
+
+==========================  ===================================  ===================================
+Item                        Product                              Derivative
+==========================  ===================================  ===================================
+top level                   ``sf_top``                           ``sf_top_512``
+bank partition              ``sf_bank``, ``u_bank0`` to          ``sf_bank_512``, ``u_bank0`` to
+                            ``u_bank7``                          ``u_bank7``
+sign-off configurations     ``sf_bank``, ``sf_bank_eco``,        ``sf_bank_512``, ``sf_top_512``
+                            ``sf_top``, ``sf_top_eco``
+own RTL files               ``sf_bank.sv``,                      ``sf_bank_512.sv``,
+                            ``sf_bank_issue.sv``, ``sf_top.sv``  ``sf_bank_512_issue.sv``,
+                                                                 ``sf_top_512.sv``
+SRAMs                       four ``fakeram7_256x34`` a bank,     eight a bank, 64 in all
+                            32 in all
+sets a bank                 256                                  512
+pseudo-LRU flops a bank     256 x 3                              512 x 3, 256 sets in each half
+ID register                 0x5346_0002                          0x5347_0002
+==========================  ===================================  ===================================
+
+The derivative has no ECO configurations. Its RTL has the zero-count rule
+and the counter freeze in from the start, so there is no base to patch. It
+still carries spare cells and the revision field for a later metal change.
+Every other module is the product's own and is shared. A shared module that
+needs the set count takes it as a parameter whose default gives the
+product's elaboration, module names and netlist, because the product's bases
+are built by reversing the ECO patches on its RTL and its hand-off files
+must keep release 1.3's sums (Centaury-SF design review, row D1). The
+register block is one such module (``DESIGN_ID``, default 0x5346, and
+``SETS``, default the package's 256). The testbench gets the set count as the
+define ``SF_SETS``, keeps the product's cases as they are and adds the
+derivative's beside them.
+
+The bank ``sf_bank_512`` contains the following instances.
+
+====================================================  =====================  ==========================================
+Instance                                              Module                 Job
+====================================================  =====================  ==========================================
+``u_issue``                                           ``sf_bank_512_issue``  issue, hazard control, write slots of both
+                                                                             halves, init sweep
+``u_lower_update``, ``u_upper_update``                ``sf_bank_update``     each half's tag compare, count and state
+                                                                             update, victim selection, update
+                                                                             register and output registers
+``u_lower_plru``, ``u_upper_plru``                    ``sf_plru_array``      each half's pseudo-LRU bits, 256 sets
+``u_lower_way0`` to ``u_lower_way3``,                 ``sf_sram``            the SRAMs, macro ``u_macro`` inside
+``u_upper_way0`` to ``u_upper_way3``
+``u_snoop_queue``, ``u_local_queue``, ``u_victims``,  as in ``sf_bank``      shared by both halves
+``u_snoop_credit``, ``u_local_credit``
+====================================================  =====================  ==========================================
+
+Address and SRAM word
+~~~~~~~~~~~~~~~~~~~~~
+
+The set takes one more address bit and the tag one less.
+
+==========  ==============================  ==============================
+Bits        Product                         Derivative
+==========  ==============================  ==============================
+8 to 6      line in region                  line in region
+11 to 9     bank                            bank
+set         19 to 12 (8 bits)               20 to 12 (9 bits)
+tag         45 to 20 (26 bits)              45 to 21 (25 bits)
+==========  ==============================  ==============================
+
+Address bit 20, the top bit of the set, picks the half of the bank. With it
+at 0 the set is one of 0 to 255 and lives in the lower half, with it at 1 one
+of 256 to 511 in the upper half. Within a half the SRAM address is set bits 7
+to 0. Sets 3 and 259 therefore share SRAM address 3, in different SRAMs.
+
+Each bank holds eight SRAMs, two to a way. ``u_lower_way0`` to
+``u_lower_way3`` hold ways 0 to 3 of sets 0 to 255, and ``u_upper_way0`` to
+``u_upper_way3`` ways 0 to 3 of sets 256 to 511. The word keeps the
+product's 34 bits and field positions.
+
+=======  ==========  ===============================================
+Bits     Field       Contents
+=======  ==========  ===============================================
+33       freed bit   written 0, covered by parity
+32:8     tag         region tag, address bits 45 to 21
+7:5      state       region state, coded as in the interface
+4:1      count       lines held or being fetched, 0 to 8
+0        parity      even parity over bits 33 to 1
+=======  ==========  ===============================================
+
+The tag bit that the set took is kept in the word and written 0. It stays
+under parity, so a flip of it is found like any other single-bit error, and
+the way is then treated as having bad parity.
+
+Two halves
+~~~~~~~~~~
+
+Each half is the product's loop, unchanged. It has its own update unit
+(tag compare, parity check, count and state update, victim selection, update
+register and output registers) and its own pseudo-LRU array of 256 sets, and
+it reads only its own four SRAMs. The loop budget of section Bank pipeline
+holds for each half as it stands, with the zero-count detect already in it.
+
+Issue still sends one read a cycle, to the half that the request's set
+names. The two halves then write independently. For each half ``h``:
+
+* ``update_pending[h]`` is set while the half's update register holds a word
+  not yet written to its SRAMs.
+* ``write_first[h]`` is ``update_pending[h]`` and the request in the read
+  stage is of half ``h`` and may load the update register (the product's
+  ``access_may_update``).
+* A read of half ``h`` is held back while ``write_first[h]`` is set. The
+  choice between the snoop and the local request alternates as in the
+  product, and if the chosen request's half is held back nothing issues in
+  that cycle, as the product issues nothing when it writes first.
+* ``update_write[h]``, the half's write, is ``update_pending[h]`` outside
+  the sweep, with either ``write_first[h]`` set or no read of half ``h``
+  issuing in this cycle.
+
+So a half writes its word in the first cycle after its update register loads
+in which its SRAMs are not read, and a read of the other half may issue in
+the same cycle. Each half's update register is then the only word of that
+half not yet in its SRAMs. The SRAMs of a half take the sweep's set during the
+init sweep, the half's update set when it writes, and otherwise the issuing
+request's set bits 7 to 0.
+
+Forwarding stays within the half, because the next access to a set reads
+the same half. ``access_match_update[h]`` compares the issuing request's
+set, all nine bits, with half ``h``'s update register, and
+``access_match_access`` compares it with the request in the read stage, also
+on nine bits. The update unit of half ``h`` sees ``access_valid`` only for an
+access of half ``h``. All nine bits are needed because a set of the other
+half can share the low eight.
+
+For example, take a lookup A to set 3, a snoop B to set 259 issued in the
+next cycle, and a second lookup C to set 3. A and C are in the lower half and
+B is in the upper half.
+
+=====  =================================  =========================================  =======================================
+Cycle  Read issued                        Lower half                                 Upper half
+=====  =================================  =========================================  =======================================
+1      A, set 3                           idle                                       idle
+2      B, set 259                         A compared, A's word loads the update      idle
+                                          register at the end of the cycle
+3      C, set 3, since the request in     A's word waits, because the lower SRAMs    B compared. At B's issue its set
+       the read stage (B) is of the       are read. C matches the lower update       equalled A's in the low eight bits
+       upper half                         register on all nine bits                  only, so nothing was forwarded. B's
+                                                                                     word loads the upper update register
+4      none of the lower half, since C    A's word is written to set 3. C is         B's word is written, unless an upper
+       is in the lower read stage and     compared with A's word from the update     read issues in this cycle
+       may update                         register, and C's word loads the register
+5      any request                        C's word is written in the first cycle     idle
+                                          with no lower read
+=====  =================================  =========================================  =======================================
+
+The pseudo-LRU arrays of both halves are read at issue, at set bits 7 to 0,
+and the issuing half's bits are taken. The write registered at the last edge
+is forwarded as in the product. Only one local operation is in flight at a
+time, so at most one half has a pseudo-LRU write in flight.
+
+The two-half pipeline model (``make model``) holds one set in each half, an
+update register in each, the write slots and the output select, and it runs
+before the derivative's RTL is written. Each counterexample that it finds
+becomes a bench case.
+
+Shared units and the region number
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input registers, both queues, the credits, issue and hazard control, the
+victim buffer, the pseudo-LRU read at issue and the port registers are
+shared by the two halves. They keep the product's modules because the region
+number travels inside the bank in the product's fields. The region number is
+address bits 45 to 12, 34 bits. The 26-bit tag field carries bits 45 to 20
+and the 8-bit set field bits 19 to 12, so the half is bit 0 of the tag
+field. At its ports the bank takes a 25-bit tag and a 9-bit set, and it
+forms the tag field as the port's tag followed by set bit 8, and the set
+field from set bits 7 to 0. The queues, the stale fill and evict compare,
+the victim buffer and the back-invalidate line therefore need no change.
+``backinv_out_line`` is still address bits 45 to 9.
+
+Each half's update unit is given the tag as a 26-bit value with a leading
+0 and address bits 45 to 21 below it, which is how the freed bit is written
+0. The victim tag that it returns, in the same form, is turned back into the
+tag field, with the half as bit 0, for the victim buffer.
+
+The top is the product's top with the derivative's bank. Its router still
+sends a 26-bit tag and an 8-bit set to each bank, and the top wires tag bits
+25 to 1 to the bank's tag port and tag bit 0 with the 8-bit set to the bank's
+9-bit set port. Only the bank's set and tag widths and the bank's module
+change at the top.
+
+Output select
+~~~~~~~~~~~~~
+
+Each half's update unit keeps its own output registers for the response,
+the decision and the error. The bank's outputs are an AND-OR of the two. Each
+valid is the OR of the halves' valids, and each field comes from the half
+whose valid is set. Only one half answers in a cycle, because only one read
+issues in a cycle. ``error_set`` is the upper half's error valid followed by
+the answering half's 8-bit set.
+
+We select after the output registers so that the product's update unit is
+used as it is. Its module, its names and the product's netlist do not move.
+The cost is one AND-OR gate after the output flops. The bank's outputs are
+still launched by flops with no path from a bank input and no added cycle,
+and the gate sits in the bank's share of each output path (the budgets
+document, section The 512-set derivative). Note that these outputs are no
+longer bare flop outputs, as the product's are.
+
+Results used inside the bank (``local_complete``, ``local_cancel``,
+``local_wait``, ``decision_sent`` and the victim's capture, create, tag and
+clean) are selected by the read stage's half bit, which is a flop.
+
+Init sweep and ID
+~~~~~~~~~~~~~~~~~
+
+The init sweep still takes 256 cycles. It steps its set from 0 to 255,
+writes the zero word into all eight SRAMs at once and clears both halves'
+pseudo-LRU bits. The bank grants its credits at the end, as in the product,
+so the readies rise after the same delay.
+
+The ID register reads 0x5347_0002. The design field (0x5347) tells the
+derivative from the product, and the revision is 0x0002, the product's,
+because both changes are in. The revision bits come from the same tie cells,
+so a later metal change can move them. The ERROR register's set field grows
+to nine bits, as the interface specification gives it.
+
+Floorplan
+~~~~~~~~~
+
+In the bank the eight SRAMs stand in one row against the south edge. The
+lower half's four stand in the west as two mirrored pairs, each pair's pin
+edges facing a logic column between its two SRAMs, and the upper half's four
+stand in the east in the same way. Each half's loop spans its own two columns,
+about 30 um apart as in the product, so no loop crosses the bank. The shared
+units fill the band above the row, under the pins. Every pin is on the north
+edge, and the bank routes M1 to M5 with its M5 straps as its supply pins.
+
+====================================================  ==========================  ==================
+Item                                                  Sum                         Estimate
+====================================================  ==========================  ==================
+bank standard cells, about 18,000                                                 3,600 um2
+eight SRAMs, 8.93 x 42 um each                                                    3,000 um2
+bank width, 14 um sides, eight SRAMs, four columns    14 + 8 x 8.93 + 4 x 12      about 148 um
+                                                      + 14
+bank height, SRAM row and logic band                  42 + 42                     84 um
+bank outline                                          148 x 84                    12,432 um2
+====================================================  ==========================  ==================
+
+The cells are the product's bank with a second loop and a pseudo-LRU array
+twice as large. At the 54% starting utilization, counting the SRAMs as
+placed area as in the product, they need (3,600 + 3,000) / 0.54, about
+12,200 um2, which 148 x 84 um covers. The SRAM row sets the width, as in the
+product. We keep the height at 84 um because 84 um of bank and a 12 um
+channel make 96 um, ten of the top's 9.6 um M8 feed pitches, so the top's M8
+straps cross both bank rows at the same offsets. The north edge then carries
+173 signal pins at about 0.86 um spacing. The bank's outline is computed from
+the first synthesis at 54% and then fixed as given values, as the product's
+are from release 1.3. The die-area goal of 13,000 um2 leaves about 4% over
+the estimate.
+
+The top places its eight banks in two rows of four, all with their pins to
+the north, with 12 um channels between them. The strip along the north edge
+holds the top's logic under its pins as in the product, the snoop and
+response logic at the west, the router and decision merge in the middle, and
+the back-invalidate merge and registers at the east. Every interface sits on
+the north edge in the L2 controller's order. The top routes M1 to M7 and
+carries power on M8 and M9.
+
+=============  ==========================================  =======
+Direction      Sum                                         um
+=============  ==========================================  =======
+width          6 + 4 x 148 + 3 x 12 + 6                    640
+height         6 + 84 + 12 + 84 + 6 + 33 (strip)           225
+=============  ==========================================  =======
+
+That is about 144,000 um2, and the die-area goal of 150,000 um2 leaves about
+4%. The outline is about 2.8:1. We do not stretch the derivative's top to
+the product's 2:1 by growing its strip. At 640 um of width that would take
+the die to about 205,000 um2, past its goal, for a strip with no more logic
+in it, and the north edge is the long one in either case.
+
+The longest top-to-bank wire, from the snoop stage at the west end to the
+far bank at the east, grows from about 550 um to about 650 um. It runs on M6
+and M7 over the banks with repeaters in the strip and the channels. The
+stages across it (edges 1 to 2 and 4 to 5 of the latency table) must still
+close in one cycle each. If either misses at placement, the fallback of
+section Latency and throughput still holds. The router's bank select moves
+into the input stage and the freed stage becomes a repeater register in the
+channel. The budgets document
+gives the wire's estimate.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The outer banks' clock pins stand about 90 um farther from the middle
+channel than the product's, and each bank's own tree spans 148 um. The
+insertion delay grows by about 15 to 18%, and the product's skew from a top
+flop to a bank register, 25.4 ps at SS (run rec-d) of the 30 ps budget,
+would reach about 30 ps. The derivative's top clock is therefore laid out
+as a distribution rather than left to the tree builder alone. ``clk`` enters
+at the centre of the south edge and runs as a trunk up the middle channel.
+Matched branches run along the row channel to the four clock pins of the
+lower row and along the strip to the four of the upper row. After the tree
+is built, the product's balance is applied. The bank pins are balanced
+against each other, and the top's register branches against the banks, so
+that the bank registers at the ends of paths across the bank pins sit centred
+on the top's flops. The budget is 30 ps from a top flop to a bank register at SS and FF,
+and the clock figures check it (Centaury-SF design review, row D2).
+
+Power grid
+~~~~~~~~~~
+
+Each bank draws about 51 mW, about twice the product's 25.5 mW (run rec-d),
+because it has eight SRAMs counted at 3 mW and their clock pins. The top
+draws about 414 mW against the product's 210.2 mW. The product's top grid
+gave 1.31% of drop at 210.2 mW (run rec-d), so the same grid would give
+about 2.6% at the derivative's current. The derivative's top grid is
+designed for its own current, with the M8 straps over the banks, the M9
+supply straps and the via stacks to the banks' M5, to stay within 2% at the
+top and 1% in the bank. The bank's own IR run is fed at the stack points, as
+in the product.
+
+Size
+~~~~
+
+The queue depth stays 24. Sign-off holds a level's synthesized cells to 1.5
+times its ``cells`` setting, which is twice the level's synthesized estimate.
+
+=========================  ================  ===========  ===============
+Level                      Synthesized       ``cells``    Die-area goal
+                           estimate
+=========================  ================  ===========  ===============
+``sf_bank_512``            about 18,000      36,000       13,000 um2
+``sf_top_512``             as the product's  30,000       150,000 um2
+=========================  ================  ===========  ===============
+
+The top keeps the product's 30,000, since its units are the same
+(Centaury-SF design review, row D4).
+
+Checks
+~~~~~~
+
+The derivative's release is one clean sign-off run that passes the
+product's release configurations and both derivative levels. The project's
+own checks run on the derivative as on the product: flat timing at SS and
+FF in both modes, the clock figures, scan shift through every chain, the
+four-state run, and the outline, target and spare checks. The product's RTL
+is proved equal to release 1.3's, and its hand-off sums are compared with
+release 1.3's table. Where a sum moves, the record gives the file and the
+reason, the patches are made again so that the bases still build, and the
+product's four configurations are signed off again.
