@@ -591,7 +591,7 @@ every bank.
 
 With addresses spread over the banks and every receiver ready, the filter
 accepts a snoop and a local operation on every cycle. Each bank queues up to
-16 snoops and 16 local operations.
+24 snoops and 24 local operations.
 
 Registers
 ---------
