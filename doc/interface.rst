@@ -803,3 +803,123 @@ open. With ``scan_en`` high the flops shift from ``scan_in`` to ``scan_out``.
 The counter freeze works on the counters' clock gates, so it has no effect
 while ``test_mode`` is high. A counter then takes its events whatever
 ``CONTROL`` bit 2 holds.
+
+The 512-set derivative
+----------------------
+
+The 512-set derivative (``sf_top_512``) is the filter for the processor's
+part with a 4 MB L2 in each cluster. It tracks twice as many regions as the
+product (``sf_top``), in 512 sets a bank. Its ports have the product's names,
+widths, directions, clocks and order, and its handshakes, region states,
+tables, rules, registers and resets are those stated above, with the
+differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Product
+     - Derivative
+   * - sets a bank, regions in all
+     - 256, 8,192
+     - 512, 16,384
+   * - set
+     - address bits 19 to 12
+     - address bits 20 to 12
+   * - region tag
+     - address bits 45 to 20, 26 bits
+     - address bits 45 to 21, 25 bits
+   * - ID register
+     - 0x5346_0002
+     - 0x5347_0002
+   * - ERROR register
+     - bit 31 valid, bits 12 to 10 bank, 9 to 2 set, 1 to 0 way
+     - bit 31 valid, bits 13 to 11 bank, 10 to 2 set, 1 to 0 way
+   * - init sweep after the core reset
+     - 256 cycles
+     - 256 cycles
+   * - latency, snoop and lookup, any bank
+     - 7
+     - 7
+   * - throughput
+     - a snoop and a local operation every cycle
+     - a snoop and a local operation every cycle
+
+Address split of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - 5 to 0
+     - byte in line, ignored
+   * - 8 to 6
+     - line in region
+   * - 11 to 9
+     - bank
+   * - 20 to 12
+     - set, 0 to 511
+   * - 45 to 21
+     - region tag
+
+Each bank holds four ways of 512 sets, and a region lives in the bank and set
+that its address names, in at most one way. Address bit 20 belongs to the
+product's tag but is a set bit here, so two addresses that differ only in
+bit 20 name regions in two sets of one bank. ``backinv_addr`` is still
+address bits 45 to 6.
+
+Every rule above that names a set means one of the 512. The victim selection
+rules apply to the four ways of that set, and each of the 512 sets has its
+own three pseudo-LRU bits, all 0 after reset.
+
+Registers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only two registers differ from the product's. Every other register, and the
+register handshake and its timing, are as stated in section `Registers`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x5347_0002, the design (0x5347) in bits 31 to 16 and its revision in
+       bits 15 to 0
+   * - 0x0C
+     - ERROR
+     - RW1C
+     - bit 31 valid, bits 13 to 11 bank, bits 10 to 2 set, bits 1 to 0 way,
+       bits 30 to 14 read 0; writing 1 to bit 31 clears the log
+
+For example, a parity error found in way 2 of set 259 of bank 5 is logged as
+0x8000_2C0E, and one in way 2 of set 3 of the same bank as 0x8000_280E.
+
+Ordering in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ordering rule of the product holds as written, per set. Inside a bank
+the sets are kept in two halves, sets 0 to 255 and sets 256 to 511, each with
+its own SRAMs and update register. The halves are the bank's internal
+arrangement and cannot be seen at the ports, so no rule changes with them.
+Two sets whose numbers differ only in bit 8, such as 3 and 259, are two sets
+like any other, and requests to them meet no rule about one set.
+
+For example, a fill to set 3, a snoop to set 259 and a lookup to set 3 of one
+bank, accepted at three edges in a row, are processed in that bank as the
+product would process them. The lookup sees the fill's count and state, and
+the snoop's response depends on its own region alone.
+
+Resets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the core reset each bank writes every set invalid in 256 cycles, both
+halves at once, and then grants its credits. ``snoop_ready`` and
+``local_ready`` rise, and ``STATUS`` bit 0 reads 1, once every bank has done
+so, as in section `Resets`_.
