@@ -136,3 +136,104 @@ Drivers and loads
 Every port of both levels is driven by a BUFx4 LVT cell and loaded with 4 fF in
 the constraints, which stands for a buffer input and a short wire on the other
 side of the pin. The clock ports take the same driver.
+
+The 512-set derivative
+----------------------
+
+The derivative keeps every budget of the product. The top's ports keep
+500 ps for snoop and response, 400 ps for the local, decision and
+back-invalidate interfaces and the test pins, and 1.8 ns for the register
+port, each from the mean clock arrival, with minimum delays of 0. The
+clocks are the product's (``clk`` at 1.000 ns, ``reg_clk`` at 4 ns, scan
+shift at 10 ns), with the same corners, 5% OCV and 35 ps setup and 8 ps hold
+uncertainty. The bank's ports keep half the period, 500 ps in ``func`` and
+2000 ps in ``shift``, and ``scan_en`` keeps its ten-period allowance.
+
+Bank ports of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top is wider, and its longest top-to-bank wire, from the
+snoop stage at the west end of the strip to the far bank at the east, is
+about 650 um where the product's is about 550 um. The estimate of section
+Bank ports, with the same cells and wire model, becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Product, ps
+     - Derivative, ps
+   * - clock to output of the launching flop
+     - 85
+     - 85
+   * - repeated wire, 74 ps for each 150 um segment
+     - 270 (550 um)
+     - 321 (650 um)
+   * - late derate, 5% of the two lines above
+     - 18
+     - 20
+   * - clock skew between the top's flop and the bank's register
+     - 30
+     - 30
+   * - top's side, inputs
+     - 403
+     - 456
+   * - top's side, outputs (wire with derate, 15 ps setup, skew)
+     - 330
+     - 382
+
+Against the 500 ps that each bank port leaves the top, the inputs keep
+44 ps and the outputs 118 ps, so the half-period split holds. The bank keeps
+465 ps for its own logic on each port path. In the derivative that logic
+includes the AND-OR gate that selects between the two halves' output
+registers (the specification, section The 512-set derivative).
+
+The router register to the bank input register (edges 1 to 2) and the bank's
+output to the reorder buffer or decision merge (edges 4 to 5) must each close
+in one cycle across this wire. If either misses at placement, the router's
+bank select moves into the top's input stage and the freed stage becomes a
+repeater register in the channel, which keeps both latencies at seven
+cycles.
+
+Clock skew
+~~~~~~~~~~
+
+The 30 ps between a top flop and a bank register is tight in the
+derivative. It is the only line of the estimate that the clock tree sets, and
+with it the inputs keep 44 ps. In the product it came to 25.4 ps at SS (run
+rec-d). The derivative's outer bank clock pins stand about 90 um farther
+from the middle channel and each bank's tree spans 148 um, which adds about
+15 to 18% to the insertion delay and would bring the same tree to about
+30 ps. The derivative's top clock is therefore a designed distribution, a
+trunk up the middle channel with matched branches to each row's bank pins
+and the product's balance after the tree (the specification, section The
+512-set derivative). ``make clock-figures`` holds it to 30 ps at SS and FF
+on the derivative as on the product, since sign-off alone would allow 50 ps.
+
+IR drop
+~~~~~~~
+
+The 3% a rail is shared as in the product, 1% in the bank and 2% at the top,
+counting 3 mW for each SRAM. The currents are the derivative's, which are
+estimates until its workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Product, run rec-d
+     - Derivative, estimate
+   * - bank
+     - 1%
+     - 25.5 mW, drop 0.35%
+     - about 51 mW, eight SRAMs
+   * - top with its eight banks
+     - 2%
+     - 210.2 mW, drop 1.31%
+     - about 414 mW, 64 SRAMs
+
+The product's top grid would give about 2.6% at the derivative's current,
+so the derivative's top grid is designed for it. The bank's IR run is fed at
+the top's via stack points, as in the product, so the drop along the bank's
+M5 straps counts in its 1%.
