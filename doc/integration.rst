@@ -459,3 +459,86 @@ full. These are the ones that most affect integration:
 Fills and evicts that the L2 sent before it accepted the last back-invalidate
 of their region are ignored by the filter, as the interface specification
 gives in section Stale fills and evicts.
+
+The 512-set derivative
+----------------------
+
+The 512-set derivative is delivered as one hard macro, ``sf_top_512``,
+which contains eight instances of the hardened bank ``sf_bank_512``. It
+goes beside the L2 controller and ring stop of the part with a 4 MB L2 in
+each cluster, and connects as the product does. Its behaviour at the ports
+and registers is stated in the interface specification, section The 512-set
+derivative. The derivative has not been laid out yet, so its outline, pin
+positions, clock figures, power, chain lengths and spare cell counts are not
+given here.
+
+Pins
+~~~~
+
+``sf_top_512`` has the product's top pins, with the same names, widths,
+directions and order (section `Pin order`_). Every interface to the L2
+controller is on the north edge in the controller's order, west to east,
+with the register port at the east end, and the clocks, resets and test pins
+are on the south edge with ``clk`` at its centre.
+
+``sf_bank_512`` has the product bank's pins, names and order, all on its
+north edge. Five buses differ in width, which gives 173 pins where the
+product's bank has 172.
+
+=======================================  ==============  =================  =================================
+Port                                     Product, bits   Derivative, bits   Contents in the derivative
+=======================================  ==============  =================  =================================
+``snoop_in_tag``, ``local_in_tag``       26              25                 address bits 45 to 21
+``snoop_in_set``, ``local_in_set``       8               9                  address bits 20 to 12
+``error_set``                            8               9                  the full set, the half in bit 8
+``backinv_out_line``                     37              37                 address bits 45 to 9, unchanged
+=======================================  ==============  =================  =================================
+
+Budgets, clocks and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's port budgets are the product's (section `Budgets`_), and
+the bank's ports keep 500 ps in ``func`` and 2000 ps in ``shift``. ``clk``
+runs at 1 GHz and ``reg_clk`` at 250 MHz, asynchronous, with scan shift at
+100 MHz and the product's corners and uncertainties. Inside the block
+``clk`` runs from the south edge up the middle channel and in matched
+branches to the eight bank pins, balanced with the top's registers, so
+integration sees one insertion delay for each clock, given in the Liberty
+view.
+
+The resets behave as the product's (section `Clocks and resets`_). After a
+core reset the readies rise once every bank has swept its 256 set addresses,
+both halves at once, which takes about 260 cycles as in the product.
+
+Power
+~~~~~
+
+The supply pins are the M9 straps of the top's M8 and M9 mesh, as in the
+product, and the chip grid must connect to every one of them. The static IR
+target is 3% a rail, shared as 2% at the top and 1% in the bank. The 64 SRAMs
+are counted at 3 mW each, 192 mW in all. The block is estimated at about
+414 mW, or about 51 mW a bank, which is not a measured figure.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the product's 20 scan chains on the same pins: bits 2b
+and 2b+1 of ``scan_in`` and ``scan_out`` for bank b, bits 16 to 18 for the
+top on ``clk``, and bit 19 for the top's register port on ``reg_clk``.
+``test_mode`` and ``scan_en`` work as in the product (section `Scan`_).
+
+Both levels carry spare cell groups made up as the product's, from the
+functions that each level's own netlist uses most, and named alike. They
+make 1.5 to 3% of each level's placed cells, with a group within about
+20 um of every logic cell, and the top's register port group also holds a
+flop on ``reg_clk``.
+
+Registers
+~~~~~~~~~
+
+The ID register reads 0x5347_0002, where the product reads 0x5346_0002.
+The revision bits come from the same tie cells in ``u_registers.u_revision``,
+so a metal change can move them. Software that reads the ERROR register must
+use the derivative's fields, bank in bits 13 to 11 and set in bits 10 to 2.
+The rules that the L2 must keep (section `What the L2 must do`_) are the
+product's.
