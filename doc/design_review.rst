@@ -8,7 +8,8 @@ protocol and resets were reviewed in the same way, which gave rows S1 to S6,
 and so was the late change (zero-count victim preference), which gave rows E1
 to E4. The plan for the spare cells and the metal-only counter freeze after
 release 1.1 gave rows C1 to C4, and the plan for the 1 GHz speed grade after
-release 1.2 rows G1 to G5. A case is rated serious when it gives a wrong response or decision,
+release 1.2 rows G1 to G5. The plan for the 512-set derivative after
+release 1.3 gave rows D1 to D4. A case is rated serious when it gives a wrong response or decision,
 loses a transfer, deadlocks the ports or keeps the layout from closing, and
 moderate when it costs cells, wiring or slack without breaking the function.
 
@@ -332,9 +333,79 @@ again under load.
        design file, and the four-state run takes its period from the
        design file.
      - the bench runs at both periods (design file) and the four-state run
+   * - D1
+     - Nothing showed that the product keeps release 1.3's files, and its
+       base might not build. The product's bases are built by reversing the
+       ECO patches on copies of the RTL and the bench. A derivative ID value
+       at the revision's ``VALUE`` line, or a change to the bench's case of
+       upper tag bits (26-bit tags, which a 25-bit tag cannot hold), breaks a
+       hunk and stops the base build. A parameterized package or a renamed
+       ``u_update`` changes the netlist's names and every hand-off sum. An
+       RTL equivalence run passes on all of these.
+     - serious
+     - The derivative lives in files of its own. A shared unit takes the set
+       count as a parameter whose default leaves the product's elaboration,
+       names and netlist as they were, and the bench keeps the product's
+       cases. The patches must still reverse without fuzz. Where a sum
+       moves, the record gives the file and the reason, the patches are made
+       again, and the product's four configurations are signed off again.
+     - ``make equiv-release``, the product's bank and top RTL against
+       release 1.3's, and the release run's comparison of the product's
+       hand-off sums with release 1.3's table (``make sums-release-check``).
+       Neither has been run yet.
+   * - D2
+     - The derivative's release bar named only sign-off and flat timing. The
+       product's skew from a top flop to a bank register is 25.4 ps at SS of
+       its 30 ps budget. With the outer bank pins about 90 um farther and a
+       148 um bank tree, about 15 to 18% more insertion delay brings it to
+       about 30 ps, which only the project's clock figures check, since
+       sign-off allows 50 ps. Scan shift through the longer chains, the
+       four-state run and the outline, target and spare checks would not run
+       on the derivative either.
+     - serious
+     - The derivative's top clock is a designed distribution, a trunk in the
+       middle channel with matched branches to each row's bank pins and the
+       product's balance after the tree. Every project check runs on the
+       derivative at release.
+     - the clock figures, scan shift, four-state run, and the outline,
+       target and spare checks on ``sf_bank_512`` and ``sf_top_512``. None
+       has been run yet.
+   * - D3
+     - Two update registers shared one write rule that was never restated.
+       A lookup to set 3 (lower half) loads the lower update register, a
+       snoop to set 259 (upper half) loads the upper one in the next cycle,
+       and a second lookup to set 3 then reads. The product's rule that the
+       update register is the only unwritten word does not say which write
+       waits, and a one-register pipeline model at its smallest size keeps
+       both sets in one half and never meets the case.
+     - serious
+     - Each half writes in the first cycle after its update register loads
+       in which that half is not read, and issue holds back a read of a half
+       that would make a second write of that half wait. Forwarding stays in
+       the half and compares all nine set bits (the specification, section
+       The 512-set derivative). The pipeline model gets two halves, with one
+       set and an update register each, the write slots and the output
+       select, and runs before the derivative's RTL.
+     - the two-half pipeline model, its counterexamples as bench cases, and
+       the bench case of a lookup to set 3, a snoop to set 259 and a lookup
+       to set 3 (lower, upper, lower on one SRAM address). None has been
+       run yet.
+   * - D4
+     - The top's cell ceiling was raised, and both levels' settings were
+       taken from placed counts. Sign-off holds the synthesized netlist to
+       1.5 times ``cells``. The product's top has 30,000. A draft's 46,000,
+       twice a placed count with clock tree, hold buffers and scan, raised
+       the bar from 45,000 to 69,000 synthesized cells for the same units.
+     - serious
+     - The top keeps 30,000. The bank's 36,000 is twice its synthesized
+       estimate of about 18,000. Both stand in the derivative's locked
+       limits.
+     - sign-off's size check on ``sf_bank_512`` and ``sf_top_512``, which
+       has not been run yet.
 
-The bench runs in the last column pass on the RTL (Centaury-SF
-verification, section Results). Rows E2 to E4 rest on the ECO runs,
+The bench runs in the last column of rows R1 to G5 pass on the RTL
+(Centaury-SF verification, section Results). No test or run of rows D1 to
+D4 has been made yet, so their results are to come. Rows E2 to E4 rest on the ECO runs,
 whose record is in ``runs/``. Row R8 rests on the bank's placement and
 routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
 R9 on the sign-off IR runs, which read 0.35% on the bank fed at the stack
