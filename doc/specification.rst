@@ -644,7 +644,8 @@ ID register                 0x5346_0002                          0x5347_0002
 The derivative has no ECO configurations. Its RTL has the zero-count rule
 and the counter freeze in from the start, so there is no base to patch. It
 still carries spare cells and the revision field for a later metal change.
-Every other module is the product's own and is shared. A shared module that
+Apart from its three files in the table, the derivative uses the product's
+modules. A shared module that
 needs the set count takes it as a parameter whose default gives the
 product's elaboration, module names and netlist, because the product's bases
 are built by reversing the ECO patches on its RTL and its hand-off files
