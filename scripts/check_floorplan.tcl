@@ -22,6 +22,9 @@ set targets {
   sf_bank {utilization 54 utilization_tolerance 1.5 pin_edges {NORTH} sram_count 4 sram_lift_max 1.5 slvt_max 32}
   sf_top {aspect 2.0 aspect_tolerance 0.2 channel_max 12 strap_pitch_max 10 pin_edges {NORTH SOUTH}
           bank_rows 2 bank_columns 4 strap_layer M8 slvt_max 32}
+  sf_bank_512 {utilization 54 utilization_tolerance 1.5 pin_edges {NORTH} sram_count 8 sram_lift_max 1.5 slvt_max 32}
+  sf_top_512 {aspect 2.8 aspect_tolerance 0.2 channel_max 12 strap_pitch_max 10 pin_edges {NORTH SOUTH}
+              bank_rows 2 bank_columns 4 strap_layer M8 slvt_max 32}
 }
 set target [dict get $targets $level]
 
@@ -175,45 +178,53 @@ proc by_x { insts } {
 set halo_x [ord::microns_to_dbu [setting MACRO_ROWS_HALO_X]]
 set halo_y [ord::microns_to_dbu [setting MACRO_ROWS_HALO_Y]]
 
-if { $level eq "sf_bank" } {
+if { [string match sf_bank* $level] } {
   set srams [by_x $macros]
   set orients {}
   foreach sram $srams {
     lappend orients [$sram getOrient]
   }
+  set pair_count [expr { [dict get $target sram_count] / 2 }]
+  set expected_orients [concat {*}[lrepeat $pair_count {R180 MX}]]
   set rows [lsort -unique [lmap sram $srams {[$sram getBBox] yMin}]]
   if { [llength $srams] != [dict get $target sram_count] } {
     fail macros "[llength $srams] SRAMs, the bank holds [dict get $target sram_count]"
   } elseif { [llength $rows] != 1 || [lindex $rows 0] < [$core yMin]
              || [lindex $rows 0] - [$core yMin] > [ord::microns_to_dbu [dict get $target sram_lift_max]] } {
     fail macros "the SRAMs do not stand in one row on the south edge"
-  } elseif { $orients ne {R180 MX R180 MX} } {
-    fail macro_orientation "west to east $orients, expected R180 MX R180 MX (pin edges facing in each pair, read data pins at the top)"
+  } elseif { $orients ne $expected_orients } {
+    fail macro_orientation "west to east $orients, expected $expected_orients (pin edges facing in each pair, read data pins at the top)"
   } else {
     set column_min [ord::microns_to_dbu [setting SRAM_COLUMN]]
     set side_min [ord::microns_to_dbu [setting SRAM_SIDE_MIN]]
     set boxes [lmap sram $srams {$sram getBBox}]
-    lassign $boxes west_a east_a west_b east_b
-    set columns [list [expr { [$east_a xMin] - [$west_a xMax] }] [expr { [$east_b xMin] - [$west_b xMax] }]]
-    set sides [list [expr { [$west_a xMin] - [$core xMin] }] [expr { [$core xMax] - [$east_b xMax] }]]
+    set columns {}
     set problems {}
+    for { set pair 0 } { $pair < $pair_count } { incr pair } {
+      set west [lindex $boxes [expr { 2 * $pair }]]
+      set east [lindex $boxes [expr { 2 * $pair + 1 }]]
+      lappend columns [expr { [$east xMin] - [$west xMax] }]
+      if { $pair > 0 && [$west xMin] != [[lindex $boxes [expr { 2 * $pair - 1 }]] xMax] } {
+        lappend problems "the pairs do not stand back to back"
+      }
+    }
+    set sides [list [expr { [[lindex $boxes 0] xMin] - [$core xMin] }] [expr { [$core xMax] - [[lindex $boxes end] xMax] }]]
     foreach column $columns {
       if { $column < $column_min } {
         lappend problems "logic column of [um $column] um, at least [setting SRAM_COLUMN]"
       }
-    }
-    if { [$west_b xMin] != [$east_a xMax] } {
-      lappend problems "the pairs do not stand back to back"
     }
     foreach side $sides {
       if { $side != 0 && $side < $side_min } {
         lappend problems "side of [um $side] um beside an SRAM, at least [setting SRAM_SIDE_MIN]"
       }
     }
+    set widths [lmap column $columns {um $column}]
+    set widths "[join [lrange $widths 0 end-1] {, }] and [lindex $widths end]"
     if { $problems == {} } {
-      pass macro_orientation "$orients on the south edge, columns [um [lindex $columns 0]] and [um [lindex $columns 1]] um"
+      pass macro_orientation "$orients on the south edge, columns $widths um"
     } else {
-      fail macro_orientation [join $problems "; "]
+      fail macro_orientation [join [lsort -unique $problems] "; "]
     }
   }
 } else {
