@@ -28,6 +28,16 @@ if { $corner ni {SS FF} } {
 }
 set banks {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
 
+# modules of the two levels, the product's unless the derivative's are given
+set bank_module sf_bank
+set top_module sf_top
+if { [info exists ::env(BANK_MODULE)] } {
+  set bank_module $::env(BANK_MODULE)
+}
+if { [info exists ::env(TOP_MODULE)] } {
+  set top_module $::env(TOP_MODULE)
+}
+
 # design
 set inputs {}
 if { $level in {sf_bank flat} } {
@@ -64,16 +74,16 @@ foreach lib [get_libs *] {
 switch $level {
   sf_bank {
     read_verilog $::env(BANK_NETLIST)
-    link_design sf_bank
+    link_design $bank_module
   }
   sf_top {
     read_verilog $::env(TOP_NETLIST)
-    link_design sf_top
+    link_design $top_module
   }
   flat {
     read_verilog $::env(BANK_NETLIST)
     read_verilog $::env(TOP_NETLIST)
-    link_design -hier sf_top
+    link_design -hier $top_module
   }
 }
 
@@ -117,7 +127,7 @@ proc arrival { pin } {
 }
 
 proc sinks { clock group } {
-  global banks
+  global banks bank_module
   if { $group eq "banks" } {
     set pins {}
     foreach bank $banks {
@@ -130,7 +140,7 @@ proc sinks { clock group } {
     set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
     set in_bank [string match u_bank?/* [get_full_name $pin]]
     set sram [expr { $cell eq "fakeram7_256x34" }]
-    if { $cell eq "sf_bank" } {
+    if { $cell eq $bank_module } {
       continue
     }
     switch $group {

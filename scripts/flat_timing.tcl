@@ -8,7 +8,11 @@ foreach lib $::env(LIBS) {
 }
 read_verilog $::env(BANK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design -hier sf_top
+set top_module sf_top
+if { [info exists ::env(TOP_MODULE)] } {
+  set top_module $::env(TOP_MODULE)
+}
+link_design -hier $top_module
 
 # The port delays count from the built tree's mean arrival.
 set ::clock_tree_built 1
