@@ -20,10 +20,18 @@ threads=4
 limit=600
 
 failed=0
-for name in "${@:-messages pipeline}"; do
+for name in "${@:-messages pipeline pipeline_512}"; do
   for model in $name; do
+    source="model/$model.m"
+
+    # a patched copy, such as a bad case from tests/cases, is given by its path
+    if [ "${model%.m}" != "$model" ]; then
+      source=$model
+      model=$(basename "$model" .m)
+    fi
+
     rumur --threads "$threads" --colour off --deadlock-detection stuck \
-      "model/$model.m" --output "$out/$model.c"
+      "$source" --output "$out/$model.c"
     cc -O2 -mcx16 -o "$out/$model" "$out/$model.c" -lpthread
 
     echo "model: $model"
