@@ -5,7 +5,15 @@
 // synchronizers.
 module sf_registers
   import sf_pkg::*;
-(
+#(
+  parameter logic [15:0] DESIGN_ID = 16'h5346,
+  // The set count and its width stand in for the package's, so that a top
+  // with more sets logs the whole set.
+  /* verilator lint_off VARHIDDEN */
+  parameter int SETS = sf_pkg::SETS,
+  localparam int SET_BITS = $clog2(SETS)
+  /* verilator lint_on VARHIDDEN */
+) (
   input  logic                clk,
   input  logic                rst_n,
 
@@ -54,8 +62,6 @@ module sf_registers
   localparam logic [5:0] ADDRESS_BACKINVS    = 6'h0A;
   localparam logic [5:0] ADDRESS_UNKNOWN     = 6'h0B;
   localparam logic [5:0] ADDRESS_PARITY      = 6'h0C;
-
-  localparam logic [15:0] DESIGN_ID = 16'h5346;
 
   logic                 request;
   logic                 access;
@@ -157,7 +163,7 @@ module sf_registers
       ADDRESS_ID:          selected = {DESIGN_ID, revision};
       ADDRESS_CONTROL:     selected = {29'd0, freeze_counters, 1'b0, force_broadcast};
       ADDRESS_STATUS:      selected = {30'd0, error_logged, banks_ready};
-      ADDRESS_ERROR:       selected = {error_logged, 18'd0, error_log_bank, error_log_set, error_log_way};
+      ADDRESS_ERROR:       selected = {error_logged, 31'({error_log_bank, error_log_set, error_log_way})};
       ADDRESS_SNOOPS:      selected = snoops;
       ADDRESS_SNOOPS_NONE: selected = snoops_none;
       ADDRESS_LOOKUPS:     selected = lookups;
