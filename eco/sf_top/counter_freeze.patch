@@ -106,7 +106,7 @@ Late change: CONTROL bit 2 freezes the event counters and ID reads 0x5346_0002, 
      .clk       (clk),
 --- a/rtl/sf_registers.sv
 +++ b/rtl/sf_registers.sv
-@@ -36,7 +36,8 @@ module sf_registers
+@@ -44,7 +44,8 @@ module sf_registers
  
    // control
    output logic                force_broadcast,
@@ -116,7 +116,7 @@ Late change: CONTROL bit 2 freezes the event counters and ID reads 0x5346_0002, 
  );
  
    // word addresses
-@@ -97,9 +98,12 @@ module sf_registers
+@@ -103,9 +104,12 @@ module sf_registers
      if (!rst_n) begin
        force_broadcast <= 1'b0;
        clear_counters <= 1'b0;
@@ -129,7 +129,7 @@ Late change: CONTROL bit 2 freezes the event counters and ID reads 0x5346_0002, 
        clear_counters <= write_control && request_wdata[1];
      end
    end
-@@ -141,7 +145,7 @@ module sf_registers
+@@ -147,7 +151,7 @@ module sf_registers
  
    // revision, in tie cells that a metal-only change can rewire
    sf_revision #(
@@ -138,14 +138,14 @@ Late change: CONTROL bit 2 freezes the event counters and ID reads 0x5346_0002, 
    ) u_revision (
      .revision (revision)
    );
-@@ -151,7 +155,7 @@ module sf_registers
+@@ -157,7 +161,7 @@ module sf_registers
      selected = '0;
      case (request_address)
        ADDRESS_ID:          selected = {DESIGN_ID, revision};
 -      ADDRESS_CONTROL:     selected = {31'd0, force_broadcast};
 +      ADDRESS_CONTROL:     selected = {29'd0, freeze_counters, 1'b0, force_broadcast};
        ADDRESS_STATUS:      selected = {30'd0, error_logged, banks_ready};
-       ADDRESS_ERROR:       selected = {error_logged, 18'd0, error_log_bank, error_log_set, error_log_way};
+       ADDRESS_ERROR:       selected = {error_logged, 31'({error_log_bank, error_log_set, error_log_way})};
        ADDRESS_SNOOPS:      selected = snoops;
 --- a/rtl/sf_top.sv
 +++ b/rtl/sf_top.sv
