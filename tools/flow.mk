@@ -14,6 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
 sf_bank_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank.json)
+sf_top_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_top_512.json)
+sf_bank_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank_512.json)
 # Patches in eco/<level>/ hold the changes that each level took as an ECO
 # after its sign-off. A level's base layout is built from a copy of the RTL
 # and bench with its own patches reversed, so that it stays the signed-off

@@ -28,13 +28,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-# The top takes each bank as a black box, hardened apart.
-if {$level eq "sf_top"} {
+# A top takes each bank as a black box, hardened apart.
+set bank_of {sf_top sf_bank sf_top_512 sf_bank_512}
+if {[dict exists $bank_of $level]} {
   # The revision field stays a module, so that its tie cells keep driving the
   # ID's read logic rather than constants, and a metal change of a tie
   # changes what the ID reads.
   set_keep_hierarchy -in_place sf_revision
-  read_rtl -top sf_top -blackbox sf_bank {*}$sources
+  read_rtl -top $level -blackbox [dict get $bank_of $level] {*}$sources
   set_reset_inputs {rst_n reg_rst_n}
 } else {
   # The victim select stays a module with the ports of the text, so that the
@@ -50,18 +51,19 @@ read_sdc -read_dir /opt/signoff $sdc
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-# The bank's loop from the SRAM read data back into the update register keeps
-# 60 ps spare, which the planned zero-count detect beside the compare needs.
+# The bank's loop from the SRAM read data back into the update register (each
+# half's loop in the 512-set bank) keeps 60 ps spare, which the planned zero-count detect beside the compare needs.
 # The ECO's synthesis takes a larger margin (SRAM_LOOP_MARGIN), since only its
 # victim select gates go into the routed bank, where they must fit in the
 # slack that the layout has left. This estimate sees some 300 ps more spare
 # in that loop than the routed bank has.
-if {$level eq "sf_bank"} {
+set sram_clocks {sf_bank u_way*.u_macro/clk sf_bank_512 {u_lower_way*.u_macro/clk u_upper_way*.u_macro/clk}}
+if {[dict exists $sram_clocks $level]} {
   set loop_margin 60
   if {[info exists ::env(SRAM_LOOP_MARGIN)]} {
     set loop_margin $::env(SRAM_LOOP_MARGIN)
   }
-  set_path_margin -from [get_pins u_way*.u_macro/clk] $loop_margin
+  set_path_margin -from [get_pins [dict get $sram_clocks $level]] $loop_margin
 }
 
 synthesize -stages $reports/stages
