@@ -393,3 +393,6 @@ include tools/eco.mk
 
 # hand-off views
 include tools/handoff.mk
+
+# equivalence of the product's RTL with release 1.3's
+include tools/release.mk
