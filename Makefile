@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures spare-pictures \
-        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check lef-release-check bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check lef-release-check bench four-state scan-shift equiv-bank equiv-release early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -89,6 +89,8 @@ scan-shift: $(BUILD)/scan_shift/shift.log
 
 # equivalence
 equiv-bank: $(BUILD)/sf_bank/equiv/pass
+# the product's RTL of both levels against release 1.3's
+equiv-release: equiv-release-bank equiv-release-top
 
 # sign-off before routing, on the placed bank and the synthesized top
 early: $(BUILD)/sf_bank/placed.def $(BUILD)/sf_top/synth.v
@@ -153,4 +155,4 @@ signoff-base:
 	@echo "signoff-base: done at $$(date -u +%T)"
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff $(BUILD)/equiv_release
