@@ -17,6 +17,7 @@ module fakeram7_256x34 (
   logic        inject_seen;
   int          bank_index;
   int          way_index;
+  int          half_index;
 
   // array access
   // A rising inject_enable flips one stored bit at the next clock edge. A
@@ -24,7 +25,8 @@ module fakeram7_256x34 (
   always_ff @(posedge clk) begin
     inject_seen <= sf_fault_pkg::inject_enable;
     if (sf_fault_pkg::inject_enable && !inject_seen
-        && sf_fault_pkg::inject_bank == bank_index && sf_fault_pkg::inject_way == way_index) begin
+        && sf_fault_pkg::inject_bank == bank_index && sf_fault_pkg::inject_way == way_index
+        && sf_fault_pkg::inject_set / 256 == half_index) begin
       memory[sf_fault_pkg::inject_set[7:0]][sf_fault_pkg::inject_bit] <= !memory[sf_fault_pkg::inject_set[7:0]][sf_fault_pkg::inject_bit];
     end
     if (ce_in && we_in) begin
@@ -40,7 +42,9 @@ module fakeram7_256x34 (
   // position from the instance path
   // The bank is the digit after "u_bank" and the way is the last digit
   // before "u_macro", so no parameter has to be passed down through the
-  // design. The path may go on below u_macro, to the block that asks.
+  // design. The path may go on below u_macro, to the block that asks. In the
+  // derivative's bank, "u_upper" in the path marks the macros of sets 256
+  // to 511.
   initial begin : find_position
     string path;
     int bank_at;
@@ -48,6 +52,7 @@ module fakeram7_256x34 (
     path = $sformatf("%m");
     bank_index = -1;
     way_index = -1;
+    half_index = 0;
     bank_at = -1;
     macro_at = path.len();
     for (int i = 0; i + 6 < path.len(); i++) begin
@@ -63,6 +68,9 @@ module fakeram7_256x34 (
       for (int i = bank_at + 1; i < macro_at; i++) begin
         if (path[i] >= "0" && path[i] <= "9") begin
           way_index = path[i] - "0";
+        end
+        if (i + 6 < macro_at && path.substr(i, i + 6) == "u_upper") begin
+          half_index = 1;
         end
       end
     end

@@ -178,7 +178,8 @@ package sf_bench_pkg;
       lookup_limit = 24;
       local_weights = '{30, 25, 15, 8, 4, 10};
       for (int b = 0; b < BANKS; b++) begin
-        pool_sets[b] = '{3 + 8 * b, 77 + 8 * b, 150 + 8 * b, 100 + 8 * b, 25 + 8 * b, 180 + 4 * b};
+        pool_sets[b] = '{3 + 8 * b, 77 + 8 * b + UPPER_BASE, 150 + 8 * b, 100 + 8 * b + UPPER_BASE, 25 + 8 * b,
+                         180 + 4 * b + UPPER_BASE};
       end
       reset();
     endfunction
@@ -506,9 +507,9 @@ package sf_bench_pkg;
       // only after it has gone.
       key = addr_set_key(info.addr);
       lookups_waiting[key]--;
-      for (int s = 0; s < SETS; s++) begin
+      for (int s = 0; s < MODEL_SETS; s++) begin
         int other;
-        other = addr_bank(info.addr) * SETS + s;
+        other = addr_bank(info.addr) * MODEL_SETS + s;
         if (last_local.exists(other) && last_local[other] >= info.accepted && settle_until[other] < now + SETTLE_EDGES) begin
           settle_until[other] = now + SETTLE_EDGES;
         end
@@ -558,7 +559,7 @@ package sf_bench_pkg;
       end
       last = last_local[key];
       foreach (lookups[t]) begin
-        if (addr_bank(lookups[t].addr) == key / SETS && lookups[t].accepted <= last) begin
+        if (addr_bank(lookups[t].addr) == key / MODEL_SETS && lookups[t].accepted <= last) begin
           return 1'b0;
         end
       end
@@ -598,7 +599,7 @@ package sf_bench_pkg;
         text = {text, $sformatf("; tag %0d for %h accepted at edge %0d", t, lookups[t].addr, lookups[t].accepted)};
       end
       foreach (model.victims[v]) begin
-        text = {text, $sformatf("; victim %h next line %0d", {model.victims[v].tag, 8'(model.victims[v].set), 3'(model.victims[v].bank)},
+        text = {text, $sformatf("; victim %h next line %0d", region_of(model.victims[v].tag, model.victims[v].set, model.victims[v].bank),
                                 model.victims[v].next_line)};
       end
       return text;
@@ -615,9 +616,15 @@ package sf_bench_pkg;
       return make_addr(26'($urandom_range(pool_tags, 1)), set, bank, $urandom_range(7));
     endfunction
 
-    // Sets from 240 up take no local operation, so a snoop there never races.
+    // The top sixteen sets of each half take no local operation, so a snoop
+    // there never races.
     function logic [ADDR_BITS-1:0] quiet_line();
-      return make_addr(26'($urandom_range(40, 1)), $urandom_range(255, 240), $urandom_range(BANKS - 1), $urandom_range(7));
+      logic [ADDR_BITS-1:0] addr;
+      addr = make_addr(26'($urandom_range(40, 1)), $urandom_range(255, 240), $urandom_range(BANKS - 1), $urandom_range(7));
+      if (UPPER_BASE > 0 && $urandom_range(1) == 1) begin
+        addr = make_addr(addr_tag(addr), addr_set(addr) + UPPER_BASE, addr_bank(addr), int'(addr[8:6]));
+      end
+      return addr;
     endfunction
 
     function snoop_item_t random_snoop();
@@ -653,7 +660,7 @@ package sf_bench_pkg;
       for (int i = 0; i < 4; i++) begin
         addr = pool_line();
         if ($urandom_range(4) == 0) begin
-          addr[45:20] = 26'($urandom_range(pool_tags + 3, pool_tags + 1));
+          addr = with_tag(addr, 26'($urandom_range(pool_tags + 3, pool_tags + 1)));
         end
         if (kind > SNOOP_INVALIDATE || snoop_allowed(addr)) begin
           return snoop_item(addr, kind);
@@ -812,7 +819,9 @@ package sf_bench_pkg;
   // from a read miss, and becomes a live victim with a line when its set is
   // reused. Snoops go to regions between their fill and their evict, to lines
   // that the L2 does not hold, so no snoop meets a local operation of its
-  // region in flight.
+  // region in flight. In the derivative the regions of a bank alternate
+  // between the halves, so that reads of one half meet writes waiting in
+  // the other.
   class sf_workload;
 
     sf_bench bench;
@@ -829,7 +838,7 @@ package sf_bench_pkg;
       int bank;
       int set;
       bank = n % BANKS;
-      set = ((n / BANKS) % 8) * 29 + 4;
+      set = ((n / BANKS) % 8) * 29 + 4 + UPPER_BASE * ((n / BANKS + n / 64) % 2);
       return make_addr(26'(n / 64 + 1), set, bank, (n / BANKS) % 8);
     endfunction
 

@@ -8,31 +8,55 @@ package sf_model_pkg;
   // full snoop and local queue.
   localparam int SETTLE_EDGES = 64;
 
+  // Sets of a bank in the design under test. The 512-set derivative is
+  // built with SF_SETS=512, and its region tag is one bit shorter than the
+  // product's. The model keeps tags in TAG_BITS bits, zero-extended.
+`ifdef SF_SETS
+  localparam int MODEL_SETS = `SF_SETS;
+`else
+  localparam int MODEL_SETS = SETS;
+`endif
+  localparam int MODEL_SET_BITS = $clog2(MODEL_SETS);
+  localparam int MODEL_TAG_BITS = ADDR_BITS - 12 - MODEL_SET_BITS;
+
+  // first set of the derivative's upper half, 0 in the product
+  localparam int UPPER_BASE = MODEL_SETS - SETS;
+
   // address fields
   function automatic int addr_bank(logic [ADDR_BITS-1:0] addr);
     return int'(addr[11:9]);
   endfunction
 
   function automatic int addr_set(logic [ADDR_BITS-1:0] addr);
-    return int'(addr[19:12]);
+    return int'(addr[12 +: MODEL_SET_BITS]);
   endfunction
 
   function automatic logic [TAG_BITS-1:0] addr_tag(logic [ADDR_BITS-1:0] addr);
-    return addr[45:20];
+    return TAG_BITS'(addr[ADDR_BITS-1:12 + MODEL_SET_BITS]);
   endfunction
 
-  // bank and set as one index, 0 to 2047
+  // bank and set as one index
   function automatic int addr_set_key(logic [ADDR_BITS-1:0] addr);
-    return int'(addr[11:9]) * SETS + int'(addr[19:12]);
+    return addr_bank(addr) * MODEL_SETS + addr_set(addr);
   endfunction
 
+  // Tag bits above the design's tag width are dropped.
   function automatic logic [ADDR_BITS-1:0] make_addr(logic [TAG_BITS-1:0] tag, int set, int bank, int line);
-    return {tag, 8'(set), 3'(bank), 3'(line), 6'd0};
+    return {tag[MODEL_TAG_BITS-1:0], MODEL_SET_BITS'(set), 3'(bank), 3'(line), 6'd0};
+  endfunction
+
+  // the same address with another region tag
+  function automatic logic [ADDR_BITS-1:0] with_tag(logic [ADDR_BITS-1:0] addr, logic [TAG_BITS-1:0] tag);
+    return make_addr(tag, addr_set(addr), addr_bank(addr), int'(addr[8:6])) | addr[5:0];
   endfunction
 
   // region: tag, set and bank, that is address bits 45 to 9
   function automatic logic [36:0] region_key(logic [ADDR_BITS-1:0] addr);
     return addr[45:9];
+  endfunction
+
+  function automatic logic [36:0] region_of(logic [TAG_BITS-1:0] tag, int set, int bank);
+    return region_key(make_addr(tag, set, bank, 0));
   endfunction
 
   // state tables of the interface specification
@@ -147,11 +171,11 @@ package sf_model_pkg;
 
   class sf_model;
 
-    logic [TAG_BITS-1:0] way_tag [BANKS][SETS][WAYS];
-    logic [2:0] way_state [BANKS][SETS][WAYS];
-    int way_count [BANKS][SETS][WAYS];
-    bit way_bad [BANKS][SETS][WAYS];
-    logic [2:0] plru [BANKS][SETS];
+    logic [TAG_BITS-1:0] way_tag [BANKS][MODEL_SETS][WAYS];
+    logic [2:0] way_state [BANKS][MODEL_SETS][WAYS];
+    int way_count [BANKS][MODEL_SETS][WAYS];
+    bit way_bad [BANKS][MODEL_SETS][WAYS];
+    logic [2:0] plru [BANKS][MODEL_SETS];
 
     sf_victim victims [$];
     local_request_t waiting [$];
@@ -194,7 +218,7 @@ package sf_model_pkg;
 
     function void reset();
       for (int b = 0; b < BANKS; b++) begin
-        for (int s = 0; s < SETS; s++) begin
+        for (int s = 0; s < MODEL_SETS; s++) begin
           plru[b][s] = 3'b000;
           for (int w = 0; w < WAYS; w++) begin
             way_tag[b][s][w] = '0;
@@ -531,8 +555,8 @@ package sf_model_pkg;
       int victim;
       logic [TAG_BITS-1:0] tag;
       bank = int'(line_addr[5:3]);
-      set = int'(line_addr[13:6]);
-      tag = line_addr[39:14];
+      set = int'(line_addr[6 +: MODEL_SET_BITS]);
+      tag = TAG_BITS'(line_addr[BACKINV_ADDR_BITS-1:6 + MODEL_SET_BITS]);
       line = int'(line_addr[2:0]);
       victim = find_victim(bank, set, tag);
       if (victim < 0) begin
