@@ -66,7 +66,16 @@ module sf_tb;
   logic [SCAN_CHAINS-1:0]       scan_in = '0;
   logic [SCAN_CHAINS-1:0]       scan_out;
 
+  // The derivative has a top, an ID and an ERROR layout of its own.
+`ifdef SF_SETS
+  localparam logic [31:0] ID_EXPECTED = 32'h5347_0002;
+
+  sf_top_512 dut (
+`else
+  localparam logic [31:0] ID_EXPECTED = ID_VALUE;
+
   sf_top dut (
+`endif
     .clk                (clk),
     .rst_n              (rst_n),
     .reg_clk            (reg_clk),
@@ -548,6 +557,11 @@ module sf_tb;
     end
   endtask
 
+  // ERROR word of a logged fault: bit 31, then bank, set and way from bit 0
+  function automatic logic [31:0] error_word(int bank, int set, int way);
+    return 32'h8000_0000 | (bank << (2 + MODEL_SET_BITS)) | (set << 2) | way;
+  endfunction
+
   // Force broadcast changes in the core domain some time around the access,
   // so decisions may be either until it has surely taken effect.
   task automatic set_force_broadcast(input bit on);
@@ -715,6 +729,10 @@ module sf_tb;
     bench.model.walks_may_end = 1'b0;
   endtask
 
+  // The init sweep writes one set of every SRAM a cycle, 256 cycles in both
+  // configurations.
+  localparam int SWEEP_EDGES = 256;
+
   // Readies must stay low through the sweep, and the filter shows no valid
   // before it has a request. Returns the edge after which both readies are high.
   task automatic wait_reset_end(longint released, output longint rise_edge);
@@ -729,7 +747,7 @@ module sf_tb;
         break;
       end
       if (snoop_ready === 1'b1 || local_ready === 1'b1) begin
-        if (edges - released < SETS) begin
+        if (edges - released < SWEEP_EDGES) begin
           fail($sformatf("a ready rose %0d edges after the reset was released, before the sweep could end",
                          edges - released));
         end
@@ -739,7 +757,7 @@ module sf_tb;
       fail("snoop_ready and local_ready did not rise after the reset");
       return;
     end
-    if (rise_edge - released < SETS) begin
+    if (rise_edge - released < SWEEP_EDGES) begin
       fail($sformatf("the readies rose %0d edges after the reset was released, before the sweep could end",
                      rise_edge - released));
     end
@@ -842,7 +860,7 @@ module sf_tb;
       fail("an output valid is high with nothing owed");
     end
     check_counters();
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_ID, ID_EXPECTED, "ID");
     $display("run %s: %0d snoops, %0d lookups, %0d fills, %0d evicts, %0d back-invalidates in %0d edges",
              test_name, bench.snoops, bench.lookups_accepted, bench.fills, bench.evicts, bench.backinvs, edges);
     $display("run %s: %0d stale fills and evicts, %0d marked misses and %0d marked upgrades repeated, %0d upgrades repeated as misses",
@@ -862,7 +880,7 @@ module sf_tb;
   int scratch_tag = 90;
 
   task automatic inject(int bank, int set, int way, int bit_index);
-    fetch(at(bank, 230, scratch_tag, 0), 0, 2'd0);
+    fetch(at(bank, 230 + ((set >= UPPER_BASE) ? UPPER_BASE : 0), scratch_tag, 0), 0, 2'd0);
     scratch_tag++;
     settle();
     sf_fault_pkg::inject_bank = bank;
@@ -915,20 +933,25 @@ module sf_tb;
     end
   endtask
 
+  // In the derivative every bank is measured in both halves.
   task automatic run_latency();
-    for (int b = 0; b < BANKS; b++) begin
-      send_local(at(b, 10 + b, 5, 0), OP_READ_LOOKUP, 2'd0, 1);
-      wait_answered();
-      send_local(at(b, 10 + b, 5, 0), OP_FILL, 2'd1);
-      settle();
-      send_snoop(at(b, 10 + b, 5, 3), SNOOP_READ, 1);
-      wait_answered();
-      send_local(at(b, 10 + b, 5, 1), OP_READ_LOOKUP, 2'd0, 0);
-      wait_answered();
-      send_local(at(b, 10 + b, 5, 1), OP_FILL, 2'd1);
-      settle();
-      send_snoop(at(b, 10 + b, 6, 0), SNOOP_WRITE, 0);
-      wait_answered();
+    for (int base = 0; base <= UPPER_BASE; base += SETS) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int set;
+        set = 10 + b + base;
+        send_local(at(b, set, 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+        wait_answered();
+        send_local(at(b, set, 5, 0), OP_FILL, 2'd1);
+        settle();
+        send_snoop(at(b, set, 5, 3), SNOOP_READ, 1);
+        wait_answered();
+        send_local(at(b, set, 5, 1), OP_READ_LOOKUP, 2'd0, 0);
+        wait_answered();
+        send_local(at(b, set, 5, 1), OP_FILL, 2'd1);
+        settle();
+        send_snoop(at(b, set, 6, 0), SNOOP_WRITE, 0);
+        wait_answered();
+      end
     end
     $display("FIGURE snoop_latency_cycles %0d", bench.snoop_latency);
     $display("FIGURE lookup_latency_cycles %0d", bench.lookup_latency);
@@ -1432,6 +1455,8 @@ module sf_tb;
     // bank 6 and region 3ffff05 replaces one of them. The back-invalidates
     // and the issue compare of a lookup of the victim's region must see the
     // whole tag.
+    // The derivative's 25-bit tags cannot hold these regions.
+    if (MODEL_TAG_BITS == TAG_BITS)
     begin
       logic [TAG_BITS-1:0] victim_tag;
       int way;
@@ -1737,27 +1762,31 @@ module sf_tb;
     // each replacement in steps 2 and 3 the bits name a way that the next
     // set of the group does not expect, so a set written by its neighbours
     // fails too. Each step goes over every set before the next, so each bank
-    // always has work.
+    // always has work. In the derivative the odd banks take the upper half's
+    // sets, so that both halves' bits are checked in every set in the same
+    // time.
     for (int step = 0; step < 4; step++) begin
       for (int s = 0; s < SETS; s++) begin
         for (int b = 0; b < BANKS; b++) begin
+          int set;
           if (b == 1 && s >= 20 && s <= 23) begin
             continue;
           end
+          set = s + UPPER_BASE * (b % 2);
           case (step)
             0: begin
               for (int t = 100; t <= 103; t++) begin
-                send_local(at(b, s, t, 0), OP_READ_LOOKUP);
+                send_local(at(b, set, t, 0), OP_READ_LOOKUP);
               end
             end
             1: begin
               if (s % 2 == 1) begin
-                send_local(at(b, s, 102, 1), OP_READ_LOOKUP);
+                send_local(at(b, set, 102, 1), OP_READ_LOOKUP);
               end
-              send_local(at(b, s, 100, 1), OP_READ_LOOKUP);
+              send_local(at(b, set, 100, 1), OP_READ_LOOKUP);
             end
-            2: send_local(at(b, s, 104, 0), OP_READ_LOOKUP);
-            default: send_local(at(b, s, 105, 0), OP_READ_LOOKUP);
+            2: send_local(at(b, set, 104, 0), OP_READ_LOOKUP);
+            default: send_local(at(b, set, 105, 0), OP_READ_LOOKUP);
           endcase
         end
       end
@@ -2022,7 +2051,7 @@ module sf_tb;
     logic [31:0] last_snoops;
     last_snoops = 0;
     while (register_loop) begin
-      reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+      reg_expect(REG_ID, ID_EXPECTED, "ID during traffic");
       reg_read(REG_SNOOPS, data);
       if (data < last_snoops) begin
         fail($sformatf("SNOOPS went down from %0d to %0d", last_snoops, data));
@@ -2152,7 +2181,7 @@ module sf_tb;
       @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 600);
-    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_EXPECTED) begin
       fail($sformatf("the first access after the register reset read %h with reg_ack %b", reg_rdata, reg_ack));
     end
     reg_req = 1'b0;
@@ -2190,7 +2219,7 @@ module sf_tb;
     settle();
     fetch(at(2, 50, 22, 1), 0, 2'd1, 1);
     settle();
-    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (50 << 2) | 1, "ERROR after the first fault");
+    reg_expect(REG_ERROR, error_word(2, 50, 1), "ERROR after the first fault");
     reg_expect(REG_STATUS, 32'h3, "STATUS with an error logged");
 
     // Set 51: four regions, and a fault in way 0, which the pseudo-LRU bits
@@ -2205,14 +2234,14 @@ module sf_tb;
     wait_quiet();
     send_local(at(2, 51, 35, 0), OP_FILL, 2'd1);
     settle();
-    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (50 << 2) | 1, "ERROR keeps the first fault");
+    reg_expect(REG_ERROR, error_word(2, 50, 1), "ERROR keeps the first fault");
     reg_write_word(REG_ERROR, 32'h8000_0000);
     bench.model.clear_error();
     reg_expect(REG_ERROR, 32'h0, "ERROR after clearing");
     reg_expect(REG_STATUS, 32'h1, "STATUS after clearing the error");
     send_snoop(at(2, 51, 31, 0), SNOOP_READ, 2);
     wait_answered();
-    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (51 << 2) | 0, "ERROR after the second fault");
+    reg_expect(REG_ERROR, error_word(2, 51, 0), "ERROR after the second fault");
     reg_write_word(REG_ERROR, 32'h8000_0000);
     bench.model.clear_error();
 
@@ -2228,7 +2257,7 @@ module sf_tb;
       wait_answered();
       send_local(at(6, 51 + way, 37, 1), OP_FILL, 2'd1);
       settle();
-      reg_expect(REG_ERROR, 32'h8000_0000 | (6 << 10) | ((51 + way) << 2) | way, "ERROR after a fault in one way");
+      reg_expect(REG_ERROR, error_word(6, 51 + way, way), "ERROR after a fault in one way");
       reg_write_word(REG_ERROR, 32'h8000_0000);
       bench.model.clear_error();
     end
@@ -2258,7 +2287,7 @@ module sf_tb;
       send_snoop(at(b, 52, 41, 0), 4'd9, 2);
       wait_answered();
       reg_read(REG_ERROR, data);
-      if (data[31] !== 1'b1 || data[12:10] !== 3'(b) || data[9:2] !== 8'd52) begin
+      if ({data[31:2], 2'b00} !== error_word(b, 52, 0)) begin
         fail($sformatf("ERROR reads %h after faults in every way of set 52 of bank %0d", data, b));
       end
     end
@@ -2318,9 +2347,9 @@ module sf_tb;
     wait_answered();
     wait_edges(40);
     expect_live_victim(at(4, 60, 110, 0));
-    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== {26'd110, 8'd60, 3'd4}) begin
+    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== region_of(110, 60, 4)) begin
       fail($sformatf("way 0 the only good way: back-invalidate valid %b of line %h, expected line 0 of region %h",
-                     backinv_valid, backinv_addr, {26'd110, 8'd60, 3'd4}));
+                     backinv_valid, backinv_addr, region_of(110, 60, 4)));
     end
     receivers_ready();
     send_local(at(4, 60, 111, 0), OP_FILL, 2'd0);
@@ -2348,7 +2377,7 @@ module sf_tb;
         logic [31:0] last_lookups;
         last_lookups = 0;
         for (int i = 0; i < 3; i++) begin
-          reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+          reg_expect(REG_ID, ID_EXPECTED, "ID during traffic");
           reg_read(REG_LOOKUPS, value);
           if (value < last_lookups) begin
             fail($sformatf("LOOKUPS went down from %0d to %0d", last_lookups, value));
@@ -2367,7 +2396,7 @@ module sf_tb;
         // the master keeps reg_req high for a while after reg_ack
         for (int hold = 0; hold <= 12; hold++) begin
           reg_hold = hold;
-          reg_expect(REG_ID, ID_VALUE, "ID with reg_req held after reg_ack");
+          reg_expect(REG_ID, ID_EXPECTED, "ID with reg_req held after reg_ack");
         end
         reg_hold = 0;
         registers_done = 1'b1;
