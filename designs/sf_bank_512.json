@@ -61,12 +61,12 @@
       "+test=inflight_miss",
       "+test=live_victim",
       "+test=same_set",
-      "+test=write_then_read",
       "+test=backinv_stall",
       "+test=core_reset",
       "+test=reg_reset +period_ns=0.994",
       "+test=errors",
       "+test=backpressure",
+      "+test=halves",
       "+test=random +seed=1"
     ],
     "defines": {

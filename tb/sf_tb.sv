@@ -1455,7 +1455,8 @@ module sf_tb;
     // bank 6 and region 3ffff05 replaces one of them. The back-invalidates
     // and the issue compare of a lookup of the victim's region must see the
     // whole tag.
-    // The derivative's 25-bit tags cannot hold these regions.
+    // The derivative's 25-bit tags cannot hold these regions. Its own case
+    // is in the halves run.
     if (MODEL_TAG_BITS == TAG_BITS)
     begin
       logic [TAG_BITS-1:0] victim_tag;
@@ -2621,6 +2622,308 @@ module sf_tb;
     register_loop = 1'b0;
   endtask
 
+  // The derivative's two halves. Each case below leaves its sets as it
+  // found them or uses sets of its own, and the parity faults come last
+  // because a bad way stays bad until the next core reset.
+  task automatic run_halves();
+    sweep_both_halves();
+    same_tag_in_both_halves();
+    for (int b = 0; b < BANKS; b++) begin
+      interleaved_halves(b, (b < 4) ? 3 : 3 + UPPER_BASE, (b < 4) ? 3 + UPPER_BASE : 3, b % 4);
+    end
+    half_boundary();
+    tag_top_bits(6, 125 + UPPER_BASE, 125);
+    tag_top_bits(2, 126, 126 + UPPER_BASE);
+    upper_half_errors();
+
+    // The derivative's list of runs has no room for write_then_read, so its
+    // cases run here, in sets that the cases above leave alone.
+    run_write_then_read();
+  endtask
+
+  // Init sweep of both halves. The four ways of sets 0, 255, 256 and 511 of
+  // every bank hold a region each, clean here and shared, when the core
+  // reset comes. From the first cycles after the sweep every one of them
+  // must be absent: snoops answer 0, and read lookups allocate and
+  // broadcast where a region left over would go direct.
+  task automatic sweep_both_halves();
+    int edge_sets [4] = '{0, SETS - 1, UPPER_BASE, UPPER_BASE + SETS - 1};
+    longint fall_edge;
+    longint rise_edge;
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (edge_sets[i]) begin
+        for (int t = 1; t <= 4; t++) begin
+          fetch(at(b, edge_sets[i], t, 0), 0, 2'd1, 1);
+        end
+      end
+    end
+    settle();
+    send_snoop(at(0, edge_sets[3], 4, 0), SNOOP_READ, 1);
+    send_local(at(0, edge_sets[3], 4, 1), OP_READ_LOOKUP, 2'd0, 0);
+    wait_answered();
+    send_local(at(0, edge_sets[3], 4, 1), OP_FILL, 2'd1);
+    settle();
+
+    core_reset(8, fall_edge, rise_edge);
+    foreach (edge_sets[i]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int t = 1; t <= 4; t++) begin
+          send_snoop(at(b, edge_sets[i], t, 1), SNOOP_READ, 0);
+          send_local(at(b, edge_sets[i], t, 2), OP_READ_LOOKUP, 2'd0, 1);
+        end
+      end
+    end
+    wait_answered();
+    if (first_snoop_edge != rise_edge + 1 || first_local_edge != rise_edge + 1) begin
+      fail($sformatf("the requests waiting at the end of the reset were taken at edges %0d and %0d, expected %0d",
+                     first_snoop_edge, first_local_edge, rise_edge + 1));
+    end
+    send_local(at(2, 19, 1, 0), OP_FILL, 2'd1);
+    foreach (edge_sets[i]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int t = 1; t <= 4; t++) begin
+          send_local(at(b, edge_sets[i], t, 2), OP_FILL, 2'd1);
+        end
+      end
+    end
+    settle();
+    send_snoop(at(7, edge_sets[2], 4, 5), SNOOP_READ, 1);
+    wait_quiet();
+  endtask
+
+  // One region tag in both halves of a set index. In every bank the lower
+  // region is clean here and shared and the upper one dirty here alone, and
+  // each answers and decides by its own state and count.
+  task automatic same_tag_in_both_halves();
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(at(b, 60 + b, 7, 0), 0, 2'd1, 1);
+    end
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      send_snoop(at(b, 60 + b + UPPER_BASE, 7, 1), SNOOP_READ, 0);
+      send_snoop(at(b, 60 + b, 7, 1), SNOOP_READ, 1);
+    end
+    wait_answered();
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(at(b, 60 + b + UPPER_BASE, 7, 0), 1, 2'd0, 1);
+    end
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 60 + b, 7, 0), OP_EVICT);
+    end
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      send_snoop(at(b, 60 + b, 7, 2), SNOOP_READ, 0);
+      send_snoop(at(b, 60 + b + UPPER_BASE, 7, 2), SNOOP_READ, 2);
+    end
+    wait_answered();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 60 + b, 7, 3), OP_READ_LOOKUP, 2'd0, 1);
+      send_local(at(b, 60 + b + UPPER_BASE, 7, 3), OP_READ_LOOKUP, 2'd0, 0);
+    end
+    wait_answered();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 60 + b, 7, 3), OP_FILL, 2'd1);
+      send_local(at(b, 60 + b + UPPER_BASE, 7, 3), OP_FILL, 2'd0);
+    end
+    settle();
+  endtask
+
+  // One half, the other, then the first again, on consecutive cycles at the
+  // bank. Set near holds four regions with a line each and set far, in the
+  // other half, region 30, clean here and shared. A lookup of region 24
+  // replaces a region of near and loads that half's update register, a
+  // write snoop of region 30 loads the other's, and a second lookup of
+  // region 24 must hit what the first allocated. A miss there would walk a
+  // second victim. Gap is the number of lookups of another bank sent
+  // between the two lookups: with one, the three requests reach the bank
+  // on consecutive cycles. Then the same with a lookup of far in the
+  // middle.
+  task automatic interleaved_halves(int bank, int near, int far, int gap);
+    int other;
+    other = (bank + 4) % BANKS;
+    for (int t = 20; t <= 23; t++) begin
+      fetch(at(bank, near, t, 0), 0, 2'd1, 1);
+    end
+    fetch(at(bank, far, 30, 0), 0, 2'd1, 1);
+    settle();
+
+    send_local(at(bank, near, 24, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop_after_local(at(bank, far, 30, 2), SNOOP_WRITE, 1, 1);
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 150 + i, 40 + bank, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    send_local(at(bank, near, 24, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_walks();
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 150 + i, 40 + bank, 0), OP_FILL, 2'd1);
+    end
+    send_local(at(bank, near, 24, 0), OP_FILL, 2'd1);
+    send_local(at(bank, near, 24, 1), OP_FILL, 2'd1);
+    settle();
+
+    // region 24 counts two lines, and region 30 was made dirty elsewhere
+    send_local(at(bank, near, 24, 0), OP_EVICT);
+    settle();
+    send_snoop(at(bank, near, 24, 4), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(bank, near, 24, 1), OP_EVICT);
+    send_local(at(bank, far, 30, 3), OP_READ_LOOKUP, 2'd0, 1);
+    settle();
+    send_snoop(at(bank, near, 24, 4), SNOOP_READ, 0);
+    wait_answered();
+    send_local(at(bank, far, 30, 3), OP_FILL, 2'd1);
+    settle();
+
+    // lookups of near, far and near
+    send_local(at(bank, near, 25, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, far, 31, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, near, 25, 1), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, far, 31, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_walks();
+    send_local(at(bank, near, 25, 0), OP_FILL, 2'd1);
+    send_local(at(bank, far, 31, 0), OP_FILL, 2'd1);
+    send_local(at(bank, near, 25, 1), OP_FILL, 2'd1);
+    send_local(at(bank, far, 31, 1), OP_FILL, 2'd1);
+    settle();
+    send_local(at(bank, near, 25, 0), OP_EVICT);
+    send_local(at(bank, far, 31, 0), OP_EVICT);
+    settle();
+    send_snoop(at(bank, near, 25, 4), SNOOP_READ, 1);
+    send_snoop(at(bank, far, 31, 4), SNOOP_READ, 1);
+    wait_quiet();
+  endtask
+
+  // Sets 255 and 256, the last of the lower half and the first of the upper,
+  // with lookups, fills and evicts of region 9 alternating between them on
+  // consecutive cycles. Every update is still waiting to be written when the
+  // next access to the other half reads. The lower region ends clean here
+  // and shared with one line, the upper one clean here with dirty holders
+  // elsewhere and none.
+  task automatic half_boundary();
+    for (int b = 0; b < BANKS; b += 7) begin
+      for (int l = 0; l < 8; l++) begin
+        send_local(at(b, SETS - 1, 9, l), OP_READ_LOOKUP, 2'd0, 1);
+        send_local(at(b, UPPER_BASE, 9, l), OP_READ_LOOKUP, 2'd0, 1);
+      end
+      wait_answered();
+      for (int l = 0; l < 8; l++) begin
+        send_local(at(b, SETS - 1, 9, l), OP_FILL, 2'd1);
+        send_local(at(b, UPPER_BASE, 9, l), OP_FILL, (l == 7) ? 2'd2 : 2'd0);
+      end
+      settle();
+      send_snoop(at(b, SETS - 1, 9, 0), SNOOP_READ, 1);
+      send_snoop(at(b, UPPER_BASE, 9, 0), SNOOP_READ, 1);
+      wait_answered();
+      for (int l = 0; l < 8; l++) begin
+        if (l < 7) begin
+          send_local(at(b, SETS - 1, 9, l), OP_EVICT);
+        end
+        send_local(at(b, UPPER_BASE, 9, l), OP_EVICT);
+      end
+      settle();
+      send_snoop(at(b, SETS - 1, 9, 0), SNOOP_READ, 1);
+      send_snoop(at(b, UPPER_BASE, 9, 0), SNOOP_READ, 0);
+      wait_answered();
+      send_local(at(b, SETS - 1, 9, 0), OP_READ_LOOKUP, 2'd0, 0);
+      send_local(at(b, UPPER_BASE, 9, 0), OP_READ_LOOKUP, 2'd0, 1);
+      wait_answered();
+      send_local(at(b, SETS - 1, 9, 0), OP_FILL, 2'd1);
+      send_local(at(b, UPPER_BASE, 9, 0), OP_FILL, 2'd1);
+      settle();
+    end
+  endtask
+
+  // Tags with their top bit (address bit 45) and, for odd tags, their
+  // lowest bit (address bit 21) set. Regions 1ffff01 to 1ffff04 (hex) hold
+  // a line each in set victim_set, clean here and shared, and the same
+  // regions in set twin_set of the other half are dirty here alone. Region
+  // 1ffff05 replaces one in victim_set while the L2 takes no
+  // back-invalidate. The victim's twin must neither wait for the walk nor
+  // answer as the victim, and the back-invalidate and the issue compare of
+  // a lookup of the victim's region must see the whole tag.
+  task automatic tag_top_bits(int bank, int victim_set, int twin_set);
+    int top_tag = 'h1ff_ff00;
+    logic [TAG_BITS-1:0] victim_tag;
+    int way;
+    for (int t = top_tag + 1; t <= top_tag + 4; t++) begin
+      fetch(at(bank, victim_set, t, 0), 0, 2'd1, 1);
+      fetch(at(bank, twin_set, t, 0), 1, 2'd0, 1);
+    end
+    settle();
+    way = bench.model.choose_way(bank, victim_set);
+    victim_tag = bench.model.way_tag[bank][victim_set][way];
+    hold_backinvs();
+    send_local(at(bank, victim_set, top_tag + 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, twin_set, int'(victim_tag), 3), OP_READ_LOOKUP, 2'd0, 0);
+    send_local(at(bank, victim_set, int'(victim_tag), 2), OP_READ_LOOKUP, 2'd0, 1);
+    wait_edges(60);
+    send_snoop(at(bank, victim_set, int'(victim_tag), 5), SNOOP_READ, 1);
+    send_snoop(at(bank, twin_set, int'(victim_tag), 5), SNOOP_READ, 2);
+    wait_edges(40);
+    expect_live_victim(at(bank, victim_set, int'(victim_tag), 0));
+    if (bench.lookups.size() != 1 || bench.responses.size() != 0) begin
+      fail($sformatf("tag top bits: the lookup of victim region %h alone should wait for its walk: %s",
+                     region_of(victim_tag, victim_set, bank), bench.owed_text()));
+    end
+    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== region_of(victim_tag, victim_set, bank)) begin
+      fail($sformatf("tag top bits: back-invalidate valid %b of line %h, expected line 0 of region %h",
+                     backinv_valid, backinv_addr, region_of(victim_tag, victim_set, bank)));
+    end
+    receivers_ready();
+    wait_answered();
+    send_local(at(bank, twin_set, int'(victim_tag), 3), OP_FILL, 2'd0);
+    send_local(at(bank, victim_set, int'(victim_tag), 2), OP_FILL, 2'd0);
+    send_local(at(bank, victim_set, top_tag + 5, 0), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(bank, victim_set, int'(victim_tag), 5), SNOOP_READ, 1);
+    send_snoop(at(bank, twin_set, int'(victim_tag), 6), SNOOP_READ, 2);
+    wait_quiet();
+  endtask
+
+  // Parity faults in the upper half, logged with the whole set, and kept
+  // apart from the lower set of the same index. The last fault sets every
+  // bank and set bit of ERROR.
+  task automatic upper_half_errors();
+    fetch(at(5, 44 + UPPER_BASE, 21, 0), 0, 2'd1, 1);
+    fetch(at(5, 44 + UPPER_BASE, 22, 0), 0, 2'd0, 1);
+    fetch(at(5, 44, 21, 0), 0, 2'd1, 1);
+    settle();
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+    inject(5, 44 + UPPER_BASE, 1, 5);
+    send_snoop(at(5, 44 + UPPER_BASE, 21, 3), SNOOP_READ, 2);
+    send_snoop(at(5, 44, 21, 3), SNOOP_READ, 1);
+    wait_answered();
+    reg_expect(REG_ERROR, error_word(5, 44 + UPPER_BASE, 1), "ERROR after a fault in the upper half");
+    reg_expect(REG_STATUS, 32'h3, "STATUS with an error logged");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+
+    inject(5, 44, 0, 11);
+    send_snoop(at(5, 44, 21, 4), SNOOP_READ, 2);
+    send_snoop(at(5, 44 + UPPER_BASE, 22, 4), SNOOP_READ, 2);
+    wait_answered();
+    reg_expect(REG_ERROR, error_word(5, 44, 0), "ERROR after a fault in the lower half");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+
+    for (int t = 71; t <= 74; t++) begin
+      fetch(at(7, MODEL_SETS - 1, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    inject(7, MODEL_SETS - 1, 3, 20);
+    send_local(at(7, MODEL_SETS - 1, 71, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(7, MODEL_SETS - 1, 71, 1), OP_FILL, 2'd1);
+    settle();
+    reg_expect(REG_ERROR, error_word(7, MODEL_SETS - 1, 3), "ERROR after a fault in the last set of bank 7");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+  endtask
+
   // watchdog
   initial begin
     #(60000.0 * 1.111);
@@ -2652,6 +2955,13 @@ module sf_tb;
       "errors":          run_errors();
       "backpressure":    run_backpressure();
       "random":          run_random();
+      "halves": begin
+        if (UPPER_BASE > 0) begin
+          run_halves();
+        end else begin
+          fail("the halves run needs the bench built with SF_SETS=512");
+        end
+      end
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
