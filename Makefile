@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures spare-pictures \
-        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check lef-release-check bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check lef-release-check bench bench-512 four-state scan-shift equiv-bank early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -84,8 +84,17 @@ spare-checks: $(BANK_DIR)/final.def $(TOP_DIR)/final.def
 
 # simulation
 bench: $(BUILD)/bench/summary.txt
+bench-512: $(BUILD)/bench512/summary.txt
 four-state: $(BUILD)/four_state/x.log
 scan-shift: $(BUILD)/scan_shift/shift.log
+
+# bench on the 512-set derivative, every run of its design file, built with
+# the file's SF_SETS define
+sf_top_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_top_512.json)
+$(BUILD)/bench512/summary.txt: designs/sf_top_512.json tools/bench.tcl $(sf_top_512_RTL) $(wildcard tb/*)
+	mkdir -p $(BUILD)/bench512
+	tclsh tools/bench.tcl designs/sf_top_512.json $(BUILD)/bench512 $(THREADS) $(SIM_MODELS) | tee $(BUILD)/bench512/summary.txt.run
+	mv $(BUILD)/bench512/summary.txt.run $(BUILD)/bench512/summary.txt
 
 # equivalence
 equiv-bank: $(BUILD)/sf_bank/equiv/pass
@@ -153,4 +162,4 @@ signoff-base:
 	@echo "signoff-base: done at $$(date -u +%T)"
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/bench512 $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff

@@ -56,4 +56,8 @@ module sf_scan_en_monitor (
 
 endmodule
 
+`ifdef SF_SETS
+bind sf_top_512 sf_scan_en_monitor u_scan_en_monitor (.*);
+`else
 bind sf_top sf_scan_en_monitor u_scan_en_monitor (.*);
+`endif

@@ -23,8 +23,13 @@ module sf_scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
-  // The functional ports stay open, since shift does not read them.
+  // The functional ports stay open, since shift does not read them. The
+  // derivative, built with SF_SETS, has the same scan ports.
+`ifdef SF_SETS
+  sf_top_512 dut (
+`else
   sf_top dut (
+`endif
     .clk       (clk),
     .reg_clk   (reg_clk),
     .rst_n     (rst_n),

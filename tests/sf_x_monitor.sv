@@ -1,4 +1,4 @@
-// Unknown values on the control outputs of sf_top after each reset has acted
+// Unknown values on the control outputs of the top after each reset has acted
 module sf_x_monitor (
   input logic clk,
   input logic rst_n,
@@ -60,4 +60,8 @@ module sf_x_monitor (
 
 endmodule
 
+`ifdef SF_SETS
+bind sf_top_512 sf_x_monitor u_x_monitor (.*);
+`else
 bind sf_top sf_x_monitor u_x_monitor (.*);
+`endif
