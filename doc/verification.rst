@@ -187,6 +187,12 @@ The bank keeps the last word it wrote in its update register and forwards it.
 A fault in that word would be hidden by the forwarded copy, so the ``errors``
 run writes another set of the same bank before each fault.
 
+In the 512-set derivative the macros sit at
+``dut.u_bank<b>.u_lower_way<w>.u_macro`` and ``dut.u_bank<b>.u_upper_way<w>.u_macro``.
+The model takes ``u_upper`` in its path as the upper half, and a fault names
+the whole set (0 to 511). The bench's scratch write goes to set 230 of the
+faulted half, because each half keeps its own update register.
+
 Test plan
 ---------
 
@@ -650,6 +656,98 @@ after the upgrade is accepted, where the model holds it until a walk ends.
 None of the twelve runs meets this case, nor the random run with seeds 2 to
 13, and a random run that does meet it fails until the specification states
 which is meant.
+
+The 512-set derivative
+----------------------
+
+The derivative (``sf_top_512``) is verified by the same bench, built with the
+define ``SF_SETS=512``. The bench objects of ``designs/sf_top_512.json`` and
+``designs/sf_bank_512.json`` give the define, and ``make bench-512`` builds
+and runs the top's list as ``make bench`` does the product's. Without the
+define the bench builds as before, and every product run gives the same
+output line for line. The bench never changes a line that an ECO patch
+changes or shows as context, so both patches still reverse without fuzz on
+the bench as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Follows the define
+     - Product
+     - Derivative
+   * - Design as ``dut``
+     - ``sf_top``
+     - ``sf_top_512``
+   * - Sets a bank, set and tag bits
+     - 256, address bits 19 to 12 and 45 to 20
+     - 512, address bits 20 to 12 and 45 to 21
+   * - ``ID``
+     - 0x5346_0002
+     - 0x5347_0002
+   * - ``ERROR`` bank and set fields
+     - bits 12 to 10 and 9 to 2
+     - bits 13 to 11 and 10 to 2
+   * - Init sweep
+     - 256 cycles
+     - 256 cycles
+   * - Random and workload traffic
+     - lower sets only
+     - both halves. Half of the random pool sets and quiet sets are in the
+       upper half, and the workload's regions of a bank alternate between
+       the halves.
+
+The product's directed cases run unchanged on the derivative, all in the
+lower half, with three exceptions. The ``latency`` run measures every bank
+in both halves. In the pseudo-LRU check of ``same_set`` the odd banks take
+the upper half's sets, so both halves' bits are checked in every set in the
+same time. The case of a victim with tag bits 8 to 25 set in ``live_victim``
+needs 26-bit tags and runs only in the product.
+
+The derivative's design files replace ``write_then_read`` by ``halves`` to
+stay within twelve runs, and ``halves`` runs the cases of
+``write_then_read`` at its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case in ``halves``
+     - What it checks
+   * - Init sweep of both halves
+     - The four ways of sets 0, 255, 256 and 511 of every bank hold a region
+       each, clean here and shared, when a core reset comes. From the first
+       cycles after the readies rise, snoops to all 128 regions answer 0 and
+       read lookups allocate and broadcast, where a region left over would
+       answer 1 and go direct.
+   * - One tag in both halves
+     - Region 7 in a set of each half of every bank, clean and shared in the
+       lower half, dirty here alone in the upper. Each answers and decides
+       by its own state and count.
+   * - Lower, upper, lower
+     - A lookup of set 3 replaces a region and loads the lower update
+       register, a write snoop of set 259 loads the upper one, and a second
+       lookup of the new region must hit it. A miss there would walk a second
+       victim. Lookups of another bank between the two lookups (0 to 3) make
+       the three requests meet the bank on consecutive cycles or with gaps.
+       Then lookups of 3, 259, 3 and 259. Banks 4 to 7 do the same with the
+       halves swapped.
+   * - Sets 255 and 256
+     - Lookups, fills and evicts of region 9 alternating between the last set
+       of the lower half and the first of the upper on consecutive cycles, in
+       banks 0 and 7. Counts and states come out through snoops and
+       decisions.
+   * - Tag top bits
+     - Regions 1ffff01 to 1ffff04 (hex), with address bit 45 and, in odd
+       tags, bit 21 set, in one set of each half. A region replaced in one
+       half must be walked with its whole tag, a lookup of its region waits
+       for the walk, and its twin in the other half neither waits nor
+       answers as the victim. Once with the victim in the upper half and
+       once in the lower.
+   * - Parity faults
+     - A fault in set 300 of bank 5 answers 2 there and leaves set 44 alone,
+       and ``ERROR`` logs the whole set. The last, in way 3 of set 511 of
+       bank 7, sets every bank and set bit of ``ERROR`` (0x8000_3FFF).
 
 Checks on the netlists and layouts
 ----------------------------------
