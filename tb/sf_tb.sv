@@ -2631,6 +2631,10 @@ module sf_tb;
     for (int b = 0; b < BANKS; b++) begin
       interleaved_halves(b, (b < 4) ? 3 : 3 + UPPER_BASE, (b < 4) ? 3 + UPPER_BASE : 3, b % 4);
     end
+    for (int b = 0; b < BANKS; b++) begin
+      same_half_hazard(b, 90 + b + UPPER_BASE, b % 3);
+      same_half_hazard(b, 90 + b, b % 3);
+    end
     half_boundary();
     tag_top_bits(6, 125 + UPPER_BASE, 125);
     tag_top_bits(2, 126, 126 + UPPER_BASE);
@@ -2644,8 +2648,10 @@ module sf_tb;
   // Init sweep of both halves. The four ways of sets 0, 255, 256 and 511 of
   // every bank hold a region each, clean here and shared, when the core
   // reset comes. From the first cycles after the sweep every one of them
-  // must be absent: snoops answer 0, and read lookups allocate and
-  // broadcast where a region left over would go direct.
+  // must be absent, so snoops answer 0, and a lookup of a new region in each
+  // set must take a free way, where a region left over would be walked as a
+  // victim. The lookups name other regions than the snoops, because the
+  // order of a snoop and a lookup of one region in flight is free.
   task automatic sweep_both_halves();
     int edge_sets [4] = '{0, SETS - 1, UPPER_BASE, UPPER_BASE + SETS - 1};
     longint fall_edge;
@@ -2669,8 +2675,8 @@ module sf_tb;
       for (int b = 0; b < BANKS; b++) begin
         for (int t = 1; t <= 4; t++) begin
           send_snoop(at(b, edge_sets[i], t, 1), SNOOP_READ, 0);
-          send_local(at(b, edge_sets[i], t, 2), OP_READ_LOOKUP, 2'd0, 1);
         end
+        send_local(at(b, edge_sets[i], 5, 0), OP_READ_LOOKUP, 2'd0, 1);
       end
     end
     wait_answered();
@@ -2681,13 +2687,11 @@ module sf_tb;
     send_local(at(2, 19, 1, 0), OP_FILL, 2'd1);
     foreach (edge_sets[i]) begin
       for (int b = 0; b < BANKS; b++) begin
-        for (int t = 1; t <= 4; t++) begin
-          send_local(at(b, edge_sets[i], t, 2), OP_FILL, 2'd1);
-        end
+        send_local(at(b, edge_sets[i], 5, 0), OP_FILL, 2'd1);
       end
     end
     settle();
-    send_snoop(at(7, edge_sets[2], 4, 5), SNOOP_READ, 1);
+    send_snoop(at(7, edge_sets[2], 5, 5), SNOOP_READ, 1);
     wait_quiet();
   endtask
 
@@ -2794,6 +2798,42 @@ module sf_tb;
     send_snoop(at(bank, near, 25, 4), SNOOP_READ, 1);
     send_snoop(at(bank, far, 31, 4), SNOOP_READ, 1);
     wait_quiet();
+  endtask
+
+  // The pipeline model's traces of a missed forward and of a second write of
+  // a half that waits, in the bank: a lookup that allocates region 12, a
+  // write snoop of region 11 in the same set and a second lookup of region
+  // 12. The snoop takes another region, because the order of a snoop and a
+  // lookup of one region in flight is free. Region 11 must end dirty
+  // elsewhere and region 12 with two lines. Gap is the number of lookups of
+  // another bank between the two lookups.
+  task automatic same_half_hazard(int bank, int set, int gap);
+    int other;
+    int tag;
+    other = (bank + 4) % BANKS;
+    tag = 50 + bank + 8 * (set / SETS);
+    fetch(at(bank, set, 11, 0), 0, 2'd1, 1);
+    settle();
+    send_local(at(bank, set, 12, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop_after_local(at(bank, set, 11, 5), SNOOP_WRITE, 1, 1);
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 160 + i, tag, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    send_local(at(bank, set, 12, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 160 + i, tag, 0), OP_FILL, 2'd1);
+    end
+    send_local(at(bank, set, 12, 0), OP_FILL, 2'd1);
+    send_local(at(bank, set, 12, 1), OP_FILL, 2'd1);
+    settle();
+    send_local(at(bank, set, 12, 0), OP_EVICT);
+    send_local(at(bank, set, 11, 2), OP_READ_LOOKUP, 2'd0, 1);
+    settle();
+    send_snoop(at(bank, set, 12, 6), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(bank, set, 11, 2), OP_FILL, 2'd1);
+    settle();
   endtask
 
   // Sets 255 and 256, the last of the lower half and the first of the upper,
