@@ -372,7 +372,6 @@ module sf_bank_512
 
   // The SRAM word holds the tag without the half bit, and its top bit is
   // written 0 and kept under parity.
-  assign access_upper = access_tag[0];
   assign access_stored_tag = {1'b0, access_tag[TAG_BITS-1:1]};
 
   sf_sram u_lower_way0 (
@@ -595,6 +594,10 @@ module sf_bank_512
   );
 
   // results of the half that was read
+  // The upper half's valid selects, rather than the tag's half bit, because it
+  // has a reset. With no request in the read stage the lower half's idle
+  // results pass, and no unknown select reaches the credits after reset.
+  assign access_upper = access_valid[1];
   assign local_complete = half_local_complete[access_upper];
   assign local_cancel = half_local_cancel[access_upper];
   assign local_wait = half_local_wait[access_upper];
