@@ -1763,17 +1763,14 @@ module sf_tb;
     // each replacement in steps 2 and 3 the bits name a way that the next
     // set of the group does not expect, so a set written by its neighbours
     // fails too. Each step goes over every set before the next, so each bank
-    // always has work. In the derivative the odd banks take the upper half's
-    // sets, so that both halves' bits are checked in every set in the same
-    // time.
+    // always has work. In the derivative each step goes over the upper half
+    // after the lower, because each half of every bank has its own bits.
     for (int step = 0; step < 4; step++) begin
-      for (int s = 0; s < SETS; s++) begin
+      for (int set = 0; set < MODEL_SETS; set++) begin
         for (int b = 0; b < BANKS; b++) begin
-          int set;
-          if (b == 1 && s >= 20 && s <= 23) begin
+          if (b == 1 && set >= 20 && set <= 23) begin
             continue;
           end
-          set = s + UPPER_BASE * (b % 2);
           case (step)
             0: begin
               for (int t = 100; t <= 103; t++) begin
@@ -1781,7 +1778,7 @@ module sf_tb;
               end
             end
             1: begin
-              if (s % 2 == 1) begin
+              if (set % 2 == 1) begin
                 send_local(at(b, set, 102, 1), OP_READ_LOOKUP);
               end
               send_local(at(b, set, 100, 1), OP_READ_LOOKUP);
@@ -1791,9 +1788,9 @@ module sf_tb;
           endcase
         end
       end
-      wait_answered(40000);
+      wait_answered(40000 * MODEL_SETS / SETS);
     end
-    wait_quiet(40000);
+    wait_quiet(40000 * MODEL_SETS / SETS);
   endtask
 
   task automatic run_write_then_read();
@@ -2638,6 +2635,7 @@ module sf_tb;
     half_boundary();
     tag_top_bits(6, 125 + UPPER_BASE, 125);
     tag_top_bits(2, 126, 126 + UPPER_BASE);
+    upgrades_to_absent_regions();
     upper_half_errors();
 
     // The derivative's list of runs has no room for write_then_read, so its
@@ -2923,9 +2921,25 @@ module sf_tb;
     wait_quiet();
   endtask
 
+  // An upgrade of a region that is absent allocates nothing, in both halves
+  // of every bank.
+  task automatic upgrades_to_absent_regions();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 170, 58, 0), OP_WRITE_LOOKUP, 2'd1, 1);
+      send_local(at(b, 170 + UPPER_BASE, 58, 0), OP_WRITE_LOOKUP, 2'd1, 1);
+    end
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      send_snoop(at(b, 170, 58, 1), SNOOP_READ, 0);
+      send_snoop(at(b, 170 + UPPER_BASE, 58, 1), SNOOP_READ, 0);
+    end
+    wait_answered();
+  endtask
+
   // Parity faults in the upper half, logged with the whole set, and kept
-  // apart from the lower set of the same index. The last fault sets every
-  // bank and set bit of ERROR.
+  // apart from the lower set of the same index. In every bank a lookup is the
+  // first to read its fault. The last fault sets every bank and set bit of
+  // ERROR.
   task automatic upper_half_errors();
     fetch(at(5, 44 + UPPER_BASE, 21, 0), 0, 2'd1, 1);
     fetch(at(5, 44 + UPPER_BASE, 22, 0), 0, 2'd0, 1);
@@ -2950,6 +2964,23 @@ module sf_tb;
     reg_write_word(REG_ERROR, 32'h8000_0000);
     bench.model.clear_error();
 
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(at(b, 52 + UPPER_BASE, 41, 0), 0, 2'd1, 1);
+      settle();
+      reg_write_word(REG_ERROR, 32'h8000_0000);
+      bench.model.clear_error();
+      inject(b, 52 + UPPER_BASE, 0, 3 + b);
+      send_local(at(b, 52 + UPPER_BASE, 41, 1), OP_READ_LOOKUP, 2'd0, 1);
+      wait_answered();
+      send_local(at(b, 52 + UPPER_BASE, 41, 1), OP_FILL, 2'd1);
+      settle();
+      reg_expect(REG_ERROR, error_word(b, 52 + UPPER_BASE, 0), "ERROR after a lookup read a fault in the upper half");
+      send_snoop(at(b, 52 + UPPER_BASE, 41, 2), SNOOP_READ, 2);
+      wait_answered();
+    end
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+
     for (int t = 71; t <= 74; t++) begin
       fetch(at(7, MODEL_SETS - 1, t, 0), 0, 2'd1, 1);
     end
@@ -2965,8 +2996,10 @@ module sf_tb;
   endtask
 
   // watchdog
+  // The derivative's same_set run checks twice the sets and takes about
+  // 90,000 edges.
   initial begin
-    #(60000.0 * 1.111);
+    #(((UPPER_BASE > 0) ? 120000.0 : 60000.0) * 1.111);
     $display("BENCH FAIL watchdog: run %s still going at %0.3f ns", test_name, $realtime);
     $error("bench watchdog");
     $finish;
