@@ -1,0 +1,1 @@
+sf_bank_shift.sdc
