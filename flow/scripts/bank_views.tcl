@@ -8,6 +8,12 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(ODB)
 
+# The views take the bank's level name, sf_bank where LEVEL is not given.
+set level sf_bank
+if { [info exists ::env(LEVEL)] } {
+  set level $::env(LEVEL)
+}
+
 # The model would count the clock port's driving cell into every arc, so the
 # driving cells are taken out of the constraints.
 set kept {}
@@ -18,7 +24,7 @@ foreach line [split [read $source] "\n"] {
   }
 }
 close $source
-set constraints $::env(VIEWS)/sf_bank_views.sdc
+set constraints $::env(VIEWS)/${level}_views.sdc
 set sink [open $constraints w]
 puts $sink [join $kept "\n"]
 close $sink
@@ -34,7 +40,7 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name sf_bank_$::env(CORNER) $::env(VIEWS)/sf_bank_$::env(CORNER).lib
-if { ![file exists $::env(VIEWS)/sf_bank.lef] } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/sf_bank.lef
+write_timing_model -library_name ${level}_$::env(CORNER) $::env(VIEWS)/${level}_$::env(CORNER).lib
+if { ![file exists $::env(VIEWS)/$level.lef] } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$level.lef
 }
