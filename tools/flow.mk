@@ -14,6 +14,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
 sf_bank_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank.json)
+sf_top_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_top_512.json)
+sf_bank_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank_512.json)
+# the bank levels, and the bank that each top holds
+BANK_LEVELS := sf_bank sf_bank_512
+bank_of = $(if $(filter sf_top_512,$(1)),sf_bank_512,sf_bank)
 # Patches in eco/<level>/ hold the changes that each level took as an ECO
 # after its sign-off. A level's base layout is built from a copy of the RTL
 # and bench with its own patches reversed, so that it stays the signed-off
@@ -79,7 +84,7 @@ write_views = ODB=$(call flow_results,$(1),$(2))/$(3).odb OUT=$(BUILD)/$(1) STAG
 $(BUILD)/%/placed.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*)
 	$(call flow_start,$*,place)
 	$(call flow_make,$*,place) $(call flow_results,$*,place)/3_3_place_gp.odb
-	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,place)/power_sources.toml $(BUILD)/$*/)
+	$(if $(filter $(BANK_LEVELS),$*),cp $(call flow_results,$*,place)/power_sources.toml $(BUILD)/$*/)
 	$(call write_views,$*,place,3_3_place_gp,placed)
 
 # detailed placement with the flow's timing repair, and its timing at the slow
@@ -90,59 +95,71 @@ $(BUILD)/%/repaired.def: $(BUILD)/%/placed.def flow/scripts/placed_timing.tcl
 	$(call placed_timing,$*,slow,SS)
 	$(call placed_timing,$*,fast,FF)
 	grep -h "^cells\|^worst slack\|^tns" $(BUILD)/$*/repaired_timing_slow.txt $(BUILD)/$*/repaired_timing_fast.txt
-placed_macro_libs = $(if $(filter sf_bank,$(1)),$(SRAM_LIB),$(BUILD)/sf_bank/placed_views/sf_bank_$(2).lib)
+placed_macro_libs = $(if $(filter $(BANK_LEVELS),$(1)),$(SRAM_LIB),$(BUILD)/$(call bank_of,$(1))/placed_views/$(call bank_of,$(1))_$(2).lib)
 placed_timing = ODB=$(call flow_results,$(1),place)/3_6_place_repair_timing.odb SDC=constraints/$(1)_func.sdc \
   LIBS="$(call corner_libs,$(3)) $(call placed_macro_libs,$(1),$(2))" PLATFORM_DIR=$(PLATFORM_DIR) \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/repaired_timing_$(2).txt \
   flow/scripts/placed_timing.tcl > /dev/null
 
-# views of the placed bank, for placing the top
-# Each corner's Liberty view is written in a session of its own.
-$(BUILD)/sf_bank/placed_views/sf_bank.lef: $(BUILD)/sf_bank/repaired.def flow/scripts/bank_views.tcl
-	rm -rf $(BUILD)/sf_bank/placed_views
-	mkdir -p $(BUILD)/sf_bank/placed_views
-	$(call placed_bank_view,slow,SS)
-	$(call placed_bank_view,typ,TT)
-	$(call placed_bank_view,fast,FF)
-placed_bank_view = ODB=$(call flow_results,sf_bank,place)/3_6_place_repair_timing.odb SDC=constraints/sf_bank_func.sdc \
-  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/sf_bank/placed_views CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/sf_bank/placed_views/$(1).log flow/scripts/bank_views.tcl
+# views of the placed banks, for placing the tops
+# Each corner's Liberty view is written in a session of its own. The views
+# script names them after LEVEL, which the product's bank leaves unset.
+define placed_views_rule
+$(BUILD)/$(1)/placed_views/$(1).lef: $(BUILD)/$(1)/repaired.def flow/scripts/bank_views.tcl
+	rm -rf $(BUILD)/$(1)/placed_views
+	mkdir -p $(BUILD)/$(1)/placed_views
+	$(call placed_bank_view,slow,SS,$(1))
+	$(call placed_bank_view,typ,TT,$(1))
+	$(call placed_bank_view,fast,FF,$(1))
+endef
+placed_bank_view = ODB=$(call flow_results,$(3),place)/3_6_place_repair_timing.odb SDC=constraints/$(3)_func.sdc \
+  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/$(3)/placed_views CORNER=$(1) $(call view_level,$(3))PLATFORM_DIR=$(PLATFORM_DIR) \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(3)/placed_views/$(1).log flow/scripts/bank_views.tcl
+view_level = $(if $(filter-out sf_bank,$(1)),LEVEL=$(1) )
+$(foreach level,$(BANK_LEVELS),$(eval $(call placed_views_rule,$(level))))
 sf_top_place_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank/placed_views
 $(BUILD)/sf_top/placed.def: $(BUILD)/sf_bank/placed_views/sf_bank.lef
+sf_top_512_place_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank_512/placed_views
+$(BUILD)/sf_top_512/placed.def: $(BUILD)/sf_bank_512/placed_views/sf_bank_512.lef
 
 # The bank's via cells get its name as a prefix in its GDS, since the top's
 # GDS merge joins cells of one name, and the two levels' vias of one name can
 # differ in their pads. Every GDS date is then fixed, so that a file's sum
 # follows its content alone.
-final_gds = $(if $(filter sf_bank,$(1)),$(PYTHON_EXE) scripts/gds_prefix_vias.py $(2) $(3) sf_bank && \
+final_gds = $(if $(filter $(BANK_LEVELS),$(1)),$(PYTHON_EXE) scripts/gds_prefix_vias.py $(2) $(3) $(1) && \
   $(PYTHON_EXE) scripts/gds_fixed_date.py $(3) $(3),$(PYTHON_EXE) scripts/gds_fixed_date.py $(2) $(3))
 $(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*) \
-    scripts/gds_fixed_date.py $$(if $$(filter sf_bank,$$*),scripts/gds_prefix_vias.py)
+    scripts/gds_fixed_date.py $$(if $$(filter $(BANK_LEVELS),$$*),scripts/gds_prefix_vias.py)
 	$(call flow_start,$*,final)
 	$(call flow_make,$*,final) $(call flow_results,$*,final)/6_final.gds
 	$(call final_gds,$*,$(call flow_results,$*,final)/6_final.gds,$(BUILD)/$*/final.gds)
 	cp $(call flow_results,$*,final)/6_final.spef $(BUILD)/$*/final.spef
-	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,final)/power_sources.toml $(BUILD)/$*/)
+	$(if $(filter $(BANK_LEVELS),$*),cp $(call flow_results,$*,final)/power_sources.toml $(BUILD)/$*/)
 	$(call write_views,$*,final,6_final,final)
 
-# views of the final bank for the top, from its extracted wires
+# views of the final banks for the tops, from their extracted wires
 # Each corner's Liberty view is written in a session of its own, since with
 # several corners loaded every view gets the slow clock-to-output.
-$(BUILD)/sf_bank/views/sf_bank.lef: $(BUILD)/sf_bank/final.def flow/scripts/bank_views.tcl
-	rm -rf $(BUILD)/sf_bank/views
-	mkdir -p $(BUILD)/sf_bank/views
-	$(call final_bank_view,slow,SS)
-	$(call final_bank_view,typ,TT)
-	$(call final_bank_view,fast,FF)
-	cp $(BUILD)/sf_bank/final.gds $(BUILD)/sf_bank/views/sf_bank.gds
-final_bank_view = ODB=$(call flow_results,sf_bank,final)/6_final.odb SPEF=$(call flow_results,sf_bank,final)/6_final.spef \
-  SDC=constraints/sf_bank_func.sdc LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/sf_bank/views CORNER=$(1) \
-  PLATFORM_DIR=$(PLATFORM_DIR) laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/sf_bank/views/$(1).log \
+define final_views_rule
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/scripts/bank_views.tcl
+	rm -rf $(BUILD)/$(1)/views
+	mkdir -p $(BUILD)/$(1)/views
+	$(call final_bank_view,slow,SS,$(1))
+	$(call final_bank_view,typ,TT,$(1))
+	$(call final_bank_view,fast,FF,$(1))
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds
+endef
+final_bank_view = ODB=$(call flow_results,$(3),final)/6_final.odb SPEF=$(call flow_results,$(3),final)/6_final.spef \
+  SDC=constraints/$(3)_func.sdc LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/$(3)/views CORNER=$(1) \
+  $(call view_level,$(3))PLATFORM_DIR=$(PLATFORM_DIR) laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(3)/views/$(1).log \
   flow/scripts/bank_views.tcl
+$(foreach level,$(BANK_LEVELS),$(eval $(call final_views_rule,$(level))))
 # The top is laid out on the views of the bank that it holds, the ECO bank
 # where there is one.
 sf_top_final_settings = BANK_VIEWS=$(CURDIR)/$(BANK_DIR)/views
 $(BUILD)/sf_top/final.def: $(BANK_DIR)/views/sf_bank.lef
+sf_top_512_final_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank_512/views
+$(BUILD)/sf_top_512/final.def: $(BUILD)/sf_bank_512/views/sf_bank_512.lef
 
 # flat timing of both final levels with their extracted wires, a session for
 # each mode and corner
@@ -214,19 +231,21 @@ clock-trace:
 # pictures of the placed levels
 # The picture is drawn wide, so that cells show, and then reduced.
 TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-picture_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/placed_views/sf_bank.lef)
+picture_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top sf_top_512,$(1)),$(BUILD)/$(call bank_of,$(1))/placed_views/$(call bank_of,$(1)).lef)
 runs/%_placed.png: $(BUILD)/%/repaired.def flow/scripts/picture.tcl
-	LEFS="$(call picture_lefs,$*)" DEF=$(BUILD)/$*/repaired.def IMAGE=$(BUILD)/$*/placed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
+	LEFS="$(call picture_lefs,$*)" DEF=$(BUILD)/$*/repaired.def IMAGE=$(BUILD)/$*/placed_full.png IMAGE_WIDTH=$(if $(filter sf_top sf_top_512,$*),4000,2000) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/picture.log flow/scripts/picture.tcl
 	convert $(BUILD)/$*/placed_full.png -resize 900x900 -colors 64 $@
 	ls -l $@
 
 # pictures of the routed levels
-routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank.lef)
-# Each picture is of the level's ECO where there is one.
-routed_def = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(TOP_DIR))/final.def
+routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank.lef)$(if \
+  $(filter sf_top_512,$(1)),$(BUILD)/sf_bank_512/views/sf_bank_512.lef)
+# Each picture is of the level's ECO where there is one. The derivative's
+# levels have none.
+routed_def = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(if $(filter sf_top,$(1)),$(TOP_DIR),$(BUILD)/$(1)))/final.def
 runs/%_routed.png: $$(call routed_def,$$*) flow/scripts/picture.tcl
-	LEFS="$(call routed_lefs,$*)" DEF=$(call routed_def,$*) IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
+	LEFS="$(call routed_lefs,$*)" DEF=$(call routed_def,$*) IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top sf_top_512,$*),4000,2000) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/routed_picture.log flow/scripts/picture.tcl
 	convert $(BUILD)/$*/routed_full.png -resize 900x900 -colors 64 $@
 	ls -l $@
