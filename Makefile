@@ -27,6 +27,23 @@ route-bank: $(BUILD)/sf_bank/final.def
 route-top: $(BUILD)/sf_top/final.def
 views-bank: $(BUILD)/sf_bank/views/sf_bank.lef
 
+# the 512-set derivative's levels, in the same stages; its top is laid out on
+# the views of its own bank
+.PHONY: synth-bank-512 synth-top-512 place-bank-512 place-top-512 place-repair-bank-512 place-repair-top-512 \
+        views-placed-bank-512 pictures-512 route-bank-512 route-top-512 views-bank-512 routed-pictures-512
+synth-bank-512: $(BUILD)/sf_bank_512/synth.v
+synth-top-512: $(BUILD)/sf_top_512/synth.v
+place-bank-512: $(BUILD)/sf_bank_512/placed.def
+place-top-512: $(BUILD)/sf_top_512/placed.def
+place-repair-bank-512: $(BUILD)/sf_bank_512/repaired.def
+place-repair-top-512: $(BUILD)/sf_top_512/repaired.def
+views-placed-bank-512: $(BUILD)/sf_bank_512/placed_views/sf_bank_512.lef
+pictures-512: runs/sf_bank_512_placed.png runs/sf_top_512_placed.png
+route-bank-512: $(BUILD)/sf_bank_512/final.def
+route-top-512: $(BUILD)/sf_top_512/final.def
+views-bank-512: $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+routed-pictures-512: runs/sf_bank_512_routed.png runs/sf_top_512_routed.png
+
 # hand-off views of both final levels (GDS, LEF, Liberty, netlist, SPEF, SDC
 # and pin list); update-views copies the LEF, Liberty, SDC and pin lists into
 # views/ to be committed
