@@ -16,9 +16,6 @@ sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
 sf_bank_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank.json)
 sf_top_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_top_512.json)
 sf_bank_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank_512.json)
-# the bank levels, and the bank that each top holds
-BANK_LEVELS := sf_bank sf_bank_512
-bank_of = $(if $(filter sf_top_512,$(1)),sf_bank_512,sf_bank)
 # Patches in eco/<level>/ hold the changes that each level took as an ECO
 # after its sign-off. A level's base layout is built from a copy of the RTL
 # and bench with its own patches reversed, so that it stays the signed-off
@@ -42,6 +39,9 @@ BANK_CONFIG := $(if $(BANK_PATCHES),sf_bank_eco,sf_bank)
 TOP_VARIANT := $(if $(TOP_PATCHES),eco,final)
 TOP_DIR := $(if $(TOP_PATCHES),$(BUILD)/sf_top_eco,$(BUILD)/sf_top)
 TOP_CONFIG := $(if $(TOP_PATCHES),sf_top_eco,sf_top)
+# the bank levels, and the bank that each top holds
+BANK_LEVELS := sf_bank sf_bank_512
+bank_of = $(if $(filter sf_top_512,$(1)),sf_bank_512,sf_bank)
 # The kit's SIMPLE_RVT_FF file under its first release's name is a link to
 # its later release. The timer warns about a timing group of its XOR and XNOR
 # cells (STA-1122), and every A to Y arc of those cells is still timed at FF.
