@@ -1,5 +1,6 @@
 # Centaury-SF 512-set derivative, bank partition
-include = ["signoff/sf_bank_512.limits.toml"]
+# The flow writes the power sources, at the points below the top's M8 straps.
+include = ["signoff/sf_bank_512.limits.toml", "$build/sf_bank_512/power_sources.toml"]
 design = "designs/sf_bank_512.json"
 
 [vars]
