@@ -99,10 +99,17 @@ foreach net [$block getNets] {
   }
 }
 
+# Where SRAM_CLOCK_KEPT is 1 an SRAM's clock pin stays on its own buffer. In
+# the 512-set bank one moved to a leaf 32 ps later and came 26 ps after the
+# registers that capture its read data (run bank512-a).
+set kept_srams [env_var_equals SRAM_CLOCK_KEPT 1]
 set crossings {}
 foreach entry $buffers {
   lassign $entry driver net source
   foreach load [$net getITerms] {
+    if { $kept_srams && [[[$load getInst] getMaster] isBlock] } {
+      continue
+    }
     if { ![$load isOutputSignal] && [crosses_sram $driver $load] } {
       lappend crossings [list $driver $net $source $load]
     }
