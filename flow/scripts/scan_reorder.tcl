@@ -132,6 +132,47 @@ while { [gets $handle line] >= 0 } {
 }
 close $handle
 
+# buffers on chain links
+# Where SCAN_LINK_REPEATERS is 1, a flop's scan input that repair has put
+# behind a buffer goes back onto the previous flop's output before the chain
+# is checked, and a buffer left without loads is removed. In the 512-set
+# bank a spare flop at a column's foot took its scan input from a flop 100 um
+# away, and the slew repair after global placement buffered that link
+# (run bank512-f).
+if { [env_var_equals SCAN_LINK_REPEATERS 1] } {
+  set unbuffered 0
+  foreach chain $chains {
+    set previous ""
+    foreach inst [lindex $chain 2] {
+      if { $previous ne "" } {
+        set output_net [[$previous findITerm QN] getNet]
+        set scan_input [$inst findITerm SI]
+        for { set depth 0 } { $depth < 8 && [$scan_input getNet] != $output_net } { incr depth } {
+          set net [$scan_input getNet]
+          set driver "NULL"
+          foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+              set driver [$iterm getInst]
+            }
+          }
+          if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+            break
+          }
+          $scan_input disconnect
+          $scan_input connect [[$driver findITerm A] getNet]
+          if { [llength [$net getITerms]] == 1 } {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+          }
+          incr unbuffered
+        }
+      }
+      set previous $inst
+    }
+  }
+  puts "Scan inputs taken off repair buffers: $unbuffered"
+}
+
 set report [open $chain_file w]
 set links_before 0
 set links_after 0
