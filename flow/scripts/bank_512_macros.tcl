@@ -109,3 +109,94 @@ foreach first {0 4} {
     $blockage setSoft
   }
 }
+
+# no rows beside the outer SRAMs
+# The sides below the SRAM row's top edge are reached only round the outer
+# SRAMs. The snoop queue's clock gates stood on the west side with their
+# flops in the column beyond way 0 of the lower half, and their clock wires
+# ran round that SRAM: those flops were the bank's latest, 35 ps after the
+# mean (run bank512-a). Each row there is drawn again between the outer
+# SRAMs' far edges, since a blockage would cover the rows' end caps.
+set row_top [[[lindex $srams 0] getBBox] yMax]
+set west [[[lindex $srams 0] getBBox] xMin]
+set east [[[lindex $srams end] getBBox] xMax]
+set redrawn 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] > $row_top } {
+    continue
+  }
+  set site [$row getSite]
+  set step [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] origin_x origin_y
+  set x_low [expr { $origin_x + (($west - $origin_x + $step - 1) / $step) * $step }]
+  set sites [expr { ($east - $x_low) / $step }]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x_low $origin_y $orient HORIZONTAL $sites $step
+  incr redrawn
+}
+puts "Rows drawn between the outer SRAMs: $redrawn"
+
+# each way's read logic in its own column
+# Left to itself, placement put the read logic of all four ways of a half
+# into the half's inner column, and the read data of the outer pair ran round
+# the inner pair to it. That column's mouth then carried every read data bit
+# of the half and stayed a track over capacity at the end of global routing
+# (run bank512-e). The cells that only one SRAM's read data reaches (its
+# parity, tag compare and count decode) are held in a region of the column
+# that the SRAM faces, and the logic that joins the ways is left free.
+proc read_cone { sram } {
+  set front {}
+  foreach iterm [$sram getITerms] {
+    if { [string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+      lappend front [$iterm getNet]
+    }
+  }
+  set cone {}
+  while { $front != {} } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
+             || [dict exists $cone [$inst getName]] } {
+          continue
+        }
+        dict set cone [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $cone
+}
+
+set reached {}
+foreach sram $srams {
+  dict for {name inst} [read_cone $sram] {
+    dict lappend reached $name $sram
+  }
+}
+set column_index 0
+foreach {west east} $srams {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set region [odb::dbRegion_create $block read_column_$column_index]
+  odb::dbBox_create $region [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+  set group [odb::dbGroup_create $region read_column_${column_index}_cells]
+  set held 0
+  dict for {name owners} $reached {
+    if { [llength $owners] == 1 && [lindex $owners 0] in [list $west $east] } {
+      $group addInst [$block findInst $name]
+      incr held
+    }
+  }
+  puts "Read logic of [$west getName] and [$east getName] held in their column: $held cells"
+  incr column_index
+}

@@ -78,13 +78,20 @@ export SPARE_REVISION_NEAR =
 # clock tree
 # The SRAMs' clock rules are the product bank's: each SRAM's buffer two levels
 # above the leaf of its nearest flop, and no clock wire across an SRAM below
-# its top edge.
+# its top edge. In this wider bank the buffer stands by the branch nearest
+# its SRAM, and the SRAM's pin stays on it (sram_clock.tcl, clock_crossings.tcl).
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_prepare.tcl
 export SRAM_CLOCK_LEVEL = 2
+export SRAM_CLOCK_NEAR_LOAD = 1
+# An SRAM's clock pin stands 41.4 um below its column's mouth, so a reach of
+# 55 um takes branches up to about 14 um beyond the mouth.
+export SRAM_CLOCK_REACH = 55
+export SRAM_CLOCK_KEPT = 1
 export CLOCK_CROSSINGS = 1
 export CLOCK_CROSSING_REACH = 60
 export CLOCK_CROSSING_PS_PER_UM = 0.4
 export SCAN_REORDER = 1
+export SCAN_LINK_REPEATERS = 1
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/bank_routing.tcl
