@@ -163,11 +163,14 @@ $(BUILD)/sf_top_512/final.def: $(BUILD)/sf_bank_512/views/sf_bank_512.lef
 
 # flat timing of both final levels with their extracted wires, a session for
 # each mode and corner
+# The derivative's levels are given as a sixth argument, its top's name.
 flat_timing = LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef" LIBS="$(call corner_libs,$(3)) $(SRAM_LIB)" \
-  TOP_NETLIST=$(TOP_DIR)/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
-  TOP_SPEF=$(TOP_DIR)/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
-  SDC=$(or $(4),constraints)/sf_top_$(1).sdc MODE=$(1) CORNER=$(2) \
+  TOP_NETLIST=$(call flat_top_dir,$(6))/final.v BANK_NETLIST=$(call flat_bank_dir,$(6))/final.v \
+  TOP_SPEF=$(call flat_top_dir,$(6))/final.spef BANK_SPEF=$(call flat_bank_dir,$(6))/final.spef \
+  SDC=$(or $(4),constraints)/$(or $(6),sf_top)_$(1).sdc MODE=$(1) CORNER=$(2)$(if $(6), TOP_MODULE=$(6)) \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(or $(5),flat)/$(1)_$(2).txt scripts/flat_timing.tcl > /dev/null
+flat_top_dir = $(if $(1),$(BUILD)/$(1),$(TOP_DIR))
+flat_bank_dir = $(if $(1),$(BUILD)/$(call bank_of,$(1)),$(BANK_DIR))
 $(BUILD)/flat/summary.txt: $(TOP_DIR)/final.def $(BANK_DIR)/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
 	mkdir -p $(BUILD)/flat
 	@failed=0; \
@@ -272,19 +275,22 @@ floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1
 # The banks take scan_in[2k+1:2k], k the bank's number, and the top's own
 # chains keep their pin numbers.
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-$(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv tests/sf_scan_en_monitor.sv \
-  $(BUILD)/scan_en_check/refused.log
-	rm -rf $(BUILD)/scan_shift
-	mkdir -p $(BUILD)/scan_shift/models
+define scan_models
+	rm -rf $(1)
+	mkdir -p $(1)/models
 	awk '/^primitive/ { keep = !seen[$$2]++ } keep { print } /^endprimitive/ { keep = 0 }' $(CELL_MODELS) \
-	  > $(BUILD)/scan_shift/models/primitives.v
+	  > $(1)/models/primitives.v
 	for vt in R L SL; do \
 	  for model in $(CELL_MODELS); do \
 	    sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' \
-	      -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #0.02 (QN, int_fwire_IQN);/' $$model > $(BUILD)/scan_shift/models/$${vt}_$$(basename $$model); \
+	      -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #0.02 (QN, int_fwire_IQN);/' $$model > $(1)/models/$${vt}_$$(basename $$model); \
 	  done; \
 	done
-	ls $(BUILD)/scan_shift/models/primitives.v $(BUILD)/scan_shift/models/[LRS]*.v > $(BUILD)/scan_shift/files.f
+	ls $(1)/models/primitives.v $(1)/models/[LRS]*.v > $(1)/files.f
+endef
+$(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv tests/sf_scan_en_monitor.sv \
+  $(BUILD)/scan_en_check/refused.log
+	$(call scan_models,$(BUILD)/scan_shift)
 	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_DIR)/final.v\n$(TOP_DIR)/final.v\ntests/sf_scan_shift_tb.sv\ntests/sf_scan_en_monitor.sv" >> $(BUILD)/scan_shift/files.f
 	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
 	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank,final)/scan_chains.txt; \
@@ -310,7 +316,7 @@ $(BUILD)/scan_en_check/refused.log: tests/sf_scan_en_monitor.sv tests/cases/scan
 	mv $@.run $@
 
 # floorplan, scan and Vt targets, held to each final layout
-final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),$(TOP_VARIANT)))/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),$(if $(filter sf_top,$(1)),$(TOP_VARIANT),final)))/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/final_check.log scripts/check_floorplan.tcl
 
 # equivalence of the placed bank with the RTL
@@ -318,19 +324,22 @@ final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VA
 EQUIV_LIBS := $(call slow_libs,LVT RVT SLVT) $(SRAM_LIB)
 # The checker refuses inputs under a symbolic link or in its own folder, so it
 # runs in the real folder with its inputs one folder below.
-EQUIV_DIR = $(realpath $(BUILD))/sf_bank/equiv
-$(BUILD)/sf_bank/equiv/pass: $(BUILD)/sf_bank/placed.def tools/eqcheck_job.yaml $(sf_bank_RTL)
-	rm -rf $(BUILD)/sf_bank/equiv
-	mkdir -p $(BUILD)/sf_bank/equiv/in
-	gatesyn ref --top sf_bank $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(BUILD)/sf_bank/equiv/in/findings.txt -o $(BUILD)/sf_bank/equiv/in/reference.v $(sf_bank_RTL)
-	cp $(BUILD)/sf_bank/placed_equiv.v $(BUILD)/sf_bank/equiv/in/placed.v
-	cp -r $(BUILD)/sf_bank/synth/stages $(BUILD)/sf_bank/equiv/in/stages
-	LIBS="$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))" THREADS=$(THREADS) \
-	  envsubst < tools/eqcheck_job.yaml > $(BUILD)/sf_bank/equiv/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
-	tail -n 5 $(BUILD)/sf_bank/equiv/eqcheck.log
-	touch $@
+equiv_dir = $(realpath $(BUILD))/$(1)/equiv
+define equiv_rule
+$(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/placed.def tools/eqcheck_job.yaml $$($(1)_RTL)
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv/in
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(BUILD)/$(1)/equiv/in/findings.txt -o $(BUILD)/$(1)/equiv/in/reference.v $$($(1)_RTL)
+	cp $(BUILD)/$(1)/placed_equiv.v $(BUILD)/$(1)/equiv/in/placed.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/in/stages
+	TOP=$(1) LIBS="$$(subst $$(space),$$(comma) ,$$(strip $$(EQUIV_LIBS)))" THREADS=$$(THREADS) \
+	  envsubst < tools/eqcheck_job.yaml > $(BUILD)/$(1)/equiv/job.yaml
+	cd $$(call equiv_dir,$(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 5 $(BUILD)/$(1)/equiv/eqcheck.log
+	touch $$@
+endef
+$(foreach level,$(BANK_LEVELS),$(eval $(call equiv_rule,$(level))))
 
 # bench on the RTL, every run that design.json lists
 # Sign-off adds the SRAM's model from the configuration and its own models of
@@ -404,6 +413,79 @@ signoff_full = signoff run $(call signoff_args,$(1)) $(SIGNOFF_FLAGS)
 
 # protocol models
 model_run = bash model/run.sh
+
+# project checks of the 512-set derivative, on its own final layouts
+TOP_512_DIR := $(BUILD)/sf_top_512
+BANK_512_DIR := $(BUILD)/sf_bank_512
+
+# bench on the derivative, every run of its design file, built with the file's
+# SF_SETS define
+$(BUILD)/bench512/summary.txt: designs/sf_top_512.json tools/bench.tcl $(sf_top_512_RTL) $(wildcard tb/*)
+	mkdir -p $(BUILD)/bench512
+	tclsh tools/bench.tcl designs/sf_top_512.json $(BUILD)/bench512 $(THREADS) $(SIM_MODELS) | tee $(BUILD)/bench512/summary.txt.run
+	mv $(BUILD)/bench512/summary.txt.run $(BUILD)/bench512/summary.txt
+
+# four-state run of the derivative, with its design file's defines
+DEFINES_512 = $(shell echo 'package require json; dict for {name value} [dict get [json::json2dict [read [open designs/sf_top_512.json]]] bench defines] { puts -nonewline "-D $$name=$$value " }' | tclsh)
+$(BUILD)/four_state_512/x.log: designs/sf_top_512.json tests/sf_x_monitor.sv $(sf_top_512_RTL) $(wildcard tb/*)
+	test -n "$(CORE_PERIOD_NS)" || { echo "design.json gives no core period"; exit 1; }
+	test -n "$(DEFINES_512)" || { echo "the derivative's design file gives no defines"; exit 1; }
+	mkdir -p $(BUILD)/four_state_512
+	tclsh tools/bench.tcl --files designs/sf_top_512.json $(SIM_MODELS) > $(BUILD)/four_state_512/files.f
+	echo tests/sf_x_monitor.sv >> $(BUILD)/four_state_512/files.f
+	poppy sim -f $(BUILD)/four_state_512/files.f --top sf_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 $(DEFINES_512) \
+	  +test=latency +period_ns=$(CORE_PERIOD_NS) > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
+	grep -q "^BENCH PASS" $@.run || { tail -n 30 $@.run; echo "the run did not pass"; exit 1; }
+	grep "^X-CHECK PASS" $@.run || { tail -n 30 $@.run; echo "the unknown-output monitor did not pass"; exit 1; }
+	mv $@.run $@
+
+# flat timing of the derivative's final levels
+$(BUILD)/flat_512/summary.txt: $(TOP_512_DIR)/final.def $(BANK_512_DIR)/final.def scripts/flat_timing.tcl \
+  constraints/sf_top_512_func.sdc constraints/sf_top_512_shift.sdc
+	mkdir -p $(BUILD)/flat_512
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
+	  $(call flat_timing,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),,flat_512,sf_top_512) || failed=1;)) \
+	grep -h "^flat \|^FLAT" $(BUILD)/flat_512/*_*.txt | tee $@.run; \
+	test $$failed -eq 0
+	mv $@.run $@
+
+# clock figures of the derivative's bank, top and both flat; the script's
+# levels sf_bank, sf_top and flat take the derivative's modules
+clock_figures_512 = LEVEL=$(1) CORNER=$(2) BANK_MODULE=sf_bank_512 TOP_MODULE=sf_top_512 \
+  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_512_DIR)/views/sf_bank_512.lef)" \
+  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(BANK_512_DIR)/views/sf_bank_512_$(3).lib)" \
+  TOP_NETLIST=$(TOP_512_DIR)/final.v BANK_NETLIST=$(BANK_512_DIR)/final.v \
+  TOP_SPEF=$(TOP_512_DIR)/final.spef BANK_SPEF=$(BANK_512_DIR)/final.spef \
+  SDC=constraints/$(if $(filter sf_bank,$(1)),sf_bank_512,sf_top_512)_func.sdc \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/clock_512/$(1)_$(2).txt scripts/clock_figures.tcl > /dev/null
+$(BUILD)/clock_512/summary.txt: $(TOP_512_DIR)/final.def $(BANK_512_DIR)/final.def $(BANK_512_DIR)/views/sf_bank_512.lef \
+  scripts/clock_figures.tcl constraints/sf_top_512_func.sdc constraints/sf_bank_512_func.sdc
+	mkdir -p $(BUILD)/clock_512
+	@failed=0; \
+	$(foreach level,sf_bank sf_top flat,$(foreach corner,SS:slow FF:fast,\
+	  $(call clock_figures_512,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) || failed=1;)) \
+	grep -h "^clock \|^budget \|^over \|^worst \|^info \|^CLOCK" $(foreach level,sf_bank sf_top flat,$(BUILD)/clock_512/$(level)_SS.txt $(BUILD)/clock_512/$(level)_FF.txt) \
+	  | tee $@.run; \
+	test $$failed -eq 0
+	mv $@.run $@
+
+# scan shift through every chain of the derivative's final netlists
+$(BUILD)/scan_shift_512/shift.log: $(TOP_512_DIR)/final.def $(BANK_512_DIR)/final.def tests/sf_scan_shift_tb.sv tests/sf_scan_en_monitor.sv \
+  $(BUILD)/scan_en_check/refused.log
+	test -n "$(DEFINES_512)" || { echo "the derivative's design file gives no defines"; exit 1; }
+	$(call scan_models,$(BUILD)/scan_shift_512)
+	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_512_DIR)/final.v\n$(TOP_512_DIR)/final.v\ntests/sf_scan_shift_tb.sv\ntests/sf_scan_en_monitor.sv" \
+	  >> $(BUILD)/scan_shift_512/files.f
+	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
+	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank_512,final)/scan_chains.txt; \
+	  done) $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(call flow_results,sf_top_512,final)/scan_chains.txt)"; \
+	poppy sim -f $(BUILD)/scan_shift_512/files.f --top sf_scan_shift_tb --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1 \
+	  $(DEFINES_512) $$lengths > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
+	grep -q "^SCAN PASS" $@.run || { tail -n 30 $@.run; echo "the shift did not pass"; exit 1; }
+	grep -q "^SCAN-EN PASS" $@.run || { tail -n 30 $@.run; echo "the scan_en monitor did not pass"; exit 1; }
+	grep "^chain\|^SCAN" $@.run
+	mv $@.run $@
 
 # ECO on the routed bank
 include tools/eco.mk
