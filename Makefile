@@ -117,36 +117,55 @@ bench: $(BUILD)/bench/summary.txt
 bench-512: $(BUILD)/bench512/summary.txt
 four-state: $(BUILD)/four_state/x.log
 scan-shift: $(BUILD)/scan_shift/shift.log
-
-# bench on the 512-set derivative, every run of its design file, built with
-# the file's SF_SETS define
-sf_top_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_top_512.json)
-$(BUILD)/bench512/summary.txt: designs/sf_top_512.json tools/bench.tcl $(sf_top_512_RTL) $(wildcard tb/*)
-	mkdir -p $(BUILD)/bench512
-	tclsh tools/bench.tcl designs/sf_top_512.json $(BUILD)/bench512 $(THREADS) $(SIM_MODELS) | tee $(BUILD)/bench512/summary.txt.run
-	mv $(BUILD)/bench512/summary.txt.run $(BUILD)/bench512/summary.txt
+four-state-512: $(BUILD)/four_state_512/x.log
+scan-shift-512: $(BUILD)/scan_shift_512/shift.log
 
 # equivalence
 equiv-bank: $(BUILD)/sf_bank/equiv/pass
+equiv-bank-512: $(BUILD)/sf_bank_512/equiv/pass
 # the product's RTL of both levels against release 1.3's
 equiv-release: equiv-release-bank equiv-release-top
+
+# the checks above on the 512-set derivative's final layouts; the refusals of
+# bad inputs run with the product's
+.PHONY: flat-timing-512 clock-figures-512 target-checks-512 outline-check-512 spare-checks-512 four-state-512 scan-shift-512 \
+        equiv-bank-512 early-512 floorplan-check-512 bench-signoff-512
+flat-timing-512: $(BUILD)/flat_512/summary.txt
+clock-figures-512: $(BUILD)/clock_512/summary.txt
+target-checks-512: $(BUILD)/sf_bank_512/final.def $(BUILD)/sf_top_512/final.def outline-check-512
+	$(call final_check,sf_bank_512)
+	$(call final_check,sf_top_512)
+outline-check-512: $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+	$(outline_check) $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+	$(outline_check) $(BUILD)/sf_bank_512/final.def $(addprefix --lef ,$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef)
+spare-checks-512: $(BUILD)/sf_bank_512/final.def $(BUILD)/sf_top_512/final.def $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+	$(spare_check) $(BUILD)/sf_bank_512/final.def --max-distance $(SPARE_REACH_LIMIT)
+	$(spare_check) --lef $(BUILD)/sf_bank_512/views/sf_bank_512.lef $(BUILD)/sf_top_512/final.def --max-distance $(SPARE_REACH_LIMIT) --region north
 
 # sign-off before routing, on the placed bank and the synthesized top
 early: $(BUILD)/sf_bank/placed.def $(BUILD)/sf_top/synth.v
 	$(call signoff_early,sf_bank,$(BUILD)/sf_bank/placed.def)
 	$(call signoff_early,sf_top,$(BUILD)/sf_top/synth.v)
+early-512: $(BUILD)/sf_bank_512/placed.def $(BUILD)/sf_top_512/synth.v
+	$(call signoff_early,sf_bank_512,$(BUILD)/sf_bank_512/placed.def)
+	$(call signoff_early,sf_top_512,$(BUILD)/sf_top_512/synth.v)
 
 # protocol models, outside CI
 model:
 	$(model_run)
 
 # what CI runs on every landing
-CI_STEPS := bench-signoff place-bank equiv-bank early floorplan-check
+CI_STEPS := bench-signoff place-bank equiv-bank early floorplan-check \
+  bench-signoff-512 place-bank-512 equiv-bank-512 early-512 floorplan-check-512
 .PHONY: bench-signoff floorplan-check
 bench-signoff:
 	$(call signoff_only,$(TOP_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 floorplan-check: $(BUILD)/sf_bank/placed.def
 	$(call floorplan_check,sf_bank)
+bench-signoff-512:
+	$(call signoff_only,sf_top_512,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+floorplan-check-512: $(BUILD)/sf_bank_512/placed.def
+	$(call floorplan_check,sf_bank_512)
 
 ci:
 	@passed=0; failed=0; \
@@ -159,25 +178,29 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
-# Full sign-off, bank first. Each level is rebuilt to its final layout, ECOs
-# included: with a patch in eco/<level>/, the level's layout is the ECO's
-# base, the ECO stage edits it, and the level is signed off by its ECO
-# configuration. The top is laid out on the views of the bank that it holds.
-# The hand-off views are built before the sign-off runs, which compare the
-# committed views with them. The project's own checks follow on both final
-# layouts, each run even where one before it fails, and the target fails if
-# any of them does.
+# Full sign-off of the product and the 512-set derivative, banks first. Each
+# level is rebuilt to its final layout, ECOs included: with a patch in
+# eco/<level>/, the level's layout is the ECO's base, the ECO stage edits it,
+# and the level is signed off by its ECO configuration. Each top is laid out
+# on the views of the bank that it holds. The hand-off views are built before
+# the sign-off runs, which compare the committed views with them. The
+# project's own checks follow on every final layout, each run even where one
+# before it fails, and the target fails if any of them does.
 signoff:
-	@echo "signoff: bank layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-bank views-bank $(if $(BANK_PATCHES),eco)
-	@echo "signoff: top layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-top $(if $(TOP_PATCHES),top-eco) handoff
-	@echo "signoff: bank sign-off from $$(date -u +%T)"
+	@echo "signoff: bank layouts from $$(date -u +%T)"
+	$(MAKE) --no-print-directory route-bank views-bank $(if $(BANK_PATCHES),eco) route-bank-512 views-bank-512
+	@echo "signoff: top layouts from $$(date -u +%T)"
+	$(MAKE) --no-print-directory route-top $(if $(TOP_PATCHES),top-eco) handoff route-top-512
+	@echo "signoff: bank sign-offs from $$(date -u +%T)"
 	$(call signoff_full,$(BANK_CONFIG))
-	@echo "signoff: top sign-off from $$(date -u +%T)"
+	$(call signoff_full,sf_bank_512)
+	@echo "signoff: top sign-offs from $$(date -u +%T)"
 	$(call signoff_full,$(TOP_CONFIG))
+	$(call signoff_full,sf_top_512)
 	@echo "signoff: project checks from $$(date -u +%T)"
-	$(MAKE) -k --no-print-directory flat-timing flat-timing-900 clock-figures target-checks spare-checks lef-release-check scan-shift four-state
+	$(MAKE) -k --no-print-directory flat-timing flat-timing-900 clock-figures target-checks spare-checks lef-release-check scan-shift four-state \
+	  sums-release-check equiv-release \
+	  flat-timing-512 clock-figures-512 target-checks-512 spare-checks-512 scan-shift-512 four-state-512
 	@echo "signoff: done at $$(date -u +%T)"
 
 # Sign-off of the bases that the ECOs start from: the bank's base and ECO,
@@ -194,4 +217,5 @@ signoff-base:
 	@echo "signoff-base: done at $$(date -u +%T)"
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/bench512 $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff $(BUILD)/equiv_release
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/bench512 $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff $(BUILD)/equiv_release \
+	  $(BUILD)/sf_bank_512 $(BUILD)/sf_top_512 $(BUILD)/bench512 $(BUILD)/four_state_512 $(BUILD)/scan_shift_512 $(BUILD)/flat_512 $(BUILD)/clock_512
