@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 .PHONY: synth-bank synth-top place-bank place-top place-repair-bank place-repair-top views-placed-bank pictures routed-pictures spare-pictures \
-        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check lef-release-check bench four-state scan-shift equiv-bank early model ci signoff clean
+        route-bank route-top views-bank handoff update-views flat-timing clock-figures target-checks outline-check lef-release-check bench bench-512 four-state scan-shift equiv-bank equiv-release early model ci signoff clean
 
 # synthesis
 synth-bank: $(BUILD)/sf_bank/synth.v
@@ -26,6 +26,23 @@ spare-pictures: runs/sf_bank_spares.png runs/sf_top_spares.png
 route-bank: $(BUILD)/sf_bank/final.def
 route-top: $(BUILD)/sf_top/final.def
 views-bank: $(BUILD)/sf_bank/views/sf_bank.lef
+
+# the 512-set derivative's levels, in the same stages; its top is laid out on
+# the views of its own bank
+.PHONY: synth-bank-512 synth-top-512 place-bank-512 place-top-512 place-repair-bank-512 place-repair-top-512 \
+        views-placed-bank-512 pictures-512 route-bank-512 route-top-512 views-bank-512 routed-pictures-512
+synth-bank-512: $(BUILD)/sf_bank_512/synth.v
+synth-top-512: $(BUILD)/sf_top_512/synth.v
+place-bank-512: $(BUILD)/sf_bank_512/placed.def
+place-top-512: $(BUILD)/sf_top_512/placed.def
+place-repair-bank-512: $(BUILD)/sf_bank_512/repaired.def
+place-repair-top-512: $(BUILD)/sf_top_512/repaired.def
+views-placed-bank-512: $(BUILD)/sf_bank_512/placed_views/sf_bank_512.lef
+pictures-512: runs/sf_bank_512_placed.png runs/sf_top_512_placed.png
+route-bank-512: $(BUILD)/sf_bank_512/final.def
+route-top-512: $(BUILD)/sf_top_512/final.def
+views-bank-512: $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+routed-pictures-512: runs/sf_bank_512_routed.png runs/sf_top_512_routed.png
 
 # hand-off views of both final levels (GDS, LEF, Liberty, netlist, SPEF, SDC
 # and pin list); update-views copies the LEF, Liberty, SDC and pin lists into
@@ -97,28 +114,58 @@ spare-checks: $(BANK_DIR)/final.def $(TOP_DIR)/final.def
 
 # simulation
 bench: $(BUILD)/bench/summary.txt
+bench-512: $(BUILD)/bench512/summary.txt
 four-state: $(BUILD)/four_state/x.log
 scan-shift: $(BUILD)/scan_shift/shift.log
+four-state-512: $(BUILD)/four_state_512/x.log
+scan-shift-512: $(BUILD)/scan_shift_512/shift.log
 
 # equivalence
 equiv-bank: $(BUILD)/sf_bank/equiv/pass
+equiv-bank-512: $(BUILD)/sf_bank_512/equiv/pass
+# the product's RTL of both levels against release 1.3's
+equiv-release: equiv-release-bank equiv-release-top
+
+# the checks above on the 512-set derivative's final layouts; the refusals of
+# bad inputs run with the product's
+.PHONY: flat-timing-512 clock-figures-512 target-checks-512 outline-check-512 spare-checks-512 four-state-512 scan-shift-512 \
+        equiv-bank-512 early-512 floorplan-check-512 bench-signoff-512
+flat-timing-512: $(BUILD)/flat_512/summary.txt
+clock-figures-512: $(BUILD)/clock_512/summary.txt
+target-checks-512: $(BUILD)/sf_bank_512/final.def $(BUILD)/sf_top_512/final.def outline-check-512
+	$(call final_check,sf_bank_512)
+	$(call final_check,sf_top_512)
+outline-check-512: $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+	$(outline_check) $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+	$(outline_check) $(BUILD)/sf_bank_512/final.def $(addprefix --lef ,$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef)
+spare-checks-512: $(BUILD)/sf_bank_512/final.def $(BUILD)/sf_top_512/final.def $(BUILD)/sf_bank_512/views/sf_bank_512.lef
+	$(spare_check) $(BUILD)/sf_bank_512/final.def --max-distance $(SPARE_REACH_LIMIT)
+	$(spare_check) --lef $(BUILD)/sf_bank_512/views/sf_bank_512.lef $(BUILD)/sf_top_512/final.def --max-distance $(SPARE_REACH_LIMIT) --region north
 
 # sign-off before routing, on the placed bank and the synthesized top
 early: $(BUILD)/sf_bank/placed.def $(BUILD)/sf_top/synth.v
 	$(call signoff_early,sf_bank,$(BUILD)/sf_bank/placed.def)
 	$(call signoff_early,sf_top,$(BUILD)/sf_top/synth.v)
+early-512: $(BUILD)/sf_bank_512/placed.def $(BUILD)/sf_top_512/synth.v
+	$(call signoff_early,sf_bank_512,$(BUILD)/sf_bank_512/placed.def)
+	$(call signoff_early,sf_top_512,$(BUILD)/sf_top_512/synth.v)
 
 # protocol models, outside CI
 model:
 	$(model_run)
 
 # what CI runs on every landing
-CI_STEPS := bench-signoff place-bank equiv-bank early floorplan-check
+CI_STEPS := bench-signoff place-bank equiv-bank early floorplan-check \
+  bench-signoff-512 place-bank-512 equiv-bank-512 early-512 floorplan-check-512
 .PHONY: bench-signoff floorplan-check
 bench-signoff:
 	$(call signoff_only,$(TOP_CONFIG),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 floorplan-check: $(BUILD)/sf_bank/placed.def
 	$(call floorplan_check,sf_bank)
+bench-signoff-512:
+	$(call signoff_only,sf_top_512,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+floorplan-check-512: $(BUILD)/sf_bank_512/placed.def
+	$(call floorplan_check,sf_bank_512)
 
 ci:
 	@passed=0; failed=0; \
@@ -131,25 +178,29 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
 
-# Full sign-off, bank first. Each level is rebuilt to its final layout, ECOs
-# included: with a patch in eco/<level>/, the level's layout is the ECO's
-# base, the ECO stage edits it, and the level is signed off by its ECO
-# configuration. The top is laid out on the views of the bank that it holds.
-# The hand-off views are built before the sign-off runs, which compare the
-# committed views with them. The project's own checks follow on both final
-# layouts, each run even where one before it fails, and the target fails if
-# any of them does.
+# Full sign-off of the product and the 512-set derivative, banks first. Each
+# level is rebuilt to its final layout, ECOs included: with a patch in
+# eco/<level>/, the level's layout is the ECO's base, the ECO stage edits it,
+# and the level is signed off by its ECO configuration. Each top is laid out
+# on the views of the bank that it holds. The hand-off views are built before
+# the sign-off runs, which compare the committed views with them. The
+# project's own checks follow on every final layout, each run even where one
+# before it fails, and the target fails if any of them does.
 signoff:
-	@echo "signoff: bank layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-bank views-bank $(if $(BANK_PATCHES),eco)
-	@echo "signoff: top layout from $$(date -u +%T)"
-	$(MAKE) --no-print-directory route-top $(if $(TOP_PATCHES),top-eco) handoff
-	@echo "signoff: bank sign-off from $$(date -u +%T)"
+	@echo "signoff: bank layouts from $$(date -u +%T)"
+	$(MAKE) --no-print-directory route-bank views-bank $(if $(BANK_PATCHES),eco) route-bank-512 views-bank-512
+	@echo "signoff: top layouts from $$(date -u +%T)"
+	$(MAKE) --no-print-directory route-top $(if $(TOP_PATCHES),top-eco) handoff route-top-512
+	@echo "signoff: bank sign-offs from $$(date -u +%T)"
 	$(call signoff_full,$(BANK_CONFIG))
-	@echo "signoff: top sign-off from $$(date -u +%T)"
+	$(call signoff_full,sf_bank_512)
+	@echo "signoff: top sign-offs from $$(date -u +%T)"
 	$(call signoff_full,$(TOP_CONFIG))
+	$(call signoff_full,sf_top_512)
 	@echo "signoff: project checks from $$(date -u +%T)"
-	$(MAKE) -k --no-print-directory flat-timing flat-timing-900 clock-figures target-checks spare-checks lef-release-check scan-shift four-state
+	$(MAKE) -k --no-print-directory flat-timing flat-timing-900 clock-figures target-checks spare-checks lef-release-check scan-shift four-state \
+	  sums-release-check equiv-release \
+	  flat-timing-512 clock-figures-512 target-checks-512 spare-checks-512 scan-shift-512 four-state-512
 	@echo "signoff: done at $$(date -u +%T)"
 
 # Sign-off of the bases that the ECOs start from: the bank's base and ECO,
@@ -166,4 +217,5 @@ signoff-base:
 	@echo "signoff-base: done at $$(date -u +%T)"
 
 clean:
-	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff
+	rm -rf $(BUILD)/sf_bank $(BUILD)/sf_bank_eco $(BUILD)/base $(BUILD)/sf_top $(BUILD)/sf_top_eco $(BUILD)/bench $(BUILD)/bench512 $(BUILD)/four_state $(BUILD)/signoff $(BUILD)/flat $(BUILD)/clock $(BUILD)/handoff $(BUILD)/equiv_release \
+	  $(BUILD)/sf_bank_512 $(BUILD)/sf_top_512 $(BUILD)/bench512 $(BUILD)/four_state_512 $(BUILD)/scan_shift_512 $(BUILD)/flat_512 $(BUILD)/clock_512

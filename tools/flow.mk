@@ -14,6 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 sf_top_RTL := $(shell tclsh tools/bench.tcl --rtl design.json)
 sf_bank_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank.json)
+sf_top_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_top_512.json)
+sf_bank_512_RTL := $(shell tclsh tools/bench.tcl --rtl designs/sf_bank_512.json)
 # Patches in eco/<level>/ hold the changes that each level took as an ECO
 # after its sign-off. A level's base layout is built from a copy of the RTL
 # and bench with its own patches reversed, so that it stays the signed-off
@@ -37,6 +39,9 @@ BANK_CONFIG := $(if $(BANK_PATCHES),sf_bank_eco,sf_bank)
 TOP_VARIANT := $(if $(TOP_PATCHES),eco,final)
 TOP_DIR := $(if $(TOP_PATCHES),$(BUILD)/sf_top_eco,$(BUILD)/sf_top)
 TOP_CONFIG := $(if $(TOP_PATCHES),sf_top_eco,sf_top)
+# the bank levels, and the bank that each top holds
+BANK_LEVELS := sf_bank sf_bank_512
+bank_of = $(if $(filter sf_top_512,$(1)),sf_bank_512,sf_bank)
 # The kit's SIMPLE_RVT_FF file under its first release's name is a link to
 # its later release. The timer warns about a timing group of its XOR and XNOR
 # cells (STA-1122), and every A to Y arc of those cells is still timed at FF.
@@ -79,7 +84,7 @@ write_views = ODB=$(call flow_results,$(1),$(2))/$(3).odb OUT=$(BUILD)/$(1) STAG
 $(BUILD)/%/placed.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*)
 	$(call flow_start,$*,place)
 	$(call flow_make,$*,place) $(call flow_results,$*,place)/3_3_place_gp.odb
-	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,place)/power_sources.toml $(BUILD)/$*/)
+	$(if $(filter $(BANK_LEVELS),$*),cp $(call flow_results,$*,place)/power_sources.toml $(BUILD)/$*/)
 	$(call write_views,$*,place,3_3_place_gp,placed)
 
 # detailed placement with the flow's timing repair, and its timing at the slow
@@ -90,67 +95,82 @@ $(BUILD)/%/repaired.def: $(BUILD)/%/placed.def flow/scripts/placed_timing.tcl
 	$(call placed_timing,$*,slow,SS)
 	$(call placed_timing,$*,fast,FF)
 	grep -h "^cells\|^worst slack\|^tns" $(BUILD)/$*/repaired_timing_slow.txt $(BUILD)/$*/repaired_timing_fast.txt
-placed_macro_libs = $(if $(filter sf_bank,$(1)),$(SRAM_LIB),$(BUILD)/sf_bank/placed_views/sf_bank_$(2).lib)
+placed_macro_libs = $(if $(filter $(BANK_LEVELS),$(1)),$(SRAM_LIB),$(BUILD)/$(call bank_of,$(1))/placed_views/$(call bank_of,$(1))_$(2).lib)
 placed_timing = ODB=$(call flow_results,$(1),place)/3_6_place_repair_timing.odb SDC=constraints/$(1)_func.sdc \
   LIBS="$(call corner_libs,$(3)) $(call placed_macro_libs,$(1),$(2))" PLATFORM_DIR=$(PLATFORM_DIR) \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/repaired_timing_$(2).txt \
   flow/scripts/placed_timing.tcl > /dev/null
 
-# views of the placed bank, for placing the top
-# Each corner's Liberty view is written in a session of its own.
-$(BUILD)/sf_bank/placed_views/sf_bank.lef: $(BUILD)/sf_bank/repaired.def flow/scripts/bank_views.tcl
-	rm -rf $(BUILD)/sf_bank/placed_views
-	mkdir -p $(BUILD)/sf_bank/placed_views
-	$(call placed_bank_view,slow,SS)
-	$(call placed_bank_view,typ,TT)
-	$(call placed_bank_view,fast,FF)
-placed_bank_view = ODB=$(call flow_results,sf_bank,place)/3_6_place_repair_timing.odb SDC=constraints/sf_bank_func.sdc \
-  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/sf_bank/placed_views CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/sf_bank/placed_views/$(1).log flow/scripts/bank_views.tcl
+# views of the placed banks, for placing the tops
+# Each corner's Liberty view is written in a session of its own. The views
+# script names them after LEVEL, which the product's bank leaves unset.
+define placed_views_rule
+$(BUILD)/$(1)/placed_views/$(1).lef: $(BUILD)/$(1)/repaired.def flow/scripts/bank_views.tcl
+	rm -rf $(BUILD)/$(1)/placed_views
+	mkdir -p $(BUILD)/$(1)/placed_views
+	$(call placed_bank_view,slow,SS,$(1))
+	$(call placed_bank_view,typ,TT,$(1))
+	$(call placed_bank_view,fast,FF,$(1))
+endef
+placed_bank_view = ODB=$(call flow_results,$(3),place)/3_6_place_repair_timing.odb SDC=constraints/$(3)_func.sdc \
+  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/$(3)/placed_views CORNER=$(1) $(call view_level,$(3))PLATFORM_DIR=$(PLATFORM_DIR) \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(3)/placed_views/$(1).log flow/scripts/bank_views.tcl
+view_level = $(if $(filter-out sf_bank,$(1)),LEVEL=$(1) )
+$(foreach level,$(BANK_LEVELS),$(eval $(call placed_views_rule,$(level))))
 sf_top_place_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank/placed_views
 $(BUILD)/sf_top/placed.def: $(BUILD)/sf_bank/placed_views/sf_bank.lef
+sf_top_512_place_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank_512/placed_views
+$(BUILD)/sf_top_512/placed.def: $(BUILD)/sf_bank_512/placed_views/sf_bank_512.lef
 
 # The bank's via cells get its name as a prefix in its GDS, since the top's
 # GDS merge joins cells of one name, and the two levels' vias of one name can
 # differ in their pads. Every GDS date is then fixed, so that a file's sum
 # follows its content alone.
-final_gds = $(if $(filter sf_bank,$(1)),$(PYTHON_EXE) scripts/gds_prefix_vias.py $(2) $(3) sf_bank && \
+final_gds = $(if $(filter $(BANK_LEVELS),$(1)),$(PYTHON_EXE) scripts/gds_prefix_vias.py $(2) $(3) $(1) && \
   $(PYTHON_EXE) scripts/gds_fixed_date.py $(3) $(3),$(PYTHON_EXE) scripts/gds_fixed_date.py $(2) $(3))
 $(BUILD)/%/final.def: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_shift.sdc tools/write_views.tcl $$(wildcard flow/$$*/*) $(wildcard flow/common.mk flow/scripts/*) \
-    scripts/gds_fixed_date.py $$(if $$(filter sf_bank,$$*),scripts/gds_prefix_vias.py)
+    scripts/gds_fixed_date.py $$(if $$(filter $(BANK_LEVELS),$$*),scripts/gds_prefix_vias.py)
 	$(call flow_start,$*,final)
 	$(call flow_make,$*,final) $(call flow_results,$*,final)/6_final.gds
 	$(call final_gds,$*,$(call flow_results,$*,final)/6_final.gds,$(BUILD)/$*/final.gds)
 	cp $(call flow_results,$*,final)/6_final.spef $(BUILD)/$*/final.spef
-	$(if $(filter sf_bank,$*),cp $(call flow_results,$*,final)/power_sources.toml $(BUILD)/$*/)
+	$(if $(filter $(BANK_LEVELS),$*),cp $(call flow_results,$*,final)/power_sources.toml $(BUILD)/$*/)
 	$(call write_views,$*,final,6_final,final)
 
-# views of the final bank for the top, from its extracted wires
+# views of the final banks for the tops, from their extracted wires
 # Each corner's Liberty view is written in a session of its own, since with
 # several corners loaded every view gets the slow clock-to-output.
-$(BUILD)/sf_bank/views/sf_bank.lef: $(BUILD)/sf_bank/final.def flow/scripts/bank_views.tcl
-	rm -rf $(BUILD)/sf_bank/views
-	mkdir -p $(BUILD)/sf_bank/views
-	$(call final_bank_view,slow,SS)
-	$(call final_bank_view,typ,TT)
-	$(call final_bank_view,fast,FF)
-	cp $(BUILD)/sf_bank/final.gds $(BUILD)/sf_bank/views/sf_bank.gds
-final_bank_view = ODB=$(call flow_results,sf_bank,final)/6_final.odb SPEF=$(call flow_results,sf_bank,final)/6_final.spef \
-  SDC=constraints/sf_bank_func.sdc LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/sf_bank/views CORNER=$(1) \
-  PLATFORM_DIR=$(PLATFORM_DIR) laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/sf_bank/views/$(1).log \
+define final_views_rule
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/scripts/bank_views.tcl
+	rm -rf $(BUILD)/$(1)/views
+	mkdir -p $(BUILD)/$(1)/views
+	$(call final_bank_view,slow,SS,$(1))
+	$(call final_bank_view,typ,TT,$(1))
+	$(call final_bank_view,fast,FF,$(1))
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds
+endef
+final_bank_view = ODB=$(call flow_results,$(3),final)/6_final.odb SPEF=$(call flow_results,$(3),final)/6_final.spef \
+  SDC=constraints/$(3)_func.sdc LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" VIEWS=$(BUILD)/$(3)/views CORNER=$(1) \
+  $(call view_level,$(3))PLATFORM_DIR=$(PLATFORM_DIR) laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(3)/views/$(1).log \
   flow/scripts/bank_views.tcl
+$(foreach level,$(BANK_LEVELS),$(eval $(call final_views_rule,$(level))))
 # The top is laid out on the views of the bank that it holds, the ECO bank
 # where there is one.
 sf_top_final_settings = BANK_VIEWS=$(CURDIR)/$(BANK_DIR)/views
 $(BUILD)/sf_top/final.def: $(BANK_DIR)/views/sf_bank.lef
+sf_top_512_final_settings = BANK_VIEWS=$(CURDIR)/$(BUILD)/sf_bank_512/views
+$(BUILD)/sf_top_512/final.def: $(BUILD)/sf_bank_512/views/sf_bank_512.lef
 
 # flat timing of both final levels with their extracted wires, a session for
 # each mode and corner
+# The derivative's levels are given as a sixth argument, its top's name.
 flat_timing = LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef" LIBS="$(call corner_libs,$(3)) $(SRAM_LIB)" \
-  TOP_NETLIST=$(TOP_DIR)/final.v BANK_NETLIST=$(BANK_DIR)/final.v \
-  TOP_SPEF=$(TOP_DIR)/final.spef BANK_SPEF=$(BANK_DIR)/final.spef \
-  SDC=$(or $(4),constraints)/sf_top_$(1).sdc MODE=$(1) CORNER=$(2) \
+  TOP_NETLIST=$(call flat_top_dir,$(6))/final.v BANK_NETLIST=$(call flat_bank_dir,$(6))/final.v \
+  TOP_SPEF=$(call flat_top_dir,$(6))/final.spef BANK_SPEF=$(call flat_bank_dir,$(6))/final.spef \
+  SDC=$(or $(4),constraints)/$(or $(6),sf_top)_$(1).sdc MODE=$(1) CORNER=$(2)$(if $(6), TOP_MODULE=$(6)) \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(or $(5),flat)/$(1)_$(2).txt scripts/flat_timing.tcl > /dev/null
+flat_top_dir = $(if $(1),$(BUILD)/$(1),$(TOP_DIR))
+flat_bank_dir = $(if $(1),$(BUILD)/$(call bank_of,$(1)),$(BANK_DIR))
 $(BUILD)/flat/summary.txt: $(TOP_DIR)/final.def $(BANK_DIR)/final.def scripts/flat_timing.tcl constraints/sf_top_func.sdc constraints/sf_top_shift.sdc
 	mkdir -p $(BUILD)/flat
 	@failed=0; \
@@ -214,19 +234,21 @@ clock-trace:
 # pictures of the placed levels
 # The picture is drawn wide, so that cells show, and then reduced.
 TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-picture_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BUILD)/sf_bank/placed_views/sf_bank.lef)
+picture_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top sf_top_512,$(1)),$(BUILD)/$(call bank_of,$(1))/placed_views/$(call bank_of,$(1)).lef)
 runs/%_placed.png: $(BUILD)/%/repaired.def flow/scripts/picture.tcl
-	LEFS="$(call picture_lefs,$*)" DEF=$(BUILD)/$*/repaired.def IMAGE=$(BUILD)/$*/placed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
+	LEFS="$(call picture_lefs,$*)" DEF=$(BUILD)/$*/repaired.def IMAGE=$(BUILD)/$*/placed_full.png IMAGE_WIDTH=$(if $(filter sf_top sf_top_512,$*),4000,2000) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/picture.log flow/scripts/picture.tcl
 	convert $(BUILD)/$*/placed_full.png -resize 900x900 -colors 64 $@
 	ls -l $@
 
 # pictures of the routed levels
-routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank.lef)
-# Each picture is of the level's ECO where there is one.
-routed_def = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(TOP_DIR))/final.def
+routed_lefs = $(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_DIR)/views/sf_bank.lef)$(if \
+  $(filter sf_top_512,$(1)),$(BUILD)/sf_bank_512/views/sf_bank_512.lef)
+# Each picture is of the level's ECO where there is one. The derivative's
+# levels have none.
+routed_def = $(if $(filter sf_bank,$(1)),$(BANK_DIR),$(if $(filter sf_top,$(1)),$(TOP_DIR),$(BUILD)/$(1)))/final.def
 runs/%_routed.png: $$(call routed_def,$$*) flow/scripts/picture.tcl
-	LEFS="$(call routed_lefs,$*)" DEF=$(call routed_def,$*) IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top,$*),4000,2000) \
+	LEFS="$(call routed_lefs,$*)" DEF=$(call routed_def,$*) IMAGE=$(BUILD)/$*/routed_full.png IMAGE_WIDTH=$(if $(filter sf_top sf_top_512,$*),4000,2000) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$*/routed_picture.log flow/scripts/picture.tcl
 	convert $(BUILD)/$*/routed_full.png -resize 900x900 -colors 64 $@
 	ls -l $@
@@ -253,19 +275,22 @@ floorplan_check = ODB=$(call flow_results,$(1),place)/3_3_place_gp.odb LEVEL=$(1
 # The banks take scan_in[2k+1:2k], k the bank's number, and the top's own
 # chains keep their pin numbers.
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-$(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv tests/sf_scan_en_monitor.sv \
-  $(BUILD)/scan_en_check/refused.log
-	rm -rf $(BUILD)/scan_shift
-	mkdir -p $(BUILD)/scan_shift/models
+define scan_models
+	rm -rf $(1)
+	mkdir -p $(1)/models
 	awk '/^primitive/ { keep = !seen[$$2]++ } keep { print } /^endprimitive/ { keep = 0 }' $(CELL_MODELS) \
-	  > $(BUILD)/scan_shift/models/primitives.v
+	  > $(1)/models/primitives.v
 	for vt in R L SL; do \
 	  for model in $(CELL_MODELS); do \
 	    sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' \
-	      -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #0.02 (QN, int_fwire_IQN);/' $$model > $(BUILD)/scan_shift/models/$${vt}_$$(basename $$model); \
+	      -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #0.02 (QN, int_fwire_IQN);/' $$model > $(1)/models/$${vt}_$$(basename $$model); \
 	  done; \
 	done
-	ls $(BUILD)/scan_shift/models/primitives.v $(BUILD)/scan_shift/models/[LRS]*.v > $(BUILD)/scan_shift/files.f
+	ls $(1)/models/primitives.v $(1)/models/[LRS]*.v > $(1)/files.f
+endef
+$(BUILD)/scan_shift/shift.log: $(TOP_DIR)/final.def $(BANK_DIR)/final.def tests/sf_scan_shift_tb.sv tests/sf_scan_en_monitor.sv \
+  $(BUILD)/scan_en_check/refused.log
+	$(call scan_models,$(BUILD)/scan_shift)
 	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_DIR)/final.v\n$(TOP_DIR)/final.v\ntests/sf_scan_shift_tb.sv\ntests/sf_scan_en_monitor.sv" >> $(BUILD)/scan_shift/files.f
 	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
 	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank,final)/scan_chains.txt; \
@@ -291,7 +316,7 @@ $(BUILD)/scan_en_check/refused.log: tests/sf_scan_en_monitor.sv tests/cases/scan
 	mv $@.run $@
 
 # floorplan, scan and Vt targets, held to each final layout
-final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),$(TOP_VARIANT)))/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VARIANT),$(if $(filter sf_top,$(1)),$(TOP_VARIANT),final)))/6_final.odb LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v \
   laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/final_check.log scripts/check_floorplan.tcl
 
 # equivalence of the placed bank with the RTL
@@ -299,19 +324,22 @@ final_check = ODB=$(call flow_results,$(1),$(if $(filter sf_bank,$(1)),$(BANK_VA
 EQUIV_LIBS := $(call slow_libs,LVT RVT SLVT) $(SRAM_LIB)
 # The checker refuses inputs under a symbolic link or in its own folder, so it
 # runs in the real folder with its inputs one folder below.
-EQUIV_DIR = $(realpath $(BUILD))/sf_bank/equiv
-$(BUILD)/sf_bank/equiv/pass: $(BUILD)/sf_bank/placed.def tools/eqcheck_job.yaml $(sf_bank_RTL)
-	rm -rf $(BUILD)/sf_bank/equiv
-	mkdir -p $(BUILD)/sf_bank/equiv/in
-	gatesyn ref --top sf_bank $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(BUILD)/sf_bank/equiv/in/findings.txt -o $(BUILD)/sf_bank/equiv/in/reference.v $(sf_bank_RTL)
-	cp $(BUILD)/sf_bank/placed_equiv.v $(BUILD)/sf_bank/equiv/in/placed.v
-	cp -r $(BUILD)/sf_bank/synth/stages $(BUILD)/sf_bank/equiv/in/stages
-	LIBS="$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))" THREADS=$(THREADS) \
-	  envsubst < tools/eqcheck_job.yaml > $(BUILD)/sf_bank/equiv/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
-	tail -n 5 $(BUILD)/sf_bank/equiv/eqcheck.log
-	touch $@
+equiv_dir = $(realpath $(BUILD))/$(1)/equiv
+define equiv_rule
+$(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/placed.def tools/eqcheck_job.yaml $$($(1)_RTL)
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv/in
+	gatesyn ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(BUILD)/$(1)/equiv/in/findings.txt -o $(BUILD)/$(1)/equiv/in/reference.v $$($(1)_RTL)
+	cp $(BUILD)/$(1)/placed_equiv.v $(BUILD)/$(1)/equiv/in/placed.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/in/stages
+	TOP=$(1) LIBS="$$(subst $$(space),$$(comma) ,$$(strip $$(EQUIV_LIBS)))" THREADS=$$(THREADS) \
+	  envsubst < tools/eqcheck_job.yaml > $(BUILD)/$(1)/equiv/job.yaml
+	cd $$(call equiv_dir,$(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 5 $(BUILD)/$(1)/equiv/eqcheck.log
+	touch $$@
+endef
+$(foreach level,$(BANK_LEVELS),$(eval $(call equiv_rule,$(level))))
 
 # bench on the RTL, every run that design.json lists
 # Sign-off adds the SRAM's model from the configuration and its own models of
@@ -386,8 +414,84 @@ signoff_full = signoff run $(call signoff_args,$(1)) $(SIGNOFF_FLAGS)
 # protocol models
 model_run = bash model/run.sh
 
+# project checks of the 512-set derivative, on its own final layouts
+TOP_512_DIR := $(BUILD)/sf_top_512
+BANK_512_DIR := $(BUILD)/sf_bank_512
+
+# bench on the derivative, every run of its design file, built with the file's
+# SF_SETS define
+$(BUILD)/bench512/summary.txt: designs/sf_top_512.json tools/bench.tcl $(sf_top_512_RTL) $(wildcard tb/*)
+	mkdir -p $(BUILD)/bench512
+	tclsh tools/bench.tcl designs/sf_top_512.json $(BUILD)/bench512 $(THREADS) $(SIM_MODELS) | tee $(BUILD)/bench512/summary.txt.run
+	mv $(BUILD)/bench512/summary.txt.run $(BUILD)/bench512/summary.txt
+
+# four-state run of the derivative, with its design file's defines
+DEFINES_512 = $(shell echo 'package require json; dict for {name value} [dict get [json::json2dict [read [open designs/sf_top_512.json]]] bench defines] { puts -nonewline "-D $$name=$$value " }' | tclsh)
+$(BUILD)/four_state_512/x.log: designs/sf_top_512.json tests/sf_x_monitor.sv $(sf_top_512_RTL) $(wildcard tb/*)
+	test -n "$(CORE_PERIOD_NS)" || { echo "design.json gives no core period"; exit 1; }
+	test -n "$(DEFINES_512)" || { echo "the derivative's design file gives no defines"; exit 1; }
+	mkdir -p $(BUILD)/four_state_512
+	tclsh tools/bench.tcl --files designs/sf_top_512.json $(SIM_MODELS) > $(BUILD)/four_state_512/files.f
+	echo tests/sf_x_monitor.sv >> $(BUILD)/four_state_512/files.f
+	poppy sim -f $(BUILD)/four_state_512/files.f --top sf_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1 $(DEFINES_512) \
+	  +test=latency +period_ns=$(CORE_PERIOD_NS) > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
+	grep -q "^BENCH PASS" $@.run || { tail -n 30 $@.run; echo "the run did not pass"; exit 1; }
+	grep "^X-CHECK PASS" $@.run || { tail -n 30 $@.run; echo "the unknown-output monitor did not pass"; exit 1; }
+	mv $@.run $@
+
+# flat timing of the derivative's final levels
+$(BUILD)/flat_512/summary.txt: $(TOP_512_DIR)/final.def $(BANK_512_DIR)/final.def scripts/flat_timing.tcl \
+  constraints/sf_top_512_func.sdc constraints/sf_top_512_shift.sdc
+	mkdir -p $(BUILD)/flat_512
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
+	  $(call flat_timing,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),,flat_512,sf_top_512) || failed=1;)) \
+	grep -h "^flat \|^FLAT" $(BUILD)/flat_512/*_*.txt | tee $@.run; \
+	test $$failed -eq 0
+	mv $@.run $@
+
+# clock figures of the derivative's bank, top and both flat; the script's
+# levels sf_bank, sf_top and flat take the derivative's modules
+clock_figures_512 = LEVEL=$(1) CORNER=$(2) BANK_MODULE=sf_bank_512 TOP_MODULE=sf_top_512 \
+  LEFS="$(TECH_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(if $(filter sf_top,$(1)),$(BANK_512_DIR)/views/sf_bank_512.lef)" \
+  LIBS="$(call corner_libs,$(2)) $(SRAM_LIB) $(if $(filter sf_top,$(1)),$(BANK_512_DIR)/views/sf_bank_512_$(3).lib)" \
+  TOP_NETLIST=$(TOP_512_DIR)/final.v BANK_NETLIST=$(BANK_512_DIR)/final.v \
+  TOP_SPEF=$(TOP_512_DIR)/final.spef BANK_SPEF=$(BANK_512_DIR)/final.spef \
+  SDC=constraints/$(if $(filter sf_bank,$(1)),sf_bank_512,sf_top_512)_func.sdc \
+  laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/clock_512/$(1)_$(2).txt scripts/clock_figures.tcl > /dev/null
+$(BUILD)/clock_512/summary.txt: $(TOP_512_DIR)/final.def $(BANK_512_DIR)/final.def $(BANK_512_DIR)/views/sf_bank_512.lef \
+  scripts/clock_figures.tcl constraints/sf_top_512_func.sdc constraints/sf_bank_512_func.sdc
+	mkdir -p $(BUILD)/clock_512
+	@failed=0; \
+	$(foreach level,sf_bank sf_top flat,$(foreach corner,SS:slow FF:fast,\
+	  $(call clock_figures_512,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) || failed=1;)) \
+	grep -h "^clock \|^budget \|^over \|^worst \|^info \|^CLOCK" $(foreach level,sf_bank sf_top flat,$(BUILD)/clock_512/$(level)_SS.txt $(BUILD)/clock_512/$(level)_FF.txt) \
+	  | tee $@.run; \
+	test $$failed -eq 0
+	mv $@.run $@
+
+# scan shift through every chain of the derivative's final netlists
+$(BUILD)/scan_shift_512/shift.log: $(TOP_512_DIR)/final.def $(BANK_512_DIR)/final.def tests/sf_scan_shift_tb.sv tests/sf_scan_en_monitor.sv \
+  $(BUILD)/scan_en_check/refused.log
+	test -n "$(DEFINES_512)" || { echo "the derivative's design file gives no defines"; exit 1; }
+	$(call scan_models,$(BUILD)/scan_shift_512)
+	echo -e "tb/sf_fault_pkg.sv\ntb/fakeram7_256x34.sv\n$(BANK_512_DIR)/final.v\n$(TOP_512_DIR)/final.v\ntests/sf_scan_shift_tb.sv\ntests/sf_scan_en_monitor.sv" \
+	  >> $(BUILD)/scan_shift_512/files.f
+	lengths="$$(for bank in 0 1 2 3 4 5 6 7; do \
+	    awk -v bank=$$bank '/^chain/ { printf "+length%d=%d ", 2 * bank + $$2, $$4 }' $(call flow_results,sf_bank_512,final)/scan_chains.txt; \
+	  done) $$(awk '/^chain/ { printf "+length%d=%d ", $$2, $$4 }' $(call flow_results,sf_top_512,final)/scan_chains.txt)"; \
+	poppy sim -f $(BUILD)/scan_shift_512/files.f --top sf_scan_shift_tb --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1 \
+	  $(DEFINES_512) $$lengths > $@.run 2>&1 || { tail -n 30 $@.run; exit 1; }
+	grep -q "^SCAN PASS" $@.run || { tail -n 30 $@.run; echo "the shift did not pass"; exit 1; }
+	grep -q "^SCAN-EN PASS" $@.run || { tail -n 30 $@.run; echo "the scan_en monitor did not pass"; exit 1; }
+	grep "^chain\|^SCAN" $@.run
+	mv $@.run $@
+
 # ECO on the routed bank
 include tools/eco.mk
 
 # hand-off views
 include tools/handoff.mk
+
+# equivalence of the product's RTL with release 1.3's
+include tools/release.mk
