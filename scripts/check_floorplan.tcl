@@ -23,7 +23,7 @@ set targets {
   sf_top {aspect 2.0 aspect_tolerance 0.2 channel_max 12 strap_pitch_max 10 pin_edges {NORTH SOUTH}
           bank_rows 2 bank_columns 4 strap_layer M8 slvt_max 32}
   sf_bank_512 {utilization 54 utilization_tolerance 1.5 pin_edges {NORTH} sram_count 8 sram_lift_max 1.5 slvt_max 32}
-  sf_top_512 {aspect 2.8 aspect_tolerance 0.2 channel_max 12 strap_pitch_max 10 pin_edges {NORTH SOUTH}
+  sf_top_512 {aspect 3.1 aspect_tolerance 0.2 channel_max 12 strap_pitch_max 10 pin_edges {NORTH SOUTH}
               bank_rows 2 bank_columns 4 strap_layer M8 slvt_max 32}
 }
 set target [dict get $targets $level]
