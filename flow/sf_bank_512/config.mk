@@ -93,5 +93,14 @@ export CLOCK_CROSSING_PS_PER_UM = 0.4
 export SCAN_REORDER = 1
 export SCAN_LINK_REPEATERS = 1
 
+# timing repair
+# The scan chains start at snoop queue flops behind clock gates. At sign-off
+# the first flop of chain 0 took the clock 31 ps after the register that the
+# input budgets count from, and the hold of scan_in[0], which repair after
+# the tree had met with its margin, failed by 9 ps, with no buffer left at the
+# port (run bank512-f). Repair takes the scan inputs' hold 20 ps early.
+export HOLD_EARLY_INPUTS = scan_in*
+export HOLD_EARLY_BY = 20
+
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/bank_routing.tcl
