@@ -820,6 +820,97 @@ cells, taps and fillers apart.
      - 0
      - 84,508.6 (die)
      - 19,986 placed, with 540 spare cells
+   * - bank512-a
+     - bank 512
+     - detailed placement and repair
+     - +50.0
+     - 0
+     - +5.2
+     -
+     -
+     -
+     - 17,956
+   * - bank512-a
+     - bank 512
+     - routed; sign-off's slack and electrical checks pass; whole sign-off 23 checks passed, failed on the bench, mutants, gate-level simulation, power and IR (no derivative bench) and the record; register skew 60.3 ps at SS
+     - +36.1
+     - 0
+     - +14.0
+     - 0 edges at the end, 1 after repair of design
+     - 0
+     - 11,104.6 (die)
+     -
+   * - bank512-b
+     - bank 512
+     - routed; no rows beside the outer SRAMs, SRAM clock pins kept on their buffers, buffers by the nearest branch; skew 25.2 ps, one SRAM 51.8 ps after its capture registers
+     - +35.6
+     -
+     -
+     - 5, 2, 0, 0 edges
+     - 0
+     - 11,104.6 (die)
+     -
+   * - bank512-c
+     - bank 512
+     - routed; SRAM clock distances round the row; skew 23.8 ps, one SRAM 30.0 ps after its capture registers
+     -
+     -
+     -
+     -
+     -
+     - 11,104.6 (die)
+     -
+   * - bank512-d
+     - bank 512
+     - first attempt stopped at the clock tree (FLW-0760); routed with the nearest tap; one SRAM 9.0 ps after its capture registers
+     -
+     -
+     -
+     -
+     -
+     - 11,104.6 (die)
+     -
+   * - bank512-e
+     - bank 512
+     - routed; a tap beyond reach one level higher; every SRAM before its capture registers at SS
+     - +26.2
+     - 0
+     -
+     - 1, 2, 2, 1 edges
+     - 0
+     - 11,104.6 (die)
+     -
+   * - bank512-f
+     - bank 512
+     - first attempt stopped at the clock tree on a buffered scan link (FLW-0772); routed with each way's read logic held in its column; sign-off's slack check failed on scan_in[0] hold
+     - +62.5
+     - 0
+     - -9.2
+     - 0 edges at every step
+     - 0
+     - 11,104.6 (die)
+     -
+   * - bank512-g
+     - bank 512
+     - detailed placement and repair (the placement of run f)
+     - +49.9
+     - 0
+     - +4.2
+     - 0.097
+     -
+     - 6,036.9
+     - 18,103
+   * - bank512-g
+     - bank 512
+     - routed; scan inputs' hold repaired 20 ps early; sign-off's slack and electrical checks pass; whole sign-off 23 checks passed, failed as run a's; power 49.3 mW and IR drop 0.26% VDD, 0.32% VSS with the derivative's bench merged in a scratch copy
+     - +41.5
+     - 0
+     - +12.0
+     - 0 edges at every step
+     - 0
+     - 11,104.6 (die)
+     - 19,160 placed, with 495 spare cells
+
 
 Records
 -------
@@ -893,6 +984,11 @@ Records
        done for each class of path, the top's inner VDD straps and the
        centred register delay, the recorded and release sign-off runs of
        release 1.3, and what failed or went unchecked
+   * - ``bank_512_layout.rst``
+     - bank512-a to bank512-g
+     - the 512-set bank's outline from its first synthesis, the rows beside
+       the outer SRAMs, the SRAM clock taps, each way's read logic held in
+       its column, the buffered scan links and the scan inputs' hold
 
 The pictures ``sf_bank_placed.png``, ``sf_top_placed.png``,
 ``sf_bank_routed.png``, ``sf_top_routed.png``, ``sf_bank_spares.png`` and
@@ -909,3 +1005,10 @@ between the columns cross. In the top the eight banks stand in two rows of
 four under the strip; the top's cells gather at the foot of the strip,
 along the banks' pins and in the channels, and the wires between the strip
 and the banks run over the banks on M6 and M7.
+
+The pictures ``sf_bank_512_placed.png`` and ``sf_bank_512_routed.png`` show
+the 512-set bank of run bank512-g. Its eight SRAMs stand in one row along the
+south edge, upside down, in four pairs around four columns, with nothing
+beside the outer two below the row's top. Each column holds the read logic
+of the two SRAMs that face it at its upper end, near their read data pins,
+and the band above the row is full of logic up to the pins on the north edge.
