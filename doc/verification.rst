@@ -699,10 +699,11 @@ the bench as it stands.
 
 The product's directed cases run unchanged on the derivative, all in the
 lower half, with three exceptions. The ``latency`` run measures every bank
-in both halves. In the pseudo-LRU check of ``same_set`` the odd banks take
-the upper half's sets, so both halves' bits are checked in every set in the
-same time. The case of a victim with tag bits 8 to 25 set in ``live_victim``
-needs 26-bit tags and runs only in the product.
+in both halves. The pseudo-LRU check of ``same_set`` goes over all 512 sets
+of every bank, because each half of every bank has its own bits, and the run
+takes about twice as long (89,356 edges), so the watchdog allows 120,000
+cycles in the derivative. The case of a victim with tag bits 8 to 25 set in
+``live_victim`` needs 26-bit tags and runs only in the product.
 
 The derivative's design files replace ``write_then_read`` by ``halves`` to
 stay within twelve runs, and ``halves`` runs the cases of
@@ -717,9 +718,11 @@ stay within twelve runs, and ``halves`` runs the cases of
    * - Init sweep of both halves
      - The four ways of sets 0, 255, 256 and 511 of every bank hold a region
        each, clean here and shared, when a core reset comes. From the first
-       cycles after the readies rise, snoops to all 128 regions answer 0 and
-       read lookups allocate and broadcast, where a region left over would
-       answer 1 and go direct.
+       cycles after the readies rise, snoops to all 128 regions answer 0, and
+       a lookup of a new region in each set takes a free way, where a region
+       left over would answer 1 or be walked as a victim. The lookups name
+       other regions than the snoops, because a snoop and a lookup of one
+       region in flight may be processed in either order.
    * - One tag in both halves
      - Region 7 in a set of each half of every bank, clean and shared in the
        lower half, dirty here alone in the upper. Each answers and decides
@@ -732,6 +735,15 @@ stay within twelve runs, and ``halves`` runs the cases of
        the three requests meet the bank on consecutive cycles or with gaps.
        Then lookups of 3, 259, 3 and 259. Banks 4 to 7 do the same with the
        halves swapped.
+   * - Pipeline model traces
+     - The two-half pipeline model's traces of a missed forward and of a
+       second write of a half that waits (Protocol model check, section
+       Pipeline model) take a lookup that allocates, a snoop and a second
+       lookup in one half. In every bank and both halves
+       the bank meets a lookup that allocates region 12, a write snoop of
+       region 11 of the same set and a second lookup of region 12, with 0 to
+       2 lookups of another bank between the two. Region 11 must end dirty
+       elsewhere and region 12 with two lines.
    * - Sets 255 and 256
      - Lookups, fills and evicts of region 9 alternating between the last set
        of the lower half and the first of the upper on consecutive cycles, in
@@ -744,10 +756,136 @@ stay within twelve runs, and ``halves`` runs the cases of
        for the walk, and its twin in the other half neither waits nor
        answers as the victim. Once with the victim in the upper half and
        once in the lower.
+   * - Upgrades of absent regions
+     - An upgrade of an absent region in both halves of every bank
+       broadcasts and allocates nothing, so a later snoop answers 0.
    * - Parity faults
      - A fault in set 300 of bank 5 answers 2 there and leaves set 44 alone,
-       and ``ERROR`` logs the whole set. The last, in way 3 of set 511 of
-       bank 7, sets every bank and set bit of ``ERROR`` (0x8000_3FFF).
+       and ``ERROR`` logs the whole set. In set 308 of every bank a lookup is
+       the first to read a fault, and ``ERROR`` logs it with its bank. The
+       last, in way 3 of set 511 of bank 7, sets every bank and set bit of
+       ``ERROR`` (0x8000_3FFF).
+
+``make bench-512`` passes all twelve runs on the derivative's RTL, in 11.5 s
+of simulation once the bench is built (4.4 s for the product's list).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Run
+     - Result
+     - Figures
+   * - ``workload``
+     - pass
+     - ``snoop_throughput_permille`` 1000, ``local_throughput_permille``
+       1000, 8,331 fills, 25,240 edges
+   * - ``latency``
+     - pass
+     - ``snoop_latency_cycles`` 7, ``lookup_latency_cycles`` 7, every bank
+       in both halves
+   * - ``halves``
+     - pass
+     - 298 snoops, 385 lookups and 104 back-invalidates after its core
+       reset, 11,356 edges
+   * - ``same_set``
+     - pass
+     - 30,735 lookups, 65,488 back-invalidates, 89,356 edges
+   * - other eight runs
+     - pass
+     -
+
+The derivative's checks were seen to fail on copies of the bank RTL with a
+fault, made under ``build/`` only and each run with ``halves``,
+``workload``, ``latency``, ``random`` and ``same_set``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Fault
+     - Runs that fail
+     - Reported
+   * - the init sweep writes only the lower half
+     - ``halves``
+     - back-invalidates that no live victim holds
+   * - a read of the upper half never held for that half's write
+     - ``halves``, ``workload``, ``random``
+     - answer 0 where a region with lines gives 1 or 2
+   * - no forward from the upper update register
+     - ``halves``, ``random``, ``same_set``
+     - back-invalidates that no live victim holds, broadcasts where the
+       model goes direct
+   * - ``error_set`` bit 8 held at 0
+     - ``halves``
+     - ``ERROR`` reads 0x800028B1, expected 0x80002CB1
+   * - a victim's half bit written as 0
+     - ``halves``, ``workload``, ``random``, ``same_set``
+     - back-invalidates that no live victim holds
+
+``signoff run signoff/sf_top_512.toml --only design,bench,coverage,mutants``
+on commit a49da94 passed the bench, coverage and mutant checks. Its design
+check failed only because the derivative's flow settings and functional
+constraints (``flow/sf_top_512/config.mk``, ``constraints/sf_top_512_func.sdc``)
+did not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Bench
+     - 12 of 12 runs pass, throughput 1000 and 1000 per 1000 cycles, latency
+       7 and 7 cycles
+   * - Coverage
+     - 100% of lines (634) and of branches (335), with the product's
+       ``test_mode`` exclusion in ``sf_reset_sync``
+   * - Mutants over all modules
+     - 29 of 30 caught (96.7%, at least 85%), two more proved equivalent
+   * - Mutants in control logic
+     - 19 of 20 caught (95%, at least 70%), one more proved equivalent
+
+The mutants are drawn in single instances, so a check that covers one half
+of a bank leaves the other half's copy untested. The first run of the same
+command, with the pseudo-LRU check of ``same_set`` split between the halves
+by bank, caught 28 of 30 and 15 of 20. Three survivors sat in pseudo-LRU
+arrays that the split left out, one in the upper update unit of bank 2,
+where no lookup had been the first to read a parity fault, and one let an
+upgrade of an absent region allocate in bank 3, where no run sent one. The
+checks above were added for them, and the second run catches all five.
+
+The two survivors left are in ``sf_plru_array`` and show only while
+``test_mode`` holds the clock gates open. In bank 4's upper array, bit 6 of
+set 20's write compare held at 0 lets a write to set 84 reach set 20, but
+set 84 is in another group, whose writes never open set 20's clock gate. In
+bank 2's lower array, the write enable held at 1 in set 148's condition
+makes no difference because that group's clock gate opens only on a write.
+The functional bench holds ``test_mode`` at 0, as for the coverage
+exclusion, so these stay open.
+
+The product's bench is held to the same command on its ECO configuration
+(``signoff/sf_top_eco.toml``) on the same commit. It passed the design,
+bench, coverage and mutant checks: 100% of lines (625) and of branches
+(323), 30 of 30 mutants over all modules and 20 of 20 in control logic, one
+more proved equivalent and one set aside, throughput 1000 and 1000 and
+latency 7 and 7.
+
+The four-state simulator does not yet run the derivative. With the
+derivative's RTL of commit f17abaf the ``latency`` run in the four-state
+simulator, built with ``SF_SETS=512``, never sees the readies rise after
+reset. The bank picks eight results of its halves by the half bit of the
+read stage, a flop without reset, and a pick by an unknown bit is unknown
+even where both halves give 0, so the local credits go unknown. The same
+run passes on a copy of the bank whose picks keep the bits on which both
+halves agree (``upper ? a : b``).
+
+Two more faults passed every run, and neither changes what the bank does.
+Dropping the half from the update register compare changes only the flag of
+a half that is not read, which its update unit ignores. Dropping it from the
+compare with the read stage changes the flag only when the half that issues
+did not load its update register at the last edge, and the unit then uses
+the other compare.
 
 Checks on the netlists and layouts
 ----------------------------------
