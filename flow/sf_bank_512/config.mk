@@ -20,7 +20,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 # and 74.4 um (nine pitches) with a core of 72.9 um needs 149.256 um of width.
 export DIE_AREA = 0 0 149.256 74.400
 export CORE_AREA = 0 0.270 149.256 73.170
+export FLOORPLAN_UTILIZATION = 54
 export SRAM_COLUMN = 12
+export SRAM_SIDE_MIN = 14
 # gcell of the global router, which the SRAM row's top edge meets
 export GLOBAL_ROUTE_GCELL = 0.57
 # soft band over each half's inner SRAM pair
