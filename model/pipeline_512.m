@@ -432,6 +432,7 @@ var
   response: array [half_t] of response_t;
   broadcast: array [half_t] of boolean;
   now_hit: boolean;
+  issued_hit: boolean;
   victim_clean: boolean;
   write_first: array [half_t] of boolean;
   read: array [half_t] of boolean;
@@ -477,8 +478,16 @@ begin
     endif;
     stage := process(access.request, view, access.plru,
                      access.victim_hit | (victim.created & now_hit), victim_clean);
+
+    -- The reference takes the issue compare on trust only when the victim of
+    -- the issue cycle has ended since, so a compare on the wrong region fails.
+    if victim.live & !victim.created then
+      issued_hit := now_hit;
+    else
+      issued_hit := access.victim_hit;
+    endif;
     expected := process(access.request, reference[half], plru_now(half),
-                        access.victim_hit | now_hit, victim_clean);
+                        issued_hit | now_hit, victim_clean);
     assert stage.cancel = expected.cancel "victim compare differs";
     assert stage.response = expected.response "region response differs";
     assert stage.broadcast = expected.broadcast "decision differs";
