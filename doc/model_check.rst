@@ -2,10 +2,11 @@ Protocol model check
 ====================
 
 Coherence is a main job of the filter, so its protocol and the bank pipeline
-that carries it are model-checked in Murphi. There are two small models in
+that carries it are model-checked in Murphi. There are three small models in
 ``model/``: ``messages.m`` covers the messages between the clusters, their
-filters and their L2s, and ``pipeline.m`` covers one bank cycle by cycle. Both
-use the state codes and tables of the interface specification. ``make model``
+filters and their L2s, ``pipeline.m`` covers one bank of the product cycle by
+cycle, and ``pipeline_512.m`` one bank of the 512-set derivative with its two
+halves. All use the state codes and tables of the interface specification. ``make model``
 runs ``model/run.sh``, which generates each checker with rumur (Debian package
 ``rumur``), compiles it with ``cc -O2 -mcx16`` into ``build/model/`` and runs it
 with four threads. The script fails on any error, deadlock or liveness failure,
@@ -110,6 +111,105 @@ is still in the set.
 The model leaves out parity, upgrades, the second set (the set compare of the
 forwarding path), queue depths above 1, the walk itself and the output ports.
 
+Two-half pipeline model
+-----------------------
+
+The derivative's bank splits its sets into two halves by set bit 8, and each
+half has its own four SRAMs, update register and write slot. Issue, the
+queues, the victim buffer and the pseudo-LRU read stay shared. The new hazard
+is that two update registers may hold unwritten words at once, so
+``pipeline_512.m`` checks the write rule of the two halves before the
+derivative's RTL is written. Like the product model it takes one rule per
+clock cycle, and it reuses that model's tables, reference copy and names.
+
+Each half has one set, and the two sets share the SRAM address, like sets 3
+and 259 of a bank. A request names its half and its region. The model contains
+the following parts of the bank:
+
+* each half's SRAM port, which reads for an issued request of its half and
+  otherwise writes that half's pending update register
+* write first in half h when h's register holds an unwritten word and the read
+  stage holds a request of h that may load it (not one that hit a live victim
+  at issue). A read of h is then held back, and a read of the other half may
+  issue in the same cycle.
+* the pick between snoop and local operation, which alternates and moves on
+  only when a request issues, so a pick whose half writes first issues
+  nothing that cycle
+* forwarding in the read stage from the update register of the half that was
+  read
+* an update unit for each half that sees only requests of its half, and bank
+  outputs taken from the half whose output is valid
+* the pseudo-LRU bits of each half, written one edge after the loop, with the
+  registered write forwarded at issue when it is of the issuing half
+* the victim buffer with one entry, compared on half and region at issue and
+  in the read stage, and the local operation's stalls of the product model.
+
+A request may arrive into a queue that empties in the same cycle, so two
+snoops, or two local operations, can issue in consecutive cycles as in the
+RTL. In the product's model a request arrives only into an empty queue, so two
+snoops never issue back to back there. With the derivative's arrivals that
+model passed 12.8 million states in ten minutes without an error but did not
+end, so it is left as it is.
+
+The checks are those of the product model, per half, and the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reported as
+   * - each half's SRAM under its update register equals the reference set, so
+       the register is the only unwritten word of its half
+     - each half holds its newest words
+   * - no update register loads while its word is unwritten
+     - a second write of the half would wait
+   * - one half answers each request, and the bank's output comes from the
+       half that was read
+     - both halves give a response, response taken from the wrong half (and
+       the same for decisions)
+   * - a live victim's region is in neither the SRAM nor the register of its
+       half
+     - victim region absent from its half
+   * - a cycle that finishes, issues and writes nothing has no work but a
+       local operation held by a live victim
+     - bank stalls with work waiting
+
+The reference copy decides a live victim's hit on its own while the victim of
+the issue cycle is still live, and takes the issue compare as given only
+after that victim has ended, so a compare that drops the half fails.
+
+At the product model's size (two ways and three regions a half) the run did
+not end in ten minutes, even with read lookups, evicts and read snoops alone
+(28 million states). The committed model therefore has one way and two regions
+a half, counts up to 2, read snoops only and fills that carry region 0. It leaves out the way choice and the pseudo-LRU bits, which at one
+way decide nothing, write snoops, fills with regions 1 and 2, and everything
+the product model leaves out (parity, upgrades, unknown snoops, the init
+sweep, queues deeper than 1, the walk). Its deadlock check looks at one cycle
+at a time and does not bound how long a request waits. The way choice and the
+pseudo-LRU forward are checked by a second configuration of two ways and three
+regions a half with read lookups and evicts only. It is the patch
+``tests/cases/model_plru_set_only.patch`` without its hunk at the forward, and
+passes at 447,833 states in 12 s.
+
+The model found no counterexample to the write rule. With the pseudo-LRU forward
+built as in the product, comparing only the 8-bit set, the two-way
+configuration fails: lookups to regions A and B of set 259 fill both its ways,
+a lookup to set 3 follows, and a lookup to set 259 that issues in the cycle
+after set 3's read stage takes set 3's bits from the write register and
+replaces B where the reference replaces A. The specification takes the
+following rules from the model.
+
+* Half h writes its update register in the first cycle after it loads in
+  which no read of h issues. Issue holds back a read of h exactly when h's
+  register holds an unwritten word and the read stage holds a request of h
+  that is not an unknown snoop and did not hit a live victim at issue. In that
+  cycle h writes, and a read of the other half may issue.
+* When the picked request is held back, nothing issues that cycle and the
+  pick does not move on.
+* The read stage forwards only the update register of its own half.
+* The pseudo-LRU write in flight is forwarded only to a lookup of the same
+  half and set, so its compare covers all nine set bits.
+
 Results
 -------
 
@@ -131,6 +231,11 @@ Results
      - 57,812,520
      - 156 s
      - no error
+   * - ``pipeline_512.m``
+     - 3,745,225
+     - 39,427,553
+     - 139 s
+     - no error
 
 These figures come from ``make model`` after the late change (zero-count
 victim preference), with the message model run beside a four-thread sign-off
@@ -139,7 +244,10 @@ encode the victim choice and reached the same states as before the change
 (then in 243 s). The pipeline model reached 3,324,522 states with the old
 rule. The run times are for a shared 15-core machine. The message model is the
 larger one and is near the five-minute limit, so a new feature there must come
-with a cut elsewhere.
+with a cut elsewhere. The two-half model's figures come from
+``bash model/run.sh pipeline_512`` on commit ``bd184d4``, run alone. A later
+``make model`` on commit ``94f9c6d``, with the same model, passed all three
+models and gave the same states for each, the two-half model in 141 s.
 
 Rules found
 -----------
@@ -238,7 +346,13 @@ Failing on a bad input
 ----------------------
 
 Each check was seen to fail on a copy of a model with one rule broken, made in
-``build/model/`` only.
+``build/model/``. Two of the two-half model's copies are kept in
+``tests/cases`` as patches. Each is run on a copy of the model and must stop
+with exit status 1 and the report in the table::
+
+   cp model/pipeline_512.m build/model/case.m
+   patch build/model/case.m tests/cases/model_no_hold_back.patch
+   bash model/run.sh build/model/case.m
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +384,35 @@ Each check was seen to fail on a copy of a model with one rule broken, made in
    * - ``pipeline.m``
      - local operation issued while one is in the read stage
      - local operation issued twice, under 1 s
+   * - ``pipeline_512.m``
+     - issue not held back for a half's pending write
+       (``model_no_hold_back.patch``)
+     - a second write of the half would wait, under 1 s
+   * - ``pipeline_512.m``
+     - write first in the half that is not in the read stage
+     - a second write of the half would wait, under 1 s
+   * - ``pipeline_512.m``
+     - no forwarding from the half's update register
+     - read stage sees an old word, under 1 s
+   * - ``pipeline_512.m``
+     - both halves' update units take the read stage
+     - both halves give a decision, under 1 s
+   * - ``pipeline_512.m``
+     - victim compare at issue on the region without the half
+     - region response differs, 1 s
+   * - ``pipeline_512.m``
+     - a half writes only when its read stage may load, and a read of a half
+       with an unwritten word is held
+     - bank stalls with work waiting, under 1 s
+   * - ``pipeline_512.m``, two ways
+     - pseudo-LRU forward on the set without the half
+       (``model_plru_set_only.patch``)
+     - update differs, under 1 s
 
 In the read-stage case a lookup replaces a region with lines, and a snoop to
 that region issued in the next cycle misses the new victim and answers 0.
+
+In the two-half cases without hold-back and with the wrong half writing first,
+a write miss lookup and two read snoops to one region of set 259 arrive in
+consecutive cycles. The first snoop loads the upper register at the edge after
+the lookup's word, which the second snoop's read kept from being written.
