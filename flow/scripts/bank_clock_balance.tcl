@@ -10,10 +10,15 @@
 # mean against the top's registers is left to the builder: corrected from
 # the estimates here, it came out 22 ps the other way after routing (run g16).
 
+# The banks are sf_bank instances unless the level names its own master.
 set block [ord::get_db_block]
+set bank_master sf_bank
+if { [env_var_exists_and_non_empty BANK_MASTER] } {
+  set bank_master $::env(BANK_MASTER)
+}
 set banks {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "sf_bank" } {
+  if { [[$inst getMaster] getName] eq $bank_master } {
     lappend banks $inst
   }
 }

@@ -30,6 +30,10 @@ if { [env_var_equals CLOCK_CROSSINGS 1] } {
 if { [env_var_exists_and_non_empty BANK_CLOCK_STEP] } {
   source $::env(LAYOUT_SCRIPTS)/bank_clock_balance.tcl
 }
+# a level's own step on the built tree, where it names one
+if { [env_var_exists_and_non_empty CLOCK_TREE_DONE_TCL] } {
+  source $::env(CLOCK_TREE_DONE_TCL)
+}
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
