@@ -218,11 +218,34 @@ foreach inst [$block getInsts] {
 }
 
 set centres {}
-foreach tile [lsort [dict keys $tiles]] {
-  set points [dict get $tiles $tile]
-  set count [expr { max(1, round(double([llength $points]) / $::env(SPARE_LOGIC_PER_GROUP))) }]
-  foreach centre [slice_centres $points $count] {
-    lappend centres [open_point {*}$centre]
+if { [env_var_exists_and_non_empty SPARE_LATTICE_ROWS] } {
+  # A long strip with few cells is covered more cheaply by rows of groups
+  # whose spacing is set by the reach, SPARE_LATTICE_ROWS rows from the foot
+  # of the logic to the pins at the die's edge, than by tiles and their gaps.
+  set band_low $logic_bottom
+  set band_high [$core yMax]
+  set rows $::env(SPARE_LATTICE_ROWS)
+  set half_band [expr { double($band_high - $band_low) / (2 * $rows) }]
+  set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
+  if { $half_band >= $reach } {
+    utl::error FLW 765 "$rows rows of spare groups cannot reach across the strip."
+  }
+  set spacing [expr { 2 * sqrt($reach * $reach - $half_band * $half_band) }]
+  set count [expr { int(ceil(double([$core dx]) / $spacing)) }]
+  set spacing [expr { double([$core dx]) / $count }]
+  for { set row 0 } { $row < $rows } { incr row } {
+    set y [expr { round($band_low + (2 * $row + 1) * $half_band) }]
+    for { set k 0 } { $k < $count } { incr k } {
+      lappend centres [open_point [expr { round([$core xMin] + ($k + 0.5) * $spacing) }] $y]
+    }
+  }
+} else {
+  foreach tile [lsort [dict keys $tiles]] {
+    set points [dict get $tiles $tile]
+    set count [expr { max(1, round(double([llength $points]) / $::env(SPARE_LOGIC_PER_GROUP))) }]
+    foreach centre [slice_centres $points $count] {
+      lappend centres [open_point {*}$centre]
+    }
   }
 }
 foreach module $::env(SPARE_DENSE_MODULES) {
