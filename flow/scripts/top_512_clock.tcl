@@ -12,6 +12,9 @@
 # whose net the tree builder builds their tree. The buffers and nets built
 # here are kept from the builder and from repair.
 
+# the product's preparation, which the repair after the tree relies on
+source $::env(LAYOUT_SCRIPTS)/cts_prepare.tcl
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -69,6 +72,14 @@ proc add_buffer { name cell x y input_net } {
   $inst setPlacementStatus PLACED
   return $output
 }
+
+# the clock offset that placement took in place of this distribution, off
+# again (top_512_floorplan_done.tcl)
+set bank_clock_pins {}
+foreach bank [concat $south $north] {
+  lappend bank_clock_pins [get_pins [$bank getName]/clk]
+}
+unset_clock_latency -clock [get_clocks clk] $bank_clock_pins
 
 # the loads, apart
 set bank_pins {}

@@ -20,7 +20,10 @@ export ADDITIONAL_GDS = $(BANK_VIEWS)/sf_bank_512.gds
 # same logic).
 export TOP_ASPECT = 2.8
 export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/top_outline.tcl
-export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+# After the scan swap the bank pins take the clock offset that the tree will
+# give them, and the nets at the bank pins are kept to M6 and M7
+# (top_512_floorplan_done.tcl).
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/top_512_floorplan_done.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/top_macros.tcl
 # Rows along each bank's pin edge are removed and a soft band kept beyond
 # them, as in the product, so that the broadcast buses along the pin edges
@@ -66,10 +69,16 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LAYOUT_SCRIPTS)/repair_cells.tcl
 export KEPT_CELLS = u_registers.u_revision/* u_register_port.request_wdata*
 
 # spare cells
-# The product's groups in the north strip, which is half as long again here.
+# The product's groups, in a strip half as long again with about as many
+# cells. Its tiles of 36 um and 18 um reach took 672 cells in 61 groups, 4.6%
+# of the placed cells (run top512-a). Two rows of groups spaced for a 20 um reach
+# cover the strip from the banks' pin edge to the pins with 40 groups, and the
+# register block, counters and router get one more for each 384 of their
+# flops (run top512-f: 463 cells in 42 groups).
 export SPARE_FUNCTIONS = 8
 export SPARE_PITCH = 36
-export SPARE_REACH = 18
+export SPARE_REACH = 20
+export SPARE_LATTICE_ROWS = 2
 export SPARE_LOGIC_PER_GROUP = 1200
 export SPARE_REGION = north
 export SPARE_CLEARANCE = 1.08
@@ -77,7 +86,7 @@ export SPARE_GAP_SITES = 2
 export SPARE_MOUTH_DEPTH = 0
 export SPARE_COLUMN_RISE = 0
 export SPARE_DENSE_MODULES = u_registers u_register_port u_counters u_router
-export SPARE_DENSE_FLOPS = 96
+export SPARE_DENSE_FLOPS = 384
 export SPARE_REG_CLOCK_MODULE = u_register_port
 export SPARE_REVISION_CELLS = u_registers.u_revision/*
 export SPARE_REVISION_NEAR = u_registers.read_data*

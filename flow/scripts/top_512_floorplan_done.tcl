@@ -1,0 +1,39 @@
+# Scan flops, then the bank pins' clock as the tree will bring it
+
+source $::env(LAYOUT_SCRIPTS)/scan_swap.tcl
+
+# Until the tree stands every clock pin is ideal, but the bank's timing view
+# counts its own insertion delay inside its arcs, and the tree will bring the
+# bank pins that much ahead of the top's registers (top_512_clock_lead.tcl).
+# Without the offset, placement and its repair see every path into a bank
+# BANK_CLOCK_INSERTION ps too long and every path out of it too short: on the
+# estimated bank the worst path into bank 3 read +25 ps ideal and -229 ps with
+# the offset (run top512-a). The latency stays in the written constraints of the
+# stages up to the tree, which takes it off again.
+set bank_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    lappend bank_clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+set_clock_latency -clock [get_clocks clk] -$::env(BANK_CLOCK_INSERTION) $bank_clock_pins
+puts "Bank clock pins taken $::env(BANK_CLOCK_INSERTION) ps ahead of the top's registers until the tree"
+
+# wires across the banks on M6 and M7
+# Over a bank only M6 and M7 are free, and the wires to the far banks run
+# 400 to 650 um, so every net at a bank pin but the clock is kept to those
+# layers, and placement prices it there rather than at the average layer.
+set bank_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "clk" } {
+      dict set bank_nets [$net getName] 1
+    }
+  }
+}
+set_net_routing -layers M6-M7 [get_nets [dict keys $bank_nets]]
+puts "Nets at the bank pins kept to M6 and M7: [dict size $bank_nets]"
