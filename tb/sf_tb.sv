@@ -66,7 +66,16 @@ module sf_tb;
   logic [SCAN_CHAINS-1:0]       scan_in = '0;
   logic [SCAN_CHAINS-1:0]       scan_out;
 
+  // The derivative has a top, an ID and an ERROR layout of its own.
+`ifdef SF_SETS
+  localparam logic [31:0] ID_EXPECTED = 32'h5347_0002;
+
+  sf_top_512 dut (
+`else
+  localparam logic [31:0] ID_EXPECTED = ID_VALUE;
+
   sf_top dut (
+`endif
     .clk                (clk),
     .rst_n              (rst_n),
     .reg_clk            (reg_clk),
@@ -548,6 +557,11 @@ module sf_tb;
     end
   endtask
 
+  // ERROR word of a logged fault: bit 31, then bank, set and way from bit 0
+  function automatic logic [31:0] error_word(int bank, int set, int way);
+    return 32'h8000_0000 | (bank << (2 + MODEL_SET_BITS)) | (set << 2) | way;
+  endfunction
+
   // Force broadcast changes in the core domain some time around the access,
   // so decisions may be either until it has surely taken effect.
   task automatic set_force_broadcast(input bit on);
@@ -715,6 +729,10 @@ module sf_tb;
     bench.model.walks_may_end = 1'b0;
   endtask
 
+  // The init sweep writes one set of every SRAM a cycle, 256 cycles in both
+  // configurations.
+  localparam int SWEEP_EDGES = 256;
+
   // Readies must stay low through the sweep, and the filter shows no valid
   // before it has a request. Returns the edge after which both readies are high.
   task automatic wait_reset_end(longint released, output longint rise_edge);
@@ -729,7 +747,7 @@ module sf_tb;
         break;
       end
       if (snoop_ready === 1'b1 || local_ready === 1'b1) begin
-        if (edges - released < SETS) begin
+        if (edges - released < SWEEP_EDGES) begin
           fail($sformatf("a ready rose %0d edges after the reset was released, before the sweep could end",
                          edges - released));
         end
@@ -739,7 +757,7 @@ module sf_tb;
       fail("snoop_ready and local_ready did not rise after the reset");
       return;
     end
-    if (rise_edge - released < SETS) begin
+    if (rise_edge - released < SWEEP_EDGES) begin
       fail($sformatf("the readies rose %0d edges after the reset was released, before the sweep could end",
                      rise_edge - released));
     end
@@ -842,7 +860,7 @@ module sf_tb;
       fail("an output valid is high with nothing owed");
     end
     check_counters();
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_ID, ID_EXPECTED, "ID");
     $display("run %s: %0d snoops, %0d lookups, %0d fills, %0d evicts, %0d back-invalidates in %0d edges",
              test_name, bench.snoops, bench.lookups_accepted, bench.fills, bench.evicts, bench.backinvs, edges);
     $display("run %s: %0d stale fills and evicts, %0d marked misses and %0d marked upgrades repeated, %0d upgrades repeated as misses",
@@ -862,7 +880,7 @@ module sf_tb;
   int scratch_tag = 90;
 
   task automatic inject(int bank, int set, int way, int bit_index);
-    fetch(at(bank, 230, scratch_tag, 0), 0, 2'd0);
+    fetch(at(bank, 230 + ((set >= UPPER_BASE) ? UPPER_BASE : 0), scratch_tag, 0), 0, 2'd0);
     scratch_tag++;
     settle();
     sf_fault_pkg::inject_bank = bank;
@@ -915,20 +933,25 @@ module sf_tb;
     end
   endtask
 
+  // In the derivative every bank is measured in both halves.
   task automatic run_latency();
-    for (int b = 0; b < BANKS; b++) begin
-      send_local(at(b, 10 + b, 5, 0), OP_READ_LOOKUP, 2'd0, 1);
-      wait_answered();
-      send_local(at(b, 10 + b, 5, 0), OP_FILL, 2'd1);
-      settle();
-      send_snoop(at(b, 10 + b, 5, 3), SNOOP_READ, 1);
-      wait_answered();
-      send_local(at(b, 10 + b, 5, 1), OP_READ_LOOKUP, 2'd0, 0);
-      wait_answered();
-      send_local(at(b, 10 + b, 5, 1), OP_FILL, 2'd1);
-      settle();
-      send_snoop(at(b, 10 + b, 6, 0), SNOOP_WRITE, 0);
-      wait_answered();
+    for (int base = 0; base <= UPPER_BASE; base += SETS) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int set;
+        set = 10 + b + base;
+        send_local(at(b, set, 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+        wait_answered();
+        send_local(at(b, set, 5, 0), OP_FILL, 2'd1);
+        settle();
+        send_snoop(at(b, set, 5, 3), SNOOP_READ, 1);
+        wait_answered();
+        send_local(at(b, set, 5, 1), OP_READ_LOOKUP, 2'd0, 0);
+        wait_answered();
+        send_local(at(b, set, 5, 1), OP_FILL, 2'd1);
+        settle();
+        send_snoop(at(b, set, 6, 0), SNOOP_WRITE, 0);
+        wait_answered();
+      end
     end
     $display("FIGURE snoop_latency_cycles %0d", bench.snoop_latency);
     $display("FIGURE lookup_latency_cycles %0d", bench.lookup_latency);
@@ -1432,6 +1455,9 @@ module sf_tb;
     // bank 6 and region 3ffff05 replaces one of them. The back-invalidates
     // and the issue compare of a lookup of the victim's region must see the
     // whole tag.
+    // The derivative's 25-bit tags cannot hold these regions. Its own case
+    // is in the halves run.
+    if (MODEL_TAG_BITS == TAG_BITS)
     begin
       logic [TAG_BITS-1:0] victim_tag;
       int way;
@@ -1737,27 +1763,31 @@ module sf_tb;
     // each replacement in steps 2 and 3 the bits name a way that the next
     // set of the group does not expect, so a set written by its neighbours
     // fails too. Each step goes over every set before the next, so each bank
-    // always has work.
+    // always has work. In the derivative the odd banks take the upper half's
+    // sets, so that both halves' bits are checked in every set in the same
+    // time.
     for (int step = 0; step < 4; step++) begin
       for (int s = 0; s < SETS; s++) begin
         for (int b = 0; b < BANKS; b++) begin
+          int set;
           if (b == 1 && s >= 20 && s <= 23) begin
             continue;
           end
+          set = s + UPPER_BASE * (b % 2);
           case (step)
             0: begin
               for (int t = 100; t <= 103; t++) begin
-                send_local(at(b, s, t, 0), OP_READ_LOOKUP);
+                send_local(at(b, set, t, 0), OP_READ_LOOKUP);
               end
             end
             1: begin
               if (s % 2 == 1) begin
-                send_local(at(b, s, 102, 1), OP_READ_LOOKUP);
+                send_local(at(b, set, 102, 1), OP_READ_LOOKUP);
               end
-              send_local(at(b, s, 100, 1), OP_READ_LOOKUP);
+              send_local(at(b, set, 100, 1), OP_READ_LOOKUP);
             end
-            2: send_local(at(b, s, 104, 0), OP_READ_LOOKUP);
-            default: send_local(at(b, s, 105, 0), OP_READ_LOOKUP);
+            2: send_local(at(b, set, 104, 0), OP_READ_LOOKUP);
+            default: send_local(at(b, set, 105, 0), OP_READ_LOOKUP);
           endcase
         end
       end
@@ -2022,7 +2052,7 @@ module sf_tb;
     logic [31:0] last_snoops;
     last_snoops = 0;
     while (register_loop) begin
-      reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+      reg_expect(REG_ID, ID_EXPECTED, "ID during traffic");
       reg_read(REG_SNOOPS, data);
       if (data < last_snoops) begin
         fail($sformatf("SNOOPS went down from %0d to %0d", last_snoops, data));
@@ -2152,7 +2182,7 @@ module sf_tb;
       @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 600);
-    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) begin
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_EXPECTED) begin
       fail($sformatf("the first access after the register reset read %h with reg_ack %b", reg_rdata, reg_ack));
     end
     reg_req = 1'b0;
@@ -2190,7 +2220,7 @@ module sf_tb;
     settle();
     fetch(at(2, 50, 22, 1), 0, 2'd1, 1);
     settle();
-    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (50 << 2) | 1, "ERROR after the first fault");
+    reg_expect(REG_ERROR, error_word(2, 50, 1), "ERROR after the first fault");
     reg_expect(REG_STATUS, 32'h3, "STATUS with an error logged");
 
     // Set 51: four regions, and a fault in way 0, which the pseudo-LRU bits
@@ -2205,14 +2235,14 @@ module sf_tb;
     wait_quiet();
     send_local(at(2, 51, 35, 0), OP_FILL, 2'd1);
     settle();
-    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (50 << 2) | 1, "ERROR keeps the first fault");
+    reg_expect(REG_ERROR, error_word(2, 50, 1), "ERROR keeps the first fault");
     reg_write_word(REG_ERROR, 32'h8000_0000);
     bench.model.clear_error();
     reg_expect(REG_ERROR, 32'h0, "ERROR after clearing");
     reg_expect(REG_STATUS, 32'h1, "STATUS after clearing the error");
     send_snoop(at(2, 51, 31, 0), SNOOP_READ, 2);
     wait_answered();
-    reg_expect(REG_ERROR, 32'h8000_0000 | (2 << 10) | (51 << 2) | 0, "ERROR after the second fault");
+    reg_expect(REG_ERROR, error_word(2, 51, 0), "ERROR after the second fault");
     reg_write_word(REG_ERROR, 32'h8000_0000);
     bench.model.clear_error();
 
@@ -2228,7 +2258,7 @@ module sf_tb;
       wait_answered();
       send_local(at(6, 51 + way, 37, 1), OP_FILL, 2'd1);
       settle();
-      reg_expect(REG_ERROR, 32'h8000_0000 | (6 << 10) | ((51 + way) << 2) | way, "ERROR after a fault in one way");
+      reg_expect(REG_ERROR, error_word(6, 51 + way, way), "ERROR after a fault in one way");
       reg_write_word(REG_ERROR, 32'h8000_0000);
       bench.model.clear_error();
     end
@@ -2258,7 +2288,7 @@ module sf_tb;
       send_snoop(at(b, 52, 41, 0), 4'd9, 2);
       wait_answered();
       reg_read(REG_ERROR, data);
-      if (data[31] !== 1'b1 || data[12:10] !== 3'(b) || data[9:2] !== 8'd52) begin
+      if ({data[31:2], 2'b00} !== error_word(b, 52, 0)) begin
         fail($sformatf("ERROR reads %h after faults in every way of set 52 of bank %0d", data, b));
       end
     end
@@ -2318,9 +2348,9 @@ module sf_tb;
     wait_answered();
     wait_edges(40);
     expect_live_victim(at(4, 60, 110, 0));
-    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== {26'd110, 8'd60, 3'd4}) begin
+    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== region_of(110, 60, 4)) begin
       fail($sformatf("way 0 the only good way: back-invalidate valid %b of line %h, expected line 0 of region %h",
-                     backinv_valid, backinv_addr, {26'd110, 8'd60, 3'd4}));
+                     backinv_valid, backinv_addr, region_of(110, 60, 4)));
     end
     receivers_ready();
     send_local(at(4, 60, 111, 0), OP_FILL, 2'd0);
@@ -2348,7 +2378,7 @@ module sf_tb;
         logic [31:0] last_lookups;
         last_lookups = 0;
         for (int i = 0; i < 3; i++) begin
-          reg_expect(REG_ID, ID_VALUE, "ID during traffic");
+          reg_expect(REG_ID, ID_EXPECTED, "ID during traffic");
           reg_read(REG_LOOKUPS, value);
           if (value < last_lookups) begin
             fail($sformatf("LOOKUPS went down from %0d to %0d", last_lookups, value));
@@ -2367,7 +2397,7 @@ module sf_tb;
         // the master keeps reg_req high for a while after reg_ack
         for (int hold = 0; hold <= 12; hold++) begin
           reg_hold = hold;
-          reg_expect(REG_ID, ID_VALUE, "ID with reg_req held after reg_ack");
+          reg_expect(REG_ID, ID_EXPECTED, "ID with reg_req held after reg_ack");
         end
         reg_hold = 0;
         registers_done = 1'b1;
@@ -2592,6 +2622,348 @@ module sf_tb;
     register_loop = 1'b0;
   endtask
 
+  // The derivative's two halves. Each case below leaves its sets as it
+  // found them or uses sets of its own, and the parity faults come last
+  // because a bad way stays bad until the next core reset.
+  task automatic run_halves();
+    sweep_both_halves();
+    same_tag_in_both_halves();
+    for (int b = 0; b < BANKS; b++) begin
+      interleaved_halves(b, (b < 4) ? 3 : 3 + UPPER_BASE, (b < 4) ? 3 + UPPER_BASE : 3, b % 4);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      same_half_hazard(b, 90 + b + UPPER_BASE, b % 3);
+      same_half_hazard(b, 90 + b, b % 3);
+    end
+    half_boundary();
+    tag_top_bits(6, 125 + UPPER_BASE, 125);
+    tag_top_bits(2, 126, 126 + UPPER_BASE);
+    upper_half_errors();
+
+    // The derivative's list of runs has no room for write_then_read, so its
+    // cases run here, in sets that the cases above leave alone.
+    run_write_then_read();
+  endtask
+
+  // Init sweep of both halves. The four ways of sets 0, 255, 256 and 511 of
+  // every bank hold a region each, clean here and shared, when the core
+  // reset comes. From the first cycles after the sweep every one of them
+  // must be absent, so snoops answer 0, and a lookup of a new region in each
+  // set must take a free way, where a region left over would be walked as a
+  // victim. The lookups name other regions than the snoops, because the
+  // order of a snoop and a lookup of one region in flight is free.
+  task automatic sweep_both_halves();
+    int edge_sets [4] = '{0, SETS - 1, UPPER_BASE, UPPER_BASE + SETS - 1};
+    longint fall_edge;
+    longint rise_edge;
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (edge_sets[i]) begin
+        for (int t = 1; t <= 4; t++) begin
+          fetch(at(b, edge_sets[i], t, 0), 0, 2'd1, 1);
+        end
+      end
+    end
+    settle();
+    send_snoop(at(0, edge_sets[3], 4, 0), SNOOP_READ, 1);
+    send_local(at(0, edge_sets[3], 4, 1), OP_READ_LOOKUP, 2'd0, 0);
+    wait_answered();
+    send_local(at(0, edge_sets[3], 4, 1), OP_FILL, 2'd1);
+    settle();
+
+    core_reset(8, fall_edge, rise_edge);
+    foreach (edge_sets[i]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int t = 1; t <= 4; t++) begin
+          send_snoop(at(b, edge_sets[i], t, 1), SNOOP_READ, 0);
+        end
+        send_local(at(b, edge_sets[i], 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+      end
+    end
+    wait_answered();
+    if (first_snoop_edge != rise_edge + 1 || first_local_edge != rise_edge + 1) begin
+      fail($sformatf("the requests waiting at the end of the reset were taken at edges %0d and %0d, expected %0d",
+                     first_snoop_edge, first_local_edge, rise_edge + 1));
+    end
+    send_local(at(2, 19, 1, 0), OP_FILL, 2'd1);
+    foreach (edge_sets[i]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        send_local(at(b, edge_sets[i], 5, 0), OP_FILL, 2'd1);
+      end
+    end
+    settle();
+    send_snoop(at(7, edge_sets[2], 5, 5), SNOOP_READ, 1);
+    wait_quiet();
+  endtask
+
+  // One region tag in both halves of a set index. In every bank the lower
+  // region is clean here and shared and the upper one dirty here alone, and
+  // each answers and decides by its own state and count.
+  task automatic same_tag_in_both_halves();
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(at(b, 60 + b, 7, 0), 0, 2'd1, 1);
+    end
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      send_snoop(at(b, 60 + b + UPPER_BASE, 7, 1), SNOOP_READ, 0);
+      send_snoop(at(b, 60 + b, 7, 1), SNOOP_READ, 1);
+    end
+    wait_answered();
+    for (int b = 0; b < BANKS; b++) begin
+      fetch(at(b, 60 + b + UPPER_BASE, 7, 0), 1, 2'd0, 1);
+    end
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 60 + b, 7, 0), OP_EVICT);
+    end
+    settle();
+    for (int b = 0; b < BANKS; b++) begin
+      send_snoop(at(b, 60 + b, 7, 2), SNOOP_READ, 0);
+      send_snoop(at(b, 60 + b + UPPER_BASE, 7, 2), SNOOP_READ, 2);
+    end
+    wait_answered();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 60 + b, 7, 3), OP_READ_LOOKUP, 2'd0, 1);
+      send_local(at(b, 60 + b + UPPER_BASE, 7, 3), OP_READ_LOOKUP, 2'd0, 0);
+    end
+    wait_answered();
+    for (int b = 0; b < BANKS; b++) begin
+      send_local(at(b, 60 + b, 7, 3), OP_FILL, 2'd1);
+      send_local(at(b, 60 + b + UPPER_BASE, 7, 3), OP_FILL, 2'd0);
+    end
+    settle();
+  endtask
+
+  // One half, the other, then the first again, on consecutive cycles at the
+  // bank. Set near holds four regions with a line each and set far, in the
+  // other half, region 30, clean here and shared. A lookup of region 24
+  // replaces a region of near and loads that half's update register, a
+  // write snoop of region 30 loads the other's, and a second lookup of
+  // region 24 must hit what the first allocated. A miss there would walk a
+  // second victim. Gap is the number of lookups of another bank sent
+  // between the two lookups: with one, the three requests reach the bank
+  // on consecutive cycles. Then the same with a lookup of far in the
+  // middle.
+  task automatic interleaved_halves(int bank, int near, int far, int gap);
+    int other;
+    other = (bank + 4) % BANKS;
+    for (int t = 20; t <= 23; t++) begin
+      fetch(at(bank, near, t, 0), 0, 2'd1, 1);
+    end
+    fetch(at(bank, far, 30, 0), 0, 2'd1, 1);
+    settle();
+
+    send_local(at(bank, near, 24, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop_after_local(at(bank, far, 30, 2), SNOOP_WRITE, 1, 1);
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 150 + i, 40 + bank, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    send_local(at(bank, near, 24, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_walks();
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 150 + i, 40 + bank, 0), OP_FILL, 2'd1);
+    end
+    send_local(at(bank, near, 24, 0), OP_FILL, 2'd1);
+    send_local(at(bank, near, 24, 1), OP_FILL, 2'd1);
+    settle();
+
+    // region 24 counts two lines, and region 30 was made dirty elsewhere
+    send_local(at(bank, near, 24, 0), OP_EVICT);
+    settle();
+    send_snoop(at(bank, near, 24, 4), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(bank, near, 24, 1), OP_EVICT);
+    send_local(at(bank, far, 30, 3), OP_READ_LOOKUP, 2'd0, 1);
+    settle();
+    send_snoop(at(bank, near, 24, 4), SNOOP_READ, 0);
+    wait_answered();
+    send_local(at(bank, far, 30, 3), OP_FILL, 2'd1);
+    settle();
+
+    // lookups of near, far and near
+    send_local(at(bank, near, 25, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, far, 31, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, near, 25, 1), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, far, 31, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_walks();
+    send_local(at(bank, near, 25, 0), OP_FILL, 2'd1);
+    send_local(at(bank, far, 31, 0), OP_FILL, 2'd1);
+    send_local(at(bank, near, 25, 1), OP_FILL, 2'd1);
+    send_local(at(bank, far, 31, 1), OP_FILL, 2'd1);
+    settle();
+    send_local(at(bank, near, 25, 0), OP_EVICT);
+    send_local(at(bank, far, 31, 0), OP_EVICT);
+    settle();
+    send_snoop(at(bank, near, 25, 4), SNOOP_READ, 1);
+    send_snoop(at(bank, far, 31, 4), SNOOP_READ, 1);
+    wait_quiet();
+  endtask
+
+  // The pipeline model's traces of a missed forward and of a second write of
+  // a half that waits, in the bank: a lookup that allocates region 12, a
+  // write snoop of region 11 in the same set and a second lookup of region
+  // 12. The snoop takes another region, because the order of a snoop and a
+  // lookup of one region in flight is free. Region 11 must end dirty
+  // elsewhere and region 12 with two lines. Gap is the number of lookups of
+  // another bank between the two lookups.
+  task automatic same_half_hazard(int bank, int set, int gap);
+    int other;
+    int tag;
+    other = (bank + 4) % BANKS;
+    tag = 50 + bank + 8 * (set / SETS);
+    fetch(at(bank, set, 11, 0), 0, 2'd1, 1);
+    settle();
+    send_local(at(bank, set, 12, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_snoop_after_local(at(bank, set, 11, 5), SNOOP_WRITE, 1, 1);
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 160 + i, tag, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    send_local(at(bank, set, 12, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 160 + i, tag, 0), OP_FILL, 2'd1);
+    end
+    send_local(at(bank, set, 12, 0), OP_FILL, 2'd1);
+    send_local(at(bank, set, 12, 1), OP_FILL, 2'd1);
+    settle();
+    send_local(at(bank, set, 12, 0), OP_EVICT);
+    send_local(at(bank, set, 11, 2), OP_READ_LOOKUP, 2'd0, 1);
+    settle();
+    send_snoop(at(bank, set, 12, 6), SNOOP_READ, 1);
+    wait_answered();
+    send_local(at(bank, set, 11, 2), OP_FILL, 2'd1);
+    settle();
+  endtask
+
+  // Sets 255 and 256, the last of the lower half and the first of the upper,
+  // with lookups, fills and evicts of region 9 alternating between them on
+  // consecutive cycles. Every update is still waiting to be written when the
+  // next access to the other half reads. The lower region ends clean here
+  // and shared with one line, the upper one clean here with dirty holders
+  // elsewhere and none.
+  task automatic half_boundary();
+    for (int b = 0; b < BANKS; b += 7) begin
+      for (int l = 0; l < 8; l++) begin
+        send_local(at(b, SETS - 1, 9, l), OP_READ_LOOKUP, 2'd0, 1);
+        send_local(at(b, UPPER_BASE, 9, l), OP_READ_LOOKUP, 2'd0, 1);
+      end
+      wait_answered();
+      for (int l = 0; l < 8; l++) begin
+        send_local(at(b, SETS - 1, 9, l), OP_FILL, 2'd1);
+        send_local(at(b, UPPER_BASE, 9, l), OP_FILL, (l == 7) ? 2'd2 : 2'd0);
+      end
+      settle();
+      send_snoop(at(b, SETS - 1, 9, 0), SNOOP_READ, 1);
+      send_snoop(at(b, UPPER_BASE, 9, 0), SNOOP_READ, 1);
+      wait_answered();
+      for (int l = 0; l < 8; l++) begin
+        if (l < 7) begin
+          send_local(at(b, SETS - 1, 9, l), OP_EVICT);
+        end
+        send_local(at(b, UPPER_BASE, 9, l), OP_EVICT);
+      end
+      settle();
+      send_snoop(at(b, SETS - 1, 9, 0), SNOOP_READ, 1);
+      send_snoop(at(b, UPPER_BASE, 9, 0), SNOOP_READ, 0);
+      wait_answered();
+      send_local(at(b, SETS - 1, 9, 0), OP_READ_LOOKUP, 2'd0, 0);
+      send_local(at(b, UPPER_BASE, 9, 0), OP_READ_LOOKUP, 2'd0, 1);
+      wait_answered();
+      send_local(at(b, SETS - 1, 9, 0), OP_FILL, 2'd1);
+      send_local(at(b, UPPER_BASE, 9, 0), OP_FILL, 2'd1);
+      settle();
+    end
+  endtask
+
+  // Tags with their top bit (address bit 45) and, for odd tags, their
+  // lowest bit (address bit 21) set. Regions 1ffff01 to 1ffff04 (hex) hold
+  // a line each in set victim_set, clean here and shared, and the same
+  // regions in set twin_set of the other half are dirty here alone. Region
+  // 1ffff05 replaces one in victim_set while the L2 takes no
+  // back-invalidate. The victim's twin must neither wait for the walk nor
+  // answer as the victim, and the back-invalidate and the issue compare of
+  // a lookup of the victim's region must see the whole tag.
+  task automatic tag_top_bits(int bank, int victim_set, int twin_set);
+    int top_tag = 'h1ff_ff00;
+    logic [TAG_BITS-1:0] victim_tag;
+    int way;
+    for (int t = top_tag + 1; t <= top_tag + 4; t++) begin
+      fetch(at(bank, victim_set, t, 0), 0, 2'd1, 1);
+      fetch(at(bank, twin_set, t, 0), 1, 2'd0, 1);
+    end
+    settle();
+    way = bench.model.choose_way(bank, victim_set);
+    victim_tag = bench.model.way_tag[bank][victim_set][way];
+    hold_backinvs();
+    send_local(at(bank, victim_set, top_tag + 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(bank, twin_set, int'(victim_tag), 3), OP_READ_LOOKUP, 2'd0, 0);
+    send_local(at(bank, victim_set, int'(victim_tag), 2), OP_READ_LOOKUP, 2'd0, 1);
+    wait_edges(60);
+    send_snoop(at(bank, victim_set, int'(victim_tag), 5), SNOOP_READ, 1);
+    send_snoop(at(bank, twin_set, int'(victim_tag), 5), SNOOP_READ, 2);
+    wait_edges(40);
+    expect_live_victim(at(bank, victim_set, int'(victim_tag), 0));
+    if (bench.lookups.size() != 1 || bench.responses.size() != 0) begin
+      fail($sformatf("tag top bits: the lookup of victim region %h alone should wait for its walk: %s",
+                     region_of(victim_tag, victim_set, bank), bench.owed_text()));
+    end
+    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== region_of(victim_tag, victim_set, bank)) begin
+      fail($sformatf("tag top bits: back-invalidate valid %b of line %h, expected line 0 of region %h",
+                     backinv_valid, backinv_addr, region_of(victim_tag, victim_set, bank)));
+    end
+    receivers_ready();
+    wait_answered();
+    send_local(at(bank, twin_set, int'(victim_tag), 3), OP_FILL, 2'd0);
+    send_local(at(bank, victim_set, int'(victim_tag), 2), OP_FILL, 2'd0);
+    send_local(at(bank, victim_set, top_tag + 5, 0), OP_FILL, 2'd0);
+    settle();
+    send_snoop(at(bank, victim_set, int'(victim_tag), 5), SNOOP_READ, 1);
+    send_snoop(at(bank, twin_set, int'(victim_tag), 6), SNOOP_READ, 2);
+    wait_quiet();
+  endtask
+
+  // Parity faults in the upper half, logged with the whole set, and kept
+  // apart from the lower set of the same index. The last fault sets every
+  // bank and set bit of ERROR.
+  task automatic upper_half_errors();
+    fetch(at(5, 44 + UPPER_BASE, 21, 0), 0, 2'd1, 1);
+    fetch(at(5, 44 + UPPER_BASE, 22, 0), 0, 2'd0, 1);
+    fetch(at(5, 44, 21, 0), 0, 2'd1, 1);
+    settle();
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+    inject(5, 44 + UPPER_BASE, 1, 5);
+    send_snoop(at(5, 44 + UPPER_BASE, 21, 3), SNOOP_READ, 2);
+    send_snoop(at(5, 44, 21, 3), SNOOP_READ, 1);
+    wait_answered();
+    reg_expect(REG_ERROR, error_word(5, 44 + UPPER_BASE, 1), "ERROR after a fault in the upper half");
+    reg_expect(REG_STATUS, 32'h3, "STATUS with an error logged");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+
+    inject(5, 44, 0, 11);
+    send_snoop(at(5, 44, 21, 4), SNOOP_READ, 2);
+    send_snoop(at(5, 44 + UPPER_BASE, 22, 4), SNOOP_READ, 2);
+    wait_answered();
+    reg_expect(REG_ERROR, error_word(5, 44, 0), "ERROR after a fault in the lower half");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+
+    for (int t = 71; t <= 74; t++) begin
+      fetch(at(7, MODEL_SETS - 1, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    inject(7, MODEL_SETS - 1, 3, 20);
+    send_local(at(7, MODEL_SETS - 1, 71, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    send_local(at(7, MODEL_SETS - 1, 71, 1), OP_FILL, 2'd1);
+    settle();
+    reg_expect(REG_ERROR, error_word(7, MODEL_SETS - 1, 3), "ERROR after a fault in the last set of bank 7");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+  endtask
+
   // watchdog
   initial begin
     #(60000.0 * 1.111);
@@ -2623,6 +2995,13 @@ module sf_tb;
       "errors":          run_errors();
       "backpressure":    run_backpressure();
       "random":          run_random();
+      "halves": begin
+        if (UPPER_BASE > 0) begin
+          run_halves();
+        end else begin
+          fail("the halves run needs the bench built with SF_SETS=512");
+        end
+      end
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
