@@ -223,7 +223,7 @@ if { [env_var_exists_and_non_empty SPARE_LATTICE_ROWS] } {
   # whose spacing is set by the reach, SPARE_LATTICE_ROWS rows from the foot
   # of the logic to the pins at the die's edge, than by tiles and their gaps.
   set band_low $logic_bottom
-  set band_high [$core yMax]
+  set band_high [[$block getDieArea] yMax]
   set rows $::env(SPARE_LATTICE_ROWS)
   set half_band [expr { double($band_high - $band_low) / (2 * $rows) }]
   set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
