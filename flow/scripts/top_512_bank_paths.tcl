@@ -1,5 +1,6 @@
 # Paths across the bank pins of a placed derivative top, bank by bank, at one corner
-# Environment: ODB, SDC, LIBS, PLATFORM_DIR, CORNER (a label), BANK_CLOCK_EARLY (ps).
+# Environment: ODB, SDC, LIBS, PLATFORM_DIR, CORNER (a label), and BANK_CLOCK_EARLY
+# (ps, the insertion that the bank's view counts) or TREE (1 behind the tree).
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -20,11 +21,11 @@ set banks [lsort $banks]
 
 # the clock as the tree will bring it
 # Before the tree every clock pin is ideal, but the tree brings the bank pins
-# one bank insertion delay ahead of the top's registers, which the bank's
-# timing view counts inside its arcs. Without that offset every path out of
+# one bank insertion delay ahead of the top's registers, which a view of the
+# routed bank counts inside its arcs. Without that offset every path out of
 # a bank reads that much too short and every path into it that much too long.
-# Behind the tree (BANK_CLOCK_EARLY of 0) the clocks are propagated instead.
-if { $::env(BANK_CLOCK_EARLY) == 0 } {
+# Behind the tree the clocks are propagated instead.
+if { [info exists ::env(TREE)] && $::env(TREE) == 1 } {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]

@@ -5,9 +5,11 @@
 # pins too. The register tree that the builder hangs on clock_registers is
 # shallower than that, and a chain of CLOCK_LEAD_BUFFER cells ahead of its
 # root makes up the rest: cells are added until the mean arrival at the top's
-# registers stands BANK_CLOCK_INSERTION ps (the bank's own figure at SS,
-# scaled by BANK_CLOCK_ESTIMATE_RATIO to the estimates here) behind the mean
-# of the bank pins, and the last cell is then sized to come nearest.
+# registers stands the bank's insertion delay at SS behind the mean of the
+# bank pins, and the last cell is then sized to come nearest. The delay is the
+# one that the bank's slow view states, scaled by BANK_CLOCK_ESTIMATE_RATIO to
+# the estimates here; a view without a tree gives none, and the estimate
+# BANK_CLOCK_INSERTION stands in.
 
 set block [ord::get_db_block]
 
@@ -43,7 +45,13 @@ proc offset { } {
   return [expr { [mean_arrival [top_register_pins]] - [mean_arrival $bank_pins] }]
 }
 
-set goal [expr { $::env(BANK_CLOCK_INSERTION) * $::env(BANK_CLOCK_ESTIMATE_RATIO) }]
+source $::env(LAYOUT_SCRIPTS)/top_512_view_insertion.tcl
+set insertion [bank_view_insertion]
+if { $insertion <= 0 } {
+  set insertion $::env(BANK_CLOCK_INSERTION)
+  utl::warn FLW 803 "Clock lead: the bank's view states no insertion delay; $insertion ps is taken."
+}
+set goal [expr { $insertion * $::env(BANK_CLOCK_ESTIMATE_RATIO) }]
 set before [offset]
 set now $before
 set chain {}

@@ -15,10 +15,11 @@ export ADDITIONAL_GDS = $(BANK_VIEWS)/sf_bank_512.gds
 
 # floorplan
 # Two rows of four banks with 12 um channels and the product's 1.08 um bands
-# at the north and south edges. The strip north of the banks takes what
-# brings the outline to 2.8:1, about 42 um (the product's is 42.7 um for the
-# same logic).
-export TOP_ASPECT = 2.8
+# at the north and south edges, and the product's strip of 42.66 um north of
+# the banks, since it holds the same logic. TOP_ASPECT only bounds the strip
+# from below here: on the 74.4 um bank the outline comes to 3.08:1.
+export TOP_STRIP = 42.66
+export TOP_ASPECT = 3.1
 export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/top_outline.tcl
 # After the scan swap the bank pins take the clock offset that the tree will
 # give them, and the nets at the bank pins are kept to M6 and M7
@@ -103,11 +104,11 @@ export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 # Once the tree stands, early bank pins are brought to the latest as in the
 # product (bank_clock_balance.tcl), and then a chain ahead of the register
 # tree's root brings the top's registers one bank insertion delay behind the
-# bank pins (top_512_clock_lead.tcl). BANK_CLOCK_INSERTION is the bank's own
-# mean register arrival at SS from its clock figures. Until the derivative
-# bank has them it is the product bank's 220.5 ps (run rec-d) with the 15%
-# that its longer tree adds, and the estimates at this step run 14.6% over
-# the extracted arrivals (product, run g10).
+# bank pins (top_512_clock_lead.tcl). The delay is the one that the bank's
+# slow view states; BANK_CLOCK_INSERTION stands in only for a view without a
+# tree (the product bank's 220.5 ps of run rec-d with 15% for a longer tree).
+# The estimates at this step run 14.6% over the extracted arrivals (product,
+# run g10).
 export BANK_CLOCK_STEP = 10
 export BANK_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export CLOCK_TREE_DONE_TCL = $(LAYOUT_SCRIPTS)/top_512_clock_lead.tcl
