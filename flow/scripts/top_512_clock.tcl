@@ -8,8 +8,8 @@
 # of two levels: a junction buffer on the middle channel drives two branch
 # buffers, each midway between the clk pins of two banks. Every bank pin is
 # then as far from the split as every other. The top's registers, clock gates
-# and spare flops hang on a buffer of their own at the strip's junction, on
-# whose net the tree builder builds their tree. The buffers and nets built
+# and spare flops hang on a buffer of their own off the split, by the strip's
+# junction, on whose net the tree builder builds their tree. The buffers and nets built
 # here are kept from the builder and from repair.
 
 # the product's preparation, which the repair after the tree relies on
@@ -115,20 +115,30 @@ foreach row_name {south north} banks [list $south $north] y [list $row_y $strip_
 }
 
 # the top's registers
+# Their buffer hangs on the split beside the two junctions, not on the
+# strip's junction: there its load made the upper row's pins 9 to 18 ps
+# later than the lower row's after routing (run top512-j).
 set register_net [add_buffer clock_registers $branch $trunk_x [expr { $strip_y + [ord::microns_to_dbu 2.0] }] \
-  [dict get $junctions north]]
+  $split_net]
 foreach iterm $register_pins {
   $iterm connect $register_net
 }
 
 # kept from the builder and repair, all but the registers' net
+# The nets of the distribution run on M6 and M7, so that the arms along the
+# strip, where the buses to the banks crowd the lower layers, and those in
+# the row channel are routed alike.
+set distribution_nets {}
 foreach name {trunk split south_junction south_west south_east north_junction north_west north_east registers} {
   set inst [$block findInst clock_$name]
   $inst setDoNotTouch 1
   if { $name ne "registers" } {
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    set net [[$inst findITerm Y] getNet]
+    $net setDoNotTouch 1
+    lappend distribution_nets [get_nets [$net getName]]
   }
 }
+set_net_routing -layers M6-M7 $distribution_nets
 
 # The arms along x must match, since the split is midway in y.
 set lengths [lmap arm $arms {lindex $arm 1}]

@@ -7,9 +7,8 @@
 # root makes up the rest: cells are added until the mean arrival at the top's
 # registers stands the bank's insertion delay at SS behind the mean of the
 # bank pins, and the last cell is then sized to come nearest. The delay is the
-# one that the bank's slow view states, scaled by BANK_CLOCK_ESTIMATE_RATIO to
-# the estimates here; a view without a tree gives none, and the estimate
-# BANK_CLOCK_INSERTION stands in.
+# one that top_512_view_insertion.tcl finds, scaled by
+# BANK_CLOCK_ESTIMATE_RATIO to the estimates here.
 
 set block [ord::get_db_block]
 
@@ -48,8 +47,7 @@ proc offset { } {
 source $::env(LAYOUT_SCRIPTS)/top_512_view_insertion.tcl
 set insertion [bank_view_insertion]
 if { $insertion <= 0 } {
-  set insertion $::env(BANK_CLOCK_INSERTION)
-  utl::warn FLW 803 "Clock lead: the bank's view states no insertion delay; $insertion ps is taken."
+  utl::error FLW 803 "Clock lead: the bank's view has no clock tree, so no insertion delay to follow."
 }
 set goal [expr { $insertion * $::env(BANK_CLOCK_ESTIMATE_RATIO) }]
 set before [offset]

@@ -97,23 +97,25 @@ export SPARE_REVISION_NEAR = u_registers.read_data*
 # a trunk up the middle channel, split halfway between the row channel and
 # the strip, and in each an H of two levels to the four bank pins of its row,
 # every arm 240 um. The top's registers hang on a branch of their own at the
-# strip's junction, on which the tree builder then builds their tree.
+# split, by the strip's junction, on which the tree builder then builds their
+# tree.
 export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/top_512_clock.tcl
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 # Once the tree stands, early bank pins are brought to the latest as in the
 # product (bank_clock_balance.tcl), and then a chain ahead of the register
 # tree's root brings the top's registers one bank insertion delay behind the
-# bank pins (top_512_clock_lead.tcl). The delay is the one that the bank's
-# slow view states; BANK_CLOCK_INSERTION stands in only for a view without a
-# tree (the product bank's 220.5 ps of run rec-d with 15% for a longer tree).
-# The estimates at this step run 14.6% over the extracted arrivals (product,
-# run g10).
+# bank pins (top_512_clock_lead.tcl). BANK_CLOCK_INSERTION is the mean
+# register arrival at SS of the bank's clock figures: 235.4 ps on the routed
+# bank of its commit 316469b, whose view states 383.7 ps for its latest
+# register. The estimates at this step came within 2% of the extracted
+# arrivals here (run top512-j: registers 269.7 ps behind the bank pins by the
+# estimates, 264.6 ps extracted), where the product's ran 14.6% over.
 export BANK_CLOCK_STEP = 10
 export BANK_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export CLOCK_TREE_DONE_TCL = $(LAYOUT_SCRIPTS)/top_512_clock_lead.tcl
-export BANK_CLOCK_INSERTION = 254
-export BANK_CLOCK_ESTIMATE_RATIO = 1.146
+export BANK_CLOCK_INSERTION = 235
+export BANK_CLOCK_ESTIMATE_RATIO = 1.02
 export CLOCK_LEAD_BUFFER = BUFx6f_ASAP7_75t_L
 export CLOCK_LEAD_LIMIT = 12
 export BANK_CLOCK_REGISTER_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
