@@ -602,7 +602,8 @@ cells, taps and fillers apart.
 
    * - rel11-a
      - both
-     - release 1.1 layouts rebuilt at 65a46e7 on 2026-12-21, the reference of the spare cell record
+     - release 1.1 layouts rebuilt at 65a46e7 on 2026-12-21, the reference of
+       the spare cell record
      - bank +118.1, top +98.0 (flow)
      - 0
      - bank +11.2, top +13.9 (flow)
@@ -613,7 +614,8 @@ cells, taps and fillers apart.
      - 13,299 and 21,033 placed
    * - spare-a to spare-e
      - both
-     - spare groups placed and refined, routed, with both ECOs (spare cell record); from 46933a5 on the tree
+     - spare groups placed and refined, routed, with both ECOs (spare cell
+       record); from 46933a5 on the tree
      - bank +92.6 to +119.5, top +84.4 to +93.8 (flow)
      - 0
      -
@@ -703,7 +705,8 @@ cells, taps and fillers apart.
      -
    * - metal-a
      - top
-     - first metal-only ECO trial on a spare base (20 spares, 49 nets routed, M2 to M7 and M2 to M6)
+     - first metal-only ECO trial on a spare base (20 spares, 49 nets routed,
+       M2 to M7 and M2 to M6)
      -
      -
      -
@@ -820,6 +823,136 @@ cells, taps and fillers apart.
      - 0
      - 84,508.6 (die)
      - 19,986 placed, with 540 spare cells
+   * - top512-a
+     - derivative top
+     - placement and repair on an estimated bank abstract (148 x 84 um), timed
+       with the tree's offset of 254 ps afterwards
+     - -228.9
+     - -1,338.6
+     - +13.4
+     - 0.0998
+     -
+     - 140,842 (die)
+     - 14,744 placed, 672 spare cells
+   * - top512-b
+     - derivative top
+     - as a, with the offset in the flow from the floorplan on
+     - -39.5
+     - -85.4
+     - +13.2
+     - 0.0998
+     -
+     - 140,842 (die)
+     - 14,765 placed, 672 spare cells
+   * - top512-c
+     - derivative top
+     - as b, nets at the bank pins kept to M6 and M7, spare tiles of 48 um
+     - +76.3
+     - 0
+     - +12.8
+     - 0.0998
+     -
+     - 140,842 (die)
+     - 14,614 placed, 606 spare cells
+   * - top512-d, e
+     - derivative top
+     - spare groups in rows; the clock step, which stopped in d on the
+       product's missing tree preparation
+     - +50.7 placed, +7.2 after the tree (e)
+     - 0
+     - +13.4, +14.8 after the tree (e)
+     - 0.0998
+     -
+     - 140,842 (die)
+     - 14,433 placed, 507 spare cells (e)
+   * - top512-f
+     - derivative top
+     - as e, 384 flops a dense spare group, through the clock step
+       (distribution, register tree, lead)
+     - +73.8 placed, +14.7 after the tree
+     - 0
+     - +13.4, +15.0 after the tree
+     - 0.0998
+     -
+     - 140,842 (die)
+     - 14,320 placed, 15,259 after the tree, 463 spare cells
+   * - top512-g
+     - derivative top
+     - make place-repair-top-512 on the derivative bank's placed views, strip
+       of 42.66 um
+     - +57.9
+     - 0
+     - +12.1
+     - 0.0996
+     -
+     - 130,155 (die)
+     - 15,897 placed, 517 spare cells
+   * - top512-h
+     - derivative top
+     - as g, the spare rows to the die's edge
+     - +61.9
+     - 0
+     - +11.9
+     - 0.0999
+     -
+     - 130,155 (die)
+     - 15,799 placed, 463 spare cells
+   * - top512-i
+     - derivative top
+     - make route-top-512 on the bank's final views with the nets at the bank
+       pins on M6 and M7: stopped at detailed routing, 39,543 violations along
+       the upper banks' pin edge
+     -
+     -
+     -
+     - 174 edges
+     - 39,543
+     - 130,155 (die)
+     -
+   * - top512-j
+     - derivative top
+     - the same with the bank nets on any layer, to the final layout
+     - +29.1
+     - 0
+     - +14.2
+     - 0 edges
+     - 0
+     - 130,155 (die)
+     -
+   * - top512-k, m
+     - derivative top
+     - estimate ratio 1.02 and the register buffer on the split, to the final
+       layout; m rebuilt k from the committed files; flat func +14.3 and +12.9
+       ps, skew from a top flop to a bank register 42.4 ps at SS (budget 30)
+       and 20.0 ps at FF
+     - +23.4
+     - 0
+     - +9.3
+     - 0 edges
+     - 0
+     - 130,155 (die)
+     - 21,259 placed, 463 spare cells, 1,441 hold buffers
+   * - top512-l
+     - derivative top
+     - as k with a rule of twice the width and spacing on the clock
+       distribution, taken back
+     -
+     - 0
+     -
+     - 0 edges
+     - 0
+     - 130,155 (die)
+     -
+   * - top512-n
+     - derivative top
+     - make place-repair-top-512 as committed (bank nets on any layer)
+     - +28.6
+     - 0
+     - +12.2
+     - 0.0989
+     -
+     - 130,155 (die)
+     - 15,972 placed, 463 spare cells
 
 Records
 -------
@@ -893,6 +1026,12 @@ Records
        done for each class of path, the top's inner VDD straps and the
        centred register delay, the recorded and release sign-off runs of
        release 1.3, and what failed or went unchecked
+   * - ``top_512_layout.rst``
+     - top512-a to top512-n
+     - the derivative top's floorplan and outline, its clock distribution,
+       the grid with inner straps of both nets, the tree's offset before the
+       tree, the bank nets on any layer, the estimates' ratio and the spare
+       groups in rows
 
 The pictures ``sf_bank_placed.png``, ``sf_top_placed.png``,
 ``sf_bank_routed.png``, ``sf_top_routed.png``, ``sf_bank_spares.png`` and
@@ -909,3 +1048,7 @@ between the columns cross. In the top the eight banks stand in two rows of
 four under the strip; the top's cells gather at the foot of the strip,
 along the banks' pins and in the channels, and the wires between the strip
 and the banks run over the banks on M6 and M7.
+
+The pictures ``sf_top_512_placed.png`` and ``sf_top_512_routed.png`` show
+the 512-set derivative's top of runs top512-h (placed) and top512-m (routed),
+as the derivative top layout record describes them.
