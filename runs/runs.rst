@@ -1050,5 +1050,5 @@ along the banks' pins and in the channels, and the wires between the strip
 and the banks run over the banks on M6 and M7.
 
 The pictures ``sf_top_512_placed.png`` and ``sf_top_512_routed.png`` show
-the 512-set derivative's top of runs top512-h (placed) and top512-m (routed),
+the 512-set derivative's top of runs top512-n (placed) and top512-m (routed),
 as the derivative top layout record describes them.

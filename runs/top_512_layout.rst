@@ -442,7 +442,7 @@ at FF +7,645.4 and +12.9 ps. The layout holds 21,259 placed cells (1,441
 hold buffers, 463 spare cells) of 2,688.7 um2, 297,428 um of wire and
 198,500 vias.
 
-The placed picture ``sf_top_512_placed.png`` is run top512-h's: the top's
+The placed picture ``sf_top_512_placed.png`` is run top512-n's: the top's
 cells gather at the foot of the strip along the upper banks' pins, densest at
 the reorder buffer by the middle channel (x 311 um) and at the counters and
 register block near x 490 um, with the snoop stage at the west end (x 94 um)
