@@ -943,6 +943,18 @@ cells, taps and fillers apart.
      - 0
      - 130,155 (die)
      -
+   * - top512-o
+     - derivative top
+     - as k with a BUFx6f at the lower row's junction and the bank balance
+       held off, taken back: bank pins 9.8 ps apart at SS, skew from a top
+       flop to a bank register 46.1 ps at SS and 19.2 ps at FF
+     -
+     - 0
+     -
+     - 0 edges
+     - 0
+     - 130,155 (die)
+     -
    * - top512-n
      - derivative top
      - make place-repair-top-512 as committed (bank nets on any layer)
@@ -1027,7 +1039,7 @@ Records
        centred register delay, the recorded and release sign-off runs of
        release 1.3, and what failed or went unchecked
    * - ``top_512_layout.rst``
-     - top512-a to top512-n
+     - top512-a to top512-o
      - the derivative top's floorplan and outline, its clock distribution,
        the grid with inner straps of both nets, the tree's offset before the
        tree, the bank nets on any layer, the estimates' ratio and the spare

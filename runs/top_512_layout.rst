@@ -6,7 +6,7 @@ and eight ``sf_bank_512`` banks. This record gives its floorplan, clock
 distribution and power grid as designed, and the runs that decided them, all
 at four threads. Runs top512-a to top512-f placed the top on an estimated bank
 abstract before the derivative bank existed, top512-g and top512-h on the
-bank's placed views (``make place-repair-top-512``), and top512-i to top512-m
+bank's placed views (``make place-repair-top-512``), and top512-i to top512-o
 took it to the routed layout on the bank's final views (``make
 route-top-512``), on the bank of commit 316469b built in the same tree. The
 SRAM has a typical view only and the top's own runs rest on the bank's
@@ -172,7 +172,13 @@ top512-k the offset came to -5.0 ps at SS and +7.4 ps at FF, and the worst
 skew to 42.4 and 20.0 ps. A rule of twice the width and spacing on the
 distribution's nets (run top512-l) left the rows as far apart, moved the
 estimates against extraction so that the offset became +21.6 ps at SS, and
-was taken back.
+was taken back. A weaker cell at the lower row's junction (BUFx6f for
+BUFx16f, run top512-o) brought the pins to 9.8 ps apart at SS and 5.7 ps at
+FF, the lower row now 6 to 10 ps the later, but the estimates at the tree
+step saw that row 29 ps late: the product's balance, at its 10 ps step,
+stopped on the distribution's kept nets, and with it held off the lead
+followed the estimated pins and left the top's registers 10.9 ps late, so the
+worst skew rose to 46.1 ps at SS (19.2 ps at FF). It was taken back too.
 
 Power grid
 ----------
@@ -435,6 +441,13 @@ and no run from c on had a negative TNS.
      - 0
      - +21.6
      - 42.6 / 36.4
+   * - top512-o
+     - weaker lower junction, balance held off, taken back
+     -
+     - 0
+     - 0
+     - -10.9
+     - 46.1 / 19.2
 
 Flat timing of run m across both levels: func at SS +14.3 ps setup and
 +34.5 ps hold, at FF +226.3 and +12.9 ps; shift at SS +7,334.2 and +34.5 ps,
@@ -462,10 +475,11 @@ What failed or went unchecked
 * The skew from a top flop to a bank register misses its 30 ps at SS (42.4 ps)
   and holds at FF (20.0 ps). The bank's own register spread of 178 ps at SS is
   most of it and is the bank's to close; the upper row's pins 9 to 16 ps late
-  against the lower row's is the top's, and neither the estimates at the tree
-  step nor the wide rule (run l) saw or mended it. Balancing the rows on the
-  extracted arrivals, as the product's register delay was set, is the next
-  step.
+  against the lower row's is the top's. The estimates at the tree step do
+  not see it, so neither the wide rule (run l) nor a weaker lower junction
+  (run o) could be judged before extraction, and the latter moved the lead
+  off. A balance of the rows and of the lead on the extracted arrivals of the
+  run before, as the product's register delay was set, is the next step.
 * ``scripts/clock_figures.tcl``, ``scripts/flat_timing.tcl`` and
   ``scripts/check_floorplan.tcl`` know only the product's levels. The clock
   figures and flat timing above ran on copies in the build folder with the
