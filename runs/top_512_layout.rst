@@ -64,9 +64,9 @@ broadcast buses keep their tracks along the pins. In the 12 um channel between
 the rows that leaves 7.1 um of rows for the south row's repeaters.
 
 The nets at the bank pins are routed on any layer. Keeping them to M6 and M7
-(``BANK_NET_LAYERS``, unset) made placement price the long wires better, but
-left the router 39,543 violations along the upper banks' pin edge (run
-top512-i, below).
+(``set_net_routing``, runs top512-c to i) made placement price the long wires
+better, but left the router 39,543 violations along the upper banks' pin edge
+(run top512-i, below), and the setting was removed.
 
 Clock distribution
 ------------------

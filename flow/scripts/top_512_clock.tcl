@@ -9,8 +9,8 @@
 # buffers, each midway between the clk pins of two banks. Every bank pin is
 # then as far from the split as every other. The top's registers, clock gates
 # and spare flops hang on a buffer of their own off the split, by the strip's
-# junction, on whose net the tree builder builds their tree. The buffers and nets built
-# here are kept from the builder and from repair.
+# junction, on whose net the tree builder builds their tree. The buffers and
+# nets built here are kept from the builder and from repair.
 
 # the product's preparation, which the repair after the tree relies on
 source $::env(LAYOUT_SCRIPTS)/cts_prepare.tcl
@@ -103,7 +103,6 @@ set split_net [add_buffer clock_split $trunk $trunk_x $split_y $trunk_net]
 set arms {}
 foreach row_name {south north} banks [list $south $north] y [list $row_y $strip_y] {
   set junction_net [add_buffer clock_${row_name}_junction $trunk $trunk_x $y $split_net]
-  dict set junctions $row_name $junction_net
   foreach side {west east} pair [list [lrange $banks 0 1] [lrange $banks 2 3]] {
     set x [expr { ([clock_pin_x [lindex $pair 0]] + [clock_pin_x [lindex $pair 1]]) / 2 }]
     set branch_net [add_buffer clock_${row_name}_${side} $branch $x $y $junction_net]
@@ -115,9 +114,10 @@ foreach row_name {south north} banks [list $south $north] y [list $row_y $strip_
 }
 
 # the top's registers
-# Their buffer hangs on the split beside the two junctions, not on the
-# strip's junction: there its load made the upper row's pins 9 to 18 ps
-# later than the lower row's after routing (run top512-j).
+# Their buffer hangs on the split beside the two junctions, so that the
+# upper row's junction drives no more than the lower row's. On the strip's
+# junction the upper row's pins came 9 to 19 ps after the lower row's once
+# routed (run top512-j), on the split 9 to 16 ps (top512-k).
 set register_net [add_buffer clock_registers $branch $trunk_x [expr { $strip_y + [ord::microns_to_dbu 2.0] }] \
   $split_net]
 foreach iterm $register_pins {

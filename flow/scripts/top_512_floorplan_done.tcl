@@ -25,24 +25,3 @@ if { $insertion > 0 } {
 }
 puts "Bank clock pins taken $insertion ps ahead of the top's registers until the tree, as the bank's view counts"
 
-# wires across the banks on M6 and M7
-# Over a bank only M6 and M7 are free, and the wires to the far banks run
-# 400 to 650 um. Where BANK_NET_LAYERS names a range, every net at a bank pin
-# but the clock is kept to it, and placement prices it there rather than at
-# the average layer.
-if { [env_var_exists_and_non_empty BANK_NET_LAYERS] } {
-  set bank_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getType] ne "BLOCK" } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "clk" } {
-        dict set bank_nets [$net getName] 1
-      }
-    }
-  }
-  set_net_routing -layers $::env(BANK_NET_LAYERS) [get_nets [dict keys $bank_nets]]
-  puts "Nets at the bank pins kept to $::env(BANK_NET_LAYERS): [dict size $bank_nets]"
-}

@@ -22,8 +22,9 @@ export TOP_STRIP = 42.66
 export TOP_ASPECT = 3.1
 export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/top_outline.tcl
 # After the scan swap the bank pins take the clock offset that the tree will
-# give them, and the nets at the bank pins are kept to M6 and M7
-# (top_512_floorplan_done.tcl).
+# give them (top_512_floorplan_done.tcl). The nets at the bank pins route on
+# every layer: held to M6 and M7 they left the router 39,543 violations along
+# the upper banks' pin edge (run top512-i).
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/top_512_floorplan_done.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/top_macros.tcl
 # Rows along each bank's pin edge are removed and a soft band kept beyond
@@ -71,11 +72,11 @@ export KEPT_CELLS = u_registers.u_revision/* u_register_port.request_wdata*
 
 # spare cells
 # The product's groups, in a strip half as long again with about as many
-# cells. Its tiles of 36 um and 18 um reach took 672 cells in 61 groups, 4.6%
-# of the placed cells (run top512-a). Two rows of groups spaced for a 20 um reach
-# cover the strip from the banks' pin edge to the pins with 40 groups, and the
-# register block, counters and router get one more for each 384 of their
-# flops (run top512-f: 463 cells in 42 groups).
+# cells. Its tiles of 36 um and 18 um reach took 672 cells in 61 groups,
+# 4.6% of the placed cells (run top512-a). Two rows of groups spaced for a
+# 20 um reach cover the strip from the banks' pin edge to the pins with 38
+# groups, and the register block, counters and router get one more for each
+# 384 of their flops (run top512-m: 463 cells in 42 groups, 2.18% routed).
 export SPARE_FUNCTIONS = 8
 export SPARE_PITCH = 36
 export SPARE_REACH = 20
