@@ -74,7 +74,7 @@ Clock distribution
 The eight bank pins get a distribution of their own, matched by construction
 (``top_512_clock.tcl``, before the tree builder runs). A BUFx16f at the clk pin
 drives a trunk up the middle channel to a split halfway between the row
-channel and the strip, 47 um to each side. In each of the two a junction
+channel and the strip, 42 um to each side. In each of the two a junction
 buffer on the middle channel drives two BUFx12f branch buffers, each midway
 between the clk pins of two banks, so every arm from the split to a bank pin
 is 240 um long (241.8 um on the bank's views). The top's registers, clock
@@ -151,8 +151,10 @@ ps, each arrival midway between the early and the late one.
 The budget holds at FF and misses at SS. Two terms make the miss. The first
 is the bank's own tree: alone it spreads its registers over 178 ps at SS,
 with its latest register 150 ps behind the mean, where the product bank
-spread 28.2 ps (run rec-d). The worst path starts at such a register of the
-bank's update unit. That is the bank's to close. The second is ours: the
+spread 28.2 ps (run rec-d). The worst path starts at a register of the
+bank's update unit that takes the edge about 21 ps before the bank's mean,
+in a lower bank, and ends at one of the top's latest flops. The bank's
+spread is the bank's to close. The second is ours: the
 upper row's pins come 9 to 16 ps after the lower row's (188.0 to 193.3 ps
 against 176.8 to 178.6 ps at SS), which puts 1,257 of the 1,260 paths over
 the budget in the lower banks. The arms are matched in length to 0.1 um,
@@ -204,8 +206,8 @@ Sign-off draws each bank's current at the middle row of its M5 supply pins,
 and the drop from there is mostly the M5 run (0.463 ohm a square, 3.86 ohm a
 micron at 0.12 um) to the nearest stack, and the stack itself (about 3.5 ohm
 for eight cuts on each of V5, V6 and V7). This model gives the product's
-recorded 9.15 mV on VDD and 8.4 mV on VSS within 0.1 mV when about 2.8 mV is
-left for the M8 and M9 part, so we used it for the derivative. Each bank draws
+recorded 9.15 mV on VDD and 8.4 mV on VSS when about 2.8 to 3.0 mV is left
+for the M8 and M9 part, so we used it for the derivative. Each bank draws
 about 51 mW, 72.9 mA over its 50 VDD pins, 1.46 mA a pin, and its middle row
 lies 36.72 um above its outline:
 
@@ -238,7 +240,8 @@ than drawing it at one row, so it reads far less: 0.21% on VDD and 0.24% on
 VSS for the eight banks at 51 mW on the bank's views (M1 and M2 rail ends
 taken off the abstract's supply pins, see below), and 0.53% and 0.54% at
 424 mW with the top's cells after the tree on the estimated bank (run
-top512-f). Sign-off's figure will lie between that and the hand estimate.
+top512-f). Sign-off draws the bank's current as the hand estimate does, so we
+expect its figure near the hand estimate.
 
 Spare cells and scan
 --------------------

@@ -4,7 +4,7 @@
 # coarsely, which in the product left the bank pins 23 ps apart. Here the
 # eight pins get a distribution of their own, matched by construction: a
 # trunk from the clk pin up the middle channel to a split halfway between the
-# row channel and the strip, 47 um to each side, and in each of the two an H
+# row channel and the strip, and in each of the two an H
 # of two levels: a junction buffer on the middle channel drives two branch
 # buffers, each midway between the clk pins of two banks. Every bank pin is
 # then as far from the split as every other. The top's registers, clock gates
