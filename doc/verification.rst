@@ -744,6 +744,13 @@ stay within twelve runs, and ``halves`` runs the cases of
        region 11 of the same set and a second lookup of region 12, with 0 to
        2 lookups of another bank between the two. Region 11 must end dirty
        elsewhere and region 12 with two lines.
+   * - Pseudo-LRU bits by half
+     - Sets 180 and 436 of a bank both hold four regions with a line each,
+       so both sets' bits name way 0. A lookup that hits way 0 of one set
+       turns its bits to way 2, and a new region in the other set, looked up
+       right after with 0 to 2 lookups of another bank between, must still
+       replace way 0. Lower then upper in banks 0 to 3, the reverse in 4 to
+       7.
    * - Sets 255 and 256
      - Lookups, fills and evicts of region 9 alternating between the last set
        of the lower half and the first of the upper on consecutive cycles, in
@@ -786,8 +793,8 @@ of simulation once the bench is built (4.4 s for the product's list).
        in both halves
    * - ``halves``
      - pass
-     - 298 snoops, 385 lookups and 104 back-invalidates after its core
-       reset, 11,356 edges
+     - 298 snoops, 472 lookups and 168 back-invalidates after its core
+       reset, 12,556 edges
    * - ``same_set``
      - pass
      - 30,735 lookups, 65,488 back-invalidates, 89,356 edges
@@ -822,6 +829,10 @@ fault, made under ``build/`` only and each run with ``halves``,
    * - a victim's half bit written as 0
      - ``halves``, ``workload``, ``random``, ``same_set``
      - back-invalidates that no live victim holds
+   * - the pseudo-LRU write of the other half forwarded at issue (run with
+       ``halves`` alone)
+     - ``halves``
+     - back-invalidates of region 3 of set 436, which no live victim holds
 
 ``signoff run signoff/sf_top_512.toml --only design,bench,coverage,mutants``
 on commit a49da94 passed the bench, coverage and mutant checks. Its design

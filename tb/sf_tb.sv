@@ -2632,6 +2632,9 @@ module sf_tb;
       same_half_hazard(b, 90 + b + UPPER_BASE, b % 3);
       same_half_hazard(b, 90 + b, b % 3);
     end
+    for (int b = 0; b < BANKS; b++) begin
+      plru_across_halves(b, (b < 4) ? 180 : 180 + UPPER_BASE, (b < 4) ? 180 + UPPER_BASE : 180, b % 3);
+    end
     half_boundary();
     tag_top_bits(6, 125 + UPPER_BASE, 125);
     tag_top_bits(2, 126, 126 + UPPER_BASE);
@@ -2831,6 +2834,35 @@ module sf_tb;
     send_snoop(at(bank, set, 12, 6), SNOOP_READ, 1);
     wait_answered();
     send_local(at(bank, set, 11, 2), OP_FILL, 2'd1);
+    settle();
+  endtask
+
+  // Pseudo-LRU bits stay in their half. Regions 1 to 4 fill the four ways
+  // of set touched and of set allocated, in the other half with the same
+  // index, with a line each, so both sets' bits name way 0. A lookup of
+  // region 1 in set touched makes its bits name way 2, and a lookup of a new
+  // region in set allocated, right after, must still replace way 0. Gap is
+  // the number of lookups of another bank between the two.
+  task automatic plru_across_halves(int bank, int touched, int allocated, int gap);
+    int other;
+    other = (bank + 4) % BANKS;
+    for (int t = 1; t <= 4; t++) begin
+      fetch(at(bank, touched, t, 0), 0, 2'd1, 1);
+      fetch(at(bank, allocated, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    send_local(at(bank, touched, 1, 1), OP_READ_LOOKUP, 2'd0, 0);
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 165 + i, 60 + bank, 0), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    send_local(at(bank, allocated, 5, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_walks();
+    for (int i = 0; i < gap; i++) begin
+      send_local(at(other, 165 + i, 60 + bank, 0), OP_FILL, 2'd1);
+    end
+    send_local(at(bank, touched, 1, 1), OP_FILL, 2'd1);
+    send_local(at(bank, allocated, 5, 0), OP_FILL, 2'd1);
     settle();
   endtask
 
