@@ -739,11 +739,11 @@ stay within twelve runs, and ``halves`` runs the cases of
      - The two-half pipeline model's traces of a missed forward and of a
        second write of a half that waits (Protocol model check, section
        Pipeline model) take a lookup that allocates, a snoop and a second
-       lookup in one half. In every bank and both halves
-       the bank meets a lookup that allocates region 12, a write snoop of
-       region 11 of the same set and a second lookup of region 12, with 0 to
-       2 lookups of another bank between the two. Region 11 must end dirty
-       elsewhere and region 12 with two lines.
+       lookup in one half. In every bank and both halves the bank meets a
+       lookup that allocates region 12, a write snoop of region 11 of the
+       same set and a second lookup of region 12, with 0 to 2 lookups of
+       another bank between the two. Region 11 must end dirty elsewhere and
+       region 12 with two lines.
    * - Pseudo-LRU bits by half
      - Sets 180 and 436 of a bank both hold four regions with a line each,
        so both sets' bits name way 0. A lookup that hits way 0 of one set
@@ -834,8 +834,17 @@ fault, made under ``build/`` only and each run with ``halves``,
      - ``halves``
      - back-invalidates of region 3 of set 436, which no live victim holds
 
+Two more faults passed every run, and neither changes what the bank does.
+Dropping the half from the update register compare changes only the flag of
+a half that is not read, which its update unit ignores. Dropping it from the
+compare with the read stage changes the flag only when the half that issues
+did not load its update register at the last edge, and the unit then uses
+the other compare.
+
 ``signoff run signoff/sf_top_512.toml --only design,bench,coverage,mutants``
-on commit a49da94 passed the bench, coverage and mutant checks. Its design
+on commit d7789cc passed the bench, coverage and mutant checks, with the
+same figures as on a49da94 before the last bench case and the bank's reset
+fix. Its design
 check failed only because the derivative's flow settings and functional
 constraints (``flow/sf_top_512/config.mk``, ``constraints/sf_top_512_func.sdc``)
 did not exist yet.
@@ -875,28 +884,21 @@ makes no difference because that group's clock gate opens only on a write.
 The functional bench holds ``test_mode`` at 0, as for the coverage
 exclusion, so these stay open.
 
-The product's bench is held to the same command on its ECO configuration
-(``signoff/sf_top_eco.toml``) on the same commit. It passed the design,
+The same command on the product's ECO configuration
+(``signoff/sf_top_eco.toml``) and the same commit passed the design,
 bench, coverage and mutant checks: 100% of lines (625) and of branches
 (323), 30 of 30 mutants over all modules and 20 of 20 in control logic, one
 more proved equivalent and one set aside, throughput 1000 and 1000 and
 latency 7 and 7.
 
-The four-state simulator does not yet run the derivative. With the
-derivative's RTL of commit f17abaf the ``latency`` run in the four-state
-simulator, built with ``SF_SETS=512``, never sees the readies rise after
-reset. The bank picks eight results of its halves by the half bit of the
-read stage, a flop without reset, and a pick by an unknown bit is unknown
-even where both halves give 0, so the local credits go unknown. The same
-run passes on a copy of the bank whose picks keep the bits on which both
-halves agree (``upper ? a : b``).
-
-Two more faults passed every run, and neither changes what the bank does.
-Dropping the half from the update register compare changes only the flag of
-a half that is not read, which its update unit ignores. Dropping it from the
-compare with the read stage changes the flag only when the half that issues
-did not load its update register at the last edge, and the unit then uses
-the other compare.
+The derivative also passes every run of its design file in the four-state
+simulator, built with ``SF_SETS=512`` and with the unknown-output monitor
+bound to ``sf_top_512`` (BENCH PASS and X-CHECK PASS in all twelve). The
+first RTL did not. Its bank picked eight results of its halves by the half
+bit of the read stage, a flop without reset, and a pick by an unknown bit is
+unknown even where both halves give 0, so the local credits went unknown and
+the readies never rose after reset. The bank now picks by the upper half's
+read-stage valid, which has a reset.
 
 Checks on the netlists and layouts
 ----------------------------------
