@@ -472,6 +472,18 @@ along the upper banks' pin edge and another along the row channel, and M7
 crosses the two middle upper banks where the wires to the south row come
 down.
 
+The product's flow
+------------------
+
+Three shared hooks learned the derivative through variables that the
+product's configurations do not set: the bank balance its banks' master
+(``BANK_MASTER``), the repair after the tree a level's own step
+(``CLOCK_TREE_DONE_TCL``), and the spare script its rows (``SPARE_LATTICE_ROWS``).
+The product's top built with ``make place-top`` and ``make route-top`` on a
+clean worktree of a7d6b14, before these changes, and on this branch gave the
+same DEF files byte for byte: placed ``880313158a9d...``, the bank's final
+``ebb55067cc52...`` and the top's final ``107b650a306f...`` (SHA-256).
+
 What failed or went unchecked
 -----------------------------
 
