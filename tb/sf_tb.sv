@@ -2640,6 +2640,13 @@ module sf_tb;
     tag_top_bits(2, 126, 126 + UPPER_BASE);
     upgrades_to_absent_regions();
     upper_half_errors();
+    for (int k = 0; k < 4; k++) begin
+      wait_on_one_victim(100 + 2 * k, 101 + 2 * k);
+    end
+    upper_count_saturation(120 + UPPER_BASE);
+    upper_clean_dirty_victim(110 + UPPER_BASE);
+    two_bad_ways_and_plru(110);
+    error_behind_victim(112, 113);
 
     // The derivative's list of runs has no room for write_then_read, so its
     // cases run here, in sets that the cases above leave alone.
@@ -3023,6 +3030,172 @@ module sf_tb;
     send_local(at(7, MODEL_SETS - 1, 71, 1), OP_FILL, 2'd1);
     settle();
     reg_expect(REG_ERROR, error_word(7, MODEL_SETS - 1, 3), "ERROR after a fault in the last set of bank 7");
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+  endtask
+
+  // Lookup behind one of two live victims. In bank 0 region 150 of set_a
+  // and region 160 of set_b are replaced in that order, and a lookup of line
+  // 1 of region 150 waits for the first walk. Once that walk ends the lookup
+  // must be decided while the second victim is still live, because
+  // backinv_ready low stops walks and nothing else. Each call makes three
+  // victims (the lookup replaces one more), so four calls put the first
+  // victim in every slot of the bank's buffer.
+  task automatic wait_on_one_victim(int set_a, int set_b);
+    longint start;
+    for (int t = 150; t <= 153; t++) begin
+      fetch(at(0, set_a, t, 0), 0, 2'd1, 1);
+      fetch(at(0, set_b, t + 10, 0), 0, 2'd1, 1);
+    end
+    settle();
+
+    hold_backinvs();
+    send_local(at(0, set_a, 154, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(0, set_b, 164, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(0, set_a, 150, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_edges(60);
+    expect_live_victim(at(0, set_a, 150, 0));
+    expect_live_victim(at(0, set_b, 160, 0));
+    if (bench.lookups.size() != 1) begin
+      fail($sformatf("the lookup of live victim region 150 did not wait for its walk: %s", bench.owed_text()));
+    end
+
+    // first walk only
+    backinv_percent = 100;
+    start = edges;
+    while (bench.model.is_live_victim(at(0, set_a, 150, 0)) && edges - start < 400) begin
+      @(posedge clk);
+    end
+    hold_backinvs();
+    start = edges;
+    while (bench.lookups.size() != 0 && edges - start < 60) begin
+      @(posedge clk);
+    end
+    if (bench.lookups.size() != 0) begin
+      fail($sformatf("set %0d: the lookup of region 150 was not decided within 60 edges of its walk's end: %s",
+                     set_a, bench.owed_text()));
+    end
+    expect_live_victim(at(0, set_b, 160, 0));
+
+    receivers_ready();
+    wait_answered();
+    send_local(at(0, set_a, 154, 0), OP_FILL, 2'd1);
+    send_local(at(0, set_b, 164, 0), OP_FILL, 2'd1);
+    send_local(at(0, set_a, 150, 1), OP_FILL, 2'd1);
+    wait_quiet();
+  endtask
+
+  // Count saturation in way 3 of an upper set of bank 0. Region 193 takes
+  // way 3 and looks up all eight lines, then line 7 a second time, which the
+  // L2's side never does. The count must stop at 8, so eight evicts leave
+  // it at 0 and a snoop finds no lines.
+  task automatic upper_count_saturation(int set);
+    for (int t = 190; t <= 192; t++) begin
+      fetch(at(0, set, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    for (int l = 0; l < 8; l++) begin
+      fetch(at(0, set, 193, l), 0, 2'd1, (l == 0) ? 1 : 0);
+    end
+    settle();
+    if (bench.model.find_way(0, set, 193) != 3) begin
+      fail($sformatf("region 193 of set %0d is in way %0d, expected way 3", set, bench.model.find_way(0, set, 193)));
+    end
+    fetch(at(0, set, 193, 7), 0, 2'd1, 0);
+    settle();
+    for (int l = 0; l < 8; l++) begin
+      send_local(at(0, set, 193, l), OP_EVICT);
+    end
+    settle();
+    send_snoop(at(0, set, 193, 2), SNOOP_READ, 0);
+    wait_quiet();
+  endtask
+
+  // Live victim in state CD in an upper set of bank 0. Region 180 is
+  // filled with a dirty combined response in way 0, which the pseudo-LRU
+  // bits name, and region 184 replaces it. A snoop of the victim answers 1.
+  task automatic upper_clean_dirty_victim(int set);
+    fetch(at(0, set, 180, 0), 0, 2'd2, 1);
+    for (int t = 181; t <= 183; t++) begin
+      fetch(at(0, set, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    send_snoop(at(0, set, 180, 1), SNOOP_READ, 1);
+    wait_answered();
+
+    hold_backinvs();
+    send_local(at(0, set, 184, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(20);
+    expect_live_victim(at(0, set, 180, 0));
+    send_snoop(at(0, set, 180, 3), SNOOP_READ, 1);
+    wait_answered();
+    receivers_ready();
+    send_local(at(0, set, 184, 0), OP_FILL, 2'd1);
+    wait_quiet();
+  endtask
+
+  // Ways 0 and 1 bad, and the pseudo-LRU bits name way 0. In a lower set of
+  // bank 0 regions 170 to 173 hold a line each, so no way is free or idle,
+  // and region 174 must replace region 172 in way 2, the lowest good way.
+  task automatic two_bad_ways_and_plru(int set);
+    for (int t = 170; t <= 173; t++) begin
+      fetch(at(0, set, t, 0), 0, 2'd1, 1);
+    end
+    settle();
+    inject(0, set, 0, 6);
+    inject(0, set, 1, 17);
+    wait_quiet();
+    hold_backinvs();
+    send_local(at(0, set, 174, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    wait_edges(40);
+    expect_live_victim(at(0, set, 172, 0));
+    if (backinv_valid !== 1'b1 || backinv_addr[39:3] !== region_of(172, set, 0)) begin
+      fail($sformatf("two bad ways: back-invalidate valid %b of line %h, expected line 0 of region %h",
+                     backinv_valid, backinv_addr, region_of(172, set, 0)));
+    end
+    receivers_ready();
+    send_local(at(0, set, 174, 0), OP_FILL, 2'd1);
+    wait_quiet();
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+  endtask
+
+  // Parity error behind a live victim. Way 2 of victim_set in bank 0 is bad
+  // when region 115 replaces region 111, and a lookup of region 111 then
+  // waits for the walk. A snoop of fault_set, whose way 0 is bad, is
+  // processed while the lookup waits, so ERROR must log fault_set first.
+  task automatic error_behind_victim(int victim_set, int fault_set);
+    for (int t = 111; t <= 114; t++) begin
+      fetch(at(0, victim_set, t, 0), 0, 2'd1, 1);
+    end
+    fetch(at(0, fault_set, 121, 0), 0, 2'd1, 1);
+    settle();
+    inject(0, victim_set, 2, 9);
+    inject(0, fault_set, 0, 14);
+    wait_quiet();
+
+    hold_backinvs();
+    send_local(at(0, victim_set, 115, 0), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(at(0, victim_set, 115, 0), OP_FILL, 2'd1);
+    settle();
+    expect_live_victim(at(0, victim_set, 111, 0));
+    reg_write_word(REG_ERROR, 32'h8000_0000);
+    bench.model.clear_error();
+    send_local(at(0, victim_set, 111, 1), OP_READ_LOOKUP, 2'd0, 1);
+    wait_edges(40);
+    send_snoop(at(0, fault_set, 121, 1), SNOOP_READ, 2);
+    wait_edges(40);
+    reg_expect(REG_ERROR, error_word(0, fault_set, 0), "ERROR with a lookup waiting for a live victim");
+    if (bench.lookups.size() != 1) begin
+      fail($sformatf("the lookup of live victim region 111 did not wait for its walk: %s", bench.owed_text()));
+    end
+
+    receivers_ready();
+    wait_answered();
+    send_local(at(0, victim_set, 111, 1), OP_FILL, 2'd1);
+    wait_quiet();
     reg_write_word(REG_ERROR, 32'h8000_0000);
     bench.model.clear_error();
   endtask
