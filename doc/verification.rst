@@ -772,6 +772,29 @@ stay within twelve runs, and ``halves`` runs the cases of
        the first to read a fault, and ``ERROR`` logs it with its bank. The
        last, in way 3 of set 511 of bank 7, sets every bank and set bit of
        ``ERROR`` (0x8000_3FFF).
+   * - Lookup behind one of two live victims
+     - In bank 0 a region of set 100 and then one of set 101 are replaced
+       with ``backinv_ready`` low, and a lookup of the first victim's region
+       waits. The first walk is then let through alone, and the lookup must
+       be decided within 60 edges while the second victim stays live. Each
+       pass makes three victims, so four passes (sets 100 to 107) put the
+       first victim in every slot of the bank's victim buffer.
+   * - Count saturation, upper half
+     - Region 193 takes way 3 of set 376 of bank 0 and looks up its eight
+       lines, then line 7 again. Eight evicts must leave the count at 0, so a
+       snoop answers 0.
+   * - Victim in state CD, upper half
+     - Region 180 of set 366 of bank 0 is filled with a dirty combined
+       response and replaced, and a snoop of the live victim answers 1.
+   * - Two bad ways under the pseudo-LRU way
+     - In set 110 of bank 0 ways 0 and 1 take faults, every way holds a line
+       and the pseudo-LRU bits name way 0. A new region must replace way 2,
+       whose region is then walked.
+   * - Error behind a live victim
+     - Way 2 of set 112 of bank 0 is bad, region 111 there is a live victim
+       and a lookup of it waits. A snoop of set 113, whose way 0 is bad, is
+       answered meanwhile, so ``ERROR`` must log set 113 and not the waiting
+       lookup's set.
 
 ``make bench-512`` passes all twelve runs on the derivative's RTL, in 11.5 s
 of simulation once the bench is built (4.4 s for the product's list).
@@ -793,8 +816,8 @@ of simulation once the bench is built (4.4 s for the product's list).
        in both halves
    * - ``halves``
      - pass
-     - 298 snoops, 472 lookups and 168 back-invalidates after its core
-       reset, 12,556 edges
+     - 302 snoops, 549 lookups and 296 back-invalidates after its core
+       reset, 14,912 edges
    * - ``same_set``
      - pass
      - 30,735 lookups, 65,488 back-invalidates, 89,356 edges
@@ -883,6 +906,44 @@ bank 2's lower array, the write enable held at 1 in set 148's condition
 makes no difference because that group's clock gate opens only on a write.
 The functional bench holds ``test_mode`` at 0, as for the coverage
 exclusion, so these stay open.
+
+Sign-off run g1 (``signoff run signoff/sf_bank_512.toml``) passed every
+check but mutants, with 25 of 30 caught over all modules. The five survivors
+were all in ``dut.u_bank0``, and each is now answered by a case at the end of
+the ``halves`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Survivor of run g1
+     - Case in ``halves``
+   * - ``sf_bank_update`` line 205, way 3 of the upper half counts past 8
+     - Count saturation, upper half
+   * - ``sf_bank_update`` line 361, an error reported by a local operation
+       that meets a live victim in the lower half
+     - Error behind a live victim
+   * - ``sf_bank_update`` line 317, the upper half's ``victim_clean`` takes
+       PC for CD
+     - Victim in state CD, upper half
+   * - ``sf_victim_select`` line 42, no way chosen when ways 0 and 1 of a
+       lower set are bad and the pseudo-LRU way is one of them
+     - Two bad ways under the pseudo-LRU way
+   * - ``sf_bank_512`` line 603, bit 0 of the local queue's wait mask
+       inverted
+     - Lookup behind one of two live victims
+
+Each case was first seen to fail on its mutant in a scratch copy of the RTL.
+The count saturation case needs a lookup that the L2's side never sends (a
+second miss of a line that it holds), because the L2 never has more than
+eight lines of a region held or fetching. The specification states the
+saturation without condition, so we test it that way.
+
+``signoff run signoff/sf_bank_512.toml --only mutants`` on commit 0dac414
+then caught 30 of 30 mutants over all modules and 20 of 20 in control logic,
+with one more of each proved equivalent. The five survivors of run g1 were
+drawn again and each failed the ``halves`` run. The product's twelve runs
+are unchanged and pass.
 
 The same command on the product's ECO configuration
 (``signoff/sf_top_eco.toml``) and the same commit passed the design,
