@@ -352,7 +352,9 @@ again under load.
      - ``make equiv-release``, the product's bank and top RTL against
        release 1.3's, and the release run's comparison of the product's
        hand-off sums with release 1.3's table (``make sums-release-check``).
-       Neither has been run yet.
+       Both pass: the RTL of both levels is proved equal to release 1.3's,
+       and all 10 files of the table are equal in run sums-a (commit
+       ca6c800).
    * - D2
      - The derivative's release bar named only sign-off and flat timing. The
        product's skew from a top flop to a bank register is 25.4 ps at SS of
@@ -368,8 +370,10 @@ again under load.
        product's balance after the tree. Every project check runs on the
        derivative at release.
      - the clock figures, scan shift, four-state run, and the outline,
-       target and spare checks on ``sf_bank_512`` and ``sf_top_512``. None
-       has been run yet.
+       target and spare checks on ``sf_bank_512`` and ``sf_top_512``. All
+       pass in run d512-a: 18.1 ps at SS and 17.0 ps at FF from a top flop to
+       a bank register, after the top's registers were set to the final
+       bank's insertion delay (54.3 ps before).
    * - D3
      - Two update registers shared one write rule that was never restated.
        A lookup to set 3 (lower half) loads the lower update register, a
@@ -388,8 +392,10 @@ again under load.
        select, and runs before the derivative's RTL.
      - the two-half pipeline model, its counterexamples as bench cases, and
        the bench case of a lookup to set 3, a snoop to set 259 and a lookup
-       to set 3 (lower, upper, lower on one SRAM address). None has been
-       run yet.
+       to set 3 (lower, upper, lower on one SRAM address). The model finds
+       no error in 3,745,225 states and refuses its bad copies, its traces
+       run in the bench's ``halves`` run in every bank, and the pseudo-LRU
+       forward that it found crossing halves is built within the half.
    * - D4
      - The top's cell ceiling was raised, and both levels' settings were
        taken from placed counts. Sign-off holds the synthesized netlist to
@@ -400,12 +406,12 @@ again under load.
      - The top keeps 30,000. The bank's 36,000 is twice its synthesized
        estimate of about 18,000. Both stand in the derivative's locked
        limits.
-     - sign-off's size check on ``sf_bank_512`` and ``sf_top_512``, which
-       has not been run yet.
+     - sign-off's size check on ``sf_bank_512`` and ``sf_top_512``: the bank
+       passes with 16,541 synthesized cells (run d512-a).
 
 The bench runs in the last column of rows R1 to G5 pass on the RTL
-(Centaury-SF verification, section Results). No test or run of rows D1 to
-D4 has been made yet, so their results are to come. Rows E2 to E4 rest on the ECO runs,
+(Centaury-SF verification, section Results). Rows D1 to D4 rest on the runs
+named in their last column (``runs/derivative.rst``). Rows E2 to E4 rest on the ECO runs,
 whose record is in ``runs/``. Row R8 rests on the bank's placement and
 routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
 R9 on the sign-off IR runs, which read 0.35% on the bank fed at the stack
