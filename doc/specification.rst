@@ -600,8 +600,9 @@ bank's zero-count ECO made again on its new base, and the counter freeze as
 a metal-only ECO of the top. The README gives the sign-off figures and the
 runs that made them; every run is in ``runs/``.
 
-Release 1.3 is the 1 GHz grade, whose figures are not measured yet. The
-measured figures in this document come from runs at 900 MHz, each named.
+Release 1.3 is the 1 GHz grade, signed off in run rel-g; the README gives its
+figures. Where this document names a measured figure of the product, it
+comes from a run at 900 MHz, named beside it.
 
 The 512-set derivative
 ----------------------
@@ -617,8 +618,10 @@ spare cells. The product stays as released, and release 1.4 will hold both.
 What the sections above say holds for the derivative unless this section
 says otherwise.
 
-The derivative has not been synthesized or laid out yet. Its sizes below
-are estimates, and its measured figures will be recorded with its runs.
+The sizes below are the plan's estimates. The derivative's measured figures,
+from its first synthesis on, are in its run record (``runs/derivative.rst``):
+its bank synthesized to 16,541 cells of 2,552 um2, under the estimate, and
+its outline came out 149.256 x 74.4 um, its top 632.988 x 205.62 um.
 
 Levels and names
 ~~~~~~~~~~~~~~~~
