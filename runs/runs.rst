@@ -1056,6 +1056,41 @@ cells, taps and fillers apart.
      -
      - 130,155 (die)
      - 15,972 placed, 463 spare cells
+   * - sums-a
+     - product, both levels
+     - make sums-release-check on a clean clone of ca6c800: the product's
+       layouts, ECOs and hand-off rebuilt, all 10 files of release 1.3's
+       table equal in size and SHA-256
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - d512-a
+     - derivative bank
+     - final layout from 6768d2a, sign-off: 27 passed, mutants (25 of 30)
+       and record failed; SRAM loops +70.5 and +85.8 ps at SS
+     - +43.1
+     - 0
+     - +14.3
+     - 0 edges
+     - 0
+     - 11,104.6 (die)
+     - 19,128 placed, 506 spare cells, 628 hold buffers
+   * - d512-a
+     - derivative top
+     - final layout with the registers set to the final bank's 193 ps, flat
+       func +29.5 ps at SS and +13.9 ps hold at FF, skew from a top flop to
+       a bank register 18.1 ps at SS and 17.0 ps at FF
+     - +29.5 (flat)
+     - 0
+     - +13.9 (flat)
+     - 0 edges
+     - 0
+     - 130,155 (die)
+     - 21,167 placed, 463 spare cells, 1,259 hold buffers
 
 Records
 -------
@@ -1134,6 +1169,11 @@ Records
      - the 512-set bank's outline from its first synthesis, the rows beside
        the outer SRAMs, the SRAM clock taps, each way's read logic held in
        its column, the buffered scan links and the scan inputs' hold
+   * - ``derivative.rst``
+     - sums-a, d512-a
+     - both levels of the 512-set derivative built from the committed files:
+       the first synthesis, the floorplans, clock figures, loop slack, spares,
+       scan and the sign-off of its bank, and the product's files kept
    * - ``top_512_layout.rst``
      - top512-a to top512-o
      - the derivative top's floorplan and outline, its clock distribution,
