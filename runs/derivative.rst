@@ -179,4 +179,13 @@ got a case in bank 0 of the ``halves`` run (commit 0dac414), after which
 sign-off's mutant check alone (``--only mutants``) caught 30 of 30 over all
 modules and 20 of 20 in control logic; the Centaury-SF verification
 document, section The 512-set derivative, pairs each survivor with its case.
-The whole sign-off has not been run again since.
+Run d512-b, a clean clone of commit 55898ec built the same way, then signed
+off the bank whole with ``--record`` (20 min at seven jobs):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1199 s
+   SIGNOFF PASS sf_bank_512: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of run d512-a, since the layout did not change, and
+its rows stand in ``runs/signoff.csv``.

@@ -15,6 +15,22 @@ sf_bank,setup_slack_ns,0.085582
 sf_bank,synth_cells,11940
 sf_bank,timed_endpoints,18524
 sf_bank,wire_length_um,89990.3
+sf_bank_512,bench_local_throughput_permille,1000
+sf_bank_512,bench_lookup_latency_cycles,7
+sf_bank_512,bench_snoop_latency_cycles,7
+sf_bank_512,bench_snoop_throughput_permille,1000
+sf_bank_512,cell_area_um2,3189.64
+sf_bank_512,core_area_um2,10880.8
+sf_bank_512,die_area_um2,11104.6
+sf_bank_512,excepted_endpoints,0
+sf_bank_512,exceptions,3
+sf_bank_512,hold_slack_ns,0.014335
+sf_bank_512,period_ns,1
+sf_bank_512,power_mw,49.3426
+sf_bank_512,setup_slack_ns,0.043098
+sf_bank_512,synth_cells,16541
+sf_bank_512,timed_endpoints,23282
+sf_bank_512,wire_length_um,129276
 sf_bank_eco,bench_local_throughput_permille,1000
 sf_bank_eco,bench_lookup_latency_cycles,7
 sf_bank_eco,bench_snoop_latency_cycles,7
