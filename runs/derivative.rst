@@ -189,3 +189,39 @@ off the bank whole with ``--record`` (20 min at seven jobs):
 
 Its figures are those of run d512-a, since the layout did not change, and
 its rows stand in ``runs/signoff.csv``.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/sf_top_512.toml`` on run d512-a's top (the bank of
+d512-a as its macro) passed every check that had ended when this record was
+written, after 36 minutes at eight jobs: size, structure, design, equiv,
+bench, lvs, coverage, rtl, crossings, parasitics, electrical, slack (36 of
+36, the bank timed by its Liberty views), placement, corners, power, grid,
+clocks, constrained, exceptions, sdc, gatesim, macros, IR and routing, and
+mutants (two survivors, both in a pseudo-LRU array and seen only while
+``test_mode`` holds its clock gates open). The IR drop is 1.56% on VDD
+(10.9 mV) and 1.22% on VSS of the top's 2% share. Its DRC deck had not
+ended, and its levels and record checks come after it: the bank's report of
+that build said FAIL on its mutants then, and no row of the top is recorded,
+so the run cannot pass. The recorded run d512-b signs off both levels on the
+same inputs; its bank passed, and its top had not ended at this writing.
+
+What failed or went unchecked
+-----------------------------
+
+* The top is not signed off yet (see above), and release 1.4 has not been
+  built. The derivative's hand-off views (``make handoff`` for its levels)
+  are not written yet, and ``views/`` holds the product's only.
+* The first top of run d512-a missed the skew budget (54.3 ps at SS), because
+  the insertion delay that the top's registers follow had been taken from an
+  earlier bank. The value is a setting, so a later change to the bank's tree
+  must set it again.
+* Routing ran at the pinned seed only on both levels.
+* A fill that follows a back-invalidated miss of its line can make the
+  reference model count a parity error that the RTL ignores, as a bench case
+  showed while it was written. The case was reordered, and the model's rule
+  for such fills was not changed.
+* The bank's count-saturation case sends a ninth lookup to a region that the
+  L2's own rules would never send, to test the saturation that the
+  specification states without condition.
