@@ -194,18 +194,26 @@ Sign-off of the top
 -------------------
 
 ``signoff run signoff/sf_top_512.toml`` on run d512-a's top (the bank of
-d512-a as its macro) passed every check that had ended when this record was
-written, after 36 minutes at eight jobs: size, structure, design, equiv,
-bench, lvs, coverage, rtl, crossings, parasitics, electrical, slack (36 of
-36, the bank timed by its Liberty views), placement, corners, power, grid,
-clocks, constrained, exceptions, sdc, gatesim, macros, IR and routing, and
+d512-a as its macro) took 41 minutes at eight jobs and passed 28 checks,
+among them slack (36 of 36, the bank timed by its Liberty views), electrical,
+clocks, power, grid, IR, routing, DRC, gatesim, equiv, lvs, coverage and
 mutants (two survivors, both in a pseudo-LRU array and seen only while
 ``test_mode`` holds its clock gates open). The IR drop is 1.56% on VDD
-(10.9 mV) and 1.22% on VSS of the top's 2% share. Its DRC deck had not
-ended, and its levels and record checks come after it: the bank's report of
-that build said FAIL on its mutants then, and no row of the top is recorded,
-so the run cannot pass. The recorded run d512-b signs off both levels on the
-same inputs; its bank passed, and its top had not ended at this writing.
+(10.9 mV) and 1.22% on VSS of the top's 2% share. It failed two checks, as
+it had to in that build: levels, because the bank's report of the same build
+said FAIL on its mutants then, and record, since no row of the top was
+recorded.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1134 s
+   PASS  mutants      2 of 2 items passed, 2130 s
+   PASS  drc          3 of 3 items passed, 2486 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sf_top_512 (not signed off): 28 passed; failed: levels, record
+
+The recorded run d512-b signs off both levels on the same inputs; its bank
+passed, and its top had not ended at this writing.
 
 What failed or went unchecked
 -----------------------------
