@@ -212,14 +212,24 @@ recorded.
    FAIL  levels       0 of 1 items passed, 0 s
    SIGNOFF FAIL sf_top_512 (not signed off): 28 passed; failed: levels, record
 
-The recorded run d512-b signs off both levels on the same inputs; its bank
-passed, and its top had not ended at this writing.
+The recorded run d512-b (a clean clone of 55898ec, the same layouts) then
+signed off the top on its passing bank, 56 minutes at twelve jobs beside
+other runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1986 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sf_top_512: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its setup slack is +24.6 ps at SS with the bank timed by its views (flat
++29.5 ps), hold +13.9 ps, power 401.6 mW against the plan's 414 mW, and its
+figures stand in ``runs/signoff.csv``.
 
 What failed or went unchecked
 -----------------------------
 
-* The top is not signed off yet (see above), and release 1.4 has not been
-  built. The derivative's hand-off views (``make handoff`` for its levels)
+* Release 1.4 has not been built. The derivative's hand-off views (``make handoff`` for its levels)
   are not written yet, and ``views/`` holds the product's only.
 * The first top of run d512-a missed the skew budget (54.3 ps at SS), because
   the insertion delay that the top's registers follow had been taken from an

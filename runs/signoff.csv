@@ -65,6 +65,24 @@ sf_top,setup_slack_ns,0.058321
 sf_top,synth_cells,10969
 sf_top,timed_endpoints,14523
 sf_top,wire_length_um,241444
+sf_top_512,bench_local_throughput_permille,1000
+sf_top_512,bench_lookup_latency_cycles,7
+sf_top_512,bench_snoop_latency_cycles,7
+sf_top_512,bench_snoop_throughput_permille,1000
+sf_top_512,cell_area_um2,2667.6
+sf_top_512,core_area_um2,128693
+sf_top_512,die_area_um2,130155
+sf_top_512,excepted_endpoints,7336
+sf_top_512,exceptions,22
+sf_top_512,hold_slack_ns,0.01391
+sf_top_512,max_delays_ns,15
+sf_top_512,multicycles,19
+sf_top_512,period_ns,1
+sf_top_512,power_mw,401.641
+sf_top_512,setup_slack_ns,0.02464
+sf_top_512,synth_cells,11002
+sf_top_512,timed_endpoints,14552
+sf_top_512,wire_length_um,299225
 sf_top_eco,bench_local_throughput_permille,1000
 sf_top_eco,bench_lookup_latency_cycles,7
 sf_top_eco,bench_snoop_latency_cycles,7
