@@ -376,8 +376,8 @@ package sf_bench_pkg;
       end
     endfunction
 
-    // local operation accepted
-    function void local_accepted(local_item_t item, int lookup_tag);
+    // local operation accepted, first presented at edge presented
+    function void local_accepted(local_item_t item, int lookup_tag, longint presented);
       local_request_t request;
       lookup_info_t info;
       logic [39:0] line;
@@ -434,6 +434,7 @@ package sf_bench_pkg;
       request.op = item.op;
       request.region = item.region;
       request.lookup_tag = 8'(lookup_tag);
+      request.presented = presented;
       request.accepted = now;
       model.local_op(request);
       if (model.failure != "") begin

@@ -152,12 +152,14 @@ package sf_model_pkg;
     bit [255:0] older_decisions;
   endclass
 
-  // local operation as the model sees it
+  // Local operation as the model sees it. An operation is presented at the
+  // first edge at which local_valid shows it, and accepted at or after that.
   typedef struct {
     logic [ADDR_BITS-1:0] addr;
     logic [1:0] op;
     logic [1:0] region;
     logic [LOOKUP_TAG_BITS-1:0] lookup_tag;
+    longint presented;
     longint accepted;
   } local_request_t;
 
@@ -399,12 +401,13 @@ package sf_model_pkg;
       process_local(request);
     endfunction
 
-    // A fill or evict accepted no later than the last back-invalidate of a
-    // victim of its region, and processed after it, is stale.
+    // A fill or evict presented no later than the last back-invalidate of a
+    // victim of its region, and processed after it, is stale, even when the
+    // port accepts it after that edge.
     function bit is_stale(local_request_t request);
       logic [36:0] key;
       key = region_key(request.addr);
-      return request.op inside {OP_FILL, OP_EVICT} && victim_ended_at.exists(key) && victim_ended_at[key] >= request.accepted;
+      return request.op inside {OP_FILL, OP_EVICT} && victim_ended_at.exists(key) && victim_ended_at[key] >= request.presented;
     endfunction
 
     function void process_local(local_request_t request);

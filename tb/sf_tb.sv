@@ -197,6 +197,7 @@ module sf_tb;
   longint pair_edge = -1;
   local_item_t local_current;
   int local_current_tag = 0;
+  longint local_presented = -1;
 
   // outputs seen at the last negative edge, for the hold checks
   bit response_waiting = 1'b0;
@@ -344,6 +345,7 @@ module sf_tb;
     bench.wire_snoop_key = (snoop_busy && snoop_current.kind <= SNOOP_INVALIDATE) ? addr_set_key(snoop_current.addr) : -1;
     if (!local_busy) begin
       local_busy = next_local(local_current, local_current_tag);
+      local_presented = edges + 1;
       local_valid = local_busy;
       local_addr = local_current.addr;
       local_op = local_current.op;
@@ -386,7 +388,7 @@ module sf_tb;
         if (first_local_edge < 0) begin
           first_local_edge = edges + 1;
         end
-        bench.local_accepted(local_current, local_current_tag);
+        bench.local_accepted(local_current, local_current_tag, local_presented);
       end else if (local_current.op inside {OP_READ_LOOKUP, OP_WRITE_LOOKUP}) begin
         bench.tag_reserved[local_current_tag] = 1'b0;
       end
