@@ -115,6 +115,7 @@ module sf_tb;
 
   // run settings
   string test_name = "";
+  string tests [$];
   int seed = 1;
   bit trace = 1'b0;
   real period_ns = 1.111;
@@ -199,6 +200,10 @@ module sf_tb;
   int local_current_tag = 0;
   longint local_presented = -1;
 
+  // While backinv_held is set, the back-invalidate of held_line is not taken.
+  bit backinv_held = 1'b0;
+  logic [39:0] held_line = '0;
+
   // outputs seen at the last negative edge, for the hold checks
   bit response_waiting = 1'b0;
   logic [1:0] response_seen_region = '0;
@@ -215,6 +220,7 @@ module sf_tb;
   int unsigned snoop_transfers = 0;
   int unsigned local_transfers = 0;
   longint last_local_edge = -1;
+  longint last_local_presented = -1;
   int unsigned response_transfers = 0;
   int unsigned decision_transfers = 0;
   int unsigned backinv_transfers = 0;
@@ -267,17 +273,22 @@ module sf_tb;
     // goes out once that back-invalidate is offered, and the back-invalidate
     // is then held until pair_lead edges after the operation's transfer.
     // With no lead both transfer at one edge, at which local_ready is high.
+    // With a negative lead the back-invalidate transfers at the first edge
+    // at which the operation is presented, whether local_ready is high or not.
     response_ready = chance(response_percent);
     decision_ready = (decisions_to_take >= 0) ? (decisions_to_take > 0) : chance(decision_percent);
     backinv_ready = chance(backinv_percent);
     pair_now = 1'b0;
     if (local_directed.size() > 0 && local_directed[0].paired && seen_backinv_valid === 1'b1
         && seen_backinv_addr == local_directed[0].pair_line) begin
-      pair_now = !local_busy && bench.owed.size() == 0 && (local_directed[0].pair_lead > 0 || seen_local_ready === 1'b1);
-      backinv_ready = pair_now && local_directed[0].pair_lead == 0;
+      pair_now = !local_busy && bench.owed.size() == 0 && (local_directed[0].pair_lead != 0 || seen_local_ready === 1'b1);
+      backinv_ready = pair_now && local_directed[0].pair_lead <= 0;
     end else if (pair_line_held && seen_backinv_valid === 1'b1 && seen_backinv_addr == pair_line) begin
       backinv_ready = pair_release >= 0 && edges + 1 >= pair_release;
       pair_line_held = !backinv_ready;
+    end
+    if (backinv_held && seen_backinv_valid === 1'b1 && seen_backinv_addr == held_line) begin
+      backinv_ready = 1'b0;
     end
 
     // output transfers, decisions ahead of back-invalidates for the L2
@@ -371,6 +382,7 @@ module sf_tb;
     if (local_busy && seen_local_ready === 1'b1) begin
       local_transfers++;
       last_local_edge = edges + 1;
+      last_local_presented = local_presented;
       local_busy = 1'b0;
       if (local_current.paired) begin
         pair_edge = edges + 1;
@@ -627,6 +639,18 @@ module sf_tb;
     item = local_item(addr, op);
     item.paired = 1'b1;
     item.pair_lead = lead;
+    item.pair_line = line_of(line);
+    local_directed.push_back(item);
+  endtask
+
+  // A listed operation first presented at the edge at which the L2 accepts
+  // the back-invalidate of line, and accepted whenever local_ready allows.
+  task automatic send_local_presented_with_backinv(logic [ADDR_BITS-1:0] addr, logic [1:0] op, logic [1:0] region,
+                                                   logic [ADDR_BITS-1:0] line);
+    local_item_t item;
+    item = local_item(addr, op, region);
+    item.paired = 1'b1;
+    item.pair_lead = -1;
     item.pair_line = line_of(line);
     local_directed.push_back(item);
   endtask
@@ -3202,6 +3226,265 @@ module sf_tb;
     bench.model.clear_error();
   endtask
 
+  // Stale fills and evicts. The victims are the regions of the failing cases
+  // as they were first found, so that the derivative meets them in its upper
+  // half (set 405 of bank 3) and in its lower half (set 156 of bank 6). Each
+  // case takes four sets from there, the victim's own and the three above.
+  localparam logic [ADDR_BITS-1:0] WAIT_VICTIM = 46'h0a3_a7a7_957c0;
+  localparam logic [ADDR_BITS-1:0] PRESENTED_VICTIM = 46'h39ac_40c9_cdc0;
+
+  // line of the region of addr
+  function automatic logic [ADDR_BITS-1:0] line_in(logic [ADDR_BITS-1:0] addr, int line);
+    return {addr[ADDR_BITS-1:9], 3'(line), 6'd0};
+  endfunction
+
+  // line of region tag, step sets above that of addr in its bank
+  function automatic logic [ADDR_BITS-1:0] near(logic [ADDR_BITS-1:0] addr, int step, logic [TAG_BITS-1:0] tag, int line);
+    return make_addr(tag, addr_set(addr) + step, addr_bank(addr), line);
+  endfunction
+
+  // Lines of the set above the victim's whose fills the L2 holds back:
+  // lines 0 to 7 of regions 11, 12 and 13 in turn, and line 0 of region 14
+  // as the last of count.
+  function automatic logic [ADDR_BITS-1:0] held_fill(logic [ADDR_BITS-1:0] victim, int index, int count);
+    if (index == count - 1) begin
+      return near(victim, 1, 26'd14, 0);
+    end
+    return near(victim, 1, 26'(11 + index / 8), index % 8);
+  endfunction
+
+  task automatic wait_backinv_offered(logic [ADDR_BITS-1:0] line, int limit = 400);
+    longint start;
+    start = edges;
+    while (!(backinv_valid === 1'b1 && backinv_addr === line_of(line))) begin
+      @(negedge clk);
+      if (edges - start > limit) begin
+        fail($sformatf("no back-invalidate of line %h offered after %0d edges: %s", line_of(line), limit, bench.owed_text()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int limit = 400);
+    longint start;
+    start = edges;
+    while (!all_sent()) begin
+      @(negedge clk);
+      if (edges - start > limit) begin
+        fail($sformatf("listed local operations not taken after %0d edges: %s", limit, bench.owed_text()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string op_name(logic [1:0] op);
+    return (op == OP_FILL) ? "fill" : "evict";
+  endfunction
+
+  // The stale operation's own effect: an evict would bring the new count of
+  // 1 to 0, so a read snoop answers 0, and a fill would turn the new
+  // pending region clean-shared, so a read lookup of another line goes
+  // direct.
+  task automatic check_new_allocation(logic [ADDR_BITS-1:0] victim, logic [1:0] op, int response);
+    if (op == OP_EVICT) begin
+      send_snoop(line_in(victim, 3), SNOOP_READ, response);
+    end else begin
+      send_local(line_in(victim, 1), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    wait_answered();
+  endtask
+
+  // A fill or evict of region R waits in the top's local input stage when
+  // the last back-invalidate of R is accepted. R holds line 7, decided and
+  // not filled, in the way that the pseudo-LRU bits name, and regions 1 to
+  // 3 hold line 0 in the other ways. Region 4 replaces R while the
+  // back-invalidate of line 7 is held, and a lookup of R line 0 waits for
+  // the walk at the head of the bank's queue. The operations behind it
+  // take the bank's other seven decision slots and one more lookup waits in
+  // the input stage, or they fill the queue, so that the stale operation
+  // waits there for a slot or for a credit. After the walk the lookup
+  // allocates R again with count 1 in state PC.
+  task automatic stale_in_input_stage(logic [ADDR_BITS-1:0] victim, logic [1:0] op, bit for_credit);
+    logic [ADDR_BITS-1:0] stale_line;
+    longint ended;
+    string wanted;
+    wanted = "decision slot";
+    if (for_credit) begin
+      wanted = "queue credit";
+    end
+    stale_line = line_in(victim, 7);
+    send_local(stale_line, OP_READ_LOOKUP, 2'd0, 1);
+    for (int t = 1; t <= 3; t++) begin
+      send_local(with_tag(line_in(victim, 0), 26'(t)), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    if (for_credit) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        send_local(held_fill(victim, i, QUEUE_DEPTH), OP_READ_LOOKUP, 2'd0, 1);
+      end
+    end
+    settle();
+
+    // R replaced, its walk stopped at line 7
+    held_line = line_of(stale_line);
+    backinv_held = 1'b1;
+    send_local(with_tag(line_in(victim, 0), 26'd4), OP_READ_LOOKUP, 2'd0, 1);
+    wait_backinv_offered(stale_line);
+    expect_live_victim(victim);
+
+    // the waiting lookup, the operations behind it and the stale operation
+    send_local(line_in(victim, 0), OP_READ_LOOKUP, 2'd0, 1);
+    if (for_credit) begin
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+        send_local(held_fill(victim, i, QUEUE_DEPTH), OP_FILL, 2'd1);
+      end
+      send_local(stale_line, op, 2'd0);
+      send_local(held_fill(victim, QUEUE_DEPTH - 1, QUEUE_DEPTH), OP_FILL, 2'd1);
+    end else begin
+      for (int i = 0; i < DECISION_SLOTS; i++) begin
+        send_local(near(victim, 1, 26'(15 + i / 4), i % 4), OP_READ_LOOKUP, 2'd0, 1);
+      end
+      send_local(stale_line, op, 2'd0);
+    end
+    wait_sent();
+    wait_edges(16);
+    if (local_ready !== 1'b0) begin
+      fail($sformatf("the %s of %h and the operation ahead of it should fill the local input stage, and local_ready is %b",
+                     op_name(op), line_of(stale_line), local_ready));
+    end
+
+    // the walk ends
+    backinv_held = 1'b0;
+    wait_answered();
+    ended = bench.model.victim_ended_at.exists(region_key(stale_line)) ? bench.model.victim_ended_at[region_key(stale_line)] : -1;
+    if (ended < 0) begin
+      fail($sformatf("the walk of region %h did not end", region_key(stale_line)));
+    end
+
+    // a later lookup of the bank orders the checks after the stale operation
+    send_local(near(victim, 2, 26'd17, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    check_new_allocation(victim, op, 2);
+    if (for_credit) begin
+      send_snoop(near(victim, 1, 26'd14, 5), SNOOP_READ, 1);
+    end
+    wait_quiet();
+    $display("stale_wait: %s of %h waiting for a %s, walk ended at edge %0d", op_name(op), line_of(stale_line),
+             wanted, ended);
+  endtask
+
+  task automatic run_stale_wait();
+    int unsigned stale_before;
+    stale_before = bench.model.stale_ignored;
+    stale_in_input_stage(WAIT_VICTIM, OP_EVICT, 1'b0);
+    stale_in_input_stage(near(WAIT_VICTIM, 4, addr_tag(WAIT_VICTIM), 7), OP_FILL, 1'b0);
+    stale_in_input_stage(near(WAIT_VICTIM, 8, addr_tag(WAIT_VICTIM), 7), OP_EVICT, 1'b1);
+    stale_in_input_stage(near(WAIT_VICTIM, 12, addr_tag(WAIT_VICTIM), 7), OP_FILL, 1'b1);
+    if (bench.model.stale_ignored != stale_before + 4) begin
+      fail($sformatf("the model ignored %0d stale operations in stale_wait, expected 4", bench.model.stale_ignored - stale_before));
+    end
+  endtask
+
+  // A fill or evict of region R that the L2 presents while local_ready is
+  // low, and that the port takes only after the last back-invalidate of R.
+  // R and regions 1 to 3 of its set hold a line each, with R in the way
+  // that the pseudo-LRU bits name, and R holds line 7 (filled for an evict,
+  // decided for a fill). With backinv_ready low, region 4 replaces R, a
+  // lookup of R line 0 waits for the walk, and 25 fills that the L2 held
+  // back fill the bank's queue and the input stage. The operation is then
+  // presented, before the walk starts or at the edge of the last
+  // back-invalidate. An evict of region 1 in its place is not stale, and
+  // neither is the fill of region 14 in the input stage.
+  task automatic stale_at_port(logic [ADDR_BITS-1:0] victim, logic [1:0] op, bit at_edge, bit other_region);
+    logic [ADDR_BITS-1:0] stale_line;
+    logic [ADDR_BITS-1:0] sent_line;
+    longint presented;
+    longint accepted;
+    longint ended;
+    int fills;
+    fills = QUEUE_DEPTH + 1;
+    stale_line = line_in(victim, 7);
+    sent_line = other_region ? with_tag(line_in(victim, 0), 26'd1) : stale_line;
+    send_local(stale_line, OP_READ_LOOKUP, 2'd0, 1);
+    if (op == OP_EVICT) begin
+      send_local(stale_line, OP_FILL, 2'd0);
+    end
+    for (int t = 1; t <= 3; t++) begin
+      fetch(with_tag(line_in(victim, 0), 26'(t)), 0, 2'd0, 1);
+    end
+    for (int i = 0; i < fills; i++) begin
+      send_local(held_fill(victim, i, fills), OP_READ_LOOKUP, 2'd0, 1);
+    end
+    settle();
+
+    // R replaced with backinv_ready low, and the bank's queue filled
+    hold_backinvs();
+    send_local(with_tag(line_in(victim, 0), 26'd4), OP_READ_LOOKUP, 2'd0, 1);
+    send_local(line_in(victim, 0), OP_READ_LOOKUP, 2'd0, 1);
+    for (int i = 0; i < fills; i++) begin
+      send_local(held_fill(victim, i, fills), OP_FILL, 2'd1);
+    end
+    if (at_edge) begin
+      send_local_presented_with_backinv(sent_line, op, 2'd0, stale_line);
+    end else begin
+      send_local(sent_line, op, 2'd0);
+    end
+    for (int waited = 0; local_directed.size() > int'(at_edge) || (local_busy && local_current.addr != sent_line); waited++) begin
+      if (waited > 400) begin
+        fail($sformatf("the held fills were not taken after 400 edges: %s", bench.owed_text()));
+        break;
+      end
+      @(negedge clk);
+    end
+    wait_edges(16);
+    expect_live_victim(victim);
+    if (local_ready !== 1'b0 || (!at_edge && !local_busy)) begin
+      fail($sformatf("the %s of %h should wait at the port with local_ready low, and local_ready is %b",
+                     op_name(op), line_of(sent_line), local_ready));
+    end
+
+    // the walk ends and the port takes the operation
+    receivers_ready();
+    wait_answered();
+    presented = last_local_presented;
+    accepted = last_local_edge;
+    ended = bench.model.victim_ended_at.exists(region_key(stale_line)) ? bench.model.victim_ended_at[region_key(stale_line)] : -1;
+    if (presented > ended || accepted <= ended || (at_edge && presented != ended)) begin
+      fail($sformatf("the %s of %h was presented at edge %0d and accepted at edge %0d, the last back-invalidate of region %h at edge %0d",
+                     op_name(op), line_of(sent_line), presented, accepted, region_key(stale_line), ended));
+    end
+
+    // A later lookup of the bank orders the checks after the operation. In
+    // the evict case R line 0 is filled first, so that R is clean-shared.
+    if (op == OP_EVICT && !other_region) begin
+      send_local(line_in(victim, 0), OP_FILL, 2'd0);
+    end
+    send_local(near(victim, 2, 26'd17, 0), OP_READ_LOOKUP, 2'd0, 1);
+    wait_answered();
+    if (other_region) begin
+      send_snoop(line_in(sent_line, 3), SNOOP_READ, 0);
+    end else begin
+      check_new_allocation(victim, op, 1);
+    end
+    send_snoop(near(victim, 1, 26'd14, 5), SNOOP_READ, 1);
+    wait_quiet();
+    $display("stale_presented: %s of %h presented at edge %0d, accepted at edge %0d, walk ended at edge %0d",
+             op_name(op), line_of(sent_line), presented, accepted, ended);
+  endtask
+
+  task automatic run_stale_presented();
+    int unsigned stale_before;
+    stale_before = bench.model.stale_ignored;
+    stale_at_port(PRESENTED_VICTIM, OP_EVICT, 1'b0, 1'b0);
+    stale_at_port(near(PRESENTED_VICTIM, 4, addr_tag(PRESENTED_VICTIM), 7), OP_FILL, 1'b0, 1'b0);
+    stale_at_port(near(PRESENTED_VICTIM, 8, addr_tag(PRESENTED_VICTIM), 7), OP_EVICT, 1'b1, 1'b0);
+    stale_at_port(near(PRESENTED_VICTIM, 12, addr_tag(PRESENTED_VICTIM), 7), OP_FILL, 1'b1, 1'b0);
+    stale_at_port(near(PRESENTED_VICTIM, 16, addr_tag(PRESENTED_VICTIM), 7), OP_EVICT, 1'b0, 1'b1);
+    if (bench.model.stale_ignored != stale_before + 4) begin
+      fail($sformatf("the model ignored %0d stale operations in stale_presented, expected 4",
+                     bench.model.stale_ignored - stale_before));
+    end
+  endtask
+
   // watchdog
   // The derivative's same_set run checks twice the sets and takes about
   // 90,000 edges.
@@ -3222,7 +3505,29 @@ module sf_tb;
     void'($urandom(seed));
     trace = $test$plusargs("trace");
     power_on();
-    case (test_name)
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      run_test(tests[i]);
+    end
+    finish_run();
+  end
+
+  // A run may name several tests, separated by commas, which then follow
+  // each other after one power-on and are judged together. This keeps the
+  // design files within twelve runs.
+  function automatic void split_tests(string names, ref string tests [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":        run_workload();
       "latency":         run_latency();
       "inflight_miss":   run_inflight_miss();
@@ -3235,6 +3540,8 @@ module sf_tb;
       "errors":          run_errors();
       "backpressure":    run_backpressure();
       "random":          run_random();
+      "stale_wait":      run_stale_wait();
+      "stale_presented": run_stale_presented();
       "halves": begin
         if (UPPER_BASE > 0) begin
           run_halves();
@@ -3242,8 +3549,7 @@ module sf_tb;
           fail("the halves run needs the bench built with SF_SETS=512");
         end
       end
-      default:           fail($sformatf("unknown run %s", test_name));
+      default:           fail($sformatf("unknown run %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 endmodule
