@@ -130,17 +130,26 @@ module sf_tb;
   end
 
   // The register clock starts at an odd offset so that its edges drift
-  // against the core clock's.
+  // against the core clock's. A run may stretch one low phase by
+  // reg_clk_delay to move its edges against clk.
+  realtime reg_clk_delay = 0.0;
+
   initial begin
     #0.37;
     forever begin
       #2.0 reg_clk = !reg_clk;
+      if (!reg_clk && reg_clk_delay > 0.0) begin
+        #(reg_clk_delay);
+        reg_clk_delay = 0.0;
+      end
     end
   end
 
   longint edges = 0;
+  realtime clk_rise_time = 0.0;
   always @(posedge clk) begin
     edges <= edges + 1;
+    clk_rise_time = $realtime;
   end
 
   // failures
@@ -3485,6 +3494,211 @@ module sf_tb;
     end
   endtask
 
+  // Register accesses that meet a core reset. The core domain makes an
+  // access at the third clk edge after the reg_clk edge that takes its
+  // request, on an idle port. The counter freeze brought the bench's own
+  // names for these two figures, and the base of the top's ECO is built
+  // without it, so the runs below keep a copy.
+  localparam int RESET_IDLE_CYCLES = 4;
+  localparam int RESET_ACCESS_EDGES = 3;
+  localparam int RESET_SNOOPS = 82;
+
+  // A short reset, near the specification's minimum of three cycles, still
+  // meets a request that the register port has not yet lowered.
+  localparam int RESET_LOW_EDGES = 4;
+
+  // Moves reg_clk so that it rises phase ns after a rising edge of clk. Only
+  // a low phase is stretched, so the port never sees a short cycle.
+  task automatic set_reg_clk_phase(real phase);
+    real seen;
+    real stretch;
+    @(posedge reg_clk);
+    seen = $realtime - clk_rise_time;
+    stretch = phase - seen;
+    while (stretch < 0.0) begin
+      stretch += period_ns;
+    end
+    reg_clk_delay = stretch;
+    repeat (2) @(posedge reg_clk);
+    seen = $realtime - clk_rise_time;
+    if (seen < phase - 0.002 || seen > phase + 0.002) begin
+      fail($sformatf("reg_clk rises %0.3f ns after clk, expected %0.3f ns", seen, phase));
+    end
+  endtask
+
+  // Core reset of an idle filter while a register access is in flight.
+  // rst_n falls delay ns after the edge at which the core domain makes the
+  // access, and the L2 is flushed with it.
+  task automatic access_across_reset(bit write, logic [7:0] address, logic [31:0] wdata, real delay,
+                                     output logic [31:0] rdata);
+    longint access_edge;
+    longint released;
+    longint rise_edge;
+    int waited;
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    repeat (RESET_IDLE_CYCLES) @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address[7:2];
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    @(posedge reg_clk);
+    access_edge = edges + RESET_ACCESS_EDGES;
+    wait (edges == access_edge);
+    #(delay);
+    rst_n = 1'b0;
+    rdata = '0;
+    fork
+      begin
+        repeat (RESET_LOW_EDGES) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        released = edges;
+      end
+      begin
+        wait_edges(2);
+        bench.reset();
+      end
+      begin
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b1 && waited < 600);
+        rdata = reg_rdata;
+        if (reg_ack !== 1'b1) begin
+          fail($sformatf("no reg_ack for the %s of register %h with rst_n falling %0.2f ns after the access",
+                         write ? "write" : "read", address, delay));
+        end
+        reg_req = 1'b0;
+        waited = 0;
+        while (reg_ack !== 1'b0 && waited < 600) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+      end
+    join
+    reg_busy = 1'b0;
+    wait_reset_end(released, rise_edge);
+  endtask
+
+  // A register access whose request reaches the core domain while it is in
+  // reset. The access is made after the release, and only then acknowledged.
+  task automatic access_in_reset(bit write, logic [7:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    longint fall_edge;
+    longint released;
+    longint rise_edge;
+    realtime release_time;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    fall_edge = edges;
+    rdata = '0;
+    fork
+      begin
+        wait_edges(24);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        released = edges;
+        release_time = $realtime;
+      end
+      begin
+        wait_edges(4);
+        bench.reset();
+        reg_access(write, address, wdata, rdata);
+      end
+    join
+    if (ack_rise_time < release_time) begin
+      fail($sformatf("the %s of register %h raised in the core reset was acknowledged at %0.3f ns, before rst_n rose at %0.3f ns",
+                     write ? "write" : "read", address, ack_rise_time, release_time));
+    end
+    wait_reset_end(released, rise_edge);
+  endtask
+
+  task automatic reset_sweep(bit write, real phase);
+    logic [31:0] data;
+    logic [31:0] expected;
+    string what;
+    string seen;
+    string wrong;
+    int accesses;
+    expected = 32'h0;
+    what = $sformatf("SNOOPS read after %0d snoops", RESET_SNOOPS);
+    seen = "reg_rdata";
+    if (write) begin
+      expected = 32'h0;
+      what = "CONTROL write of 1";
+      seen = "CONTROL after the reset";
+    end
+    wrong = "";
+    accesses = 0;
+    for (real delay = 0.0; delay <= 7.0; delay += 0.25) begin
+      if (write) begin
+        access_across_reset(1'b1, REG_CONTROL, 32'h1, delay, data);
+        reg_read(REG_CONTROL, data);
+      end else begin
+        for (int i = 0; i < RESET_SNOOPS; i++) begin
+          send_snoop(at(i % BANKS, 250, 1 + i / BANKS, 0), SNOOP_READ, 0);
+        end
+        wait_answered();
+        expected = bench.snoops;
+        access_across_reset(1'b0, REG_SNOOPS, 32'h0, delay, data);
+      end
+      accesses++;
+      if (data !== expected) begin
+        $display("reg_core_reset: %s with rst_n falling %0.2f ns after the access, reg_clk %0.2f ns after clk: %s %h, expected %h",
+                 what, delay, phase, seen, data, expected);
+        wrong = {wrong, $sformatf(" %0.2f", delay)};
+      end
+    end
+    if (wrong == "") begin
+      $display("reg_core_reset: %0d of %s across the core reset with reg_clk %0.2f ns after clk right", accesses, what, phase);
+    end else begin
+      fail($sformatf("%s across the core reset with reg_clk %0.2f ns after clk: %s wrong with rst_n falling these ns after the access:%s",
+                     what, phase, seen, wrong));
+    end
+  endtask
+
+  // The core domain makes an access before a core reset at most once, so a
+  // read returns the value at the access and a CONTROL write is cleared by
+  // the reset, and an access not yet made is made once after the release.
+  // rst_n falls 0 to 7 ns after the access in steps of 0.25 ns, at two
+  // phases of reg_clk, and every access must be acknowledged.
+  task automatic run_reg_core_reset();
+    logic [31:0] data;
+    real phases [2] = '{0.30, 0.65};
+
+    // free of earlier traffic and register reads
+    traffic_off();
+    receivers_ready();
+    wait_quiet();
+    wait_edges(200);
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    if (period_ns < 0.999 || period_ns > 1.001) begin
+      $display("note: clk at %0.3f ns, so the phase of reg_clk drifts", period_ns);
+    end
+
+    // Each phase begins with accesses raised in a reset, which also clears
+    // the counters of the traffic before.
+    foreach (phases[p]) begin
+      set_reg_clk_phase(phases[p]);
+      access_in_reset(1'b1, REG_CONTROL, 32'h1, data);
+      reg_expect(REG_CONTROL, 32'h1, "CONTROL written while the core was in reset");
+      access_in_reset(1'b0, REG_ID, 32'h0, data);
+      if (data !== ID_EXPECTED) begin
+        fail($sformatf("ID read while the core was in reset returned %h", data));
+      end
+      reg_expect(REG_CONTROL, 32'h0, "CONTROL after the core reset");
+      reset_sweep(1'b0, phases[p]);
+      reset_sweep(1'b1, phases[p]);
+    end
+  endtask
+
   // watchdog
   // The derivative's same_set run checks twice the sets and takes about
   // 90,000 edges.
@@ -3542,6 +3756,7 @@ module sf_tb;
       "random":          run_random();
       "stale_wait":      run_stale_wait();
       "stale_presented": run_stale_presented();
+      "reg_core_reset":  run_reg_core_reset();
       "halves": begin
         if (UPPER_BASE > 0) begin
           run_halves();
