@@ -3507,6 +3507,13 @@ module sf_tb;
   // meets a request that the register port has not yet lowered.
   localparam int RESET_LOW_EDGES = 4;
 
+  function automatic string access_kind(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
   // Moves reg_clk so that it rises phase ns after a rising edge of clk. Only
   // a low phase is stretched, so the port never sees a short cycle.
   task automatic set_reg_clk_phase(real phase);
@@ -3571,7 +3578,7 @@ module sf_tb;
         rdata = reg_rdata;
         if (reg_ack !== 1'b1) begin
           fail($sformatf("no reg_ack for the %s of register %h with rst_n falling %0.2f ns after the access",
-                         write ? "write" : "read", address, delay));
+                         access_kind(write), address, delay));
         end
         reg_req = 1'b0;
         waited = 0;
@@ -3613,7 +3620,7 @@ module sf_tb;
     join
     if (ack_rise_time < release_time) begin
       fail($sformatf("the %s of register %h raised in the core reset was acknowledged at %0.3f ns, before rst_n rose at %0.3f ns",
-                     write ? "write" : "read", address, ack_rise_time, release_time));
+                     access_kind(write), address, ack_rise_time, release_time));
     end
     wait_reset_end(released, rise_edge);
   endtask
