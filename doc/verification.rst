@@ -40,17 +40,24 @@ Testbench
 The bench runs from the project root, once for each run, in Verilator
 (``--binary --timing``) and in the project's four-state simulator. A run is
 chosen by ``+test=NAME``, the random run also takes ``+seed=N``, and
-``+period_ns`` sets the core clock's period. The bench's own default is
+``+period_ns`` sets the core clock's period. A run may name several tests
+separated by commas (``+test=core_reset,reg_core_reset``), which then follow
+each other after one power-on and are judged together. Sign-off allows
+twelve runs, so the design files name ``stale_wait`` and ``stale_presented``
+after ``live_victim``, and ``reg_core_reset`` after ``core_reset``. The bench's own default is
 release 1.2's 1.111 ns, and every run of the design file's list is given the
 design file's 1.000 ns, except the register reset run, which names 0.994 ns
 itself. The register clock runs at 4.0 ns with a phase that drifts against the
-core clock, and at exactly 1.000 ns that drift would stop. Scan
+core clock, and at exactly 1.000 ns that drift would stop. A run can stretch
+one low phase of the register clock to set that phase, as ``reg_core_reset``
+does. Scan
 inputs and ``test_mode`` stay at 0. ``+trace`` prints every transfer.
 
 Every run starts with both resets low for sixteen core cycles, and no output is
 judged before the readies rise after the sweep. A watchdog ends any run that
-is still going after 66.7 us (60,000 cycles at 1.111 ns). The longest run (``same_set``) takes
-about 45,000. All twelve runs take about seven seconds in Verilator once the
+is still going after 66.7 us (60,000 cycles at 1.111 ns). The longest runs
+(``same_set``, and ``core_reset`` with ``reg_core_reset``) take about 45,000
+and 47,000. All twelve runs take about seven seconds in Verilator once the
 bench is built.
 
 Earlier the stale evict case had a bench of its own, kept as a known
@@ -75,10 +82,12 @@ that accepts it.
 * Each back-invalidate must be the next line of a live victim of the model. A
   victim's first one must follow the decisions that its bank had given when
   the victim was chosen, and that of the lookup which chose it.
-* The model ignores a fill or evict of a region that was accepted no later
-  than the last back-invalidate of a victim of that region and is processed
-  after it. Whether the design did the same shows in later responses and
-  decisions.
+* The model ignores a fill or evict of a region that was presented or
+  accepted no later than the last back-invalidate of a victim of that region
+  and is processed after it. An operation is presented at the first edge at
+  which ``local_valid`` shows it, and the engine hands that edge to the model
+  with the transfer. Whether the design did the same shows in later responses
+  and decisions.
 * An output valid that is not taken must stay high with the same fields, and
   ``reg_ack`` must rise only while ``reg_req`` is high.
 * Counters are read at rest, at the end of every run, and must equal the
@@ -342,6 +351,42 @@ Test plan
      - Mixed legal traffic with a few unknown snoop types, random back-pressure
        and register reads, scored against the model.
      - all
+   * - ``stale_wait``
+     - A fill or evict of a region waits in the top's local input stage when
+       the region's last back-invalidate is accepted. The region holds line 7
+       in the way that the pseudo-LRU bits name, another region replaces it
+       with the back-invalidate of line 7 held, and a lookup of its line 0
+       waits for the walk. Behind it seven lookups take the bank's other
+       decision slots and an eighth waits in the input stage, or 23 fills
+       fill the bank's queue, and the stale operation waits in the stage for
+       a slot or a credit. After the walk the lookup allocates the region
+       again (count 1, PC), so a read snoop must answer 2 after a stale
+       evict and a read lookup must broadcast after a stale fill. Four
+       cases, in sets 149 to 164 of bank 3 (405 to 420 in the derivative).
+     -
+   * - ``stale_presented``
+     - A fill or evict presented while ``local_ready`` is low and accepted
+       after the region's last back-invalidate. With ``backinv_ready`` low a
+       lookup of the replaced region and 25 fills fill the bank's queue and
+       the input stage, and the operation is presented before the walk
+       starts or at the very edge of its last back-invalidate. After the
+       walk a read snoop must answer 1 (evict, the region filled again clean
+       and shared) and a read lookup must broadcast (fill). An evict of
+       another region of the set in the same place is applied, so is the
+       fill of another region waiting in the input stage. Five cases, in
+       sets 156 to 175 of bank 6.
+     -
+   * - ``reg_core_reset``
+     - A register access meets a core reset. ``rst_n`` falls 0 to 7 ns after
+       the ``clk`` edge at which the core domain makes the access, in steps
+       of 0.25 ns, and stays low for four cycles, with ``reg_clk`` rising
+       0.30 and 0.65 ns after ``clk``. A read of ``SNOOPS`` after 82 snoops
+       must return 82, and after a ``CONTROL`` write of 1 ``CONTROL`` must
+       read 0 once the reset has ended. Every access must be acknowledged. A
+       ``CONTROL`` write and an ``ID`` read whose requests arrive while the
+       core is in reset are acknowledged after the release, and the write
+       must then read back.
+     - R6
 
 Each case that the protocol models found (Protocol model check, section Rules
 found) is a directed test.
@@ -656,6 +701,67 @@ after the upgrade is accepted, where the model holds it until a walk ends.
 None of the twelve runs meets this case, nor the random run with seeds 2 to
 13, and a random run that does meet it fails until the specification states
 which is meant.
+
+Stale operations at the top and accesses across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs ``stale_wait``, ``stale_presented`` and ``reg_core_reset`` came with
+the stale rule as the specification now states it (section Stale fills and
+evicts) and the outcome of a register access that meets a core reset
+(section Resets). On the RTL of commit 5cfe98e, which marked stale operations
+only inside the bank, they fail in both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - On the RTL of 5cfe98e
+   * - ``stale_wait``
+     - every case fails. After a stale evict a read snoop of the new
+       allocation answers 0 where the specification gives 2, and after a
+       stale fill a read lookup goes direct where it gives a broadcast
+   * - ``stale_presented``
+     - the four stale cases fail in the same way (answer 0 where 1 is given,
+       and direct decisions). The evict of another region passes
+   * - ``reg_core_reset``
+     - a read of ``SNOOPS`` after 82 snoops returns 0 with ``rst_n`` falling
+       0 to 6.0 ns after the access, and a ``CONTROL`` write of 1 is made again
+       after the release (``CONTROL`` reads 1) from 0 to 5.0 ns, at both
+       phases of ``reg_clk``. The accesses raised during the reset pass
+
+Each check of the three runs was seen to fail on a bad input, made under
+``build/`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Bad input
+     - Run
+     - Reported
+   * - the held operation at the port marked when only its set and bank match
+       the back-invalidate
+     - ``stale_presented``
+     - answer 1 for the other region's line, expected 0
+   * - the operation in the input stage's second entry marked whatever its
+       region
+     - ``stale_presented``
+     - answer 2 for region 14, expected 1, in every case
+   * - the core domain making an access in reset, with its done level kept
+       through the reset
+     - ``reg_core_reset``
+     - a write raised in the reset acknowledged before ``rst_n`` rose, and
+       ``CONTROL`` reading 0 where 1 was written
+   * - a model that judges staleness by the edge of acceptance
+     - ``stale_presented``
+     - the model disagrees with the values typed in from the specification,
+       and ignores 0 stale operations where 4 are expected
+   * - a bench with one lookup fewer behind the waiting lookup, and three fills
+       fewer in front of the presented operation
+     - ``stale_wait``, ``stale_presented``
+     - the input stage is not full, and the operation is accepted at the edge
+       at which it is presented
 
 The 512-set derivative
 ----------------------
