@@ -27,6 +27,7 @@ module sf_bank_512
   input  logic [1:0]                    local_in_op,
   input  logic [1:0]                    local_in_region,
   input  logic [LOOKUP_TAG_BITS-1:0]    local_in_lookup_tag,
+  input  logic                          local_in_stale,
   output logic                          local_credit,
 
   // region responses to the reorder buffer
@@ -75,6 +76,7 @@ module sf_bank_512
   logic [SNOOP_WIDTH-1:0]      snoop_input;
   logic                        local_input_valid;
   logic [LOCAL_WIDTH-1:0]      local_input;
+  logic                        local_input_marked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,6 +94,7 @@ module sf_bank_512
     end
     if (local_in_valid) begin
       local_input <= {local_in_tag, local_in_set, local_in_op, local_in_region, local_in_lookup_tag};
+      local_input_marked <= local_in_stale;
     end
   end
 
@@ -173,40 +176,14 @@ module sf_bank_512
   );
 
   // stale fills and evicts in the input register
-  // The merge accepts a back-invalidate one edge before the bank retires its
-  // victim, and the router delivers a local operation two edges after the
-  // port accepts it. So a fill or evict in the input register went through
-  // the port no later than the last back-invalidate of a victim that retires
-  // now or retired at one of the two edges before.
-  logic                        retired_valid [2];
-  logic [TAG_BITS-1:0]         retired_tag [2];
-  logic [SET_BITS-1:0]         retired_set [2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      retired_valid[0] <= 1'b0;
-      retired_valid[1] <= 1'b0;
-    end else begin
-      retired_valid[0] <= retire;
-      retired_valid[1] <= retired_valid[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      retired_tag[0] <= retire_tag;
-      retired_set[0] <= retire_set;
-    end
-    if (retired_valid[0]) begin
-      retired_tag[1] <= retired_tag[0];
-      retired_set[1] <= retired_set[0];
-    end
-  end
-
+  // The top marks every fill or evict that it holds, or takes to the router,
+  // at the edge at which one of its region's back-invalidates is accepted. The
+  // bank retires the victim one edge later, so an unmarked one in the input
+  // register passed the router before the last back-invalidate and is stale
+  // when it meets the retiring victim.
   assign local_input_stale = local_input_op[1]
-                          && ((retire && local_input_tag == retire_tag && local_input_set == retire_set)
-                           || (retired_valid[0] && local_input_tag == retired_tag[0] && local_input_set == retired_set[0])
-                           || (retired_valid[1] && local_input_tag == retired_tag[1] && local_input_set == retired_set[1]));
+                          && (local_input_marked
+                           || (retire && local_input_tag == retire_tag && local_input_set == retire_set));
 
   // local issue conditions
   logic [TAG_BITS-1:0]         local_tag;

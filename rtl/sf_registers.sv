@@ -86,14 +86,15 @@ module sf_registers
     .sync_out (request)
   );
 
-  assign access = request && !done_level;
+  // An access is made only out of reset, and the reset leaves the done level
+  // alone, so that an access made before a core reset is not made again and
+  // its read data stays steady until the register clock domain captures it.
+  assign access = rst_n && request && !done_level;
   assign write_control = access && request_write && request_address == ADDRESS_CONTROL;
   assign clear_error = access && request_write && request_address == ADDRESS_ERROR && request_wdata[31];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      done_level <= 1'b0;
-    else if (access)
+    if (access)
       done_level <= 1'b1;
     else if (!request)
       done_level <= 1'b0;
@@ -177,8 +178,7 @@ module sf_registers
     endcase
   end
 
-  // The read data has no reset, because a core reset may meet a done level
-  // that the register clock domain is about to sample.
+  // read data, without a reset like the done level
   always_ff @(posedge clk) begin
     if (access)
       read_data <= selected;

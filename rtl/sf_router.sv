@@ -28,6 +28,7 @@ module sf_router
   input  logic [1:0]                 local_op,
   input  logic [1:0]                 local_region,
   input  logic [LOOKUP_TAG_BITS-1:0] local_lookup_tag,
+  input  logic                       local_stale,
 
   // returned resources
   input  logic [SEQ_BITS:0]          response_retired,
@@ -47,6 +48,7 @@ module sf_router
   output logic [1:0]                 bank_local_op,
   output logic [1:0]                 bank_local_region,
   output logic [LOOKUP_TAG_BITS-1:0] bank_local_lookup_tag,
+  output logic                       bank_local_stale,
 
   output logic                       banks_ready
 );
@@ -136,6 +138,7 @@ module sf_router
       bank_local_op <= local_op;
       bank_local_region <= local_region;
       bank_local_lookup_tag <= local_lookup_tag;
+      bank_local_stale <= local_stale;
     end
   end
 

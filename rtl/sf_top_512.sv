@@ -62,6 +62,7 @@ module sf_top_512
   localparam int SNOOP_FIELD_BITS = TAG_BITS + SET_BITS + BANK_BITS + 4;
   localparam int LOCAL_FIELD_BITS = TAG_BITS + SET_BITS + BANK_BITS + 2 + 2 + LOOKUP_TAG_BITS;
   localparam int LINE_ADDRESS_BITS = TAG_BITS + SET_BITS + LINE_BITS;
+  localparam int REGION_ADDRESS_BITS = BACKINV_ADDR_BITS - LINE_BITS;
   localparam int BANK_SET_BITS = SET_BITS + 1;
 
   // resets
@@ -77,6 +78,11 @@ module sf_top_512
   logic                         local_head_valid;
   logic                         local_taken;
   logic [LOCAL_FIELD_BITS-1:0]  local_head;
+  logic                         local_head_mark;
+  logic [LOCAL_FIELD_BITS-1:0]  local_skid;
+  logic                         port_stale;
+  logic                         head_match;
+  logic                         skid_match;
 
   // router register
   logic [BANKS-1:0]             bank_snoop_valid;
@@ -90,6 +96,7 @@ module sf_top_512
   logic [1:0]                   bank_local_op;
   logic [1:0]                   bank_local_region;
   logic [LOOKUP_TAG_BITS-1:0]   bank_local_lookup_tag;
+  logic                         bank_local_stale;
 
   // bank outputs
   logic [BANKS-1:0]             snoop_credit;
@@ -165,30 +172,64 @@ module sf_top_512
   sf_input_stage #(
     .WIDTH (SNOOP_FIELD_BITS)
   ) u_snoop_stage (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    (banks_ready),
-    .in_valid  (snoop_valid),
-    .in_ready  (snoop_ready),
-    .in_data   ({snoop_addr[45:9], snoop_type}),
-    .out_valid (snoop_head_valid),
-    .out_taken (snoop_taken),
-    .out_data  (snoop_head)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (banks_ready),
+    .in_valid      (snoop_valid),
+    .in_ready      (snoop_ready),
+    .in_data       ({snoop_addr[45:9], snoop_type}),
+    .in_mark       (1'b0),
+    .out_valid     (snoop_head_valid),
+    .out_taken     (snoop_taken),
+    .out_data      (snoop_head),
+    .out_mark      (),
+    .skid_data     (),
+    .set_out_mark  (1'b0),
+    .set_skid_mark (1'b0)
   );
 
   sf_input_stage #(
     .WIDTH (LOCAL_FIELD_BITS)
   ) u_local_stage (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .enable    (banks_ready),
-    .in_valid  (local_valid),
-    .in_ready  (local_ready),
-    .in_data   ({local_addr[45:9], local_op, local_region, local_tag}),
-    .out_valid (local_head_valid),
-    .out_taken (local_taken),
-    .out_data  (local_head)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .enable        (banks_ready),
+    .in_valid      (local_valid),
+    .in_ready      (local_ready),
+    .in_data       ({local_addr[45:9], local_op, local_region, local_tag}),
+    .in_mark       (port_stale),
+    .out_valid     (local_head_valid),
+    .out_taken     (local_taken),
+    .out_data      (local_head),
+    .out_mark      (local_head_mark),
+    .skid_data     (local_skid),
+    .set_out_mark  (head_match),
+    .set_skid_mark (skid_match)
   );
+
+  // stale fills and evicts ahead of the banks
+  // A fill or evict of a region that the port holds or has accepted when one
+  // of the region's back-invalidates is accepted is stale. The banks mark those
+  // that reached them, and here the mark goes on the one held at the port,
+  // which is the next one accepted, and on those in the input stage.
+  logic                           backinv_accepted;
+  logic [REGION_ADDRESS_BITS-1:0] backinv_region;
+  logic                           port_match;
+  logic                           port_held_stale;
+
+  assign backinv_accepted = backinv_valid && backinv_ready;
+  assign backinv_region = backinv_addr[BACKINV_ADDR_BITS-1:LINE_BITS];
+  assign port_match = backinv_accepted && local_op[1] && local_addr[45:9] == backinv_region;
+  assign head_match = backinv_accepted && local_head[11] && local_head[48:12] == backinv_region;
+  assign skid_match = backinv_accepted && local_skid[11] && local_skid[48:12] == backinv_region;
+  assign port_stale = port_held_stale || port_match;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !local_valid || local_ready)
+      port_held_stale <= 1'b0;
+    else if (port_match)
+      port_held_stale <= 1'b1;
+  end
 
   // router
   sf_router u_router (
@@ -208,6 +249,7 @@ module sf_top_512
     .local_op              (local_head[11:10]),
     .local_region          (local_head[9:8]),
     .local_lookup_tag      (local_head[7:0]),
+    .local_stale           (local_head_mark || head_match),
     .response_retired      (response_retired),
     .decision_release      (decision_done),
     .snoop_credit          (snoop_credit_q),
@@ -223,6 +265,7 @@ module sf_top_512
     .bank_local_op         (bank_local_op),
     .bank_local_region     (bank_local_region),
     .bank_local_lookup_tag (bank_local_lookup_tag),
+    .bank_local_stale      (bank_local_stale),
     .banks_ready           (banks_ready)
   );
 
@@ -241,6 +284,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[0]),
     .response_out_valid      (response_out_valid[0]),
     .response_out_seq        (response_out_seq[0]),
@@ -276,6 +320,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[1]),
     .response_out_valid      (response_out_valid[1]),
     .response_out_seq        (response_out_seq[1]),
@@ -311,6 +356,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[2]),
     .response_out_valid      (response_out_valid[2]),
     .response_out_seq        (response_out_seq[2]),
@@ -346,6 +392,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[3]),
     .response_out_valid      (response_out_valid[3]),
     .response_out_seq        (response_out_seq[3]),
@@ -381,6 +428,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[4]),
     .response_out_valid      (response_out_valid[4]),
     .response_out_seq        (response_out_seq[4]),
@@ -416,6 +464,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[5]),
     .response_out_valid      (response_out_valid[5]),
     .response_out_seq        (response_out_seq[5]),
@@ -451,6 +500,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[6]),
     .response_out_valid      (response_out_valid[6]),
     .response_out_seq        (response_out_seq[6]),
@@ -486,6 +536,7 @@ module sf_top_512
     .local_in_op             (bank_local_op),
     .local_in_region         (bank_local_region),
     .local_in_lookup_tag     (bank_local_lookup_tag),
+    .local_in_stale          (bank_local_stale),
     .local_credit            (local_credit[7]),
     .response_out_valid      (response_out_valid[7]),
     .response_out_seq        (response_out_seq[7]),

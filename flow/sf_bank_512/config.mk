@@ -38,7 +38,7 @@ export NORTH_PINS = \
   snoop_in_valid snoop_credit snoop_in_tag snoop_in_set snoop_in_type snoop_in_seq \
   response_out_valid response_out_seq response_out_region \
   local_in_valid local_credit local_in_tag local_in_set local_in_op \
-  local_in_region local_in_lookup_tag \
+  local_in_region local_in_lookup_tag local_in_stale \
   decision_out_valid decision_done decision_out_broadcast decision_out_lookup_tag \
   backinv_out_valid backinv_done backinv_out_line \
   error_valid error_set error_way \
