@@ -1,9 +1,7 @@
 # Centaury-SF bank partition
 # The flow writes the power sources, at the points below the top's M8 straps.
 include = ["signoff/sf_bank.limits.toml", "$build/sf_bank/power_sources.toml"]
-# The base is built from the RTL and bench with the bank's patches in eco/
-# reversed, and its design file names that copy.
-design = "$build/base/sf_bank/designs/sf_bank.json"
+design = "designs/sf_bank.json"
 
 [vars]
 build = "build"
@@ -58,3 +56,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# committed hand-off views, equal to those of a fresh make handoff
+[[rebuilt]]
+committed = "views/sf_bank/*.lef"
+built = "$build/handoff/sf_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/sf_bank/*.lib"
+built = "$build/handoff/sf_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/sf_bank/*.sdc"
+built = "$build/handoff/sf_bank/*.sdc"
+
+[[rebuilt]]
+committed = "views/sf_bank/*.csv"
+built = "$build/handoff/sf_bank/*.csv"

@@ -1,8 +1,6 @@
-# Centaury-SF top level, base of the metal-only ECO, with the ECO bank
+# Centaury-SF top level
 include = "signoff/sf_top.limits.toml"
-# The base is built from the RTL and bench with the top's patches in eco/
-# reversed, and its design file names that copy.
-design = "$build/base/sf_top/design.json"
+design = "design.json"
 
 [vars]
 build = "build"
@@ -47,10 +45,10 @@ model = ["tb/sf_fault_pkg.sv", "tb/fakeram7_256x34.sv"]
 # the hardened bank, from its own build
 [[macro]]
 name = "sf_bank"
-lef = "$build/sf_bank_eco/views/sf_bank.lef"
-gds = "$build/sf_bank_eco/final.gds"
-lib = { slow = "$build/sf_bank_eco/views/sf_bank_slow.lib", typical = "$build/sf_bank_eco/views/sf_bank_typ.lib", fast = "$build/sf_bank_eco/views/sf_bank_fast.lib" }
-report = "$build/signoff/sf_bank_eco/report.json"
+lef = "$build/sf_bank/views/sf_bank.lef"
+gds = "$build/sf_bank/final.gds"
+lib = { slow = "$build/sf_bank/views/sf_bank_slow.lib", typical = "$build/sf_bank/views/sf_bank_typ.lib", fast = "$build/sf_bank/views/sf_bank_fast.lib" }
+report = "$build/signoff/sf_bank/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -105,3 +103,20 @@ reason = "register fields and read data, held from before their level changes un
 module = "sf_reset_sync"
 text = ["test_mode ? rst_n : synced"]
 reason = "test_mode takes the reset pin around the synchronizer for scan only, and the functional bench holds test_mode at 0"
+
+# committed hand-off views, equal to those of a fresh make handoff
+[[rebuilt]]
+committed = "views/sf_top/*.lef"
+built = "$build/handoff/sf_top/*.lef"
+
+[[rebuilt]]
+committed = "views/sf_top/*.lib"
+built = "$build/handoff/sf_top/*.lib"
+
+[[rebuilt]]
+committed = "views/sf_top/*.sdc"
+built = "$build/handoff/sf_top/*.sdc"
+
+[[rebuilt]]
+committed = "views/sf_top/*.csv"
+built = "$build/handoff/sf_top/*.csv"
