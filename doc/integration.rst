@@ -279,10 +279,10 @@ Pin            Clock        Clears                           Ports during and af
 =============  ===========  ===============================  ======================================  ================================
 ``rst_n``      ``clk``      every region, queue, victim,     ``snoop_ready``, ``local_ready`` and    ``func``: 1000 ps to the
                             counter and register but the     every output valid low by the third     synchronizers, no hold check;
-                            register port                    ``clk`` edge; readies rise once every   ``shift``: 10 ns, straight to
-                                                             bank has swept its 256 sets (about 260  the registers
-                                                             cycles), and ``STATUS`` bit 0 then
-                                                             reads 1
+                            register port                    ``clk`` edge; readies rise 287 cycles   ``shift``: 10 ns, straight to
+                                                             after ``rst_n`` rises, once every bank  the registers
+                                                             has swept its 256 sets, and ``STATUS``
+                                                             bit 0 then reads 1
 ``reg_rst_n``  ``reg_clk``  the register port; an access in  ``reg_ack`` low; a request is taken in  ``func``: 4000 ps to the
                             flight ends without an           the first cycle after release           synchronizer, no hold check;
                             acknowledge                                                              ``shift``: 10 ns
@@ -508,7 +508,7 @@ view.
 
 The resets behave as the product's (section `Clocks and resets`_). After a
 core reset the readies rise once every bank has swept its 256 set addresses,
-both halves at once, which takes about 260 cycles as in the product.
+both halves at once, 287 cycles after ``rst_n`` rises as in the product.
 
 Power
 ~~~~~
