@@ -570,9 +570,10 @@ Ordering
        reorder buffer (the output register included) and two in the input
        stage
    * - ``decision_ready`` low
-     - lookups of a bank stop once its eight decision slots are taken, and the
-       local port stops at the first lookup that can't issue, since local
-       operations stay in order
+     - a lookup holds one of its bank's eight decision slots from issue until
+       its decision is accepted. The first lookup that can't issue and one
+       operation behind it wait in the input stage, so one bank takes 10
+       lookups and eight banks 66
    * - ``backinv_ready`` low
      - walks stop; lookups stop once their bank's victim slots are full;
        snoops go on
@@ -591,7 +592,7 @@ every bank.
 
 With addresses spread over the banks and every receiver ready, the filter
 accepts a snoop and a local operation on every cycle. Each bank queues up to
-24 snoops and 24 local operations.
+24 snoops and 24 local operations, and each input stage holds two more.
 
 Registers
 ---------
