@@ -365,7 +365,10 @@ upgrade to an absent region allocates nothing and gets a broadcast.
 
 The decision is 1 whatever the state when a way of the set has bad parity,
 when no way of the set can be allocated, or when the force-broadcast bit of the
-control register is set.
+control register is set. A lookup accepted at or after the edge at which a
+write of that bit (``CONTROL`` bit 0) takes effect sees the new value, a
+decision accepted before that edge the old one, and any other decision either.
+The bit changes no region state.
 
 .. list-table:: State after a lookup to a present region
    :header-rows: 1
