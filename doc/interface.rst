@@ -629,7 +629,7 @@ which simulation never shows.
      - CONTROL
      - RW
      - bit 0 force broadcast; bit 1 clear counters (reads 0, write 1 to clear
-       every counter); bit 2 freeze counters
+       every counter); bit 2 freeze counters; bits 31 to 3 read 0
    * - 0x08
      - STATUS
      - RO
