@@ -610,8 +610,10 @@ takes a few cycles of each clock.
 A request raised at least four ``reg_clk`` cycles after ``reg_ack`` fell is
 taken at the next rising edge of ``reg_clk``. The core domain makes the access
 at the third rising edge of ``clk`` after that edge, and a write takes effect
-there. In silicon the synchronizer may resolve late and add one ``clk`` edge,
-which simulation never shows.
+there. Each event is registered before it is counted, so a counter read made
+at that edge, E, returns the transfers accepted up to edge E - 2. In silicon
+the synchronizer may resolve late and add one ``clk`` edge, which simulation
+never shows.
 
 .. list-table::
    :header-rows: 1
