@@ -806,9 +806,8 @@ Test mode
 ``test_mode`` high bypasses both reset synchronizers and holds every clock gate
 open. With ``scan_en`` high the flops shift from ``scan_in`` to ``scan_out``.
 
-The counter freeze works on the counters' clock gates, so it has no effect
-while ``test_mode`` is high. A counter then takes its events whatever
-``CONTROL`` bit 2 holds.
+``test_mode`` is low in operation. With it high, responses, decisions and
+back-invalidates are undefined.
 
 The 512-set derivative
 ----------------------
