@@ -559,7 +559,8 @@ Ordering
    * - two lookups on one set that both allocate
      - processed in order, the second sees the first's allocation and
        pseudo-LRU update
-   * - a fill or evict followed by another operation on one set, next cycle
+   * - a fill or evict followed by another local operation on one set, next
+       cycle
      - the second sees the first (the update is forwarded)
    * - a request and a region being replaced in the same cycle
      - the request sees the live victim
