@@ -59,9 +59,8 @@ The model checks the following properties.
      - from every state a state with every queue empty, the ring idle and no
        victim live can be reached, and no state is stuck
 
-The region that an L2 reports on the fill of a direct miss is not stated by
-the specification, so the model tries 0, 1 and 2 and all are safe. The choice
-only affects precision (see `Decisions`_).
+The model lets the fill of a direct miss report region 0, 1 or 2, and all are
+safe. The interface gives it code 3 (see `Decisions`_).
 
 The model leaves out parity errors, unknown types, the force-broadcast bit,
 resets, other banks and regions, and the victim choice (zero-count way first,
@@ -337,9 +336,8 @@ are built on them, and they belong in the specification.
 * A back-invalidate of a line whose broadcast has not yet left the L2 cancels
   it at once, and one that meets a broadcast in flight lets it complete and
   discards the data.
-* The fill of a direct miss may carry any region. Every fixed value loses
-  precision in some state (0 turns CC into DC, 1 turns DI into DC), so a code
-  that leaves the state unchanged, such as 3, would serve best.
+* The fill of a direct miss carries 3, which leaves every state but the
+  pending ones unchanged.
 * A snoop updates the SRAM word only when its state changes.
 
 Failing on a bad input
