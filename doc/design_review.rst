@@ -291,8 +291,10 @@ again under load.
        bank's width, so a netlist that grows moves every pin and can take
        the dies past their area goals.
      - serious
-     - Release 1.2's outlines are given values. The bank's starting
-       utilization is measured on its outline and held within 54 +/- 1.5%.
+     - The bank's outline is release 1.2's, as a given value, and the top's
+       is computed from the bank's size, which gives release 1.2's. The
+       bank's starting utilization is measured on its outline and held
+       within 54 +/- 1.5%.
      - ``make lef-release-check`` (both LEFs against release 1.2's, supply
        pins included), the die-area goals in sign-off and the floorplan
        check, in the release run (the speed grade record)

@@ -66,7 +66,8 @@ so they can be tighter than the layout.
 
 The die is 410.994 x 205.62 um and routes M1 to M7, with power on M8 and M9.
 The bank is 93.744 x 74.4 um and routes M1 to M5, with no shape outside its
-outline. Both outlines are given values, the same as in release 1.2, so a
+outline. The bank's outline is a given value and the top's is computed by its
+floorplan script from the bank's size, both the same as in release 1.2, so a
 new synthesis of either level moves neither the outline nor any pin. The late
 change to victim selection was made on the bank as an ECO with its outline and
 every pin unchanged, so the top's LEF and pin positions did not change with it

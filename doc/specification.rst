@@ -294,12 +294,13 @@ also carries the bank's 172 signal pins on its north edge at about 0.57 um
 spacing.
 
 Up to release 1.2 the bank's outline was computed from its synthesized cell
-area at 54% utilization, and the top's outline from the bank's width. From
-release 1.3 both are given values, those of release 1.2. The bank is
-93.744 x 74.4 um with its core from y = 0.27 um to 73.17 um over the full
-width, and the top is 410.994 x 205.62 um. We fixed them because a computed
-outline moves every pin when the netlist grows, and can take the dies past
-their area goals of 7,040 um2 (bank) and 85,200 um2 (top). The bank's starting
+area at 54% utilization. From release 1.3 it is a given value, that of
+release 1.2, 93.744 x 74.4 um with its core from y = 0.27 um to 73.17 um over
+the full width. The top's outline is computed by its floorplan script from the
+bank's size. It comes out at 410.994 x 205.62 um, and the LEF comparison with
+release 1.2 holds it there. We fixed the bank's outline because a computed
+one moves every pin when the netlist grows, and can take the dies past their
+area goals of 7,040 um2 (bank) and 85,200 um2 (top). The bank's starting
 utilization is now measured on the fixed outline, and the floorplan check
 holds it within 54 +/- 1.5%. That leaves the synthesized cells about 100 um2
 (4.7%) of growth.
@@ -876,9 +877,9 @@ product. We keep the height at 84 um because 84 um of bank and a 12 um
 channel make 96 um, ten of the top's 9.6 um M8 feed pitches, so the top's M8
 straps cross both bank rows at the same offsets. The north edge then carries
 173 signal pins at about 0.86 um spacing. The bank's outline is computed from
-the first synthesis at 54% and then fixed as given values, as the product's
-are from release 1.3. The die-area goal of 13,000 um2 leaves about 4% over
-the estimate.
+the first synthesis at 54% and then fixed as given values, as the product
+bank's is from release 1.3. The die-area goal of 13,000 um2 leaves about 4%
+over the estimate.
 
 The top places its eight banks in two rows of four, all with their pins to
 the north, with 12 um channels between them. The strip along the north edge
