@@ -457,9 +457,9 @@ full. These are the ones that most affect integration:
        line, unless a back-invalidate cancels it
      - the region's count stays too high or too low
 
-Fills and evicts that the L2 sent before it accepted the last back-invalidate
-of their region are ignored by the filter, as the interface specification
-gives in section Stale fills and evicts.
+Fills and evicts that the L2 presented by the edge at which it accepted the
+last back-invalidate of their region are ignored by the filter, as the
+interface specification gives in section Stale fills and evicts.
 
 The 512-set derivative
 ----------------------

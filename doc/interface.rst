@@ -772,7 +772,9 @@ The filter relies on the L2 for the following:
   again. The filter ordered the two the other way, so the L2 must not act on
   the older decision;
 * when the L2 accepts the back-invalidate of a line, it drops any fill or evict
-  of that line that it has not sent yet;
+  of that line that it has not yet presented. The filter ignores one that is
+  presented by then (see `Stale fills and evicts`_), so the L2 need not
+  withdraw it;
 * a back-invalidate that names a line with a decided miss cancels the miss.
   The L2 discards its data, sends neither fill nor evict for it, and repeats
   the lookup later;
@@ -791,15 +793,15 @@ The filter relies on the L2 for the following:
 Stale fills and evicts
 ----------------------
 
-A fill or evict that the L2 sent before it accepted the last back-invalidate
-of its region names a line that the walk has since removed. If it were
-processed after the walk, it could lower the count of the region allocated
-again by a later lookup. The filter therefore ignores every fill or evict of a
-region that was accepted at the local port before the last back-invalidate of
-that region was accepted at ``backinv_ready``, and is processed after it. A
-fill or evict accepted at the same edge as that back-invalidate counts as
-stale too. A lookup accepted in that window is processed normally, because its
-decision comes after the walk.
+A fill or evict that the L2 presented by the edge at which it accepted the
+last back-invalidate of its region names a line that the walk has since
+removed. If it were processed after the walk, it could change the count or
+state of the region allocated again by a later lookup. The filter therefore
+ignores every fill or evict of a region that was presented or accepted at the
+local port at or before the edge at which the last back-invalidate of that
+region is accepted (``backinv_valid`` and ``backinv_ready`` high), and is
+processed after that edge. A lookup accepted in that window is processed
+normally, because its decision comes after the walk.
 
 Test mode
 ---------

@@ -589,9 +589,6 @@ and in the interface specification.
 * A request that issues in the cycle in which its region becomes a victim is
   caught by the read-stage compare with that victim.
 * Both resets are asserted as well as released at a clock edge.
-* An evict that crosses a back-invalidate of its line can lower the count of a
-  region allocated again since. This is a known limitation, listed in the
-  interface specification.
 
 Status
 ------
