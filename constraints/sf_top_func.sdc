@@ -96,9 +96,10 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 4000
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # The register port crosses between reg_clk and clk as request and done levels
-# through two-stage synchronizers. Its fields and read data are held from before
-# the level changes until after the other side has seen it, so one core period
-# keeps them ahead of the synchronized level. Hold is not checked across.
+# through two-stage synchronizers. Its fields are held steady from the request
+# level's rise, and the read data from the done level's rise, until the other
+# side has captured them, a core reset included, so one core period keeps them
+# ahead of the synchronized level. Hold is not checked across.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1000
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -743,10 +743,12 @@ every set invalid, which takes 256 cycles, and then grants its credits.
 ``snoop_ready`` and ``local_ready`` rise once every bank has done so, and a
 request accepted in the first cycle after that is processed normally. This is
 the end of the core reset. Requests that were accepted before it are dropped
-without an answer. A register access that meets a core reset completes once
-the reset synchronizer releases, which can be before the sweep ends. STATUS
-bit 0 reads 0 until the readies rise. ``CONTROL`` reads 0 after the reset, so
-counters that were frozen count again.
+without an answer. A register access that meets a core reset completes. One
+that the core domain made before the reset is not made again, so a
+``CONTROL`` write made then is cleared, and one not yet made is made once
+after the reset synchronizer releases, which can be before the sweep ends.
+STATUS bit 0 reads 0 until the readies rise. ``CONTROL`` reads 0 after the
+reset, so counters that were frozen count again.
 
 The register reset (``reg_rst_n``) clears the register port. An access in
 flight ends without an acknowledge, and the core side drops its half. The core

@@ -72,9 +72,10 @@ Clocks and modes
 
 ``clk`` runs the whole filter except the register port, which runs on
 ``reg_clk``. The two are asynchronous. A register access crosses once in each
-direction as a request/acknowledge pair through ``sf_sync``, and the address,
-write data and read data are held steady by the handshake while they are
-sampled on the other side, so they need no synchronizer. The constraints bound
+direction as a request/acknowledge pair through ``sf_sync``. The address and
+write data are held steady from the request level's rise, and the read data
+from the done level's rise, until the other side has captured them, a core
+reset included, so they need no synchronizer. The constraints bound
 those held buses with a maximum delay of one ``clk`` period (1000 ps) rather
 than a false path, so a long route still settles before it is sampled.
 

@@ -98,7 +98,7 @@ reason = "request and done levels of the four-phase crossing between reg_clk and
 scheme = "qualified"
 from = ["u_register_port.request_write*", "u_register_port.request_address*", "u_register_port.request_wdata*",
         "u_registers.read_data*"]
-reason = "register fields and read data, held from before their level changes until the other side has seen it"
+reason = "register fields and read data, held steady from the rise of the request or done level that they travel with until the other side has captured them, a core reset included"
 
 # coverage
 [[coverage.exclude]]
