@@ -152,9 +152,10 @@ again under load.
        again first. The stale evict lowers the new count, and the region can
        later answer "no lines" with a line held.
      - serious
-     - Fixed. The L2 drops unsent fills and evicts of a back-invalidated line,
-       and the filter ignores every fill or evict of a region accepted before
-       the region's last back-invalidate was accepted (the interface
+     - Fixed. The L2 drops the fills and evicts of a back-invalidated line
+       that it has not presented, and the filter ignores every fill or evict
+       of a region presented or accepted at or before the edge at which the
+       region's last back-invalidate is accepted (the interface
        specification, section Stale fills and evicts).
      - message model, ``live_victim``
    * - S6
