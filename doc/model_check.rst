@@ -30,8 +30,11 @@ The L2 sends read and write miss lookups, upgrades, fills and evicts, replaces
 lines on its own, and takes decisions and back-invalidates. Local operations
 pass through a queue of depth 1 in front of the filter, decisions through a
 queue of depth 1, and fills and evicts that the L2 owes wait in the L2 until
-the queue has room. The L2 never holds a back-invalidate or a decision on
-another port.
+the queue has room. A fill or evict that the L2 owes for the last line of a
+walk may already be presented to the full queue when the L2 accepts that
+line's back-invalidate. It is then held at the port, where nothing passes it,
+until the queue takes it. The L2 never holds a back-invalidate or a decision
+on another port.
 
 The model checks the following properties.
 
@@ -67,7 +70,9 @@ resets, other banks and regions, and the victim choice (zero-count way first,
 then the pseudo-LRU way). The filter's free replacement covers that choice,
 because it may replace the region at any count. Only cluster 0 uses line 1.
 The clusters collide on line 0, and line 1 is needed only for the count and
-the victim walk.
+the victim walk. A fill or evict is held at the port only across the
+back-invalidate that ends a walk, which keeps the run within five minutes, so
+only cluster 0 holds one and only of line 1.
 
 Pipeline model
 --------------
@@ -221,32 +226,26 @@ Results
      - Run time, four threads
      - Result
    * - ``messages.m``
-     - 11,253,017
-     - 46,919,977
-     - 269 s
+     - 12,058,600
+     - 50,327,013
+     - 237 s
      - no error
    * - ``pipeline.m``
      - 3,217,604
      - 57,812,520
-     - 156 s
+     - 134 s
      - no error
    * - ``pipeline_512.m``
      - 3,745,225
      - 39,427,553
-     - 139 s
+     - 137 s
      - no error
 
-These figures come from ``make model`` after the late change (zero-count
-victim preference), with the message model run beside a four-thread sign-off
-job, and from a run of the pipeline model alone. The message model does not
-encode the victim choice and reached the same states as before the change
-(then in 243 s). The pipeline model reached 3,324,522 states with the old
-rule. The run times are for a shared 15-core machine. The message model is the
-larger one and is near the five-minute limit, so a new feature there must come
-with a cut elsewhere. The two-half model's figures come from
-``bash model/run.sh pipeline_512`` on commit ``bd184d4``, run alone. A later
-``make model`` on commit ``94f9c6d``, with the same model, passed all three
-models and gave the same states for each, the two-half model in 141 s.
+These figures come from one ``make model`` run on a 15-core machine with no
+other work. The message model is the larger one and is near the five-minute
+limit, so a new feature there must come with a cut elsewhere. Holding a fill
+or evict at the port across every back-invalidate of a walk, in cluster 0,
+took it to 13,616,208 states and 262 to 275 s, which left too little margin.
 
 Rules found
 -----------
@@ -308,11 +307,12 @@ the region again with count 1. The owed evict of line 1 then takes the count to
 looked-up lines needs a bit for each line of a region, which the SRAM word
 has no room for. Two rules settle it instead:
 
-* the L2 drops a fill or evict of a line that it has not yet sent when it
+* the L2 drops a fill or evict of a line that it has not yet presented when it
   accepts that line's back-invalidate
-* the filter ignores every fill and evict of a region that it accepted before
-  the end of the walk of a victim of that region, by marking those in the
-  queue when the walk ends.
+* the filter ignores every fill and evict of a region that was presented or
+  accepted at the local port by the edge that ends the walk of a victim of
+  that region, by marking those held at the port and in the queue when the
+  walk ends.
 
 With both rules the model treats a fill or evict to an untracked region as an
 error, and none occurs.
@@ -370,6 +370,10 @@ with exit status 1 and the report in the table::
    * - ``messages.m``
      - no stale fill and evict rules
      - count covers lines held or fetched, under 1 s
+   * - ``messages.m``
+     - a fill or evict held at the port not marked when the walk ends
+     - count covers lines held or fetched, or fill to an untracked region,
+       under 1 s
    * - ``pipeline.m``
      - issue not held for the pending write
      - a second write would wait, under 1 s

@@ -58,6 +58,12 @@ type
     line: line_t;
   end;
 
+  -- a fill or evict presented at the local port and not yet accepted
+  held_t: record
+    valid: boolean;
+    entry: local_entry_t;
+  end;
+
   filter_t: record
     entry: region_entry_t;
     victim: victim_t;
@@ -66,6 +72,7 @@ type
     decisions: array [0..DECISION_DEPTH - 1] of decision_entry_t;
     decisions_used: 0..DECISION_DEPTH;
     backinv: backinv_t;
+    held: held_t;
   end;
 
   l2_state_t: enum {
@@ -234,9 +241,9 @@ begin
 end;
 
 -- lines that the filter's count must cover, from the L2 and the queues
-function expected_count(c: cluster_t): 0..2 * LINE_COUNT + LOCAL_DEPTH;
+function expected_count(c: cluster_t): 0..2 * LINE_COUNT + LOCAL_DEPTH + 1;
 var
-  total: 0..2 * LINE_COUNT + LOCAL_DEPTH;
+  total: 0..2 * LINE_COUNT + LOCAL_DEPTH + 1;
 begin
   total := 0;
   for l: line_t do
@@ -256,6 +263,11 @@ begin
       endif;
     endif;
   endfor;
+  if filters[c].held.valid then
+    if filters[c].held.entry.op = OP_EVICT & !filters[c].held.entry.stale then
+      total := total + 1;
+    endif;
+  endif;
   return total;
 end;
 
@@ -315,6 +327,12 @@ begin
   undefine line.lost;
 end;
 
+-- local operations leave the L2 in order, so nothing passes a held one
+function port_free(c: cluster_t): boolean;
+begin
+  return filters[c].local_used < LOCAL_DEPTH & !filters[c].held.valid;
+end;
+
 procedure read_memory(c: cluster_t; l: line_t);
 begin
   assert l2[other(c)][l].state != L2_MODIFIED "stale read from memory";
@@ -330,7 +348,7 @@ ruleset c: cluster_t do
       uses(c, l)
       & l2[c][l].state = L2_INVALID
       & !l2[c][l].fill_owed & !l2[c][l].evict_owed
-      & filters[c].local_used < LOCAL_DEPTH
+      & port_free(c)
     ==>
       push_local(c, OP_READ, l, 0);
       l2[c][l].state := L2_LOOKUP;
@@ -342,7 +360,7 @@ ruleset c: cluster_t do
       uses(c, l)
       & l2[c][l].state = L2_INVALID
       & !l2[c][l].fill_owed & !l2[c][l].evict_owed
-      & filters[c].local_used < LOCAL_DEPTH
+      & port_free(c)
     ==>
       push_local(c, OP_WRITE, l, 0);
       l2[c][l].state := L2_LOOKUP;
@@ -353,7 +371,7 @@ ruleset c: cluster_t do
     rule "upgrade lookup"
       l2[c][l].state = L2_SHARED
       & !l2[c][l].fill_owed & !l2[c][l].evict_owed
-      & filters[c].local_used < LOCAL_DEPTH
+      & port_free(c)
     ==>
       push_local(c, OP_UPGRADE, l, 0);
       l2[c][l].state := L2_UPGRADE;
@@ -370,7 +388,7 @@ ruleset c: cluster_t do
     endrule;
 
     rule "send fill"
-      l2[c][l].fill_owed & filters[c].local_used < LOCAL_DEPTH
+      l2[c][l].fill_owed & port_free(c)
     ==>
       push_local(c, OP_FILL, l, l2[c][l].fill_region);
       l2[c][l].fill_owed := false;
@@ -379,7 +397,7 @@ ruleset c: cluster_t do
 
     rule "send evict"
       l2[c][l].evict_owed & !l2[c][l].fill_owed
-      & filters[c].local_used < LOCAL_DEPTH
+      & port_free(c)
     ==>
       push_local(c, OP_EVICT, l, 0);
       l2[c][l].evict_owed := false;
@@ -403,6 +421,15 @@ ruleset c: cluster_t do
     endrule;
 
   endruleset;
+
+  rule "accept held operation"
+    filters[c].held.valid & filters[c].local_used < LOCAL_DEPTH
+  ==>
+    filters[c].local_queue[filters[c].local_used] := filters[c].held.entry;
+    filters[c].local_used := filters[c].local_used + 1;
+    filters[c].held.valid := false;
+    undefine filters[c].held.entry;
+  endrule;
 
   -- L2 takes a decision
 
@@ -462,8 +489,19 @@ ruleset c: cluster_t do
 
   -- L2 takes a back-invalidate, never waiting on another port
 
+  -- A fill or evict that the L2 owes for the line may already be presented to
+  -- the full local queue, and then stays held at the port. We let that happen
+  -- only here, since only a back-invalidate makes the L2 drop what it owes and
+  -- presenting earlier would only add orders of the same steps. To keep the
+  -- run within five minutes it happens only at the back-invalidate that ends
+  -- the walk, and so only in cluster 0, the one cluster that uses line 1.
+  ruleset hold: boolean do
   rule "back-invalidate"
     filters[c].backinv.valid
+    & (!hold
+       | (filters[c].victim.next_line = LINE_COUNT
+          & (l2[c][filters[c].backinv.line].fill_owed | l2[c][filters[c].backinv.line].evict_owed)
+          & filters[c].local_used = LOCAL_DEPTH & !filters[c].held.valid))
   ==>
   var
     l: line_t;
@@ -471,6 +509,19 @@ ruleset c: cluster_t do
     l := filters[c].backinv.line;
     filters[c].backinv.valid := false;
     undefine filters[c].backinv.line;
+
+    if hold then
+      filters[c].held.valid := true;
+      filters[c].held.entry.line := l;
+      filters[c].held.entry.stale := false;
+      if l2[c][l].fill_owed then
+        filters[c].held.entry.op := OP_FILL;
+        filters[c].held.entry.region := l2[c][l].fill_region;
+      else
+        filters[c].held.entry.op := OP_EVICT;
+        undefine filters[c].held.entry.region;
+      endif;
+    endif;
 
     switch l2[c][l].state
     case L2_SHARED, L2_MODIFIED:
@@ -492,8 +543,8 @@ ruleset c: cluster_t do
     else
     endswitch;
 
-    -- Fills and evicts of this line not yet sent belong to the victim, so the
-    -- L2 drops them.
+    -- Fills and evicts of this line not yet presented belong to the victim, so
+    -- the L2 drops them. One held at the port stays there.
     l2[c][l].fill_owed := false;
     undefine l2[c][l].fill_region;
     l2[c][l].evict_owed := false;
@@ -504,8 +555,8 @@ ruleset c: cluster_t do
       undefine filters[c].victim.count;
       undefine filters[c].victim.next_line;
 
-      -- Fills and evicts accepted before the walk ended belong to the victim,
-      -- so they are marked to be ignored.
+      -- Fills and evicts presented or accepted by the edge that ends the walk
+      -- belong to the victim, so they are marked to be ignored.
       for i: 0..LOCAL_DEPTH - 1 do
         if i < filters[c].local_used then
           if filters[c].local_queue[i].op = OP_FILL | filters[c].local_queue[i].op = OP_EVICT then
@@ -513,8 +564,12 @@ ruleset c: cluster_t do
           endif;
         endif;
       endfor;
+      if filters[c].held.valid then
+        filters[c].held.entry.stale := true;
+      endif;
     endif;
   endrule;
+  endruleset;
 
   -- filter answers a snoop from the other cluster
 
@@ -743,6 +798,8 @@ begin
     filters[c].decisions_used := 0;
     filters[c].backinv.valid := false;
     undefine filters[c].backinv.line;
+    filters[c].held.valid := false;
+    undefine filters[c].held.entry;
     for l: line_t do
       clear_line(l2[c][l], L2_INVALID);
       l2[c][l].fill_owed := false;
@@ -801,6 +858,7 @@ liveness "quiescent"
       & filters[c].decisions_used = 0
       & !filters[c].victim.live
       & !filters[c].backinv.valid
+      & !filters[c].held.valid
       & forall l: line_t do
           !l2[c][l].fill_owed & !l2[c][l].evict_owed
         endforall
