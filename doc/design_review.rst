@@ -152,9 +152,10 @@ again under load.
        again first. The stale evict lowers the new count, and the region can
        later answer "no lines" with a line held.
      - serious
-     - Fixed. The L2 drops unsent fills and evicts of a back-invalidated line,
-       and the filter ignores every fill or evict of a region accepted before
-       the region's last back-invalidate was accepted (the interface
+     - Fixed. The L2 drops the fills and evicts of a back-invalidated line
+       that it has not presented, and the filter ignores every fill or evict
+       of a region presented or accepted at or before the edge at which the
+       region's last back-invalidate is accepted (the interface
        specification, section Stale fills and evicts).
      - message model, ``live_victim``
    * - S6
@@ -291,8 +292,10 @@ again under load.
        bank's width, so a netlist that grows moves every pin and can take
        the dies past their area goals.
      - serious
-     - Release 1.2's outlines are given values. The bank's starting
-       utilization is measured on its outline and held within 54 +/- 1.5%.
+     - The bank's outline is release 1.2's, as a given value, and the top's
+       is computed from the bank's size, which gives release 1.2's. The
+       bank's starting utilization is measured on its outline and held
+       within 54 +/- 1.5%.
      - ``make lef-release-check`` (both LEFs against release 1.2's, supply
        pins included), the die-area goals in sign-off and the floorplan
        check, in the release run (the speed grade record)

@@ -66,7 +66,8 @@ so they can be tighter than the layout.
 
 The die is 410.994 x 205.62 um and routes M1 to M7, with power on M8 and M9.
 The bank is 93.744 x 74.4 um and routes M1 to M5, with no shape outside its
-outline. Both outlines are given values, the same as in release 1.2, so a
+outline. The bank's outline is a given value and the top's is computed by its
+floorplan script from the bank's size, both the same as in release 1.2, so a
 new synthesis of either level moves neither the outline nor any pin. The late
 change to victim selection was made on the bank as an ECO with its outline and
 every pin unchanged, so the top's LEF and pin positions did not change with it
@@ -279,10 +280,10 @@ Pin            Clock        Clears                           Ports during and af
 =============  ===========  ===============================  ======================================  ================================
 ``rst_n``      ``clk``      every region, queue, victim,     ``snoop_ready``, ``local_ready`` and    ``func``: 1000 ps to the
                             counter and register but the     every output valid low by the third     synchronizers, no hold check;
-                            register port                    ``clk`` edge; readies rise once every   ``shift``: 10 ns, straight to
-                                                             bank has swept its 256 sets (about 260  the registers
-                                                             cycles), and ``STATUS`` bit 0 then
-                                                             reads 1
+                            register port                    ``clk`` edge; readies rise 287 cycles   ``shift``: 10 ns, straight to
+                                                             after ``rst_n`` rises, once every bank  the registers
+                                                             has swept its 256 sets, and ``STATUS``
+                                                             bit 0 then reads 1
 ``reg_rst_n``  ``reg_clk``  the register port; an access in  ``reg_ack`` low; a request is taken in  ``func``: 4000 ps to the
                             flight ends without an           the first cycle after release           synchronizer, no hold check;
                             acknowledge                                                              ``shift``: 10 ns
@@ -456,9 +457,9 @@ full. These are the ones that most affect integration:
        line, unless a back-invalidate cancels it
      - the region's count stays too high or too low
 
-Fills and evicts that the L2 sent before it accepted the last back-invalidate
-of their region are ignored by the filter, as the interface specification
-gives in section Stale fills and evicts.
+Fills and evicts that the L2 presented by the edge at which it accepted the
+last back-invalidate of their region are ignored by the filter, as the
+interface specification gives in section Stale fills and evicts.
 
 The 512-set derivative
 ----------------------
@@ -508,7 +509,7 @@ view.
 
 The resets behave as the product's (section `Clocks and resets`_). After a
 core reset the readies rise once every bank has swept its 256 set addresses,
-both halves at once, which takes about 260 cycles as in the product.
+both halves at once, 287 cycles after ``rst_n`` rises as in the product.
 
 Power
 ~~~~~
