@@ -5,9 +5,9 @@
 # counts each register's own delay inside the arcs of its pins. A view of the
 # placed bank has no tree, its arc states 0, and its arcs start at the
 # registers' ideal clock. bank_view_insertion returns 0 for such a view.
-# For a view with a tree it returns BANK_CLOCK_INSERTION, the mean register
-# arrival from the bank's clock figures, where the level gives one, since the
-# latest register can stand far behind the rest; else the arc's delay at the
+# For a view with a tree it returns BANK_CLOCK_INSERTION, set by the level
+# from the bank's clock figures, where the level gives one, since the latest
+# register can stand far behind the rest; else the arc's delay at the
 # smallest input slew.
 
 proc bank_view_insertion { } {

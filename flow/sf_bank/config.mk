@@ -105,6 +105,11 @@ export SRAM_CLOCK_LEVEL = 2
 # Clock loads whose wire from their driver would cross an SRAM below its top
 # edge move to a driver on their own side (clock_crossings.tcl).
 export CLOCK_CROSSINGS = 1
+# The SRAMs' clock pins stay on their own buffers. Moved to tree nets, way 2's
+# pin slowed its new net to a slew of 57 ps, and the ten leaves below it, with
+# the SRAM loop's registers and the parity error registers, took the clock up
+# to 235 ps after the pin against a mean of 203 ps (run mend-a).
+export SRAM_CLOCK_KEPT = 1
 export CLOCK_CROSSING_REACH = 60
 export CLOCK_CROSSING_PS_PER_UM = 0.4
 # Scan chains are regrouped by clock leaf once the tree stands. Repair after

@@ -107,18 +107,22 @@ export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
 # product (bank_clock_balance.tcl), and then a chain ahead of the register
 # tree's root brings the top's registers one bank insertion delay behind the
 # bank pins (top_512_clock_lead.tcl). BANK_CLOCK_INSERTION is the mean
-# register arrival at SS of the final bank's clock figures, 192.7 ps for the
-# bank built from this tree (run d512-a). With the 235 ps of an earlier bank,
-# the top's registers stood 38.6 ps behind the bank's and the skew from a top
-# flop to a bank register was 54.3 ps at SS; at 193 ps they stand 5.9 ps
-# behind and the skew is 18.1 ps at SS and 17.0 ps at FF. The estimates at
+# register arrival at SS of the final bank's clock figures, 193.9 ps for the
+# bank built from this tree (run mend-a), and 7 ps more. At 194 ps the bank
+# registers at the ends of paths across the bank pins stood 2.4 ps late on
+# the mean against the top's flops, and at 197 ps 1.2 ps late, while early
+# leaves of the top's register tree, 14 ps ahead of its mean, took the skew
+# from a top flop to a bank register to 30.0 and 31.4 ps at SS. At 201 ps it
+# is 25.5 ps at SS and 14.1 ps at FF (run mend-a). With the 235 ps of an
+# earlier bank, the top's registers stood 38.6 ps behind the bank's and the
+# skew was 54.3 ps at SS (run d512-a). The estimates at
 # this step came within 2% of the extracted arrivals (run top512-j: registers
 # 269.7 ps behind the bank pins by the estimates, 264.6 ps extracted), where
 # the product's ran 14.6% over.
 export BANK_CLOCK_STEP = 10
 export BANK_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export CLOCK_TREE_DONE_TCL = $(LAYOUT_SCRIPTS)/top_512_clock_lead.tcl
-export BANK_CLOCK_INSERTION = 193
+export BANK_CLOCK_INSERTION = 201
 export BANK_CLOCK_ESTIMATE_RATIO = 1.02
 export CLOCK_LEAD_BUFFER = BUFx6f_ASAP7_75t_L
 export CLOCK_LEAD_LIMIT = 12
