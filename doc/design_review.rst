@@ -9,7 +9,8 @@ and so was the late change (zero-count victim preference), which gave rows E1
 to E4. The plan for the spare cells and the metal-only counter freeze after
 release 1.1 gave rows C1 to C4, and the plan for the 1 GHz speed grade after
 release 1.2 rows G1 to G5. The plan for the 512-set derivative after
-release 1.3 gave rows D1 to D4. A case is rated serious when it gives a wrong response or decision,
+release 1.3 gave rows D1 to D4, and faults found in the RTL after release
+1.3 rows F1 to F3. A case is rated serious when it gives a wrong response or decision,
 loses a transfer, deadlocks the ports or keeps the layout from closing, and
 moderate when it costs cells, wiring or slack without breaking the function.
 
@@ -411,10 +412,45 @@ again under load.
        limits.
      - sign-off's size check on ``sf_bank_512`` and ``sf_top_512``: the bank
        passes with 16,541 synthesized cells (run d512-a).
+   * - F1
+     - A live victim's walk waits on its last back-invalidate, and the
+       bank's decision slots or queue credits are taken, so an evict of the
+       victim region waits in the top's local input stage. The walk ends, a
+       waiting lookup allocates the region again, and the evict reaches the
+       bank unmarked and takes the new count to 0. A later snoop is answered
+       "no lines" while the L2 fetches a line of the region.
+     - serious
+     - At each accepted back-invalidate the top marks the fill or evict of
+       that region in both input-stage entries, and the router register
+       carries the mark to the bank's input register (pin
+       ``local_in_stale``).
+     - ``stale_wait``
+   * - F2
+     - The L2 presents an evict of a victim region while ``local_ready`` is
+       low and cannot withdraw it, then accepts the region's last
+       back-invalidate. The port takes the evict after the walk, and it is
+       applied to the region allocated again.
+     - serious
+     - Every fill or evict of a region presented or accepted at or before
+       the edge of its last back-invalidate is stale. The top marks the one
+       held at the port, which is the next one accepted.
+     - ``stale_presented``, message model
+   * - F3
+     - A core reset falls after the core domain has made a register access
+       and before ``reg_clk`` captures its data. The reset cleared the done
+       level, so the access was made again on every edge of the reset and
+       once after it, the read data changed while it could be captured, and
+       a CONTROL write was made twice.
+     - serious
+     - The access is made only out of reset, and the done level is not
+       cleared by the reset. An access made before the reset is not made
+       again, and one not yet made is made once after the release.
+     - ``reg_core_reset``
 
 The bench runs in the last column of rows R1 to G5 pass on the RTL
 (Centaury-SF verification, section Results). Rows D1 to D4 rest on the runs
-named in their last column (``runs/derivative.rst``). Rows E2 to E4 rest on the ECO runs,
+named in their last column (``runs/derivative.rst``). The bench runs of
+rows F1 to F3 fail on the RTL before the change and pass after it. Rows E2 to E4 rest on the ECO runs,
 whose record is in ``runs/``. Row R8 rests on the bank's placement and
 routing (pictures and records in ``runs/``, runs place-e and freeze-d) and row
 R9 on the sign-off IR runs, which read 0.35% on the bank fed at the stack
