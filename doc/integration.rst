@@ -184,49 +184,50 @@ Port                    Bits      Direction  Edge   Order       Layer  Position,
 ``scan_out``            0 to 19   out        south  26 to 45    M5     240.540 to 408.348  ``clk``      0 to 400   0 to 2000
 ======================  ========  =========  =====  ==========  =====  ==================  ===========  =========  =========
 
-The bank's 172 pins all stand on its north edge, with ``clk`` in the middle.
+The bank's 173 pins all stand on its north edge, with ``clk`` in the middle.
 The top places its eight instances in two rows of four, all with this edge to
 the north.
 
 .. Rows written by tclsh scripts/pin_table.tcl views/sf_bank/sf_bank_pins.csv
 
-===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
-Port                         Bits     Direction  Edge   Order       Layer  Position, um      Clock    func, ps  shift, ps
-===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
-``snoop_in_valid``           1        in         north  0           M5     6.012             ``clk``  0 to 500  0 to 2000
-``snoop_credit``             1        out        north  1           M5     6.492             ``clk``  0 to 500  0 to 2000
-``snoop_in_tag``             0 to 25  in         north  2 to 27     M5     6.972 to 18.972   ``clk``  0 to 500  0 to 2000
-``snoop_in_set``             0 to 7   in         north  28 to 35    M5     19.452 to 22.812  ``clk``  0 to 500  0 to 2000
-``snoop_in_type``            0 to 3   in         north  36 to 39    M5     23.292 to 24.732  ``clk``  0 to 500  0 to 2000
-``snoop_in_seq``             0 to 5   in         north  40 to 45    M5     25.212 to 27.612  ``clk``  0 to 500  0 to 2000
-``response_out_valid``       1        out        north  46          M5     28.092            ``clk``  0 to 500  0 to 2000
-``response_out_seq``         0 to 5   out        north  47 to 52    M5     28.572 to 30.972  ``clk``  0 to 500  0 to 2000
-``response_out_region``      0 to 1   out        north  53 to 54    M5     31.452 to 31.932  ``clk``  0 to 500  0 to 2000
-``local_in_valid``           1        in         north  55          M5     32.412            ``clk``  0 to 500  0 to 2000
-``local_credit``             1        out        north  56          M5     32.892            ``clk``  0 to 500  0 to 2000
-``local_in_tag``             0 to 25  in         north  57 to 82    M5     33.372 to 45.372  ``clk``  0 to 500  0 to 2000
-``local_in_set``             0 to 1   in         north  83 to 84    M5     45.852 to 46.332  ``clk``  0 to 500  0 to 2000
-``clk``                      1        in         north  85          M5     46.812                     none      none
-``local_in_set``             2 to 7   in         north  86 to 91    M5     47.292 to 49.692  ``clk``  0 to 500  0 to 2000
-``local_in_op``              0 to 1   in         north  92 to 93    M5     50.172 to 50.652  ``clk``  0 to 500  0 to 2000
-``local_in_region``          0 to 1   in         north  94 to 95    M5     51.132 to 51.612  ``clk``  0 to 500  0 to 2000
-``local_in_lookup_tag``      0 to 7   in         north  96 to 103   M5     52.092 to 55.452  ``clk``  0 to 500  0 to 2000
-``decision_out_valid``       1        out        north  104         M5     55.932            ``clk``  0 to 500  0 to 2000
-``decision_done``            1        in         north  105         M5     56.412            ``clk``  0 to 500  0 to 2000
-``decision_out_broadcast``   1        out        north  106         M5     56.892            ``clk``  0 to 500  0 to 2000
-``decision_out_lookup_tag``  0 to 7   out        north  107 to 114  M5     57.372 to 60.732  ``clk``  0 to 500  0 to 2000
-``backinv_out_valid``        1        out        north  115         M5     61.212            ``clk``  0 to 500  0 to 2000
-``backinv_done``             1        in         north  116         M5     61.692            ``clk``  0 to 500  0 to 2000
-``backinv_out_line``         0 to 36  out        north  117 to 153  M5     62.172 to 79.452  ``clk``  0 to 500  0 to 2000
-``error_valid``              1        out        north  154         M5     79.932            ``clk``  0 to 500  0 to 2000
-``error_set``                0 to 7   out        north  155 to 162  M5     80.412 to 83.772  ``clk``  0 to 500  0 to 2000
-``error_way``                0 to 1   out        north  163 to 164  M5     84.252 to 84.732  ``clk``  0 to 500  0 to 2000
-``rst_n``                    1        in         north  165         M5     85.212            ``clk``  0 to 500  0 to 2000
-``scan_en``                  1        in         north  166         M5     85.692            ``clk``  0 to 500  0 to 2000
-``test_mode``                1        in         north  167         M5     86.172            ``clk``  0 to 500  0 to 2000
-``scan_in``                  0 to 1   in         north  168 to 169  M5     86.652 to 87.132  ``clk``  0 to 500  0 to 2000
-``scan_out``                 0 to 1   out        north  170 to 171  M5     87.612 to 88.092  ``clk``  0 to 500  0 to 2000
-===========================  =======  =========  =====  ==========  =====  ================  =======  ========  =========
+===========================  =======  =========  =====  ==========  =====  ================  =======  =================  =================
+Port                         Bits     Direction  Edge   Order       Layer  Position, um      Clock    func, ps           shift, ps
+===========================  =======  =========  =====  ==========  =====  ================  =======  =================  =================
+``snoop_in_valid``           1        in         north  0           M5     5.580             ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``snoop_credit``             1        out        north  1           M5     6.060             ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``snoop_in_tag``             0 to 25  in         north  2 to 27     M5     6.540 to 18.540   ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``snoop_in_set``             0 to 7   in         north  28 to 35    M5     19.020 to 22.380  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``snoop_in_type``            0 to 3   in         north  36 to 39    M5     22.860 to 24.300  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``snoop_in_seq``             0 to 5   in         north  40 to 45    M5     24.780 to 27.180  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``response_out_valid``       1        out        north  46          M5     27.660            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``response_out_seq``         0 to 5   out        north  47 to 52    M5     28.140 to 30.540  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``response_out_region``      0 to 1   out        north  53 to 54    M5     31.020 to 31.500  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_in_valid``           1        in         north  55          M5     31.980            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_credit``             1        out        north  56          M5     32.460            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_in_tag``             0 to 25  in         north  57 to 82    M5     32.940 to 44.940  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_in_set``             0 to 2   in         north  83 to 85    M5     45.420 to 46.380  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``clk``                      1        in         north  86          M5     46.860                     none               none
+``local_in_set``             3 to 7   in         north  87 to 91    M5     47.340 to 49.260  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_in_op``              0 to 1   in         north  92 to 93    M5     49.740 to 50.220  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_in_region``          0 to 1   in         north  94 to 95    M5     50.700 to 51.180  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_in_lookup_tag``      0 to 7   in         north  96 to 103   M5     51.660 to 55.020  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``local_in_stale``           1        in         north  104         M5     55.500            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``decision_out_valid``       1        out        north  105         M5     55.980            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``decision_done``            1        in         north  106         M5     56.460            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``decision_out_broadcast``   1        out        north  107         M5     56.940            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``decision_out_lookup_tag``  0 to 7   out        north  108 to 115  M5     57.420 to 60.780  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``backinv_out_valid``        1        out        north  116         M5     61.260            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``backinv_done``             1        in         north  117         M5     61.740            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``backinv_out_line``         0 to 36  out        north  118 to 154  M5     62.220 to 79.500  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``error_valid``              1        out        north  155         M5     79.980            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``error_set``                0 to 7   out        north  156 to 163  M5     80.460 to 83.820  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``error_way``                0 to 1   out        north  164 to 165  M5     84.300 to 84.780  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``rst_n``                    1        in         north  166         M5     85.260            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``scan_en``                  1        in         north  167         M5     85.740            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``test_mode``                1        in         north  168         M5     86.220            ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``scan_in``                  0 to 1   in         north  169 to 170  M5     86.700 to 87.180  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+``scan_out``                 0 to 1   out        north  171 to 172  M5     87.660 to 88.140  ``clk``  2.2845 to 502.284  2.2845 to 2002.28
+===========================  =======  =========  =====  ==========  =====  ================  =======  =================  =================
 
 Budgets
 -------
@@ -483,8 +484,8 @@ with the register port at the east end, and the clocks, resets and test pins
 are on the south edge with ``clk`` at its centre.
 
 ``sf_bank_512`` has the product bank's pins, names and order, all on its
-north edge. Five buses differ in width, which gives 173 pins where the
-product's bank has 172.
+north edge. Five buses differ in width, which gives 174 pins where the
+product's bank has 173.
 
 =======================================  ==============  =================  =================================
 Port                                     Product, bits   Derivative, bits   Contents in the derivative

@@ -291,7 +291,7 @@ top die                                               about 448 x 216 um   411.0
 The bank's 4,400 um2 at 54% need about 8,150 um2, counting the SRAMs as placed
 area. We take a height of 84 um, which is the SRAM row (42 um) and about 40 um
 for the logic above it, and round the width of 97 um up to 100 um. The width
-also carries the bank's 172 signal pins on its north edge at about 0.57 um
+also carries the bank's 173 signal pins on its north edge at about 0.57 um
 spacing.
 
 Up to release 1.2 the bank's outline was computed from its synthesized cell
@@ -874,7 +874,7 @@ placed area as in the product, they need (3,600 + 3,000) / 0.54, about
 product. We keep the height at 84 um because 84 um of bank and a 12 um
 channel make 96 um, ten of the top's 9.6 um M8 feed pitches, so the top's M8
 straps cross both bank rows at the same offsets. The north edge then carries
-173 signal pins at about 0.86 um spacing. The bank's outline is computed from
+174 signal pins at about 0.86 um spacing. The bank's outline is computed from
 the first synthesis at 54% and then fixed as given values, as the product
 bank's is from release 1.3. The die-area goal of 13,000 um2 leaves about 4%
 over the estimate.
