@@ -365,7 +365,10 @@ upgrade to an absent region allocates nothing and gets a broadcast.
 
 The decision is 1 whatever the state when a way of the set has bad parity,
 when no way of the set can be allocated, or when the force-broadcast bit of the
-control register is set.
+control register is set. A lookup accepted at or after the edge at which a
+write of that bit (``CONTROL`` bit 0) takes effect sees the new value, a
+decision accepted before that edge the old one, and any other decision either.
+The bit changes no region state.
 
 .. list-table:: State after a lookup to a present region
    :header-rows: 1
@@ -556,7 +559,8 @@ Ordering
    * - two lookups on one set that both allocate
      - processed in order, the second sees the first's allocation and
        pseudo-LRU update
-   * - a fill or evict followed by another operation on one set, next cycle
+   * - a fill or evict followed by another local operation on one set, next
+       cycle
      - the second sees the first (the update is forwarded)
    * - a request and a region being replaced in the same cycle
      - the request sees the live victim
@@ -570,9 +574,10 @@ Ordering
        reorder buffer (the output register included) and two in the input
        stage
    * - ``decision_ready`` low
-     - lookups of a bank stop once its eight decision slots are taken, and the
-       local port stops at the first lookup that can't issue, since local
-       operations stay in order
+     - a lookup holds one of its bank's eight decision slots from issue until
+       its decision is accepted. The first lookup that can't issue and one
+       operation behind it wait in the input stage, so one bank takes 10
+       lookups and eight banks 66
    * - ``backinv_ready`` low
      - walks stop; lookups stop once their bank's victim slots are full;
        snoops go on
@@ -591,7 +596,7 @@ every bank.
 
 With addresses spread over the banks and every receiver ready, the filter
 accepts a snoop and a local operation on every cycle. Each bank queues up to
-24 snoops and 24 local operations.
+24 snoops and 24 local operations, and each input stage holds two more.
 
 Registers
 ---------
@@ -606,8 +611,10 @@ takes a few cycles of each clock.
 A request raised at least four ``reg_clk`` cycles after ``reg_ack`` fell is
 taken at the next rising edge of ``reg_clk``. The core domain makes the access
 at the third rising edge of ``clk`` after that edge, and a write takes effect
-there. In silicon the synchronizer may resolve late and add one ``clk`` edge,
-which simulation never shows.
+there. Each event is registered before it is counted, so a counter read made
+at that edge, E, returns the transfers accepted up to edge E - 2. In silicon
+the synchronizer may resolve late and add one ``clk`` edge, which simulation
+never shows.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +632,7 @@ which simulation never shows.
      - CONTROL
      - RW
      - bit 0 force broadcast; bit 1 clear counters (reads 0, write 1 to clear
-       every counter); bit 2 freeze counters
+       every counter); bit 2 freeze counters; bits 31 to 3 read 0
    * - 0x08
      - STATUS
      - RO
@@ -736,10 +743,12 @@ every set invalid, which takes 256 cycles, and then grants its credits.
 ``snoop_ready`` and ``local_ready`` rise once every bank has done so, and a
 request accepted in the first cycle after that is processed normally. This is
 the end of the core reset. Requests that were accepted before it are dropped
-without an answer. A register access that meets a core reset completes once
-the reset synchronizer releases, which can be before the sweep ends. STATUS
-bit 0 reads 0 until the readies rise. ``CONTROL`` reads 0 after the reset, so
-counters that were frozen count again.
+without an answer. A register access that meets a core reset completes. One
+that the core domain made before the reset is not made again, so a
+``CONTROL`` write made then is cleared, and one not yet made is made once
+after the reset synchronizer releases, which can be before the sweep ends.
+STATUS bit 0 reads 0 until the readies rise. ``CONTROL`` reads 0 after the
+reset, so counters that were frozen count again.
 
 The register reset (``reg_rst_n``) clears the register port. An access in
 flight ends without an acknowledge, and the core side drops its half. The core
@@ -765,7 +774,9 @@ The filter relies on the L2 for the following:
   again. The filter ordered the two the other way, so the L2 must not act on
   the older decision;
 * when the L2 accepts the back-invalidate of a line, it drops any fill or evict
-  of that line that it has not sent yet;
+  of that line that it has not yet presented. The filter ignores one that is
+  presented by then (see `Stale fills and evicts`_), so the L2 need not
+  withdraw it;
 * a back-invalidate that names a line with a decided miss cancels the miss.
   The L2 discards its data, sends neither fill nor evict for it, and repeats
   the lookup later;
@@ -784,15 +795,15 @@ The filter relies on the L2 for the following:
 Stale fills and evicts
 ----------------------
 
-A fill or evict that the L2 sent before it accepted the last back-invalidate
-of its region names a line that the walk has since removed. If it were
-processed after the walk, it could lower the count of the region allocated
-again by a later lookup. The filter therefore ignores every fill or evict of a
-region that was accepted at the local port before the last back-invalidate of
-that region was accepted at ``backinv_ready``, and is processed after it. A
-fill or evict accepted at the same edge as that back-invalidate counts as
-stale too. A lookup accepted in that window is processed normally, because its
-decision comes after the walk.
+A fill or evict that the L2 presented by the edge at which it accepted the
+last back-invalidate of its region names a line that the walk has since
+removed. If it were processed after the walk, it could change the count or
+state of the region allocated again by a later lookup. The filter therefore
+ignores every fill or evict of a region that was presented or accepted at the
+local port at or before the edge at which the last back-invalidate of that
+region is accepted (``backinv_valid`` and ``backinv_ready`` high), and is
+processed after that edge. A lookup accepted in that window is processed
+normally, because its decision comes after the walk.
 
 Test mode
 ---------
@@ -800,9 +811,8 @@ Test mode
 ``test_mode`` high bypasses both reset synchronizers and holds every clock gate
 open. With ``scan_en`` high the flops shift from ``scan_in`` to ``scan_out``.
 
-The counter freeze works on the counters' clock gates, so it has no effect
-while ``test_mode`` is high. A counter then takes its events whatever
-``CONTROL`` bit 2 holds.
+``test_mode`` is low in operation. With it high, responses, decisions and
+back-invalidates are undefined.
 
 The 512-set derivative
 ----------------------
