@@ -57,7 +57,7 @@ Every run starts with both resets low for sixteen core cycles, and no output is
 judged before the readies rise after the sweep. A watchdog ends any run that
 is still going after 66.7 us (60,000 cycles at 1.111 ns). The longest runs
 (``same_set``, and ``core_reset`` with ``reg_core_reset``) take about 45,000
-and 47,000. All twelve runs take about seven seconds in Verilator once the
+and 47,000. All twelve runs take about nine seconds in Verilator once the
 bench is built.
 
 Earlier the stale evict case had a bench of its own, kept as a known
@@ -363,7 +363,7 @@ Test plan
        again (count 1, PC), so a read snoop must answer 2 after a stale
        evict and a read lookup must broadcast after a stale fill. Four
        cases, in sets 149 to 164 of bank 3 (405 to 420 in the derivative).
-     -
+     - F1
    * - ``stale_presented``
      - A fill or evict presented while ``local_ready`` is low and accepted
        after the region's last back-invalidate. With ``backinv_ready`` low a
@@ -375,7 +375,7 @@ Test plan
        another region of the set in the same place is applied, so is the
        fill of another region waiting in the input stage. Five cases, in
        sets 156 to 175 of bank 6.
-     -
+     - F2
    * - ``reg_core_reset``
      - A register access meets a core reset. ``rst_n`` falls 0 to 7 ns after
        the ``clk`` edge at which the core domain makes the access, in steps
@@ -386,7 +386,7 @@ Test plan
        ``CONTROL`` write and an ``ID`` read whose requests arrive while the
        core is in reset are acknowledged after the release, and the write
        must then read back.
-     - R6
+     - F3
 
 Each case that the protocol models found (Protocol model check, section Rules
 found) is a directed test.
@@ -762,6 +762,16 @@ Each check of the three runs was seen to fail on a bad input, made under
      - ``stale_wait``, ``stale_presented``
      - the input stage is not full, and the operation is accepted at the edge
        at which it is presented
+
+With the RTL that marks the held operation and both input-stage entries at
+each accepted back-invalidate, and makes a register access only out of
+reset, ``make bench`` and ``make bench-512`` pass all twelve runs of each
+design file. Alone, ``stale_wait`` takes 1,572 edges, ``stale_presented``
+2,156 and ``reg_core_reset`` 45,533 (0.1, 0.1 and 1.5 s in Verilator), and
+the product's twelve runs take 8.7 s together. The random run with seeds 2
+to 13 passes there with 2 to 18 stale operations each. It passes on the RTL
+of 5cfe98e as well, so random traffic does not reach the new cases, and only
+the directed runs above cover them.
 
 The 512-set derivative
 ----------------------
