@@ -3238,7 +3238,8 @@ module sf_tb;
   // Stale fills and evicts. The victims are the regions of the failing cases
   // as they were first found, so that the derivative meets them in its upper
   // half (set 405 of bank 3) and in its lower half (set 156 of bank 6). Each
-  // case takes four sets from there, the victim's own and the three above.
+  // case takes the victim's set and the two above it, and the cases of a run
+  // lie four sets apart.
   localparam logic [ADDR_BITS-1:0] WAIT_VICTIM = 46'h0a3_a7a7_957c0;
   localparam logic [ADDR_BITS-1:0] PRESENTED_VICTIM = 46'h39ac_40c9_cdc0;
 
@@ -3494,13 +3495,7 @@ module sf_tb;
     end
   endtask
 
-  // Register accesses that meet a core reset. The core domain makes an
-  // access at the third clk edge after the reg_clk edge that takes its
-  // request, on an idle port. The counter freeze brought the bench's own
-  // names for these two figures, and the base of the top's ECO is built
-  // without it, so the runs below keep a copy.
-  localparam int RESET_IDLE_CYCLES = 4;
-  localparam int RESET_ACCESS_EDGES = 3;
+  // register accesses that meet a core reset
   localparam int RESET_SNOOPS = 82;
 
   // A short reset, near the specification's minimum of three cycles, still
@@ -3546,14 +3541,14 @@ module sf_tb;
       @(negedge reg_clk);
     end
     reg_busy = 1'b1;
-    repeat (RESET_IDLE_CYCLES) @(negedge reg_clk);
+    repeat (IDLE_CYCLES) @(negedge reg_clk);
     @(negedge reg_clk);
     reg_write = write;
     reg_addr = address[7:2];
     reg_wdata = wdata;
     reg_req = 1'b1;
     @(posedge reg_clk);
-    access_edge = edges + RESET_ACCESS_EDGES;
+    access_edge = edges + ACCESS_EDGES;
     wait (edges == access_edge);
     #(delay);
     rst_n = 1'b0;
@@ -3595,14 +3590,12 @@ module sf_tb;
   // A register access whose request reaches the core domain while it is in
   // reset. The access is made after the release, and only then acknowledged.
   task automatic access_in_reset(bit write, logic [7:0] address, logic [31:0] wdata, output logic [31:0] rdata);
-    longint fall_edge;
     longint released;
     longint rise_edge;
     realtime release_time;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    fall_edge = edges;
     rdata = '0;
     fork
       begin
