@@ -59,10 +59,10 @@
       "+test=workload",
       "+test=latency",
       "+test=inflight_miss",
-      "+test=live_victim",
+      "+test=live_victim,stale_wait,stale_presented",
       "+test=same_set",
       "+test=backinv_stall",
-      "+test=core_reset",
+      "+test=core_reset,reg_core_reset",
       "+test=reg_reset +period_ns=0.994",
       "+test=errors",
       "+test=backpressure",
