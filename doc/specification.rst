@@ -488,9 +488,12 @@ keeps for it.
 The RTL in the tree takes the change, since it is the design that is
 released and simulated at integration. The reference model, the interface
 specification (section Victim selection), the pipeline model and the bench
-follow it. The change is an ECO on the frozen bank database, taken by all
-eight instances, with the outline and every pin in place, and the ECO
-netlist must be equivalent to the patched RTL.
+follow it. The change was taken as an ECO on the frozen bank database, by
+all eight instances, with the outline and every pin in place, and the ECO
+netlist equivalent to the patched RTL, up to release 1.3 (commit 79b4355).
+Since the mends of the stale marks and the register port, both levels are
+laid out from the whole RTL, and release 1.3's patches stand in
+``eco/release_1.3/``, outside the build.
 
 Spare cells and the counter freeze
 ----------------------------------
@@ -538,9 +541,9 @@ interface specification gives it). It acts on the counters' clock-gate enables
 alone, enable = (step and not frozen) or clear or reset, with the counter's
 data path unchanged, so the RTL and the metal change are one logic. While
 ``test_mode`` holds the gates open the freeze has no effect. The ID reads
-0x5346_0002. The RTL in the tree takes the change and
-``eco/sf_top/counter_freeze.patch`` holds it, and the top's base is built with
-that patch reversed.
+0x5346_0002. The RTL in the tree takes the change, and up to release 1.3 the
+top's base was built with the patch (now
+``eco/release_1.3/sf_top/counter_freeze.patch``) reversed.
 
 On the routed base top, ``scripts/eco_counter_freeze.tcl`` rewires spare
 cells and ties only: the freeze register and its next state beside
@@ -599,9 +602,11 @@ bank's zero-count ECO made again on its new base, and the counter freeze as
 a metal-only ECO of the top. The README gives the sign-off figures and the
 runs that made them; every run is in ``runs/``.
 
-Release 1.3 is the 1 GHz grade, signed off in run rel-g; the README gives its
-figures. Where this document names a measured figure of the product, it
-comes from a run at 900 MHz, named beside it.
+Release 1.3 is the 1 GHz grade, signed off in run rel-g. After it the stale
+marks and the register port were mended, which adds the bank pin
+``local_in_stale``, and both levels of each configuration were laid out anew;
+the README gives the figures. Where this document names a measured figure of
+the product, it comes from the run named beside it.
 
 The 512-set derivative
 ----------------------
@@ -649,9 +654,9 @@ still carries spare cells and the revision field for a later metal change.
 Apart from its three files in the table, the derivative uses the product's
 modules. A shared module that
 needs the set count takes it as a parameter whose default gives the
-product's elaboration, module names and netlist, because the product's bases
-are built by reversing the ECO patches on its RTL and its hand-off files
-must keep release 1.3's sums (Centaury-SF design review, row D1). The
+product's elaboration and module names, which kept the product's netlist
+and hand-off sums equal to release 1.3's until the mends after it
+(Centaury-SF design review, row D1). The
 register block is one such module (``DESIGN_ID``, default 0x5346, and
 ``SETS``, default the package's 256). The testbench gets the set count as the
 define ``SF_SETS``, keeps the product's cases as they are and adds the
