@@ -618,13 +618,15 @@ Counter freeze
 ~~~~~~~~~~~~~~
 
 The counter freeze (``CONTROL`` bit 2) and ``ID`` 0x5346_0002 came after
-release 1.1, and ``eco/counter_freeze.patch`` holds their RTL and bench
-changes. The zero-count patch now holds the reference model's zero-count rule
+release 1.1, and ``eco/release_1.3/sf_top/counter_freeze.patch`` holds
+their RTL and bench changes. The zero-count patch now holds the reference model's zero-count rule
 and the ``zero_count_victims`` cases of ``live_victim`` too. The rebuilt stale
 cases and the pseudo-LRU check of ``same_set`` are not in it, since they pass
-under both rules. Each patch reversed on its own, and both, give an RTL and a
-bench that pass together, while the bench as it stands fails on the RTL
-without a change.
+under both rules. At release 1.3 (79b4355) each patch reversed on its own,
+and both, gave an RTL and a bench that pass together, while the bench fails
+on the RTL without a change; the table gives those runs. Since the runs of
+the mends after release 1.3 no base is built, and the bench no longer builds
+with the counter freeze patch reversed.
 
 .. list-table::
    :header-rows: 1
@@ -781,9 +783,7 @@ define ``SF_SETS=512``. The bench objects of ``designs/sf_top_512.json`` and
 ``designs/sf_bank_512.json`` give the define, and ``make bench-512`` builds
 and runs the top's list as ``make bench`` does the product's. Without the
 define the bench builds as before, and every product run gives the same
-output line for line. The bench never changes a line that an ECO patch
-changes or shows as context, so both patches still reverse without fuzz on
-the bench as it stands.
+output line for line.
 
 .. list-table::
    :header-rows: 1
