@@ -1091,6 +1091,55 @@ cells, taps and fillers apart.
      - 0
      - 130,155 (die)
      - 21,167 placed, 463 spare cells, 1,259 hold buffers
+   * - mend-a
+     - product bank
+     - the bank's zero-count ECO script on a base laid out from the mended
+       RTL (b71a8c0): 32 cells removed, 70 added, 29 router violations left,
+       extraction stopped (18 nets touching others); both levels then laid
+       out from the whole RTL
+     -
+     -
+     -
+     -
+     - 29
+     - 6,974.6 (die)
+     -
+   * - mend-a
+     - product, both levels
+     - working build, laid out from the whole RTL, clock settings tried:
+       skew from a top flop to a bank register 48.7, 46.4, 51.0, 34.8 and
+       18.5 ps at SS; the last with the SRAM clocks kept and release 1.3's
+       top settings (ab8d403)
+     - +81.4 (flat)
+     - 0
+     - +13.7 (flat)
+     - 0 edges
+     - 0
+     - 84,508.6 (die)
+     -
+   * - mend-a
+     - derivative, both levels
+     - working build; register lead 194, 197 and 201 ps: skew 30.0, 31.4
+       and 25.5 ps at SS
+     - +20.3 (flat)
+     - 0
+     - +13.8 (flat)
+     - 0 edges
+     - 0
+     - 130,155 (die)
+     -
+   * - mend-b
+     - all four levels
+     - make signoff --record on a clean clone of 68f4069: SIGNOFF PASS on
+       sf_bank (29 checks), sf_top (30), sf_bank_512 (28) and sf_top_512
+       (29); every project check passes
+     - +85.9 bank, +83.0 top, +34.4 bank 512, +18.5 top 512
+     - 0
+     - +14.0, +13.2, +13.7, +14.0
+     - 0 edges
+     - 0
+     - 6,974.6, 84,508.6, 11,104.6, 130,155 (die)
+     - 13,763, 20,637, 18,850 and 22,038 placed
 
 Records
 -------
@@ -1174,6 +1223,12 @@ Records
      - both levels of the 512-set derivative built from the committed files:
        the first synthesis, the floorplans, clock figures, loop slack, spares,
        scan and the sign-off of its bank, and the product's files kept
+   * - ``stale_and_reset.rst``
+     - mend-a, mend-b
+     - the mends of the stale marks and the register port, both levels laid
+       out anew instead of the ECOs, the SRAM clocks kept in the product
+       bank, the derivative top's register lead, and the sign-off of all four
+       levels
    * - ``top_512_layout.rst``
      - top512-a to top512-o
      - the derivative top's floorplan and outline, its clock distribution,
@@ -1181,29 +1236,30 @@ Records
        tree, the bank nets on any layer, the estimates' ratio and the spare
        groups in rows
 
-The pictures ``sf_bank_placed.png``, ``sf_top_placed.png``,
-``sf_bank_routed.png``, ``sf_top_routed.png``, ``sf_bank_spares.png`` and
-``sf_top_spares.png`` show the 1 GHz layouts of run rec-d, whose
-layouts run rel-g built again from the same inputs (release 1.3): the bank's base placed, the ECO bank and the metal ECO top
-routed, and the spare cells marked. In the bank the four SRAMs stand in one
-row along the south edge, upside down, the west one alone, the middle two
-back to back and the east one alone. The logic fills the band above them up
-to the pins along the north edge and the upper part of the two columns
-between the pairs, next to the SRAMs' read data pins, while the columns'
-lower part holds little beyond the cells at the SRAMs' address and write
+The pictures ``sf_bank_routed.png``, ``sf_top_routed.png``,
+``sf_bank_512_routed.png`` and ``sf_top_512_routed.png`` show the routed
+layouts of run mend-b. The pictures ``sf_bank_placed.png``,
+``sf_top_placed.png``, ``sf_bank_spares.png`` and ``sf_top_spares.png`` show
+the 1 GHz layouts of run rec-d (release 1.3): the bank's base placed, and the
+ECO bank and the metal ECO top with the spare cells marked. In the routed
+bank the four SRAMs stand in one row along the south edge, upside down, the
+west one alone, the middle two back to back and the east one alone. The
+logic fills the band above them up to the pins along the north edge, the
+strips west and east of the outer SRAMs and the upper part of the two
+columns between the pairs, next to the SRAMs' read data pins, while the
+columns' lower part holds little beyond the cells at the SRAMs' address and write
 data pins. Over the inner pair's top edge a band stays thin, where the nets
 between the columns cross. In the top the eight banks stand in two rows of
 four under the strip; the top's cells gather at the foot of the strip,
 along the banks' pins and in the channels, and the wires between the strip
 and the banks run over the banks on M6 and M7.
 
-The pictures ``sf_bank_512_placed.png`` and ``sf_bank_512_routed.png`` show
-the 512-set bank of run bank512-g. Its eight SRAMs stand in one row along the
+The picture ``sf_bank_512_placed.png`` shows the 512-set bank of run
+bank512-g. Its eight SRAMs stand in one row along the
 south edge, upside down, in four pairs around four columns, with nothing
 beside the outer two below the row's top. Each column holds the read logic
 of the two SRAMs that face it at its upper end, near their read data pins,
 and the band above the row is full of logic up to the pins on the north edge.
 
-The pictures ``sf_top_512_placed.png`` and ``sf_top_512_routed.png`` show
-the 512-set derivative's top of runs top512-n (placed) and top512-m (routed),
-as the derivative top layout record describes them.
+The picture ``sf_top_512_placed.png`` shows the 512-set derivative's top of
+run top512-n, as the derivative top layout record describes it.

@@ -136,3 +136,131 @@ within budget.
      - 25.5
      - 14.1
      - -11.8 ps
+
+Run mend-b
+----------
+
+Run mend-b is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` on a
+clean clone of commit 68f4069 with an empty build folder. Its layouts took
+6 min, and their netlists equal those of the working build mend-a. The
+project's checks were started on its build while the sign-off runs went on,
+and ``make signoff`` found them done. Every level gave SIGNOFF PASS, and
+every project check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sf_bank``
+     - ``sf_top``
+     - ``sf_bank_512``
+     - ``sf_top_512``
+   * - checks passed
+     - 29
+     - 30
+     - 28
+     - 29
+   * - setup, func SS / FF, ps
+     - +85.9 / +272.9
+     - +83.0 / +249.1
+     - +34.4 / +244.6
+     - +18.5 / +228.9
+   * - hold, func SS / FF, ps
+     - +26.9 / +14.0
+     - +34.4 / +13.2
+     - +36.5 / +13.7
+     - +32.7 / +14.0
+   * - setup, shift SS / FF, ps
+     - +7,599.8 / +7,772.9
+     - +7,375.8 / +7,669.0
+     - +7,544.4 / +7,744.6
+     - +7,370.0 / +7,642.9
+   * - TNS
+     - 0
+     - 0
+     - 0
+     - 0
+   * - static IR drop, VDD / VSS
+     - 0.32% / 0.35%
+     - 1.30% / 1.19%
+     - 0.26% / 0.32%
+     - 1.56% / 1.22%
+   * - power, workload at TT
+     - 25.3 mW
+     - 208.6 mW
+     - 49.3 mW
+     - 401.1 mW
+   * - synthesized / placed cells
+     - 11,624 / 13,763
+     - 11,103 / 20,637
+     - 16,336 / 18,850
+     - 11,213 / 22,038
+   * - spare cells, share, worst distance
+     - 363, 2.64%, 17.0 um
+     - 518, 2.51%, 17.8 um
+     - 528, 2.80%, 17.3 um
+     - 463, 2.10%, 20.2 um
+   * - SLVT share
+     - 1.6%
+     - 9.7%
+     - 2.7%
+     - 15.0%
+   * - hold buffers in repair after the tree
+     - 643
+     - 1,553
+     - 709
+     - 607
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+     - 29 of 30 / 19 of 20
+
+The worst setup path of the product top is the new compare, from
+``local_addr[12]`` to the output mark of the local input stage (+83.0 ps at
+SS). Global routing ends with no gcell edge over capacity on every level at
+the pinned seeds; other seeds were not run for these layouts.
+
+.. list-table:: Project checks
+   :header-rows: 1
+
+   * - Check
+     - Product
+     - 512-set derivative
+   * - flat func, setup SS / hold FF
+     - +81.4 / +13.7 ps
+     - +20.3 / +13.8 ps
+   * - flat func, setup FF / hold SS
+     - +258.2 / +35.3 ps
+     - +237.9 / +33.8 ps
+   * - flat shift, setup SS / FF
+     - +7,369.9 / +7,666.7 ps
+     - +7,364.7 / +7,651.0 ps
+   * - skew from a top flop to a bank register, SS / FF
+     - 18.5 / 12.3 ps
+     - 25.5 / 14.1 ps
+   * - bank register skew at SS
+     - 24.3 ps
+     - 16.6 ps
+   * - scan shift
+     - 20 chains (bank 1,760 and 1,759, top 3 x 830 and 78)
+     - 20 chains (bank 2,197 and 2,196, top 831, 832, 831 and 78)
+   * - four-state, outline, target, spare checks
+     - pass
+     - pass
+
+The run took 1 h 41 min. The worst setup path of the derivative's top is the
+same compare, from ``local_addr[14]`` to the stage's output mark, at +18.5 ps.
+Its mutant check passes with one survivor in each draw, both in the
+pseudo-LRU array's write decode of one half (``sf_plru_array``, a set bit of
+the write address stuck at 0, and the write enable stuck at 1), which no
+bench run tells apart; they stand as a weakness of the bench.
+
+What went unchecked: routing at seeds other than the pinned ones; the
+derivative's hand-off views (``make handoff`` covers the product only); a CI
+run on the final commit before it landed.
