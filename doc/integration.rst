@@ -55,8 +55,8 @@ buffers alone. That is ``u_victims.backinv_line[0]`` in the bank, and
 for ``reg_clk`` at the top. The project's constraints count the budgets from
 the mean clock arrival over the registers, so each written delay is the
 budget plus the difference between the mean-nearest register's arrival and
-the reference's at the slow corner (-0.6 ps in the bank and -0.6 ps for
-``clk`` at the top in run rec-d); the
+the reference's at the slow corner (+2.3 ps in the bank and -1.4 ps for
+``clk`` at the top in run mend-b); the
 pin lists give the same numbers. The files source nothing and define no
 procedures. Each Liberty model is written in a
 session of its own corner, from the functional constraints without their
@@ -139,7 +139,7 @@ delays of each mode, minimum to maximum, against the clock given. The clock
 pins have none, nor have the top's reset pins, which are bounded as given under
 `Clocks and resets`_. The bank's ``rst_n`` comes from a top register and has a
 budget like the bank's other inputs. The budgets are those of the 1 GHz
-grade, and the committed pin lists are those of run rec-d.
+grade, and the committed pin lists are those of run mend-b.
 
 .. Rows written by tclsh scripts/pin_table.tcl views/sf_top/sf_top_pins.csv
 
@@ -313,7 +313,7 @@ bank's timing views give the top the registers' insertion delay. ``reg_clk``
 reaches only the top's register port.
 
 The figures below are from ``make clock-figures`` on the layouts of run
-rec-d, with extracted
+mend-b, with extracted
 wires and propagated clocks. Each is a sink's arrival from the block's clock
 pin, in ps, midway between the early and late arrival, given as the minimum,
 mean and maximum over the sinks. The spare flops are sinks like any register.
@@ -321,22 +321,21 @@ mean and maximum over the sinks. The spare flops are sinks like any register.
 =================================  ======  =====================  =====================
 Sinks                              Count   SS                     FF
 =================================  ======  =====================  =====================
-``clk``, top registers             2,487   433.7, 443.4, 448.0    263.2, 266.4, 271.6
-``clk``, bank registers, flat      28,688  417.6, 445.5, 468.7    256.5, 270.3, 280.1
-``clk``, SRAMs, flat               32      416.6, 436.6, 459.5    261.7, 272.5, 283.6
-``clk``, bank clock pins           8       224.2, 234.7, 247.0    138.9, 144.2, 148.0
-``clk``, bank alone, registers     3,586   203.3, 220.5, 231.5    121.7, 130.4, 136.6
-``clk``, bank alone, SRAMs         4       202.3, 211.7, 222.3    126.9, 132.6, 140.2
-``reg_clk``, top registers         78      273.6, 274.9, 275.8    172.5, 173.3, 175.0
+``clk``, top registers             2,490   403.7, 416.0, 425.4    240.3, 249.1, 253.9
+``clk``, bank registers, flat      28,152  390.7, 411.1, 426.8    233.7, 245.5, 258.2
+``clk``, SRAMs, flat               32      382.0, 402.2, 419.0    235.5, 254.3, 269.8
+``clk``, bank clock pins           8       212.9, 216.9, 224.4    125.7, 129.2, 133.7
+``clk``, bank alone, registers     3,519   187.9, 204.1, 212.1    112.5, 120.9, 129.1
+``clk``, bank alone, SRAMs         4       179.1, 195.2, 204.3    114.3, 129.7, 140.7
+``reg_clk``, top registers         78      317.7, 319.6, 320.4    196.4, 198.2, 199.7
 =================================  ======  =====================  =====================
 
-The bank alone has 28.2 ps of skew over its registers at SS and 14.9 ps at
-FF (21.7 and 11.8 in release 1.2). The port budgets allow 30 ps between the
+The bank alone has 24.3 ps of skew over its registers at SS and 16.6 ps at
+FF, with its SRAM clock pins kept on their own buffers. The port budgets allow 30 ps between the
 top's flop and the bank's register on a path across a bank pin, tighter than
 sign-off's own limit (the budgets document, section Bank ports). Over the
-37,198 such paths of run rec-d that skew is at most 25.4 ps at SS and
-12.6 ps at FF; ``make clock-figures`` fails beyond 30 ps (16.8 and 18.5 ps in
-release 1.2). On the freeze layouts before release 1.0, where the SRAMs were
+34,376 such paths of run mend-b that skew is at most 18.5 ps at SS and
+12.3 ps at FF; ``make clock-figures`` fails beyond 30 ps. On the freeze layouts before release 1.0, where the SRAMs were
 clocked 45 ps after the bank's registers, it was 47.2 ps at SS (run clock-a).
 
 Power hookup
@@ -347,17 +346,17 @@ at 20 um pitch for each net, and the chip grid must connect to every one of
 them. The static IR target of 3% a rail covers the drop from those pins down
 to the cells, and the chip's own drop above them is not part of it. The drops
 of the two levels add, so the target is split between them as below. The 32
-SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 210.2 mW
+SRAMs are counted at 3 mW each, 96 mW in all. The workload run gives 208.6 mW
 for the whole block at the typical corner at 1 GHz, SRAMs included (run
-rec-d; 198.5 mW at 900 MHz in release 1.2).
+mend-b).
 
 ===========  ========  ===========================  ==============================================
-Level        Share     Static drop, run rec-d       Fed at
+Level        Share     Static drop, run mend-b      Fed at
 ===========  ========  ===========================  ==============================================
-``sf_top``   2%        1.31%                        every M9 strap, the block's supply pins
+``sf_top``   2%        1.30%                        every M9 strap, the block's supply pins
 ``sf_bank``  1%        0.35%                        the 465 points where the top's M8 straps cross
                                                     the bank's M5 straps (248 ``VDD``, 217 ``VSS``)
-sum          3%        1.66%
+sum          3%        1.65%
 ===========  ========  ===========================  ==============================================
 
 The top's M8 straps cross every bank at 9.6 um pitch for each net, ``VDD`` and
@@ -380,16 +379,15 @@ a second inverter, a tie-low cell for every input and a scan flop, all LVT.
 Gates have open outputs and tied inputs; the flop is a sink of the clock
 tree and a link of a scan chain with its D tied low. Cells are named
 ``spare_<group>_<function>`` (``spare_<group>_tie``, ``spare_<group>_flop``),
-so a script finds them by name. The counts below are release 1.3's (run
-rec-d).
+so a script finds them by name. The counts below are those of run mend-b.
 
 =========  =======  ============  ===================================================
 Level      Groups   Spare cells   Where
 =========  =======  ============  ===================================================
-bank       31       341           over the logic, every logic cell within 17.1 um of a
+bank       33       363           over the logic, every logic cell within 17.0 um of a
                                   group; clear of the column mouths and the SRAM
                                   corners beside them
-top        49       540           the strip north of the banks, denser at the register
+top        47       518           the strip north of the banks, denser at the register
                                   block, counters and router; the register port's
                                   group also has a flop on ``reg_clk``
 =========  =======  ============  ===================================================
@@ -413,20 +411,21 @@ on ``scan_in`` and ``scan_out``. ``scan_en`` selects shift and is timed at
 100 MHz. ``test_mode`` must be high throughout test. It drives the internal
 resets straight from the reset pins and holds every clock gate open, so the
 tester controls every flop. The lengths below were counted in the chain lists
-of the final layouts of release 1.3 (run rec-d), which neither ECO changes. In
+of the final layouts of run mend-b. In
 the bank the order within each chain follows the clock leaves.
 
 =============================  ===========================  ===========  =====================
 Chains                         ``scan_in``, ``scan_out``    Clock        Flops in each chain
 =============================  ===========================  ===========  =====================
-``u_bank0`` to ``u_bank7``     bits 2b and 2b+1 of bank b   ``clk``      1,793 each
-top level                      bits 16, 17 and 18           ``clk``      829 each
+``u_bank0`` to ``u_bank7``     bits 2b and 2b+1 of bank b   ``clk``      1,760 and 1,759
+top level                      bits 16, 17 and 18           ``clk``      830 each
 top level, register port       bit 19                       ``reg_clk``  78
 =============================  ===========================  ===========  =====================
 
-That is 31,253 flops in all, the spare flops included, and the longest chain
-takes 1,793 shift cycles, 17.9 us at 100 MHz. Every ASAP7 scan flop inverts,
-so a chain of odd length (1,793 and 829) delivers its pattern inverted. The tester drives
+That is 30,720 flops in all, the spare flops included, and the longest chain
+takes 1,760 shift cycles, 17.6 us at 100 MHz. Every ASAP7 scan flop inverts,
+so a chain of odd length (each bank's second, 1,759) delivers its pattern
+inverted. The tester drives
 ``scan_in[19]`` and strobes ``scan_out[19]`` against ``reg_clk``, and every
 other scan pin against ``clk``.
 
